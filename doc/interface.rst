@@ -71,8 +71,9 @@ status  name       meaning                                               rule   
 5       SHORT      the header had fewer than eight beats                 0              0
 ======  =========  ====================================================  =============  =============
 
-Status 6 and 7 are never produced. For PAUSED and SHORT, count and way are 0
-and no lookup or program is run. A result is classified when its status is 0
+Status 6 and 7 are never produced. A header that is both paused and short
+gets PAUSED. For PAUSED and SHORT, count and way are 0 and no lookup or
+program is run. A result is classified when its status is 0
 to 3.
 
 Lookup
@@ -94,7 +95,7 @@ with key bit 255 first, no reflection and no final XOR::
 masked key (hexadecimal)                                       way 0   way 1
 =============================================================  ======  ======
 1                                                              3       47
-1 followed by 63 zero digits                                   24      28
+8 followed by 63 zero digits                                   24      28
 all ones                                                       17      40
 0123456789abcdeffedcba98765432100f1e2d3c4b5a69788796a5b4c3d2e1f0   58      9
 =============================================================  ======  ======
@@ -208,10 +209,12 @@ address        target          data
 0xC05          reject action   bits 7:0
 =============  ==============  ==============================================
 
-Writes to other addresses are acknowledged and have no effect. Writes to
-address 0x800 and above take effect only while ``sts_paused`` is high, and are
-otherwise acknowledged without effect. Key and entry writes are accepted at
-any time.
+Writes to other addresses are acknowledged and have no effect. Key and entry
+writes are accepted at any time. A write to address 0x800 or above takes
+effect when ``sts_paused`` is high in the cycle ``cfg_valid`` rises and you
+keep ``ctl_pause`` high until ``cfg_ready`` rises. It has no effect when
+``sts_paused`` is low from the rise of ``cfg_valid`` to the rise of
+``cfg_ready``. In any other case it may or may not take effect.
 
 A lookup reads its key rows and entry in cycles c0 + 5 to c0 + 8, and key and
 entry writes take effect only in the other four cycles of each eight, so every
@@ -246,14 +249,17 @@ and a beat in cycle 0 is taken. A header's result appears only if
 ``core_rst_n`` is high in every cycle from c0 to c0 + 45; otherwise it never
 appears.
 
-The reset clears the valid bits of all 128 rules, sets the key mask to all
+``core_rst_n`` must be low for at least two consecutive cycles. A
+configuration write that was taken before the reset and not yet acknowledged
+may or may not be performed, and if it is, it is performed before cycle R + 2
+(R being the first cycle with ``core_rst_n`` low). The reset clears the valid bits of all 128 rules, sets the key mask to all
 ones, and clears the miss default, the reject action, the pause state and any
 configuration write in progress. Key rows, the other entry fields and the
 program memory keep their contents, so after a reset every header is a MISS
 with the cleared miss default (rule 0, action 0, run 0) until rules are
 written again. If ``core_rst_n`` is first low in cycle R, ``res_valid``,
 ``cfg_ready``, ``sts_paused`` and ``sts_error`` are low from cycle R + 3 until
-the reset has ended and results are due again.
+cycle 2 after the reset at least.
 
 Top
 ---
@@ -301,7 +307,7 @@ counted in DROPS. Six of every eight cycles can carry a result, 675 million
 headers a second at 900 MHz.
 
 At the top a header's result appears only if ``core_rst_n`` is high in every
-cycle from c0 to c0 + 45 and in cycles c0 + 47 and c0 + 48.
+cycle from c0 to c0 + 48.
 
 Action counters
 ~~~~~~~~~~~~~~~
@@ -351,8 +357,10 @@ no effect.
 
 Accesses are performed in the core domain. A read returns the value that the
 register holds in the core cycle in which it is performed. An access ends
-(``apb_pready`` high) at least 4 ``pclk`` cycles after its setup phase, and a
-CFG_CMD access also waits for the slice's handshake.
+(``apb_pready`` high) at least 4 and at most 16 ``pclk`` cycles after its
+setup phase while the core domain is out of reset. A CFG_CMD access also waits
+for the slice's handshake and ends within 16 ``pclk`` cycles plus 64 core
+cycles.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -376,16 +384,17 @@ Resets
 
 The core domain and the APB domain reset independently.
 
-``core_rst_n`` low resets the whole core domain: the slices as described
-above, the timestamp (TIME reads 0 in cycles 0 and 1, and c − 1 in cycle c
+``core_rst_n`` must be low for at least two consecutive cycles, and resets
+the whole core domain: the slices as described above, the timestamp (TIME reads 0 in cycles 0 and 1, and c − 1 in cycle c
 after that), the counters, DROPS, FRAMING, CTRL, CFG_DATA, the snapshot and
 the merge. Headers and results in flight are lost as stated. An APB access
-during which ``core_rst_n`` is low ends either with PSLVERR and no effect, or,
-if the core domain had performed it before the reset, with OKAY and its
-effect before the reset. An access never takes effect after a reset that it
-overlapped, and never twice. While the core domain stays in reset, an access
-ends with PSLVERR within 12 ``pclk`` cycles. An access that starts after the
-core domain left reset is served normally.
+during which ``core_rst_n`` is low ends with PSLVERR or with OKAY. Either way,
+any effect that it had took place before the reset, never after it and never
+twice. A register write is then undone by the reset, so only a CFG_CMD can
+leave an effect (a key, entry or program word written or not). An access ends
+with PSLVERR within 12 ``pclk`` cycles of the later of its setup phase and the
+start of a core reset, while the core domain stays in reset. An access that
+starts after the core domain left reset is served normally.
 
 ``apb_presetn`` low resets the APB side of the slave: ``apb_pready``,
 ``apb_pslverr`` and ``apb_prdata`` go low in the next ``pclk`` cycle. An access

@@ -14,7 +14,7 @@ header's first beat at the slice pins.
 - Hash: both CRCs of the key register in c0+4, registered, index valid in c0+5.
 - Exact match: key rows 0 to 3 of each way read with the address at the macro pins in c0+5 to c0+8 (data c0+6 to c0+9, compared 64 bits a cycle, accumulated); entry memory read in c0+5 and the entry-valid flop bit taken in c0+5; hit per way known at the end of c0+9. Entry valid bits are 2 x 64 flip-flops cleared by reset and written together with the entry memory (bit 27 of the data); the valid bit stored in the memory is not used. Key and entry writes from the configuration port land only in the four cycles of each eight that are not lookup cycles (the four cycles that are c0+9 to c0+12 of any frame, counted whether or not a header started), so no write falls inside a lookup's c0+5 to c0+8.
 - Dispatch and programs: unit u = frame mod 4 starts its program with instruction 0 in slot S0 = c0 + 10 + u, so every unit fetches only in cycles c0 + 2 + u (mod 4) and the program memory and the crossbar serve exactly one unit a cycle. Slot cycles of instruction i (S = S0 + 4i): S+0 the unit's program counter through a 4:1 slot mux to the program memory address pins; S+1 program memory data out, decode of the field index to bank (row mod 4), address (4*slot + row/4) and half, 4:1 slot mux to the bank read address and read enable, instruction register loaded; S+2 bank data out through the crossbar (4:1 bank, 2:1 half) into the unit's 32-bit field register; S+3 the 32-bit compare (range: one subtract and one compare against the 16-bit span; or compare code), branch, next program counter or end. The program counter is {program[4:0], index[2:0]}, no adder. PAUSED and SHORT headers run no lookup result and no program and make no program memory or bank read. Instruction register, field register and context registers sit behind clock gates.
-- Result: each unit keeps its final result word until the next header of the same unit is dispatched (32 cycles later); cls_result takes unit (frame mod 4)'s word at a fixed cycle, and res_valid/res_data leave the output register in pin cycle c0+48 exactly. Use the spare cycles between c0+42+u and c0+47 for timing (register stages), not for waiting on anything.
+- Result: unit u's final result word is ready in c0 + 42 + u (the last instruction ends in c0 + 41 + u), and the unit may overwrite it when its next header is dispatched in c0 + 42 + u (a program with run 0 ends at dispatch). cls_result therefore copies unit u's word in cycle c0 + 42 + u into a holding register, and res_valid/res_data leave the output register in pin cycle c0 + 48 exactly. A header that is both paused and short gets PAUSED.
 - Every pipeline valid flag is reset by the slice reset, so a header's result appears only if core_rst_n is high in every pin cycle from c0 to c0+45, as the interface page states. Check that figure against your pipeline and make it exact.
 - Pause: the drain counter counts consecutive cycles of (ctl_pause and out of reset) as seen at the second input stage, saturating at 48; sts_paused as the interface page defines it (high in cycle t exactly when ctl_pause and core_rst_n were high in each pin cycle t-50 to t-3). Program memory, key mask, miss default and reject action writes are performed only while that paused state holds, otherwise acknowledged without effect.
 - Configuration port: four-phase handshake as the interface page says; cfg_ready rises within 24 cycles of cfg_valid.
