@@ -42,15 +42,32 @@ package cls_pkg;
     logic [31:0] value;
   } instruction_t;
 
-  // Instruction kinds and compare codes
-  localparam logic KIND_RANGE = 1'b0;
-  localparam logic KIND_COMPARE = 1'b1;
+  // Compare codes
   localparam logic [1:0] CODE_EQUAL = 2'd0;
   localparam logic [1:0] CODE_NOT_EQUAL = 2'd1;
   localparam logic [1:0] CODE_LESS = 2'd2;
   localparam logic [1:0] CODE_GREATER_EQUAL = 2'd3;
 
-  // Slice latency from the first beat to the result, in cycles
-  localparam int SLICE_LATENCY = 48;
+  // Header handed from the lookup to its processing unit
+  typedef struct packed {
+    logic [4:0]  slot;
+    logic [31:0] timestamp;
+    status_t     status;
+    logic        run;
+    logic [4:0]  program_number;
+    logic        way;
+    logic [12:0] rule;
+    logic [7:0]  action;
+  } dispatch_t;
+
+  // Result of one unit, without the slice number
+  typedef struct packed {
+    status_t     status;
+    logic [3:0]  count;
+    logic        way;
+    logic [12:0] rule;
+    logic [7:0]  action;
+    logic [31:0] timestamp;
+  } outcome_t;
 
 endpackage
