@@ -1,0 +1,5 @@
+# Placed layout and netlist for later steps
+
+read_db $::env(EXPORT_DB)
+write_def $::env(EXPORT_DEF)
+write_verilog $::env(EXPORT_VERILOG)

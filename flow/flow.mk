@@ -1,0 +1,129 @@
+# Layout flow
+
+FLOW_THREADS ?= 8
+SLICE_NETLIST ?= $(BUILD)/slice/synth/cls_slice.v
+SLICE_SDC ?= constraints/slice_flow.sdc
+FLOW_PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+# Dont-use list of the platform without its scan flops, so that repair may size them
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# Results of a level ($1) and revision ($2)
+flow_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/$(2)
+
+# Run steps of the flow for a level ($1) and revision ($2)
+flow_make = $(if $(PNR_EXE),,$(error PNR_EXE is not set))$(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(2) \
+  WORK_HOME=$(abspath $(BUILD))/$(1)/flow FLOW_ROOT=$(CURDIR) NUM_CORES=$(FLOW_THREADS) \
+  OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1 \
+  $(FLOW_VARS_$(1))
+
+# One stage: level, revision, stage, previous stage, hooks, flow steps
+define flow_stage
+$(call flow_results,$(1),$(2))/$(3).odb: $(call flow_results,$(1),$(2))/$(4).odb $(5)
+	@echo "flow: $(1) $(2), $(3)"
+	@$$(call flow_make,$(1),$(2)) $(6)
+endef
+
+FLOW_CHECKS = flow/checks.tcl
+
+# Run a script in the layout tool: script, log, environment
+define flow_script
+	@$(3) $(PNR_EXE) -exit -threads $(FLOW_THREADS) $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
+endef
+
+# Placed timing at the slow corner: level, database, constraints, report, extra libraries
+define flow_timing
+	@echo "flow: $(1) timing at placement"
+	$(call flow_script,flow/report_paths.tcl,$(4:.rpt=.log),REPORT_LEVEL=$(1) REPORT_DB=$(2) REPORT_SDC=$(3) \
+	  REPORT=$(4) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) REPORT_LIBS="$(SS_CELL_LIBS) $(MACRO_LIBS) $(5)")
+	@head -n 2 $(4)
+endef
+
+# Layout picture by the open viewer: DEF, LEFs, picture, width in pixels
+define flow_image
+	@mkdir -p $(dir $(3))
+	@IMAGE_DEF=$(1) IMAGE_LEFS="$(2)" IMAGE_PNG=$(abspath $(3)) IMAGE_WIDTH=$(4) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) flow/image.tcl > $(BUILD)/$(notdir $(3:.png=.log)) 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(notdir $(3:.png=.log)); exit 1; }
+	@echo "flow: picture $(3)"
+endef
+
+# Slice
+SLICE_A = $(call flow_results,slice,a)
+SLICE_OUTLINE = $(BUILD)/slice/outline.mk
+FLOW_VARS_slice = SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) SLICE_OUTLINE=$(abspath $(SLICE_OUTLINE)) \
+  FLOW_SDC=$(abspath $(SLICE_SDC))
+
+.PHONY: place-slice floorplan-slice ci-place-slice views-slice
+
+# Size the outline from the netlist
+$(SLICE_OUTLINE): $(SLICE_NETLIST) flow/slice/outline.tcl
+	@mkdir -p $(@D)
+	@echo "flow: slice outline"
+	@NETLIST=$(SLICE_NETLIST) OUTLINE=$@ PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+	  $(PNR_EXE) -exit -threads $(FLOW_THREADS) flow/slice/outline.tcl > $(@D)/outline.log 2>&1 \
+	  || { tail -n 20 $(@D)/outline.log; exit 1; }
+	@tail -n 1 $(@D)/outline.log
+
+# Netlist and a constraint file that sources the project's own, so that its relative sources resolve
+$(SLICE_A)/1_2_yosys.v: $(SLICE_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SLICE_A)/1_2_yosys.sdc: $(SLICE_SDC)
+	@mkdir -p $(@D)
+	echo "source $(abspath $(SLICE_SDC))" > $@
+
+$(SLICE_A)/1_synth.odb: $(SLICE_A)/1_2_yosys.v $(SLICE_A)/1_2_yosys.sdc $(SLICE_OUTLINE)
+	@$(call flow_make,slice,a) do-1_synth
+
+$(eval $(call flow_stage,slice,a,2_1_floorplan,1_synth,$(SLICE_OUTLINE) flow/slice/config.mk \
+  flow/slice/floorplan.tcl flow/slice/pins.tcl flow/scan_swap.tcl $(FLOW_CHECKS),do-2_1_floorplan))
+$(eval $(call flow_stage,slice,a,2_2_floorplan_macro,2_1_floorplan,flow/slice/macros.tcl \
+  flow/slice/blockages.tcl $(FLOW_CHECKS),do-2_2_floorplan_macro))
+$(eval $(call flow_stage,slice,a,2_3_floorplan_tapcell,2_2_floorplan_macro,flow/slice/taps.tcl,do-2_3_floorplan_tapcell))
+$(eval $(call flow_stage,slice,a,2_floorplan,2_3_floorplan_tapcell,flow/slice/pdn.tcl flow/grid_check.tcl \
+  $(FLOW_CHECKS),do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call flow_stage,slice,a,3_3_place_gp,2_floorplan,,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call flow_stage,slice,a,3_place,3_3_place_gp,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+
+floorplan-slice: $(SLICE_A)/2_floorplan.odb
+ci-place-slice: $(SLICE_A)/3_place.odb
+
+# Placed slice for the next steps
+SLICE_PLACE = $(BUILD)/slice/place
+place-slice: $(SLICE_PLACE)/cls_slice.def $(SLICE_PLACE)/timing.rpt
+
+$(SLICE_PLACE)/cls_slice.def $(SLICE_PLACE)/cls_slice.v $(SLICE_PLACE)/cls_slice.odb &: $(SLICE_A)/3_place.odb flow/export.tcl
+	@mkdir -p $(SLICE_PLACE)
+	cp $(SLICE_A)/3_place.odb $(SLICE_PLACE)/cls_slice.odb
+	$(call flow_script,flow/export.tcl,$(SLICE_PLACE)/export.log,EXPORT_DB=$(SLICE_A)/3_place.odb \
+	  EXPORT_DEF=$(SLICE_PLACE)/cls_slice.def EXPORT_VERILOG=$(SLICE_PLACE)/cls_slice.v)
+
+$(SLICE_PLACE)/timing.rpt: $(SLICE_A)/3_place.odb flow/report_paths.tcl
+	$(call flow_timing,slice,$(SLICE_A)/3_place.odb,$(SLICE_A)/3_place.sdc,$@)
+
+# Abstract and timing views, one corner a session, without the driving cells of the slow library
+SLICE_VIEWS = $(BUILD)/slice/views
+views-slice: $(SLICE_VIEWS)/cls_slice.lef $(SLICE_VIEWS)/cls_slice_ss.lib $(SLICE_VIEWS)/cls_slice_ff.lib
+
+$(SLICE_VIEWS)/cls_slice.sdc: $(SLICE_A)/3_place.odb
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(SLICE_A)/3_place.sdc > $@
+
+$(SLICE_VIEWS)/cls_slice.lef $(SLICE_VIEWS)/cls_slice_ss.lib &: $(SLICE_VIEWS)/cls_slice.sdc flow/slice/views.tcl
+	@echo "flow: slice views, slow corner"
+	$(call flow_script,flow/slice/views.tcl,$(SLICE_VIEWS)/ss.log,VIEW_DB=$(SLICE_A)/3_place.odb \
+	  VIEW_SDC=$< VIEW_LIBS="$(SS_CELL_LIBS) $(MACRO_LIBS)" VIEW_LIB=$(SLICE_VIEWS)/cls_slice_ss.lib \
+	  VIEW_LEF=$(SLICE_VIEWS)/cls_slice.lef PLATFORM_DIR=$(FLOW_PLATFORM_DIR))
+
+$(SLICE_VIEWS)/cls_slice_ff.lib: $(SLICE_VIEWS)/cls_slice.sdc flow/slice/views.tcl
+	@echo "flow: slice views, fast corner"
+	$(call flow_script,flow/slice/views.tcl,$(SLICE_VIEWS)/ff.log,VIEW_DB=$(SLICE_A)/3_place.odb \
+	  VIEW_SDC=$< VIEW_LIBS="$(FF_CELL_LIBS) $(MACRO_LIBS)" VIEW_LIB=$@ PLATFORM_DIR=$(FLOW_PLATFORM_DIR))
+
+# Picture of the placed slice
+SLICE_LEFS = $(TECH_LEF) $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+doc/images/slice_placed.png: $(SLICE_PLACE)/cls_slice.def flow/image.tcl
+	$(call flow_image,$<,$(SLICE_LEFS),$@,600)

@@ -1,0 +1,69 @@
+# Slice macro placement
+
+source $::env(FLOW_HOOKS)/common.tcl
+lassign [die_size] width height
+
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc macro_size {master} {
+  set master [[ord::get_db] findMaster $master]
+  list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]
+}
+
+lassign [macro_size fakeram7_64x28] entry_width entry_height
+lassign [macro_size fakeram_256x64] key_width key_height
+lassign [macro_size fakeregfile_128x64] bank_width bank_height
+
+# Columns, west to east
+set ingress_channel 11.4
+set unit_band 43.6
+set program_channel 10.8
+set east_strip 12.0
+set entry_x 0.0
+set key_x [expr {$entry_x + $entry_width + $ingress_channel}]
+set bank_west_x [expr {$key_x + $key_width}]
+set bank_east_x [expr {$bank_west_x + $bank_width + $unit_band}]
+set program_x [expr {$bank_east_x - $program_channel - $key_width}]
+if {$bank_east_x + $bank_width > $width - $east_strip} {
+  error "macros reach into the east $east_strip um"
+}
+
+# Pins face the logic that reads them, read data toward the middle of the slice.
+# Macros on the south edge are mirrored in y (MX, R180) for that reason.
+set placements [list \
+  E0 fakeram7_64x28 *u_entry_0.u_macro $entry_x south R180 \
+  E1 fakeram7_64x28 *u_entry_1.u_macro $entry_x north MY \
+  K0 fakeram_256x64 *u_key_0.u_macro $key_x south MX \
+  K1 fakeram_256x64 *u_key_1.u_macro $key_x north R0 \
+  B0 fakeregfile_128x64 *u_bank_0.u_macro $bank_west_x south R180 \
+  B1 fakeregfile_128x64 *u_bank_1.u_macro $bank_west_x north MY \
+  B2 fakeregfile_128x64 *u_bank_2.u_macro $bank_east_x south MX \
+  B3 fakeregfile_128x64 *u_bank_3.u_macro $bank_east_x north R0 \
+  PM fakeram_256x64 *u_program_memory.*u_macro $program_x south R180 \
+]
+
+foreach {role master pattern x edge orientation} $placements {
+  set inst [find_macro $master $pattern]
+  set macro_height [lindex [macro_size $master] 1]
+  if {$edge eq "north"} {
+    set y [expr {$height - $macro_height}]
+  } else {
+    set y 0.0
+  }
+  puts [format "Placing %s (%s) at %.3f %.3f %s" $role [$inst getName] $x $y $orientation]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+source $::env(FLOW_HOOKS)/checks.tcl
+check_macros
