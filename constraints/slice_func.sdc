@@ -1,0 +1,4 @@
+# Slice, functional mode
+set core_period 1111
+set scan_mode func
+source [file join [file dirname [info script]] slice.sdc]
