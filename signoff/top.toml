@@ -1,0 +1,76 @@
+# Classifier top sign-off
+include = "signoff/top.limits.toml"
+name = "top-$rev"
+design = "designs/top.json"
+
+[vars]
+rev = "a"
+slice_views = "build/slice/views"
+
+[files]
+synth = "build/top/synth/cls_top.v"
+def = "build/top/place/cls_top.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/top_shift.sdc"]
+
+# The top's own budgets beside the specification's
+# The reset controller releases core_rst_n in the same cycle as the header extractor's
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.445]
+
+# Functional ports keep their budgets in shift mode
+[[timing.port]]
+name = "hdr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Scan ports carry no data in functional mode and leave the cycle to the wires to the north edge
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# The slice, hardened once and placed six times
+[[macro]]
+name = "cls_slice"
+lef = "$slice_views/cls_slice.lef"
+lib = { slow = "$slice_views/cls_slice_ss.lib", typical = "$slice_views/cls_slice_tt.lib", fast = "$slice_views/cls_slice_ff.lib" }
+
+# SRAMs inside the slice, simulated by the project's own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv"]
+
+# Scan flip-flops are swapped in after the floorplan and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched during layout"
