@@ -28,7 +28,10 @@ read_rtl -top $top {*}$rtl_options $env(SYNTH_RTL)
 # Keep every register of the RTL under its own name and polarity
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+
+# Build XOR networks anew, because the key hash is written as a serial CRC, whose
+# chain of gates as written takes about 2 ns.
+set_design_rules -same_polarity -rebuild parities
 
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
