@@ -19,7 +19,7 @@ foreach cell [all_registers -cells] {
   }
 }
 set register_clocks [get_pins -of_objects $registers -filter "is_clock == 1"]
-set register_data [all_registers -data_pins]
+set register_data [get_pins -of_objects $registers -filter "direction == input && is_clock == 0"]
 set macro_inputs [get_pins -of_objects $macro_cells -filter "direction == input"]
 
 # Location of a pin or port in microns
@@ -85,24 +85,18 @@ report_class "register to output" 3 -from $register_clocks -to [all_outputs]
 if {[llength $macros] > 0} {
   report_class "macro to register" 3 -from $macro_cells -to $register_data
   report_class "register to macro" 3 -from $register_clocks -to $macro_inputs
+  report_class "macro to macro" 3 -from $macro_cells -to $macro_inputs
 }
 
-# Instruction loop of the slice
+# Instruction loop of the slice: program data to the bank read address, bank data to the field registers
 if {$::env(REPORT_LEVEL) eq "slice"} {
   set program [get_cells -filter "ref_name == fakeram_256x64" *u_program_memory*u_macro]
   set banks [get_cells -filter "ref_name == fakeregfile_128x64" *u_bank_*u_macro]
-  set read_address [get_pins -of_objects $banks -filter "direction == input && lib_pin_name =~ raddr_in*"]
-  set address_registers {}
-  foreach start [get_fanin -to $read_address -startpoints_only -flat] {
-    if {[get_property $start direction] eq "input" && [get_property $start is_clock]} {
-      lappend address_registers [get_cells -of_objects $start]
-    }
-  }
-  set address_data [get_pins -of_objects $address_registers -filter "direction == input && is_clock == 0"]
+  set read_address [get_pins -of_objects $banks -filter "direction == input && (lib_pin_name =~ raddr_in* || lib_pin_name == ren_in)"]
   out ""
-  report_class "loop: program to address" 3 -from $program -to $address_data
-  report_class "loop: address to bank" 3 -from [get_pins -of_objects $address_registers -filter "is_clock == 1"] \
-    -to $read_address
-  report_class "loop: bank to field" 3 -from $banks -to $register_data
+  report_class "loop: program to bank" 3 -from $program -to $read_address
+  report_class "loop: program to register" 3 -from $program -to $register_data
+  report_class "loop: register to bank" 3 -from $register_clocks -to $read_address
+  report_class "loop: bank to register" 3 -from $banks -to $register_data
 }
 close $report

@@ -27,7 +27,9 @@ module fakeregfile_128x64 (
 
   // The enables are random until the reset reaches their registers, so the
   // collision check starts only once both have been seen low.
-  logic checking = 1'b0;
+  logic checking;
+
+  initial checking = 1'b0;
 
   always @(posedge rclk) begin
     if (ren_in === 1'b0 && wen_in === 1'b0)

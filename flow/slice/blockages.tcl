@@ -14,7 +14,8 @@ proc pins_east {inst} {
 }
 
 # Block gaps under 14 um between facing edges without pins, which are too narrow for tapped rows.
-# Pin edges keep their channel for the logic that they serve.
+# Pin edges keep their channel for the logic that they serve. The blockages are soft because
+# the taps of the rows that cross them are placed later, and may stay there.
 set narrowest 14000
 set blocked 0
 foreach first $macros {
@@ -31,7 +32,7 @@ foreach first $macros {
     set high [expr {min([$a yMax], [$b yMax])}]
     set pinless [expr {![pins_east $first] && [pins_east $second]}]
     if {$pinless && $gap > 0 && $gap < $narrowest && $high > $low} {
-      odb::dbBlockage_create $block [$a xMax] $low [$b xMin] $high
+      [odb::dbBlockage_create $block [$a xMax] $low [$b xMin] $high] setSoft
       incr blocked
     }
 
@@ -40,7 +41,7 @@ foreach first $macros {
     set low [expr {max([$a xMin], [$b xMin])}]
     set high [expr {min([$a xMax], [$b xMax])}]
     if {$gap > 0 && $gap < $narrowest && $high > $low} {
-      odb::dbBlockage_create $block $low [$a yMax] $high [$b yMin]
+      [odb::dbBlockage_create $block $low [$a yMax] $high [$b yMin]] setSoft
       incr blocked
     }
   }

@@ -25,32 +25,38 @@ lassign [macro_size fakeram7_64x28] entry_width entry_height
 lassign [macro_size fakeram_256x64] key_width key_height
 lassign [macro_size fakeregfile_128x64] bank_width bank_height
 
-# Columns, west to east
+# Columns, west to east. The key memories sit side by side on the south edge, since two of
+# them (84 um) do not fit one above the other in the outline. The west banks lie above way 1.
 set ingress_channel 11.4
-set unit_band 43.6
+set key_channel 10.0
+set bank_channel 10.0
 set program_channel 10.8
 set east_strip 12.0
 set entry_x 0.0
 set key_x [expr {$entry_x + $entry_width + $ingress_channel}]
 set bank_west_x [expr {$key_x + $key_width}]
-set bank_east_x [expr {$bank_west_x + $bank_width + $unit_band}]
-set program_x [expr {$bank_east_x - $program_channel - $key_width}]
+set program_x [expr {$bank_west_x + $key_width + $key_channel}]
+set bank_east_x [expr {$program_x + $key_width + $program_channel}]
 if {$bank_east_x + $bank_width > $width - $east_strip} {
   error "macros reach into the east $east_strip um"
 }
+if {$key_height + $bank_height > $height} {
+  error "the banks do not fit above the key memories"
+}
 
-# Pins face the logic that reads them, read data toward the middle of the slice.
+# Pins face the logic that uses them, read data toward the middle of the slice.
+# Way 0 faces the ingress band, way 1 and the banks face the units.
 # Macros on the south edge are mirrored in y (MX, R180) for that reason.
 set placements [list \
   E0 fakeram7_64x28 *u_entry_0.u_macro $entry_x south R180 \
   E1 fakeram7_64x28 *u_entry_1.u_macro $entry_x north MY \
   K0 fakeram_256x64 *u_key_0.u_macro $key_x south MX \
-  K1 fakeram_256x64 *u_key_1.u_macro $key_x north R0 \
-  B0 fakeregfile_128x64 *u_bank_0.u_macro $bank_west_x south R180 \
-  B1 fakeregfile_128x64 *u_bank_1.u_macro $bank_west_x north MY \
+  K1 fakeram_256x64 *u_key_1.u_macro $bank_west_x south R180 \
+  B0 fakeregfile_128x64 *u_bank_0.u_macro $bank_west_x north MY \
+  B1 fakeregfile_128x64 *u_bank_1.u_macro [expr {$bank_west_x + $bank_width + $bank_channel}] north MY \
+  PM fakeram_256x64 *u_program_memory.*u_macro $program_x south R180 \
   B2 fakeregfile_128x64 *u_bank_2.u_macro $bank_east_x south MX \
   B3 fakeregfile_128x64 *u_bank_3.u_macro $bank_east_x north R0 \
-  PM fakeram_256x64 *u_program_memory.*u_macro $program_x south R180 \
 ]
 
 foreach {role master pattern x edge orientation} $placements {
