@@ -65,6 +65,10 @@
   "model": "model/cls_model_pkg.sv",
   "macros": [
     {
+      "name": "cls_slice",
+      "model": "rtl/cls_slice.sv"
+    },
+    {
       "name": "fakeram_256x64",
       "model": "sim/fakeram_256x64.sv"
     },

@@ -74,3 +74,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched during layout"
+
+# APB crossings, a four-phase request and acknowledge through two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request$*"]
+reason = "the APB request, into u_config_engine.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_engine.acknowledge$*", "core_rst_q$*"]
+reason = "the core's acknowledge and its registered reset state, into u_apb_slave.u_acknowledge_sync and u_core_running_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.command_*"]
+reason = "the command words change only while request and acknowledge are low, and the core captures them behind a clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_engine.response_*"]
+reason = "the response words change only while the acknowledge is low, and the APB side takes them when the synchronized acknowledge is seen"
