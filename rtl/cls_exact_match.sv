@@ -2,26 +2,26 @@
 module cls_exact_match
   import cls_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic [2:0]  phase,
-  input  logic        lookup_start,
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [2:0]   phase,
+  input  logic         lookup_start,
   input  logic [255:0] key,
-  input  logic [5:0]  hash_0,
-  input  logic [5:0]  hash_1,
-  input  logic        dispatch_load,
-  input  logic [4:0]  dispatch_slot,
-  input  logic [31:0] dispatch_timestamp,
-  input  logic        dispatch_paused,
-  input  logic        dispatch_short,
-  input  entry_t      miss_default,
-  input  logic        key_write,
-  input  logic        entry_write,
-  input  logic [11:0] cfg_address,
-  input  logic [63:0] cfg_data,
-  output logic        dispatch_valid,
-  output dispatch_t   dispatch
+  input  logic [5:0]   hash_0,
+  input  logic [5:0]   hash_1,
+  input  logic         dispatch_load,
+  input  logic [4:0]   dispatch_slot,
+  input  logic [31:0]  dispatch_timestamp,
+  input  logic         dispatch_paused,
+  input  logic         dispatch_short,
+  input  entry_t       miss_default,
+  input  logic         key_write,
+  input  logic         entry_write,
+  input  logic [11:0]  cfg_address,
+  input  logic [63:0]  cfg_data,
+  output logic         dispatch_valid,
+  output dispatch_t    dispatch
 );
 
   // Split table writes by way
@@ -33,7 +33,7 @@ module cls_exact_match
   assign entry_write_select = {entry_write & cfg_address[6], entry_write & ~cfg_address[6]};
   assign hash = {hash_1, hash_0};
 
-  // Memory controls: a lookup reads in phases 3 to 6, a write lands in phase 0
+  // Read in phases 3 to 6 for a lookup and write in phase 0
   logic            reading;
   logic [1:0]      key_enable;
   logic [1:0]      key_write_enable;
@@ -114,37 +114,30 @@ module cls_exact_match
   );
 
   // Keep the rules' valid bits in flops, so that a reset clears them
-  logic [1:0]  valid_clk;
-  logic [63:0] rule_valid_0;
-  logic [63:0] rule_valid_1;
-  logic [1:0]  valid_bit;
+  logic [1:0] valid_bit;
 
-  cls_clock_gate u_valid_0_gate (
-    .clk         (clk),
-    .enable      (entry_write_enable[0] | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (valid_clk[0])
-  );
+  for (genvar way = 0; way < 2; way++) begin : g_valid
+    logic        valid_clk;
+    logic [63:0] rule_valid;
 
-  cls_clock_gate u_valid_1_gate (
-    .clk         (clk),
-    .enable      (entry_write_enable[1] | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (valid_clk[1])
-  );
+    cls_clock_gate u_valid_gate (
+      .clk         (clk),
+      .enable      (entry_write_enable[way] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (valid_clk)
+    );
 
-  always_ff @(posedge valid_clk[0]) begin
-    if (!rst_n)
-      rule_valid_0 <= 64'd0;
-    else
-      rule_valid_0[entry_address[0]] <= cfg_data[27];
-  end
+    always_ff @(posedge valid_clk) begin
+      if (!rst_n)
+        rule_valid <= 64'd0;
+      else
+        rule_valid[entry_address[way]] <= cfg_data[27];
+    end
 
-  always_ff @(posedge valid_clk[1]) begin
-    if (!rst_n)
-      rule_valid_1 <= 64'd0;
-    else
-      rule_valid_1[entry_address[1]] <= cfg_data[27];
+    always_ff @(posedge clk) begin
+      if (phase == 3'd3)
+        valid_bit[way] <= rule_valid[entry_address[way]];
+    end
   end
 
   // Compare one key row a cycle in phases 4 to 7
@@ -163,10 +156,6 @@ module cls_exact_match
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 3'd3) begin
-      valid_bit[0] <= rule_valid_0[entry_address[0]];
-      valid_bit[1] <= rule_valid_1[entry_address[1]];
-    end
     if (phase == 3'd4)
       match <= row_equal;
     else

@@ -2,15 +2,15 @@
 module cls_result
   import cls_pkg::*;
 (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               scan_en,
-  input  logic [2:0]         phase,
-  input  logic [2:0]         slice_number,
-  input  logic [3:0]         result_ready,
-  input  outcome_t [3:0]     outcome,
-  output logic               res_valid,
-  output logic [63:0]        res_data
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
+  input  logic [2:0]     phase,
+  input  logic [2:0]     slice_number,
+  input  logic [3:0]     result_ready,
+  input  outcome_t [3:0] outcome,
+  output logic           res_valid,
+  output logic [63:0]    res_data
 );
 
   // Take the word of the unit that is ready, which is unit u in phase u

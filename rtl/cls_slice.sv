@@ -169,12 +169,12 @@ module cls_slice
   );
 
   // Program memory and crossbar
-  logic [3:0]       fetch_request;
-  logic [3:0][7:0]  fetch_address;
-  logic [63:0]      program_data;
-  logic [3:0]       read_request;
-  logic [3:0][4:0]  read_slot;
-  logic [31:0]      field_data;
+  logic [3:0]      fetch_request;
+  logic [3:0][7:0] fetch_address;
+  logic [63:0]     program_data;
+  logic [3:0]      read_request;
+  logic [3:0][4:0] read_slot;
+  logic [31:0]     field_data;
 
   cls_program_memory u_program_memory (
     .clk           (core_clk),
@@ -200,8 +200,8 @@ module cls_slice
   );
 
   // Processing units
-  logic [3:0]           result_ready;
-  outcome_t [3:0]       outcome;
+  logic [3:0]     result_ready;
+  outcome_t [3:0] outcome;
 
   cls_pu #(
     .UNIT (2'd0)
