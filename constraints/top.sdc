@@ -14,15 +14,19 @@ source [file join [file dirname [info script]] common.sdc]
 
 # APB crossings
 # The APB command and response words are held in registers that change only while the
-# four-phase request and acknowledge, each behind a cls_sync, are both low. Bound their
-# wires to one core period and leave hold out, because capture never meets a change.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
+# four-phase request and acknowledge, each behind a cls_sync, are both low. Bound the
+# wires between the two clocks' registers to one core period and leave hold out,
+# because capture never meets a change. Ports are left out: scan_en is timed against
+# both clocks in shift mode, and no other port reaches the other clock's registers.
+set pclk_registers [all_registers -clock pclk]
+set core_registers [all_registers -clock core_clk]
+set_max_delay 1000 -ignore_clock_latency -from $pclk_registers -to [get_clocks core_clk]
 # Hold does not apply to the held pclk words and the request synchronizer.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+set_false_path -hold -from $pclk_registers -to [get_clocks core_clk]
 # The same bound applies to the response words and the acknowledge in the other direction.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
+set_max_delay 1000 -ignore_clock_latency -from $core_registers -to [get_clocks pclk]
 # Hold does not apply to the held core words and the acknowledge synchronizer.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
+set_false_path -hold -from $core_registers -to [get_clocks pclk]
 
 # Budgets from the mean register clock arrival
 source /opt/signoff/sdc.tcl
