@@ -53,6 +53,7 @@
     "top": "cls_top_tb",
     "files": [
       "model/cls_model_pkg.sv",
+      "model/cls_top_model_pkg.sv",
       "tb/cls_top_tb.sv"
     ],
     "inc": [],
