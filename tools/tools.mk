@@ -81,8 +81,9 @@ $(TOP_SYNTH_DIR)/cls_top.v: $(TOP_RTL) constraints/top_func.sdc constraints/top.
 	@grep -h "FLOW-040" $(@D)/synth.log
 
 # Cell counts against the plan's estimates
+# A trial netlist is counted with TOP_NETLIST=$(BUILD)/top/synth-counters-N/cls_top.v.
 SLICE_NETLIST ?= $(BUILD)/slice/synth/cls_slice.v
-TOP_NETLIST ?= $(TOP_SYNTH_DIR)/cls_top.v
+TOP_NETLIST ?= $(BUILD)/top/synth/cls_top.v
 cells:
 	@$(PYTHON) scripts/count_cells.py --liberty $(SS_CELL_LIBS) --macro-liberty $(MACRO_LIBS) \
 	  --level slice:cls_slice:$(SLICE_NETLIST):22000 --level top:cls_top:$(TOP_NETLIST):13000
