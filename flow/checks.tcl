@@ -56,14 +56,46 @@ proc record_empty_query {command code result operation} {
   unset ::sdc_query_busy
 }
 
-# Fail on endpoints without a timing check, unclocked registers and loops
-proc check_constrained {report} {
+# Fail on endpoints without a timing check, unclocked registers and loops.
+# Objects that match a pattern of the exempt list are counted and left out.
+proc check_constrained {report {exempt {}}} {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
   set stream [open $report]
-  set text [string trim [read $stream]]
+  set lines [split [string trim [read $stream]] "\n"]
   close $stream
-  if {$text ne ""} {
-    puts $text
+  set gaps {}
+  set left_out 0
+  foreach line $lines {
+    set object [string trim $line]
+    if {$object eq ""} {
+      continue
+    }
+    if {![string match " *" $line]} {
+      set heading $object
+      continue
+    }
+    set matched 0
+    foreach pattern $exempt {
+      if {[string match $pattern $object]} {
+        set matched 1
+      }
+    }
+    if {$matched} {
+      incr left_out
+    } else {
+      lappend gaps "$heading $object"
+    }
+  }
+  if {[llength $lines] > 0 && [llength $gaps] == 0 && $left_out == 0} {
+    lappend gaps [join $lines]
+  }
+  if {$left_out > 0} {
+    puts "Left out $left_out objects that match $exempt"
+  }
+  foreach gap $gaps {
+    puts $gap
+  }
+  if {[llength $gaps] > 0} {
     error "constraints leave gaps, see $report"
   }
   puts "No unconstrained endpoint, unclocked register or loop"

@@ -16,3 +16,63 @@ proc read_placed {libs db sdc} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }
+
+# Bits of a bus, lowest first
+proc bus_bits {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+# Place a row or column of pins along an edge, alternating two layers, each pin on its layer's track
+proc place_pin_line {pins layers edge start step} {
+  set tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
+  lassign [die_size] width height
+  set position $start
+  set index 0
+  foreach pin $pins {
+    set layer [lindex $layers [expr {$index % 2}]]
+    lassign [dict get $tracks $layer] offset pitch
+    set on_track [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]
+    switch $edge {
+      west {set location [list 0 $on_track]}
+      east {set location [list $width $on_track]}
+      south {set location [list $on_track 0]}
+      north {set location [list $on_track $height]}
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+    set position [expr {$position + $step}]
+    incr index
+  }
+}
+
+# Fail if any port is left without a pin
+proc require_pins_placed {} {
+  set missing {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] == "NONE"} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "pins left unplaced: $missing"
+  }
+}
+
+# Supply nets, rails on M1 and M2, and straps on M5 and M6 for the standard cells
+proc define_core_grid {pin_layer} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  set_voltage_domain -name CORE -power VDD -ground VSS
+  define_pdn_grid -name core -voltage_domains CORE -pins $pin_layer
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+}

@@ -25,7 +25,37 @@ $(call flow_results,$(1),$(2))/$(3).odb: $(call flow_results,$(1),$(2))/$(4).odb
 	@$$(call flow_make,$(1),$(2)) $(6)
 endef
 
-FLOW_CHECKS = flow/checks.tcl
+# Netlist and a constraint file that sources the project's own, so that its relative sources resolve:
+# level, revision, netlist, constraints, other inputs of the first step
+define flow_inputs
+$(call flow_results,$(1),$(2))/1_2_yosys.v: $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(call flow_results,$(1),$(2))/1_2_yosys.sdc: $(4)
+	@mkdir -p $$(@D)
+	echo "source $(abspath $(4))" > $$@
+
+$(call flow_results,$(1),$(2))/1_synth.odb: $(call flow_results,$(1),$(2))/1_2_yosys.v \
+    $(call flow_results,$(1),$(2))/1_2_yosys.sdc $(5)
+	@$$(call flow_make,$(1),$(2)) do-1_synth
+endef
+
+# Placed layout, netlist and timing report: level, revision, design, extra timing libraries
+define flow_placed
+$(BUILD)/$(1)/place/$(3).def $(BUILD)/$(1)/place/$(3).v $(BUILD)/$(1)/place/$(3).odb &: \
+    $(call flow_results,$(1),$(2))/3_place.odb flow/export.tcl
+	@mkdir -p $(BUILD)/$(1)/place
+	cp $(call flow_results,$(1),$(2))/3_place.odb $(BUILD)/$(1)/place/$(3).odb
+	$$(call flow_script,flow/export.tcl,$(BUILD)/$(1)/place/export.log, \
+	  EXPORT_DB=$(call flow_results,$(1),$(2))/3_place.odb EXPORT_DEF=$(BUILD)/$(1)/place/$(3).def \
+	  EXPORT_VERILOG=$(BUILD)/$(1)/place/$(3).v)
+
+$(BUILD)/$(1)/place/timing.rpt: $(call flow_results,$(1),$(2))/3_place.odb flow/report_paths.tcl flow/common.tcl
+	$$(call flow_timing,$(1),$(call flow_results,$(1),$(2))/3_place.odb,$(call flow_results,$(1),$(2))/3_place.sdc,$$@,$(4))
+endef
+
+FLOW_CHECKS = flow/checks.tcl flow/common.tcl
 
 # Run a script in the layout tool: script, log, environment
 define flow_script
@@ -66,23 +96,12 @@ $(SLICE_OUTLINE): $(SLICE_NETLIST) flow/slice/outline.tcl
 	  || { tail -n 20 $(@D)/outline.log; exit 1; }
 	@tail -n 1 $(@D)/outline.log
 
-# Netlist and a constraint file that sources the project's own, so that its relative sources resolve
-$(SLICE_A)/1_2_yosys.v: $(SLICE_NETLIST)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(SLICE_A)/1_2_yosys.sdc: $(SLICE_SDC)
-	@mkdir -p $(@D)
-	echo "source $(abspath $(SLICE_SDC))" > $@
-
-$(SLICE_A)/1_synth.odb: $(SLICE_A)/1_2_yosys.v $(SLICE_A)/1_2_yosys.sdc $(SLICE_OUTLINE)
-	@$(call flow_make,slice,a) do-1_synth
-
-$(eval $(call flow_stage,slice,a,2_1_floorplan,1_synth,$(SLICE_OUTLINE) flow/slice/config.mk \
-  flow/slice/floorplan.tcl flow/slice/pins.tcl flow/scan_swap.tcl $(FLOW_CHECKS),do-2_1_floorplan))
+$(eval $(call flow_inputs,slice,a,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_OUTLINE)))
+$(eval $(call flow_stage,slice,a,2_1_floorplan,1_synth,$(SLICE_OUTLINE) flow/common.mk flow/slice/config.mk \
+  flow/floorplan.tcl flow/slice/pins.tcl flow/scan_swap.tcl $(FLOW_CHECKS),do-2_1_floorplan))
 $(eval $(call flow_stage,slice,a,2_2_floorplan_macro,2_1_floorplan,flow/slice/macros.tcl \
   flow/slice/blockages.tcl $(FLOW_CHECKS),do-2_2_floorplan_macro))
-$(eval $(call flow_stage,slice,a,2_3_floorplan_tapcell,2_2_floorplan_macro,flow/slice/taps.tcl,do-2_3_floorplan_tapcell))
+$(eval $(call flow_stage,slice,a,2_3_floorplan_tapcell,2_2_floorplan_macro,flow/taps.tcl,do-2_3_floorplan_tapcell))
 $(eval $(call flow_stage,slice,a,2_floorplan,2_3_floorplan_tapcell,flow/slice/pdn.tcl flow/grid_check.tcl \
   $(FLOW_CHECKS),do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call flow_stage,slice,a,3_3_place_gp,2_floorplan,,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
@@ -95,14 +114,7 @@ ci-place-slice: $(SLICE_A)/3_place.odb
 SLICE_PLACE = $(BUILD)/slice/place
 place-slice: $(SLICE_PLACE)/cls_slice.def $(SLICE_PLACE)/timing.rpt
 
-$(SLICE_PLACE)/cls_slice.def $(SLICE_PLACE)/cls_slice.v $(SLICE_PLACE)/cls_slice.odb &: $(SLICE_A)/3_place.odb flow/export.tcl
-	@mkdir -p $(SLICE_PLACE)
-	cp $(SLICE_A)/3_place.odb $(SLICE_PLACE)/cls_slice.odb
-	$(call flow_script,flow/export.tcl,$(SLICE_PLACE)/export.log,EXPORT_DB=$(SLICE_A)/3_place.odb \
-	  EXPORT_DEF=$(SLICE_PLACE)/cls_slice.def EXPORT_VERILOG=$(SLICE_PLACE)/cls_slice.v)
-
-$(SLICE_PLACE)/timing.rpt: $(SLICE_A)/3_place.odb flow/report_paths.tcl
-	$(call flow_timing,slice,$(SLICE_A)/3_place.odb,$(SLICE_A)/3_place.sdc,$@)
+$(eval $(call flow_placed,slice,a,cls_slice))
 
 # Abstract and timing views, one corner a session, without the driving cells of the slow library
 SLICE_VIEWS = $(BUILD)/slice/views
@@ -127,3 +139,46 @@ $(SLICE_VIEWS)/cls_slice_ff.lib: $(SLICE_VIEWS)/cls_slice.sdc flow/slice/views.t
 SLICE_LEFS = $(TECH_LEF) $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 doc/images/slice_placed.png: $(SLICE_PLACE)/cls_slice.def flow/image.tcl
 	$(call flow_image,$<,$(SLICE_LEFS),$@,600)
+
+# Top
+TOP_NETLIST ?= $(BUILD)/top/synth/cls_top.v
+TOP_SDC ?= constraints/top_flow.sdc
+TOP_A = $(call flow_results,top,a)
+TOP_OUTLINE = $(BUILD)/top/outline.mk
+SLICE_VIEW_FILES = $(SLICE_VIEWS)/cls_slice.lef $(SLICE_VIEWS)/cls_slice_ss.lib $(SLICE_VIEWS)/cls_slice_ff.lib
+FLOW_VARS_top = TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_OUTLINE=$(abspath $(TOP_OUTLINE)) \
+  FLOW_SDC=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
+
+.PHONY: place-top floorplan-top
+
+# Size the outline from the slice abstract
+$(TOP_OUTLINE): $(SLICE_VIEWS)/cls_slice.lef flow/top/outline.tcl flow/top/config.mk
+	@mkdir -p $(@D)
+	@echo "flow: top outline"
+	@SLICE_LEF=$< SLICE_CHANNEL=$$(sed -n 's/^export SLICE_CHANNEL = //p' flow/top/config.mk) OUTLINE=$@ \
+	  PLATFORM_DIR=$(FLOW_PLATFORM_DIR) $(PNR_EXE) -exit -threads $(FLOW_THREADS) flow/top/outline.tcl \
+	  > $(@D)/outline.log 2>&1 || { tail -n 20 $(@D)/outline.log; exit 1; }
+	@tail -n 1 $(@D)/outline.log
+
+$(eval $(call flow_inputs,top,a,$(TOP_NETLIST),$(TOP_SDC),$(TOP_OUTLINE) $(SLICE_VIEW_FILES)))
+$(eval $(call flow_stage,top,a,2_1_floorplan,1_synth,$(TOP_OUTLINE) flow/common.mk flow/top/config.mk flow/top/layer_rc.tcl \
+  flow/floorplan.tcl flow/top/pins.tcl flow/scan_swap.tcl $(FLOW_CHECKS),do-2_1_floorplan))
+$(eval $(call flow_stage,top,a,2_2_floorplan_macro,2_1_floorplan,flow/top/macros.tcl \
+  flow/top/blockages.tcl $(FLOW_CHECKS),do-2_2_floorplan_macro))
+$(eval $(call flow_stage,top,a,2_3_floorplan_tapcell,2_2_floorplan_macro,flow/taps.tcl,do-2_3_floorplan_tapcell))
+$(eval $(call flow_stage,top,a,2_floorplan,2_3_floorplan_tapcell,flow/top/pdn.tcl flow/grid_check.tcl \
+  $(FLOW_CHECKS),do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call flow_stage,top,a,3_3_place_gp,2_floorplan,flow/top/place.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call flow_stage,top,a,3_place,3_3_place_gp,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+
+floorplan-top: $(TOP_A)/2_floorplan.odb
+place-top: $(BUILD)/top/place/cls_top.def $(BUILD)/top/place/timing.rpt
+
+$(eval $(call flow_placed,top,a,cls_top,$(SLICE_VIEWS)/cls_slice_ss.lib))
+
+# Picture of the placed top
+doc/images/top_placed.png: $(BUILD)/top/place/cls_top.def flow/image.tcl
+	$(call flow_image,$<,$(SLICE_LEFS) $(SLICE_VIEWS)/cls_slice.lef,$@,300)
+
+.PHONY: place
+place: place-slice views-slice place-top

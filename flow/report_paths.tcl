@@ -63,7 +63,8 @@ proc out {line} {
 
 # Worst paths of one class
 proc report_class {name count args} {
-  set ends [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 {*}$args]
+  set ends [lrange [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
+    -sort_by_slack {*}$args] 0 [expr {$count - 1}]]
   if {[llength $ends] == 0} {
     out [format "%-28s %9s" $name "no path"]
     return
@@ -77,6 +78,26 @@ proc report_class {name count args} {
 
 out "Setup timing at placement, slow corner, placement parasitics ($::env(REPORT_LEVEL))"
 out [format "WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+  out [format "  path group %s: worst slack %.1f ps, %s -> %s" [$path_end path_group_name] \
+    [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \
+    [get_full_name [get_property $path_end endpoint]]]
+}
+
+# Worst path that does not start at scan_en, which the flow's constraints time at the full
+# core clock against both clocks, unlike the functional and shift modes
+set other_starts $register_clocks
+foreach port [all_inputs] {
+  if {[get_full_name $port] ne "scan_en"} {
+    lappend other_starts $port
+  }
+}
+if {[llength $macros] > 0} {
+  lappend other_starts {*}$macro_cells
+}
+set worst [lindex [find_timing_paths -path_delay max -from $other_starts -group_path_count 1 -sort_by_slack] 0]
+out [format "Without scan_en: worst slack %.1f ps, %s -> %s" [get_property $worst slack] \
+  [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 out ""
 out [format "%-28s %9s %6s %8s  %s" class "slack ps" depth "wire um" "startpoint -> endpoint"]
 report_class "input to register" 3 -from [all_inputs] -to $register_data

@@ -1,4 +1,4 @@
-# Slice taps and end caps
+# Taps and end caps
 
 tapcell \
   -distance 25 \

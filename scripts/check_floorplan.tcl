@@ -28,15 +28,21 @@ proc um {value} {
   expr {$value / $::microns}
 }
 
-# Flow settings, read from the layout settings file
+# Flow settings, read from the layout settings files; the last one that sets a name wins
 proc setting {name} {
-  set stream [open $::env(CHECK_CONFIG)]
-  set text [read $stream]
-  close $stream
-  if {![regexp -line "^export $name *= *(\\S+)" $text -> value]} {
+  set found {}
+  foreach file $::env(CHECK_CONFIG) {
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    if {[regexp -line "^export $name *= *(\\S+)" $text -> value]} {
+      set found $value
+    }
+  }
+  if {$found eq ""} {
     error "$name is not set in $::env(CHECK_CONFIG)"
   }
-  return $value
+  return $found
 }
 
 # Macros by role

@@ -8,6 +8,6 @@ CHECK_SLICE_DEF ?= $(BUILD)/slice/place/cls_slice.def
 check-floorplan: $(CHECK_SLICE_DEF)
 	@echo "check: floorplan and scan of $(CHECK_SLICE_DEF)"
 	@CHECK_DEF=$(CHECK_SLICE_DEF) CHECK_LEFS="$(SLICE_LEFS)" CHECK_LIBS="$(SS_CELL_LIBS) $(MACRO_LIBS)" \
-	  CHECK_CONFIG=flow/slice/config.mk openroad -exit -no_splash -threads $(FLOW_THREADS) \
+	  CHECK_CONFIG="flow/common.mk flow/slice/config.mk" openroad -exit -no_splash -threads $(FLOW_THREADS) \
 	  scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|Floorplan check)|Error' $(BUILD)/check_floorplan.log; exit $$status

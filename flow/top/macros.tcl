@@ -1,0 +1,25 @@
+# Top slice placement
+
+source $::env(FLOW_HOOKS)/common.tcl
+set block [ord::get_db_block]
+set slice_height [expr {[[[ord::get_db] findMaster cls_slice] getHeight] / 1000.0}]
+set pitch [expr {$slice_height + $::env(SLICE_CHANNEL)}]
+
+# Slice 0 on the south edge, slice 5 on the north, all unturned so that their pins line up
+for {set index 0} {$index < 6} {incr index} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "cls_slice" && [string match *u_slice_$index [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one slice matching *u_slice_$index, found [llength $found]"
+  }
+  set y [expr {$index * $pitch}]
+  puts [format "Placing slice %d (%s) at 0 %.3f" $index [[lindex $found 0] getName] $y]
+  place_macro -macro_name [[lindex $found 0] getName] -location [list 0 $y] -orientation R0 -exact
+}
+
+source $::env(FLOW_HOOKS)/checks.tcl
+check_macros

@@ -1,0 +1,59 @@
+# Top pin placement
+
+source $::env(FLOW_HOOKS)/common.tcl
+lassign [die_size] width height
+set slice [[ord::get_db] findMaster cls_slice]
+set slice_width [expr {[$slice getWidth] / 1000.0}]
+set slice_height [expr {[$slice getHeight] / 1000.0}]
+set pitch [expr {$slice_height + $::env(SLICE_CHANNEL)}]
+
+# Pins sit on tracks already, so the placer only pulls each to the edge
+suppress_message PPL 70
+
+# Layer and centre of a slice pin
+proc slice_pin {slice name} {
+  set shape [lindex [[lindex [[$slice findMTerm $name] getMPins] 0] getGeometry] 0]
+  list [[$shape getTechLayer] getName] \
+    [expr {([$shape xMin] + [$shape xMax]) / 2000.0}] [expr {([$shape yMin] + [$shape yMax]) / 2000.0}]
+}
+
+# West edge: each slice's header pins level with its own
+for {set index 0} {$index < 6} {incr index} {
+  set pins [list "hdr_valid\[$index\]" hdr_valid]
+  for {set bit 0} {$bit < 128} {incr bit} {
+    lappend pins "hdr_data\[[expr {128 * $index + $bit}]\]" "hdr_data\[$bit\]"
+  }
+  foreach {pin slice_name} $pins {
+    lassign [slice_pin $slice $slice_name] layer x y
+    place_pin -pin_name $pin -layer $layer -location [list 0 [expr {$index * $pitch + $y}]] \
+      -force_to_die_boundary
+  }
+}
+
+# East edge: clock at mid-height, reset above it, results below
+set east_step 0.40
+set middle [expr {$height / 2}]
+place_pin_line core_clk {M4 M6} east $middle 0
+place_pin_line core_rst_n {M6 M4} east [expr {$middle + $east_step}] 0
+place_pin_line [concat res_valid [bus_bits res_data 64]] {M6 M4} east \
+  [expr {$middle - $east_step}] [expr {-$east_step}]
+
+# South and north edges: inside revision B's outline, which ends 5% of the slice width further west
+set revision_b_east [expr {$width - 0.05 * $slice_width}]
+set window [list [expr {$slice_width + 1.0}] [expr {$revision_b_east - 1.0}]]
+proc spread {pins layers edge window} {
+  lassign $window low high
+  place_pin_line $pins $layers $edge $low [expr {($high - $low) / ([llength $pins] - 1)}]
+}
+
+set apb_pins [concat pclk apb_presetn apb_psel apb_penable apb_pwrite [bus_bits apb_paddr 16] \
+  [bus_bits apb_pwdata 32] [bus_bits apb_prdata 32] apb_pready apb_pslverr]
+spread $apb_pins {M5 M7} south $window
+
+set scan_pins scan_en
+for {set chain 0} {$chain < 52} {incr chain} {
+  lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+spread $scan_pins {M5 M7} north $window
+
+require_pins_placed
