@@ -57,6 +57,19 @@ endef
 
 FLOW_CHECKS = flow/checks.tcl flow/common.tcl
 
+# Floorplan and placement stages: level, revision, floorplan inputs, placement hooks
+define flow_stages
+$(call flow_stage,$(1),$(2),2_1_floorplan,1_synth,$(3) flow/common.mk flow/$(1)/config.mk flow/floorplan.tcl \
+  flow/$(1)/pins.tcl flow/scan_swap.tcl $(FLOW_CHECKS),do-2_1_floorplan)
+$(call flow_stage,$(1),$(2),2_2_floorplan_macro,2_1_floorplan,flow/$(1)/macros.tcl flow/$(1)/blockages.tcl \
+  $(FLOW_CHECKS),do-2_2_floorplan_macro)
+$(call flow_stage,$(1),$(2),2_3_floorplan_tapcell,2_2_floorplan_macro,flow/taps.tcl,do-2_3_floorplan_tapcell)
+$(call flow_stage,$(1),$(2),2_floorplan,2_3_floorplan_tapcell,flow/$(1)/pdn.tcl flow/grid_check.tcl $(FLOW_CHECKS),\
+  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+$(call flow_stage,$(1),$(2),3_3_place_gp,2_floorplan,$(4),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+$(call flow_stage,$(1),$(2),3_place,3_3_place_gp,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+endef
+
 # Run a script in the layout tool: script, log, environment
 define flow_script
 	@$(3) $(PNR_EXE) -exit -threads $(FLOW_THREADS) $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
@@ -97,15 +110,7 @@ $(SLICE_OUTLINE): $(SLICE_NETLIST) flow/slice/outline.tcl
 	@tail -n 1 $(@D)/outline.log
 
 $(eval $(call flow_inputs,slice,a,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_OUTLINE)))
-$(eval $(call flow_stage,slice,a,2_1_floorplan,1_synth,$(SLICE_OUTLINE) flow/common.mk flow/slice/config.mk \
-  flow/floorplan.tcl flow/slice/pins.tcl flow/scan_swap.tcl $(FLOW_CHECKS),do-2_1_floorplan))
-$(eval $(call flow_stage,slice,a,2_2_floorplan_macro,2_1_floorplan,flow/slice/macros.tcl \
-  flow/slice/blockages.tcl $(FLOW_CHECKS),do-2_2_floorplan_macro))
-$(eval $(call flow_stage,slice,a,2_3_floorplan_tapcell,2_2_floorplan_macro,flow/taps.tcl,do-2_3_floorplan_tapcell))
-$(eval $(call flow_stage,slice,a,2_floorplan,2_3_floorplan_tapcell,flow/slice/pdn.tcl flow/grid_check.tcl \
-  $(FLOW_CHECKS),do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call flow_stage,slice,a,3_3_place_gp,2_floorplan,,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
-$(eval $(call flow_stage,slice,a,3_place,3_3_place_gp,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call flow_stages,slice,a,$(SLICE_OUTLINE)))
 
 floorplan-slice: $(SLICE_A)/2_floorplan.odb
 ci-place-slice: $(SLICE_A)/3_place.odb
@@ -161,15 +166,7 @@ $(TOP_OUTLINE): $(SLICE_VIEWS)/cls_slice.lef flow/top/outline.tcl flow/top/confi
 	@tail -n 1 $(@D)/outline.log
 
 $(eval $(call flow_inputs,top,a,$(TOP_NETLIST),$(TOP_SDC),$(TOP_OUTLINE) $(SLICE_VIEW_FILES)))
-$(eval $(call flow_stage,top,a,2_1_floorplan,1_synth,$(TOP_OUTLINE) flow/common.mk flow/top/config.mk flow/top/layer_rc.tcl \
-  flow/floorplan.tcl flow/top/pins.tcl flow/scan_swap.tcl $(FLOW_CHECKS),do-2_1_floorplan))
-$(eval $(call flow_stage,top,a,2_2_floorplan_macro,2_1_floorplan,flow/top/macros.tcl \
-  flow/top/blockages.tcl $(FLOW_CHECKS),do-2_2_floorplan_macro))
-$(eval $(call flow_stage,top,a,2_3_floorplan_tapcell,2_2_floorplan_macro,flow/taps.tcl,do-2_3_floorplan_tapcell))
-$(eval $(call flow_stage,top,a,2_floorplan,2_3_floorplan_tapcell,flow/top/pdn.tcl flow/grid_check.tcl \
-  $(FLOW_CHECKS),do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call flow_stage,top,a,3_3_place_gp,2_floorplan,flow/top/place.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
-$(eval $(call flow_stage,top,a,3_place,3_3_place_gp,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call flow_stages,top,a,$(TOP_OUTLINE) flow/top/layer_rc.tcl,flow/top/place.tcl))
 
 floorplan-top: $(TOP_A)/2_floorplan.odb
 place-top: $(BUILD)/top/place/cls_top.def $(BUILD)/top/place/timing.rpt
