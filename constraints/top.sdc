@@ -13,13 +13,13 @@ if {$scan_mode eq "func"} {
 source [file join [file dirname [info script]] common.sdc]
 
 # APB crossings
+set pclk_registers [all_registers -clock pclk]
+set core_registers [all_registers -clock core_clk]
 # The APB command and response words are held in registers that change only while the
 # four-phase request and acknowledge, each behind a cls_sync, are both low. Bound the
 # wires between the two clocks' registers to one core period and leave hold out,
 # because capture never meets a change. Ports are left out: scan_en is timed against
 # both clocks in shift mode, and no other port reaches the other clock's registers.
-set pclk_registers [all_registers -clock pclk]
-set core_registers [all_registers -clock core_clk]
 set_max_delay 1000 -ignore_clock_latency -from $pclk_registers -to [get_clocks core_clk]
 # Hold does not apply to the held pclk words and the request synchronizer.
 set_false_path -hold -from $pclk_registers -to [get_clocks core_clk]
