@@ -143,7 +143,7 @@ $(SLICE_VIEWS)/cls_slice_ff.lib: $(SLICE_VIEWS)/cls_slice.sdc flow/slice/views.t
 # Picture of the placed slice
 SLICE_LEFS = $(TECH_LEF) $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 doc/images/slice_placed.png: $(SLICE_PLACE)/cls_slice.def flow/image.tcl
-	$(call flow_image,$<,$(SLICE_LEFS),$@,600)
+	$(call flow_image,$<,$(SLICE_LEFS),$@,500)
 
 # Top
 TOP_NETLIST ?= $(BUILD)/top/synth/cls_top.v

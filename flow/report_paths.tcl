@@ -77,7 +77,8 @@ proc report_class {name count args} {
 }
 
 out "Setup timing at placement, slow corner, placement parasitics ($::env(REPORT_LEVEL))"
-out [format "WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
+out [format "WNS %.1f ps, TNS %.1f ps, worst hold slack %.1f ps (ideal clocks)" [worst_slack -max] \
+  [total_negative_slack -max] [worst_slack -min]]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
   out [format "  path group %s: worst slack %.1f ps, %s -> %s" [$path_end path_group_name] \
     [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \

@@ -1,0 +1,14 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
+slice-a-01,detailed placement (failed),,,,0.0993,,1322.1,50.4
+slice-a-02,detailed placement,137.2,0.0,,0.0994,,,50.0
+slice-a-03,detailed placement,96.6,0.0,,0.0993,,,50.0
+slice-a-04,detailed placement,115.7,0.0,,0.0985,,,
+slice-a-05,detailed placement,143.1,0.0,19.0,0.0997,,1304.5,50.0
+top-a-01,detailed placement,-515.5,-85831.9,,0.0993,,,
+top-a-02,detailed placement,-482.5,-80605.3,20.6,0.0988,,2393.0,85.1
+check-sdc-unmatched,floorplan (failed as intended),,,,,,,
+check-sdc-unconstrained,floorplan (failed as intended),,,,,,,
+check-macro-turned,macro placement (failed as intended),,,,,,,
+check-macro-overlap,macro placement (failed as intended),,,,,,,
+check-grid-open,power grid (failed as intended),,,,,,,
+check-floorplan-turned,floorplan check (failed as intended),,,,,,,
