@@ -13,7 +13,7 @@ check-sdc-unconstrained    layout constraints without the east output delays    
 check-macro-turned         entry way 0 placed R90                                       macro placement
 check-macro-overlap        bank channel of -4 um, so bank 1 overlaps bank 0             macro placement
 check-grid-open            power grid without the macro grid                            power grid
-check-floorplan-turned     placed DEF with key way 1 turned to W (R90)                  ``make check-floorplan``
+check-floorplan-turned     placed DEF with key way 1 turned from S to W (R90)                  ``make check-floorplan``
 =========================  ===========================================================  ======================
 
 The messages::
@@ -33,8 +33,8 @@ The messages::
     [ERROR PSM-0069] Check connectivity failed on VDD.
 
     FAIL orientation K1: R90, never turned by 90 degrees
-    FAIL edge K1: 49.776 um from the south edge, 25.304 um from the north
-    Floorplan check: 3 items failed
+    FAIL channel K0-K1: 0.00 um before a pin edge (10 um)
+    Floorplan check: 2 items failed
 
 The overlap was caught by the macro placement command before the project's
 own macro check ran. The legality check of detailed placement failed for real
