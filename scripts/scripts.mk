@@ -1,7 +1,11 @@
 # Project checks
 
-.PHONY: check check-floorplan
+.PHONY: check check-floorplan ci
 check: check-floorplan
+
+# The slice's flow through placement, which stops on constraint gaps, illegal macros and open
+# supplies, then the floorplan check of its result
+ci: ci-place-slice check-floorplan
 
 # Floorplan and scan targets of the placed slice
 CHECK_SLICE_DEF ?= $(BUILD)/slice/place/cls_slice.def
