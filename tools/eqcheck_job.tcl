@@ -1,9 +1,8 @@
 # eqcheck job for one level
-#
-# Usage: tclsh tools/eqcheck_job.tcl WORK TOP NETLIST STAGES CLOCKS LIBERTY_FILES
-# WORK holds in/ref.v from gatesyn ref. The netlist and the stages are copied below
-# WORK, because eqcheck refuses inputs in its working folder and paths through links.
 
+# Read the arguments
+# The work folder holds in/ref.v from gatesyn ref. The netlist and the stages are copied
+# below it, because eqcheck refuses inputs in its working folder and paths through links.
 lassign $argv work top netlist stages clocks libraries
 set inputs [file join $work in]
 
