@@ -101,7 +101,7 @@ proc check_constrained {report {exempt {}}} {
   puts "No unconstrained endpoint, unclocked register or loop"
 }
 
-# Macros must be placed, fixed, unturned, inside the core and apart
+# Check that macros are placed, fixed, unturned, inside the core and apart
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -149,7 +149,7 @@ proc check_macros {} {
   puts "[llength $macros] macros placed legally"
 }
 
-# Every supply pin on a net, and each supply net a connected grid
+# Check the supply pins and the grid's connectivity
 proc check_supplies {} {
   set block [ord::get_db_block]
   set open 0

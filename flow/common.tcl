@@ -1,12 +1,12 @@
 # Shared procedures of the layout scripts
 
-# Die width and height in microns
+# Return the die size in microns
 proc die_size {} {
   set die [[ord::get_db_block] getDieArea]
   list [expr {[$die xMax] / 1000.0}] [expr {[$die yMax] / 1000.0}]
 }
 
-# A placed database with one corner's libraries, constraints and placement parasitics
+# Load a placed database with one corner's libraries, constraints and placement parasitics
 proc read_placed {libs db sdc} {
   foreach lib $libs {
     read_liberty $lib
@@ -17,7 +17,7 @@ proc read_placed {libs db sdc} {
   estimate_parasitics -placement
 }
 
-# Bits of a bus, lowest first
+# List the bits of a bus, lowest first
 proc bus_bits {name width} {
   set bits {}
   for {set i 0} {$i < $width} {incr i} {
@@ -61,7 +61,7 @@ proc require_pins_placed {} {
   }
 }
 
-# Supply nets, rails on M1 and M2, and straps on M5 and M6 for the standard cells
+# Define the supply nets, M1 and M2 rails and M5 and M6 straps of the standard cells
 proc define_core_grid {pin_layer} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground

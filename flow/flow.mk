@@ -5,10 +5,10 @@ SLICE_NETLIST ?= $(BUILD)/slice/synth/cls_slice.v
 SLICE_SDC ?= constraints/slice_flow.sdc
 FLOW_PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-# Dont-use list of the platform without its scan flops, so that repair may size them
+# Free the scan flops from the platform's dont-use list, so that repair may size them
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-# Results of a level ($1) and revision ($2)
+# Find the results of a level ($1) and revision ($2)
 flow_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/$(2)
 
 # Run steps of the flow for a level ($1) and revision ($2)
@@ -18,15 +18,15 @@ flow_make = $(if $(PNR_EXE),,$(error PNR_EXE is not set))$(MAKE) --no-print-dire
   OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1 \
   $(FLOW_VARS_$(1))
 
-# One stage: level, revision, stage, previous stage, hooks, flow steps
+# Run one stage: level, revision, stage, previous stage, hooks, flow steps
 define flow_stage
 $(call flow_results,$(1),$(2))/$(3).odb: $(call flow_results,$(1),$(2))/$(4).odb $(5)
 	@echo "flow: $(1) $(2), $(3)"
 	@$$(call flow_make,$(1),$(2)) $(6)
 endef
 
-# Netlist and a constraint file that sources the project's own, so that its relative sources resolve:
-# level, revision, netlist, constraints, other inputs of the first step
+# Copy the netlist and write a constraint file that sources the project's own, so that its relative
+# sources resolve: level, revision, netlist, constraints, other inputs of the first step
 define flow_inputs
 $(call flow_results,$(1),$(2))/1_2_yosys.v: $(3)
 	@mkdir -p $$(@D)
@@ -41,7 +41,7 @@ $(call flow_results,$(1),$(2))/1_synth.odb: $(call flow_results,$(1),$(2))/1_2_y
 	@$$(call flow_make,$(1),$(2)) do-1_synth
 endef
 
-# Placed layout, netlist and timing report: level, revision, design, extra timing libraries
+# Export the placed layout, netlist and timing report: level, revision, design, extra timing libraries
 define flow_placed
 $(BUILD)/$(1)/place/$(3).def $(BUILD)/$(1)/place/$(3).v $(BUILD)/$(1)/place/$(3).odb &: \
     $(call flow_results,$(1),$(2))/3_place.odb flow/export.tcl
@@ -57,7 +57,7 @@ endef
 
 FLOW_CHECKS = flow/checks.tcl flow/common.tcl
 
-# Floorplan and placement stages: level, revision, floorplan inputs, placement hooks
+# Chain the floorplan and placement stages: level, revision, floorplan inputs, placement hooks
 define flow_stages
 $(call flow_stage,$(1),$(2),2_1_floorplan,1_synth,$(3) flow/common.mk flow/$(1)/config.mk flow/floorplan.tcl \
   flow/$(1)/pins.tcl flow/scan_swap.tcl $(FLOW_CHECKS),do-2_1_floorplan)
@@ -75,7 +75,7 @@ define flow_script
 	@$(3) $(PNR_EXE) -exit -threads $(FLOW_THREADS) $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
 endef
 
-# Placed timing at the slow corner: level, database, constraints, report, extra libraries
+# Report placed timing at the slow corner: level, database, constraints, report, extra libraries
 define flow_timing
 	@echo "flow: $(1) timing at placement"
 	$(call flow_script,flow/report_paths.tcl,$(4:.rpt=.log),REPORT_LEVEL=$(1) REPORT_DB=$(2) REPORT_SDC=$(3) \
@@ -83,7 +83,7 @@ define flow_timing
 	@head -n 2 $(4)
 endef
 
-# Layout picture by the open viewer: DEF, LEFs, picture, width in pixels
+# Draw a layout picture with the open viewer: DEF, LEFs, picture, width in pixels
 define flow_image
 	@mkdir -p $(dir $(3))
 	@IMAGE_DEF=$(1) IMAGE_LEFS="$(2)" IMAGE_PNG=$(abspath $(3)) IMAGE_WIDTH=$(4) QT_QPA_PLATFORM=offscreen \
@@ -115,13 +115,13 @@ $(eval $(call flow_stages,slice,a,$(SLICE_OUTLINE)))
 floorplan-slice: $(SLICE_A)/2_floorplan.odb
 ci-place-slice: $(SLICE_A)/3_place.odb
 
-# Placed slice for the next steps
+# Place the slice
 SLICE_PLACE = $(BUILD)/slice/place
 place-slice: $(SLICE_PLACE)/cls_slice.def $(SLICE_PLACE)/timing.rpt
 
 $(eval $(call flow_placed,slice,a,cls_slice))
 
-# Abstract and timing views, one corner a session, without the driving cells of the slow library
+# Write the abstract and timing views, one corner a session, without the slow library's driving cells
 SLICE_VIEWS = $(BUILD)/slice/views
 views-slice: $(SLICE_VIEWS)/cls_slice.lef $(SLICE_VIEWS)/cls_slice_ss.lib $(SLICE_VIEWS)/cls_slice_ff.lib
 
@@ -140,7 +140,7 @@ $(SLICE_VIEWS)/cls_slice_ff.lib: $(SLICE_VIEWS)/cls_slice.sdc flow/slice/views.t
 	$(call flow_script,flow/slice/views.tcl,$(SLICE_VIEWS)/ff.log,VIEW_DB=$(SLICE_A)/3_place.odb \
 	  VIEW_SDC=$< VIEW_LIBS="$(FF_CELL_LIBS) $(MACRO_LIBS)" VIEW_LIB=$@ PLATFORM_DIR=$(FLOW_PLATFORM_DIR))
 
-# Picture of the placed slice
+# Draw the placed slice
 SLICE_LEFS = $(TECH_LEF) $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 doc/images/slice_placed.png: $(SLICE_PLACE)/cls_slice.def flow/image.tcl
 	$(call flow_image,$<,$(SLICE_LEFS),$@,500)
@@ -173,7 +173,7 @@ place-top: $(BUILD)/top/place/cls_top.def $(BUILD)/top/place/timing.rpt
 
 $(eval $(call flow_placed,top,a,cls_top,$(SLICE_VIEWS)/cls_slice_ss.lib))
 
-# Picture of the placed top
+# Draw the placed top
 doc/images/top_placed.png: $(BUILD)/top/place/cls_top.def flow/image.tcl
 	$(call flow_image,$<,$(SLICE_LEFS) $(SLICE_VIEWS)/cls_slice.lef,$@,300)
 

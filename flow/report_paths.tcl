@@ -3,9 +3,9 @@
 source [file join [file dirname [info script]] common.tcl]
 read_placed $::env(REPORT_LIBS) $::env(REPORT_DB) $::env(REPORT_SDC)
 
+# Sort the cells into macros and registers
 set block [ord::get_db_block]
 set macros {}
-set macro_names {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros [$inst getName]
@@ -22,7 +22,7 @@ set register_clocks [get_pins -of_objects $registers -filter "is_clock == 1"]
 set register_data [get_pins -of_objects $registers -filter "direction == input && is_clock == 0"]
 set macro_inputs [get_pins -of_objects $macro_cells -filter "direction == input"]
 
-# Location of a pin or port in microns
+# Find a pin or port in microns
 proc pin_xy {pin} {
   lassign [sta::sta_to_db_pin $pin] iterm bterm
   if {$iterm ne "NULL" && $iterm ne ""} {
@@ -35,7 +35,8 @@ proc pin_xy {pin} {
   list [expr {$x / 1000.0}] [expr {$y / 1000.0}]
 }
 
-# Cells on the path and the wire from each driver to the next load, driver to load in Manhattan distance
+# Count a path's cells and wire.
+# Wire is the Manhattan distance from each driver to the next load on the path.
 proc path_shape {path_end} {
   set depth 0
   set wire 0.0
@@ -61,7 +62,7 @@ proc out {line} {
   puts $::report $line
 }
 
-# Worst paths of one class
+# Report the worst paths of one class
 proc report_class {name count args} {
   set ends [lrange [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
     -sort_by_slack {*}$args] 0 [expr {$count - 1}]]
@@ -85,8 +86,9 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1 -endpoin
     [get_full_name [get_property $path_end endpoint]]]
 }
 
-# Worst path that does not start at scan_en, which the flow's constraints time at the full
-# core clock against both clocks, unlike the functional and shift modes
+# Report the worst path not from scan_en.
+# The flow's constraints time scan_en at the full core clock against both clocks, unlike the
+# functional and shift modes.
 set other_starts $register_clocks
 foreach port [all_inputs] {
   if {[get_full_name $port] ne "scan_en"} {
@@ -110,7 +112,7 @@ if {[llength $macros] > 0} {
   report_class "macro to macro" 3 -from $macro_cells -to $macro_inputs
 }
 
-# Instruction loop of the slice: program data to the bank read address, bank data to the field registers
+# Report the slice's instruction loop
 if {$::env(REPORT_LEVEL) eq "slice"} {
   set program [get_cells -filter "ref_name == fakeram_256x64" *u_program_memory*u_macro]
   set banks [get_cells -filter "ref_name == fakeregfile_128x64" *u_bank_*u_macro]

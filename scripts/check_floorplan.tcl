@@ -1,5 +1,6 @@
 # Floorplan and scan check of the placed slice
 
+# Read the placed slice
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }
@@ -14,6 +15,7 @@ set microns 1000.0
 set width [expr {[$die dx] / $microns}]
 set height [expr {[$die dy] / $microns}]
 
+# Print and count each item
 set failures 0
 proc item {passed name detail} {
   if {$passed} {
@@ -28,7 +30,7 @@ proc um {value} {
   expr {$value / $::microns}
 }
 
-# Flow settings, read from the layout settings files; the last one that sets a name wins
+# Read a flow setting from the settings files, where the last one that sets it wins
 proc setting {name} {
   set found {}
   foreach file $::env(CHECK_CONFIG) {
@@ -45,7 +47,7 @@ proc setting {name} {
   return $found
 }
 
-# Macros by role
+# Find the macros by role
 set roles {
   E0 fakeram7_64x28 *u_entry_0.u_macro
   E1 fakeram7_64x28 *u_entry_1.u_macro
@@ -71,7 +73,7 @@ foreach {role master pattern} $roles {
   }
 }
 
-# Utilization: cells, taps and macros over the core
+# Check utilization (cells, taps and macros over the core) and aspect
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -83,7 +85,7 @@ item [expr {$utilization >= 45.0 && $utilization <= 55.0}] utilization \
 set aspect [expr {$width / $height}]
 item [expr {$aspect >= 1.4 && $aspect <= 1.6}] "aspect ratio" [format "%.2f to 1 (1.4 to 1.6)" $aspect]
 
-# Orientation and edge of each macro
+# Check each macro's orientation and edge
 set flush 0.05
 dict for {role inst} $macros {
   set box [$inst getBBox]
@@ -95,7 +97,7 @@ dict for {role inst} $macros {
     [format "%.3f um from the south edge, %.3f um from the north" $south $north]
 }
 
-# Pin edges: west in R0 and MX, east in MY and R180
+# Tell a macro's pin edge, west in R0 and MX, east in MY and R180
 proc pin_edge {inst} {
   if {[$inst getOrient] in {MY R180}} {
     return east
@@ -103,7 +105,8 @@ proc pin_edge {inst} {
   return west
 }
 
-# Facing macro edges: pin edges across 10 um or more, pinless ones abutting, 14 um apart or blocked
+# Check facing macro edges.
+# A pin edge needs 10 um, pinless ones must abut, stand 14 um apart or be blocked.
 proc blocked {x0 y0 x1 y1} {
   foreach blockage [[ord::get_db_block] getBlockages] {
     set box [$blockage getBBox]
@@ -157,7 +160,7 @@ dict for {south_role south} $macros {
   }
 }
 
-# Program memory faces bank 2 across the unit band
+# Check that the program memory faces bank 2
 if {[dict exists $macros PM] && [dict exists $macros B2]} {
   set program [dict get $macros PM]
   set bank [dict get $macros B2]
@@ -166,7 +169,7 @@ if {[dict exists $macros PM] && [dict exists $macros B2]} {
     "program memory faces bank 2" [format "pins %s and %s, %.2f um apart" [pin_edge $program] [pin_edge $bank] $gap]
 }
 
-# No macro in the east strip that revision B gives up
+# Keep revision B's east strip free of macros
 set east_strip 12.0
 set east_most 0
 dict for {role inst} $macros {
@@ -175,7 +178,7 @@ dict for {role inst} $macros {
 item [expr {[um [expr {[$core xMax] - $east_most}]] >= $east_strip}] "east strip" \
   [format "%.2f um free of macros (%.1f um)" [um [expr {[$core xMax] - $east_most}]] $east_strip]
 
-# Pins: layers, sides, and the clock in the middle of the east edge
+# Check pin layers and sides, and the clock in the middle of the east edge
 set entry_low 0
 set entry_high $height
 if {[dict exists $macros E0] && [dict exists $macros E1]} {
@@ -214,7 +217,7 @@ item [expr {[llength $misplaced] == 0}] "pin sides" \
   "[llength $misplaced] pins off their edge (hdr_* west between the entry memories, others east) [lrange $misplaced 0 4]"
 item [expr {abs($clock_y - $height / 2) <= 2.0}] "clock pin" [format "core_clk at y %.2f, middle %.2f" $clock_y [expr {$height / 2}]]
 
-# Routing layers of the flow, and no supply shape above M6
+# Check the flow's routing layers and the grid's top layer
 set top_layer [setting MAX_ROUTING_LAYER]
 item [expr {[setting MIN_ROUTING_LAYER] in {M1 M2} && $top_layer eq "M6"}] "routing layers" \
   "signals from [setting MIN_ROUTING_LAYER] to $top_layer (M1 to M6)"
@@ -230,7 +233,7 @@ foreach net [$block getNets] {
 }
 item [expr {$high_shapes == 0}] "grid layers" "$high_shapes supply shapes above M6"
 
-# Scan: every flop a scan flop, clock gates kept
+# Check scan flops and clock gates
 set flops 0
 set scan_flops 0
 set gates 0
@@ -247,7 +250,8 @@ foreach inst [$block getInsts] {
 item [expr {$flops == 0 && $scan_flops > 0}] "scan flops" "$scan_flops scan flops, $flops others"
 item [expr {$gates > 0}] "clock gates" "$gates clock gates"
 
-# Loop macros: no read-data pin farther than 100 um from a register that it reaches
+# Check the loop's wires.
+# No read-data pin may lie farther than 100 um from a register that it reaches.
 set reach 100.0
 foreach role {PM B0 B1 B2 B3} {
   if {![dict exists $macros $role]} {

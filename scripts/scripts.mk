@@ -7,7 +7,7 @@ check: check-floorplan
 # supplies, then the floorplan check of its result
 ci: ci-place-slice check-floorplan
 
-# Floorplan and scan targets of the placed slice
+# Check the placed slice against the floorplan and scan targets
 CHECK_SLICE_DEF ?= $(BUILD)/slice/place/cls_slice.def
 check-floorplan: $(CHECK_SLICE_DEF)
 	@echo "check: floorplan and scan of $(CHECK_SLICE_DEF)"

@@ -1,5 +1,6 @@
 # Slice placement blockages
 
+# Collect the macros
 set block [ord::get_db_block]
 set macros {}
 foreach inst [$block getInsts] {
@@ -8,7 +9,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Macro pins lie on the west edge in R0 and MX, on the east edge in MY and R180
+# Tell whether a macro's pins face east, as in MY and R180
 proc pins_east {inst} {
   expr {[$inst getOrient] in {MY R180}}
 }
@@ -26,7 +27,7 @@ foreach first $macros {
     set a [$first getBBox]
     set b [$second getBBox]
 
-    # Gap east of the first macro
+    # Check the gap east of the first macro
     set gap [expr {[$b xMin] - [$a xMax]}]
     set low [expr {max([$a yMin], [$b yMin])}]
     set high [expr {min([$a yMax], [$b yMax])}]
@@ -36,7 +37,7 @@ foreach first $macros {
       incr blocked
     }
 
-    # Gap north of the first macro
+    # Check the gap north of it
     set gap [expr {[$b yMin] - [$a yMax]}]
     set low [expr {max([$a xMin], [$b xMin])}]
     set high [expr {min([$a xMax], [$b xMax])}]

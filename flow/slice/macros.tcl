@@ -3,6 +3,7 @@
 source $::env(FLOW_HOOKS)/common.tcl
 lassign [die_size] width height
 
+# Find exactly one macro by master and instance path
 proc find_macro {master pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -16,17 +17,20 @@ proc find_macro {master pattern} {
   return [lindex $found 0]
 }
 
+# Return a master's width and height in microns
 proc macro_size {master} {
   set master [[ord::get_db] findMaster $master]
   list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]
 }
 
+# Read the macro sizes
 lassign [macro_size fakeram7_64x28] entry_width entry_height
 lassign [macro_size fakeram_256x64] key_width key_height
 lassign [macro_size fakeregfile_128x64] bank_width bank_height
 
-# Columns, west to east. The key memories sit side by side on the south edge, since two of
-# them (84 um) do not fit one above the other in the outline. The west banks lie above way 1.
+# Set the columns, west to east.
+# The key memories sit side by side on the south edge, since two of them (84 um) do not fit one
+# above the other in the outline. The west banks lie above way 1.
 set ingress_channel 11.4
 set key_channel 10.0
 set bank_channel 10.0
@@ -44,9 +48,9 @@ if {$key_height + $bank_height > $height} {
   error "the banks do not fit above the key memories"
 }
 
-# Pins face the logic that uses them, read data toward the middle of the slice.
-# Way 0 faces the ingress band, way 1 and the banks face the units.
-# Macros on the south edge are mirrored in y (MX, R180) for that reason.
+# Turn each macro's pins toward its logic.
+# Way 0 faces the ingress band, way 1 and the banks face the units. Macros on the south edge are
+# mirrored in y (MX, R180), so that their read data lie toward the middle of the slice.
 set placements [list \
   E0 fakeram7_64x28 *u_entry_0.u_macro $entry_x south R180 \
   E1 fakeram7_64x28 *u_entry_1.u_macro $entry_x north MY \
@@ -59,6 +63,7 @@ set placements [list \
   B3 fakeregfile_128x64 *u_bank_3.u_macro $bank_east_x north R0 \
 ]
 
+# Place each macro flush with its edge
 foreach {role master pattern x edge orientation} $placements {
   set inst [find_macro $master $pattern]
   set macro_height [lindex [macro_size $master] 1]
@@ -71,5 +76,6 @@ foreach {role master pattern x edge orientation} $placements {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
+# Check the result
 source $::env(FLOW_HOOKS)/checks.tcl
 check_macros

@@ -2,10 +2,10 @@
 
 source $::env(FLOW_HOOKS)/common.tcl
 
-# Rails on M1 and M2, straps on M5 and M6, supply pins on M6
+# Add rails, straps and supply pins on M6
 define_core_grid M6
 
-# M5 straps over every macro, down to its M4 supply pins and up to the M6 straps.
+# Strap every macro on M5, down to its M4 supply pins and up to the M6 straps.
 # The halo is half the rows' halo, so that the core straps still reach the rail next to a macro.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -orient {R0 MX MY R180} -halo {0.5 0.5 0.5 0.5}

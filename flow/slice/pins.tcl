@@ -3,10 +3,10 @@
 source $::env(FLOW_HOOKS)/common.tcl
 lassign [die_size] width height
 
-# Pins sit on tracks already, so the placer only pulls each to the edge
+# Quiet the snap notes, since every pin sits on a track and only moves to the edge
 suppress_message PPL 70
 
-# West edge: header beats between the entry memories
+# Place the header pins on the west edge, between the entry memories
 set entry_height 6.0
 set west_margin 3.0
 set west_pins [concat hdr_valid [bus_bits hdr_data 128]]
@@ -14,7 +14,7 @@ set west_low [expr {$entry_height + $west_margin}]
 set west_step [expr {($height - 2 * $west_low) / ([llength $west_pins] - 1)}]
 place_pin_line $west_pins {M4 M6} west $west_low $west_step
 
-# East edge: clock in the middle, outputs below it, writes and control above
+# Place the clock mid-east, outputs below it, writes and control above
 set east_step 0.40
 set middle [expr {$height / 2}]
 place_pin_line core_clk {M4 M6} east $middle 0

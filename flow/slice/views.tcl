@@ -3,8 +3,10 @@
 source [file join [file dirname [info script]] .. common.tcl]
 read_placed $::env(VIEW_LIBS) $::env(VIEW_DB) $::env(VIEW_SDC)
 
-# Clocks are ideal before the tree, and the model takes no source latency
+# Drop the source latency, since clocks are ideal before the tree
 set_clock_latency -source 0 [all_clocks]
+
+# Write the views
 write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] -cell_name cls_slice \
   $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {

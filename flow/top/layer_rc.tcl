@@ -2,7 +2,7 @@
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The platform gives M8 and M9 no resistance, which stops the grid's analysis.
-# Take the values of the extraction rules instead.
+# Give M8 and M9 the extraction rules' resistance.
+# The platform gives them none, which stops the grid's analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set slice_height [expr {[[[ord::get_db] findMaster cls_slice] getHeight] / 1000.0}]
 set pitch [expr {$slice_height + $::env(SLICE_CHANNEL)}]
 
-# Slice 0 on the south edge, slice 5 on the north, all unturned so that their pins line up
+# Stack slice 0 to 5 from south to north, unturned so that their pins line up
 for {set index 0} {$index < 6} {incr index} {
   set found {}
   foreach inst [$block getInsts] {
@@ -21,5 +21,6 @@ for {set index 0} {$index < 6} {incr index} {
   place_macro -macro_name [[lindex $found 0] getName] -location [list 0 $y] -orientation R0 -exact
 }
 
+# Check the result
 source $::env(FLOW_HOOKS)/checks.tcl
 check_macros

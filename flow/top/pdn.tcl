@@ -2,21 +2,21 @@
 
 source $::env(FLOW_HOOKS)/common.tcl
 
-# Rails and M5 and M6 straps for the strip's cells, supply pins on M9
+# Add rails and straps for the strip's cells, supply pins on M9
 define_core_grid M9
 
-# M7 straps over the whole top, and the M8 and M9 mesh
+# Add M7 straps over the whole top and the M8 and M9 mesh
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M7 M8}
 
-# Vias between M6 and M7 need a wider cut pitch than the default to meet the via spacing rule,
-# and those between M8 and M9 one that keeps the cuts inside the straps
+# Widen the cut pitch of the M6 to M7 and M8 to M9 vias.
+# The default M6 to M7 pitch breaks the via spacing rule, and the M8 to M9 one puts cuts outside the straps.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Slices: the M7 straps drop onto their M6 supply pins
+# Drop the M7 straps onto the slices' M6 supply pins
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells cls_slice \
   -orient {R0 MX MY R180} -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}

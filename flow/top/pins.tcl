@@ -7,17 +7,17 @@ set slice_width [expr {[$slice getWidth] / 1000.0}]
 set slice_height [expr {[$slice getHeight] / 1000.0}]
 set pitch [expr {$slice_height + $::env(SLICE_CHANNEL)}]
 
-# Pins sit on tracks already, so the placer only pulls each to the edge
+# Quiet the snap notes, since every pin sits on a track and only moves to the edge
 suppress_message PPL 70
 
-# Layer and centre of a slice pin
+# Find the layer and centre of a slice pin
 proc slice_pin {slice name} {
   set shape [lindex [[lindex [[$slice findMTerm $name] getMPins] 0] getGeometry] 0]
   list [[$shape getTechLayer] getName] \
     [expr {([$shape xMin] + [$shape xMax]) / 2000.0}] [expr {([$shape yMin] + [$shape yMax]) / 2000.0}]
 }
 
-# West edge: each slice's header pins level with its own
+# Place each slice's header pins on the west edge, level with its own
 for {set index 0} {$index < 6} {incr index} {
   set pins [list "hdr_valid\[$index\]" hdr_valid]
   for {set bit 0} {$bit < 128} {incr bit} {
@@ -30,7 +30,7 @@ for {set index 0} {$index < 6} {incr index} {
   }
 }
 
-# East edge: clock at mid-height, reset above it, results below
+# Place the clock at mid-height on the east, the reset above it and the results below
 set east_step 0.40
 set middle [expr {$height / 2}]
 place_pin_line core_clk {M4 M6} east $middle 0
@@ -38,7 +38,8 @@ place_pin_line core_rst_n {M6 M4} east [expr {$middle + $east_step}] 0
 place_pin_line [concat res_valid [bus_bits res_data 64]] {M6 M4} east \
   [expr {$middle - $east_step}] [expr {-$east_step}]
 
-# South and north edges: inside revision B's outline, which ends 5% of the slice width further west
+# Spread APB on the south and scan on the north edge inside revision B's outline.
+# That outline ends 5% of the slice width further west.
 set revision_b_east [expr {$width - 0.05 * $slice_width}]
 set window [list [expr {$slice_width + 1.0}] [expr {$revision_b_east - 1.0}]]
 proc spread {pins layers edge window} {
