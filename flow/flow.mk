@@ -123,7 +123,8 @@ $(eval $(call flow_placed,slice,a,cls_slice))
 
 # Write the abstract and timing views, one corner a session, without the slow library's driving cells
 SLICE_VIEWS = $(BUILD)/slice/views
-views-slice: $(SLICE_VIEWS)/cls_slice.lef $(SLICE_VIEWS)/cls_slice_ss.lib $(SLICE_VIEWS)/cls_slice_ff.lib
+views-slice: $(SLICE_VIEWS)/cls_slice.lef $(SLICE_VIEWS)/cls_slice_ss.lib $(SLICE_VIEWS)/cls_slice_ff.lib \
+  $(SLICE_VIEWS)/cls_slice_tt.lib
 
 $(SLICE_VIEWS)/cls_slice.sdc: $(SLICE_A)/3_place.odb
 	@mkdir -p $(@D)
@@ -135,10 +136,12 @@ $(SLICE_VIEWS)/cls_slice.lef $(SLICE_VIEWS)/cls_slice_ss.lib &: $(SLICE_VIEWS)/c
 	  VIEW_SDC=$< VIEW_LIBS="$(SS_CELL_LIBS) $(MACRO_LIBS)" VIEW_LIB=$(SLICE_VIEWS)/cls_slice_ss.lib \
 	  VIEW_LEF=$(SLICE_VIEWS)/cls_slice.lef PLATFORM_DIR=$(FLOW_PLATFORM_DIR))
 
-$(SLICE_VIEWS)/cls_slice_ff.lib: $(SLICE_VIEWS)/cls_slice.sdc flow/slice/views.tcl
-	@echo "flow: slice views, fast corner"
-	$(call flow_script,flow/slice/views.tcl,$(SLICE_VIEWS)/ff.log,VIEW_DB=$(SLICE_A)/3_place.odb \
-	  VIEW_SDC=$< VIEW_LIBS="$(FF_CELL_LIBS) $(MACRO_LIBS)" VIEW_LIB=$@ PLATFORM_DIR=$(FLOW_PLATFORM_DIR))
+# The typical view serves the top's power estimate
+$(SLICE_VIEWS)/cls_slice_ff.lib $(SLICE_VIEWS)/cls_slice_tt.lib: $(SLICE_VIEWS)/cls_slice_%.lib: \
+    $(SLICE_VIEWS)/cls_slice.sdc flow/slice/views.tcl
+	@echo "flow: slice views, $* corner"
+	$(call flow_script,flow/slice/views.tcl,$(SLICE_VIEWS)/$*.log,VIEW_DB=$(SLICE_A)/3_place.odb \
+	  VIEW_SDC=$< VIEW_LIBS="$($(shell echo $* | tr a-z A-Z)_CELL_LIBS) $(MACRO_LIBS)" VIEW_LIB=$@ PLATFORM_DIR=$(FLOW_PLATFORM_DIR))
 
 # Draw the placed slice
 SLICE_LEFS = $(TECH_LEF) $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)

@@ -43,3 +43,8 @@ read addresses from the ingress band, through 7 to 11 cells and up to 157 um of
 wire, and a copy of that register beside the units would shorten it.
 
 Hold at this stage is 19.0 ps with ideal clocks, at the slow corner only.
+
+``signoff run signoff/slice.toml --early build/slice/place/cls_slice.def``
+passes every group it runs (lock, placement with the tap rule on all 7,331
+cells, exceptions, constrained, sdc) and ends SIGNOFF PARTIAL, as an early run
+must.

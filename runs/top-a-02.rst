@@ -26,3 +26,7 @@ example a multicycle or a bound on ``scan_en`` alone, with a written reason.
 Not run here: hold at the fast corner, the clock tree, and the scan chains,
 which are not stitched yet. The 48 top scan outputs of the slices' chains have
 no path until then and are left out of the flow's check by name.
+
+``signoff run signoff/top.toml --early build/top/place/cls_top.def`` passes
+lock, placement (taps on all 16,472 cells), exceptions, constrained and sdc,
+and notes the same 48 scan pins without a driver.
