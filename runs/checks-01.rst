@@ -29,7 +29,6 @@ The messages::
 
     [ERROR MPL-0041] Couldn't place u_header_buffer.u_bank_1.u_macro. Found overlap with other macros: u_header_buffer.u_bank_0.u_macro.
 
-    [WARNING PSM-9098] Cut off from the main part of net VDD: 9 part(s) with 0 cell and 9 block pins.
     [ERROR PSM-0069] Check connectivity failed on VDD.
 
     FAIL orientation K1: R90, never turned by 90 degrees

@@ -11,11 +11,10 @@ way 1 turned by 180 degrees with its pins on the east, the two abutting on
 their pinless edges. Banks 0 and 1 went above way 1. Gaps under 14 um between
 pinless edges got hard placement blockages.
 
-Detailed placement stopped on taps under those blockages::
+Detailed placement stopped on ten taps under those blockages::
 
     [WARNING DPL-0004] Placed in rows check failed (10).
      TAP_TAPCELL_ROW_160_2007
-    [WARNING DPL-9532] 10 of them are fixed and lie under a placement blockage, first TAP_TAPCELL_ROW_160_2007.
     [ERROR DPL-0033] detailed placement checks failed during check placement.
 
 The rows that cross the 4.3 um gap between way 1 and the banks above it, and
