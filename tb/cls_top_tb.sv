@@ -1,0 +1,1315 @@
+// Classifier top testbench
+
+// Header sources, APB requests and random choices. These live in a class so
+// that each is compiled once rather than at every call.
+typedef enum int {SOURCE_IDLE, SOURCE_FULL, SOURCE_RANDOM} source_mode_e;
+typedef enum int {REQUEST_ACCESS, REQUEST_CFG, REQUEST_RESET} request_kind_e;
+
+typedef struct {
+  request_kind_e kind;
+  bit write;
+  logic [15:0] address;
+  logic [31:0] data;
+  bit checked;
+  int slice;
+  logic [11:0] cfg_address;
+  logic [63:0] cfg_data;
+} apb_request_t;
+
+class cls_top_stimulus;
+
+  // Repeatable random numbers, apart from the simulator's own
+  longint unsigned random_state;
+
+  // Header sources, one for each slice
+  source_mode_e source_mode[cls_top_model_pkg::NUM_SLICES];
+  int header_percent[cls_top_model_pkg::NUM_SLICES];
+  int short_percent[cls_top_model_pkg::NUM_SLICES];
+  int stray_percent[cls_top_model_pkg::NUM_SLICES];
+  int hit_percent[cls_top_model_pkg::NUM_SLICES];
+  bit beat_in_last_reset_cycle;
+  int beat_index[cls_top_model_pkg::NUM_SLICES];
+  int header_length[cls_top_model_pkg::NUM_SLICES];
+  logic [1023:0] current_header[cls_top_model_pkg::NUM_SLICES];
+
+  // Keys that hit, the mask each slice applies, and field values near bounds
+  logic [255:0] hit_keys[cls_top_model_pkg::NUM_SLICES][$];
+  logic [255:0] key_mask[cls_top_model_pkg::NUM_SLICES];
+  logic [31:0] field_values[cls_top_model_pkg::NUM_SLICES][32][$];
+  bit index_used[cls_top_model_pkg::NUM_SLICES][2][64];
+
+  // APB requests in order
+  apb_request_t requests[$];
+  int posted;
+
+  function new(string test_name, int seed);
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+    foreach (test_name[i])
+      random_state = (random_state ^ 64'(test_name[i])) * 64'h0000_0100_0000_01B3;
+    void'(random32());
+    beat_in_last_reset_cycle = 0;
+    posted = 0;
+    for (int slice = 0; slice < cls_top_model_pkg::NUM_SLICES; slice++) begin
+      key_mask[slice] = '1;
+      beat_index[slice] = 0;
+      set_source(slice, SOURCE_IDLE, 0, 0);
+    end
+  endfunction
+
+  function logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  function int random_below(int limit);
+    return int'(random32() % 32'(limit));
+  endfunction
+
+  function bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function logic [255:0] random_key();
+    logic [255:0] key;
+    for (int word = 0; word < 8; word++)
+      key[32 * word +: 32] = random32();
+    return key;
+  endfunction
+
+  function void set_source(int slice, source_mode_e mode, int headers, int hits, int shorts = 0,
+                           int strays = 0);
+    source_mode[slice] = mode;
+    header_percent[slice] = headers;
+    hit_percent[slice] = hits;
+    short_percent[slice] = shorts;
+    stray_percent[slice] = strays;
+  endfunction
+
+  function void set_all_sources(source_mode_e mode, int headers, int hits, int shorts = 0,
+                                int strays = 0);
+    for (int slice = 0; slice < cls_top_model_pkg::NUM_SLICES; slice++)
+      set_source(slice, mode, headers, hits, shorts, strays);
+  endfunction
+
+  function logic [1023:0] make_header(int slice);
+    logic [1023:0] header;
+    logic [255:0] key;
+    int size;
+    for (int word = 0; word < 32; word++)
+      header[32 * word +: 32] = random32();
+
+    // Key of a rule, with random bits where the mask clears them
+    if (hit_keys[slice].size() > 0 && chance(hit_percent[slice])) begin
+      key = hit_keys[slice][random_below(hit_keys[slice].size())];
+      header[255:0] = (key & key_mask[slice]) | (header[255:0] & ~key_mask[slice]);
+    end
+
+    // Fields on and beside the programs' bounds
+    for (int field = 8; field < 32; field++) begin
+      size = field_values[slice][field].size();
+      if (size > 0 && chance(80))
+        header[32 * field +: 32] = field_values[slice][field][random_below(size)];
+    end
+    return header;
+  endfunction
+
+  function bit wants_header(int slice);
+    case (source_mode[slice])
+      SOURCE_FULL: return 1;
+      SOURCE_RANDOM: return chance(header_percent[slice]);
+      default: return 0;
+    endcase
+  endfunction
+
+  // One slice's west port in the next cycle
+  function void next_beat(int slice, bit next_reset_n, longint next_cycle, bit last_reset_cycle,
+                          output bit valid, output logic [127:0] beat);
+    valid = 0;
+    for (int word = 0; word < 4; word++)
+      beat[32 * word +: 32] = random32();
+
+    if (!next_reset_n) begin
+      // The header extractor starts again with the core
+      beat_index[slice] = 0;
+      valid = beat_in_last_reset_cycle && last_reset_cycle;
+    end else if (beat_index[slice] > 0) begin
+      if (beat_index[slice] < header_length[slice]) begin
+        valid = 1;
+        beat = current_header[slice][128 * beat_index[slice] +: 128];
+        beat_index[slice]++;
+        if (beat_index[slice] == 8)
+          beat_index[slice] = 0;
+      end else
+        beat_index[slice] = 0;
+    end else if (next_cycle % 8 == longint'(slice) && wants_header(slice)) begin
+      current_header[slice] = make_header(slice);
+      header_length[slice] = chance(short_percent[slice]) ? 1 + random_below(7) : 8;
+      valid = 1;
+      beat = current_header[slice][127:0];
+      beat_index[slice] = 1;
+    end else if (source_mode[slice] != SOURCE_IDLE && chance(stray_percent[slice]))
+      valid = 1;
+  endfunction
+
+  function int post(request_kind_e kind, bit write, logic [15:0] address, logic [31:0] data,
+                    bit checked = 1);
+    requests.push_back('{kind, write, address, data, checked, 0, '0, '0});
+    posted++;
+    return posted;
+  endfunction
+
+  function int post_cfg(int slice, logic [11:0] address, logic [63:0] data);
+    requests.push_back('{REQUEST_CFG, 1, '0, '0, 1, slice, address, data});
+    posted++;
+    return posted;
+  endfunction
+
+  function logic [11:0] entry_address(int way, int index);
+    return 12'(cls_model_pkg::ADDR_ENTRY_WAY0 + 12'(64 * way + index));
+  endfunction
+
+  function logic [11:0] key_address(int way, int index, int row);
+    return 12'(cls_model_pkg::ADDR_KEY_WAY0 + 12'(256 * way + 4 * index + row));
+  endfunction
+
+  // A key whose index in the way is still free
+  function logic [255:0] free_key(int slice, int way);
+    logic [255:0] key;
+    do
+      key = random_key() & key_mask[slice];
+    while (index_used[slice][way][cls_model_pkg::cls_hash(way, key)]);
+    return key;
+  endfunction
+
+  // A key with the same index as another
+  function logic [255:0] twin_key(int slice, int way, logic [255:0] other);
+    logic [255:0] key;
+    do
+      key = random_key() & key_mask[slice];
+    while (cls_model_pkg::cls_hash(way, key) != cls_model_pkg::cls_hash(way, other));
+    return key;
+  endfunction
+
+  // Rule write in the safe order: entry invalid, key rows, entry valid
+  function int post_rule(int slice, int way, logic [255:0] key, logic [27:0] entry);
+    int index;
+    int ticket;
+    key &= key_mask[slice];
+    index = int'(cls_model_pkg::cls_hash(way, key));
+    index_used[slice][way][index] = 1;
+    ticket = post_cfg(slice, entry_address(way, index), {36'd0, 1'b0, entry[26:0]});
+    for (int row = 0; row < 4; row++)
+      ticket = post_cfg(slice, key_address(way, index, row), key[64 * row +: 64]);
+    ticket = post_cfg(slice, entry_address(way, index), {36'd0, 1'b1, entry[26:0]});
+    hit_keys[slice].push_back(key);
+    return ticket;
+  endfunction
+
+  function void note_field(int slice, int field, logic [31:0] value);
+    if (field >= 8 && field_values[slice][field].size() < 48)
+      field_values[slice][field].push_back(value);
+  endfunction
+
+  function logic [3:0] random_target(int index);
+    int pick;
+    pick = random_below(100);
+    if (pick < 50 && index < 7)
+      return 4'(index + 1 + random_below(7 - index));
+    if (pick < 70)
+      return 4'(9 + 2 * random_below(4));
+    if (pick < 85)
+      return 4'(8 + 2 * random_below(4));
+    return 4'(random_below(8));
+  endfunction
+
+  // Eight instructions; a straight program runs all eight and then ends
+  function int post_program(int slice, int number, bit straight);
+    logic [63:0] words[8];
+    for (int index = 0; index < 8; index++) begin
+      logic [4:0] field;
+      logic [3:0] when_true;
+      logic [3:0] when_false;
+      logic [31:0] low;
+      logic [15:0] span;
+      field = chance(85) ? 5'(8 + random_below(24)) : 5'(random_below(8));
+      if (straight) begin
+        when_true = (index == 7) ? 4'd9 : 4'(index + 1);
+        when_false = (index == 7) ? 4'd8 : 4'(index + 1);
+      end else begin
+        when_true = random_target(index);
+        when_false = random_target(index);
+      end
+      low = random32();
+      if (chance(50)) begin
+        case (random_below(4))
+          0: span = 16'h0000;
+          1: span = 16'hFFFF;
+          default: span = 16'(random32());
+        endcase
+        words[index] = cls_model_pkg::cls_range(field, when_true, when_false, span, low);
+        note_field(slice, int'(field), low - 1);
+        note_field(slice, int'(field), low);
+        note_field(slice, int'(field), low + 32'(span));
+        note_field(slice, int'(field), low + 32'(span) + 1);
+      end else begin
+        words[index] = cls_model_pkg::cls_compare(field, when_true, when_false,
+                                                  2'(random_below(4)), low);
+        note_field(slice, int'(field), low - 1);
+        note_field(slice, int'(field), low);
+        note_field(slice, int'(field), low + 1);
+      end
+    end
+    return post_words(slice, number, words);
+  endfunction
+
+  function int post_words(int slice, int number, logic [63:0] words[8]);
+    int ticket;
+    for (int index = 0; index < 8; index++)
+      ticket = post_cfg(slice, 12'(cls_model_pkg::ADDR_PROGRAM + 12'(8 * number + index)),
+                        words[index]);
+    return ticket;
+  endfunction
+endclass
+
+module cls_top_tb;
+  import cls_model_pkg::*;
+  import cls_top_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Design ports
+  logic core_clk = 0;
+  logic core_rst_n = 0;
+  logic [5:0] hdr_valid = '0;
+  logic [767:0] hdr_data = '0;
+  logic res_valid;
+  logic [63:0] res_data;
+  logic pclk = 0;
+  logic apb_presetn = 0;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [15:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 0;
+  logic [51:0] scan_in = '0;
+  logic [51:0] scan_out;
+
+  cls_top dut (.*);
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.111;
+  real pclk_ns = 10.0;
+  real pclk_phase_ns = 0.0;
+  real watchdog_us = 200.0;
+  int errors = 0;
+  cls_top_model model = new;
+  cls_top_stimulus stimulus;
+
+  function automatic void say(string message);
+    $display("[%s %0.1f ns] %s", test_name, $realtime, message);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL: [%0.1f ns, cycle %0d] %s", $realtime, model.tick_count, message);
+    if (errors >= 10) begin
+      $display("BENCH FAIL: stopping after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // Throughput window, in ticks
+  longint window_first = -1;
+  longint window_end = -1;
+  longint window_results = 0;
+
+  // Core reset requests, and the number of resets that have ended
+  int reset_cycles_left = 12;
+  int reset_ends = 0;
+
+  // Every core cycle: check what the design showed, then drive the next cycle
+  always @(posedge core_clk) begin
+    string message;
+    longint now;
+    bit next_reset_n;
+    longint next_cycle;
+    bit valid;
+    logic [127:0] beat;
+    now = model.tick_count;
+    if (res_valid && now >= window_first && now < window_end)
+      window_results++;
+    message = model.tick(core_rst_n, hdr_valid, hdr_data, res_valid, res_data);
+    if (message != "")
+      fail(message);
+
+    next_reset_n = reset_cycles_left == 0;
+    if (!next_reset_n)
+      reset_cycles_left--;
+    core_rst_n <= next_reset_n;
+    if (next_reset_n && model.in_reset)
+      reset_ends++;
+    next_cycle = model.in_reset ? 0 : model.cycle + 1;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      stimulus.next_beat(slice, next_reset_n, next_cycle, !next_reset_n && reset_cycles_left == 0,
+                         valid, beat);
+      hdr_valid[slice] <= valid;
+      hdr_data[128 * slice +: 128] <= beat;
+    end
+  end
+
+  // The APB reset clears the slave's outputs in the next pclk cycle
+  logic apb_reset_seen = 0;
+  always @(posedge pclk) begin
+    if (apb_reset_seen && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0))
+      fail($sformatf("APB outputs not low after APB reset: PREADY %b PSLVERR %b PRDATA 0x%08h",
+                     apb_pready, apb_pslverr, apb_prdata));
+    apb_reset_seen = !apb_presetn;
+  end
+
+  // APB requester, serving the stimulus's requests in order
+  int apb_serving = 0;
+  int apb_setup_of = 0;
+  int apb_done = 0;
+  logic [31:0] apb_rdata;
+  bit apb_slverr;
+  int apb_cycles;
+  bit apb_cut;
+
+  task automatic wait_request(int ticket);
+    wait (apb_done >= ticket);
+  endtask
+
+  // One access from its setup phase to PREADY, or until the APB reset cuts it
+  task automatic serve_access(bit write, logic [15:0] address, logic [31:0] wdata, bit checked);
+    int waited;
+    string message;
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    apb_setup_of = apb_serving;
+    @(posedge pclk);
+    apb_penable <= 1;
+
+    // The slave first sees the access at the edge that ends its setup phase,
+    // so a core reset wholly before this edge does not overlap it
+    if (checked)
+      model.begin_access(address, write, wdata);
+
+    waited = 0;
+    apb_cut = 0;
+    forever begin
+      @(posedge pclk);
+      waited++;
+      if (!apb_presetn) begin
+        apb_cut = 1;
+        break;
+      end
+      if (apb_pready)
+        break;
+      if (waited > 300) begin
+        fail($sformatf("no PREADY for the access to offset 0x%04h", address));
+        $finish;
+      end
+    end
+    apb_psel <= 0;
+    apb_penable <= 0;
+    apb_cycles = waited;
+    apb_rdata = apb_prdata;
+    apb_slverr = apb_pslverr;
+
+    message = "";
+    if (apb_cut) begin
+      apb_rdata = 'x;
+      apb_slverr = 1;
+      if (checked)
+        message = model.cut_access();
+    end else begin
+      if (waited < 4)
+        fail($sformatf("access to offset 0x%04h ended %0d pclk cycles after its setup phase",
+                       address, waited));
+      if (checked) begin
+        if (model.access.started_in_reset && model.in_reset && waited > 12)
+          fail($sformatf("access to offset 0x%04h during core reset took %0d pclk cycles",
+                         address, waited));
+        message = model.end_access(apb_slverr, apb_rdata);
+      end
+    end
+    if (message != "")
+      fail(message);
+  endtask
+
+  // Requests follow each other without a gap, so an access can start in the
+  // same pclk cycle in which the APB reset is released
+  initial begin : apb_server
+    apb_request_t request;
+    wait (stimulus != null);
+    forever begin
+      @(posedge pclk);
+      while (stimulus.requests.size() > 0) begin
+        request = stimulus.requests.pop_front();
+        apb_serving = apb_done + 1;
+        case (request.kind)
+          REQUEST_ACCESS:
+            serve_access(request.write, request.address, request.data, request.checked);
+          REQUEST_CFG: begin
+            serve_access(1, REG_CFG_DATA_LO, request.cfg_data[31:0], 1);
+            if (request.cfg_data[63:32] !== model.cfg_data[63:32] || model.cfg_either[1])
+              serve_access(1, REG_CFG_DATA_HI, request.cfg_data[63:32], 1);
+            serve_access(1, REG_CFG_CMD, {17'd0, 3'(request.slice), request.cfg_address}, 1);
+          end
+          default: begin
+            apb_presetn <= 0;
+            repeat (request.data) @(posedge pclk);
+            apb_presetn <= 1;
+          end
+        endcase
+        apb_done++;
+      end
+    end
+  end
+
+  task automatic apb_access(bit write, logic [15:0] address, logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, input bit checked = 1);
+    wait_request(stimulus.post(REQUEST_ACCESS, write, address, wdata, checked));
+    rdata = apb_rdata;
+    slverr = apb_slverr;
+  endtask
+
+  task automatic apb_write(logic [15:0] address, logic [31:0] data);
+    wait_request(stimulus.post(REQUEST_ACCESS, 1, address, data));
+  endtask
+
+  task automatic apb_read(logic [15:0] address, output logic [31:0] data);
+    wait_request(stimulus.post(REQUEST_ACCESS, 0, address, '0));
+    data = apb_rdata;
+  endtask
+
+  task automatic apb_read_only(logic [15:0] address);
+    wait_request(stimulus.post(REQUEST_ACCESS, 0, address, '0));
+  endtask
+
+  // Configuration through CFG_DATA and CFG_CMD
+  task automatic cfg_write(int slice, logic [11:0] address, logic [63:0] data);
+    wait_request(stimulus.post_cfg(slice, address, data));
+  endtask
+
+  task automatic write_rule(int slice, int way, logic [255:0] key, logic [27:0] entry);
+    wait_request(stimulus.post_rule(slice, way, key, entry));
+  endtask
+
+  task automatic load_program(int slice, int number, bit straight);
+    wait_request(stimulus.post_program(slice, number, straight));
+  endtask
+
+  task automatic write_program(int slice, int number, logic [63:0] words[8]);
+    wait_request(stimulus.post_words(slice, number, words));
+  endtask
+
+  // Pause control through CTRL, waiting for STATUS
+  task automatic set_pause(logic [5:0] pause);
+    logic [31:0] status;
+    apb_write(REG_CTRL, {26'd0, pause});
+    for (int poll = 0; poll < 40; poll++) begin
+      apb_read(REG_STATUS, status);
+      if (status[5:0] === pause)
+        return;
+    end
+    fail($sformatf("STATUS did not reach 0x%02h", pause));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Core reset from the next core_clk edge on
+  function automatic void request_core_reset(int length);
+    reset_cycles_left = length;
+  endfunction
+
+  // Returns as cycle 0 after the next reset end begins
+  task automatic wait_reset_end(int ends_before);
+    wait (reset_ends > ends_before);
+  endtask
+
+  // Stop the sources and let every result out
+  task automatic drain();
+    stimulus.set_all_sources(SOURCE_IDLE, 0, 0);
+    for (int wait_count = 0; wait_count < 200 && !model.idle(); wait_count++)
+      @(posedge core_clk);
+    wait_cycles(16);
+    if (!model.idle())
+      fail("results still outstanding after the sources stopped");
+  endtask
+
+  // Number of action counters: a COUNT_LO access at k >= NUM_COUNTERS errs
+  task automatic probe_counters();
+    logic [31:0] data;
+    bit slverr;
+    int low;
+    int high;
+    apb_access(0, REG_COUNT + 16'(8 * (MIN_COUNTERS - 1)), '0, data, slverr, 0);
+    if (slverr)
+      fail($sformatf("counter %0d does not exist", MIN_COUNTERS - 1));
+    apb_access(0, REG_COUNT + 16'(8 * MAX_COUNTERS), '0, data, slverr, 0);
+    if (!slverr)
+      fail($sformatf("counter %0d answers", MAX_COUNTERS));
+    low = MIN_COUNTERS;
+    high = MAX_COUNTERS;
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      apb_access(0, REG_COUNT + 16'(8 * middle), '0, data, slverr, 0);
+      if (slverr)
+        high = middle;
+      else
+        low = middle + 1;
+    end
+    model.num_counters = low;
+    model.snapshot_known = 0;
+    say($sformatf("%0d action counters (default %0d)", low, DEFAULT_COUNTERS));
+  endtask
+
+  // Both resets from the start, then the counter probe
+  task automatic start_up(bit probe = 1);
+    repeat (3) @(posedge pclk);
+    apb_presetn <= 1;
+    wait_reset_end(0);
+    if (probe)
+      probe_counters();
+  endtask
+
+  task automatic read_counter(int k);
+    apb_read_only(REG_COUNT + 16'(8 * k));
+    apb_read_only(REG_COUNT + 16'(8 * k + 4));
+  endtask
+
+  task automatic read_counters(int list[$]);
+    foreach (list[i])
+      read_counter(list[i]);
+  endtask
+
+  task automatic read_offsets(logic [15:0] list[$]);
+    foreach (list[i])
+      apb_read_only(list[i]);
+  endtask
+
+  task automatic write_counter(int k, logic [39:0] value);
+    apb_write(REG_COUNT + 16'(8 * k), value[31:0]);
+    apb_write(REG_COUNT + 16'(8 * k + 4), {24'd0, value[39:32]});
+  endtask
+
+  task automatic check_framing_and_drops();
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      apb_read_only(REG_FRAMING + 16'(4 * slice));
+    apb_read_only(REG_DROPS);
+  endtask
+
+  function automatic logic [27:0] rule_entry(bit run, int program_number, int rule, int action);
+    return cls_entry(1, run, 5'(program_number), 13'(rule), 8'(action));
+  endfunction
+
+  task automatic test_workload();
+    int frames;
+    real rate;
+    stimulus.set_all_sources(SOURCE_FULL, 100, 0);
+    start_up();
+
+    // Headers in every slot since cycle 0 are all framed and classified
+    say("checking framing after full-rate traffic from cycle 0");
+    check_framing_and_drops();
+
+    say("loading eight-instruction programs into slices 1 and 4");
+    set_pause(6'b010010);
+    for (int slice = 1; slice < NUM_SLICES; slice += 3) begin
+      load_program(slice, 0, 1);
+      load_program(slice, 1, 1);
+      cfg_write(slice, ADDR_MISS_DEFAULT, {36'd0, rule_entry(1, 1, 13'h0777, 2 + slice)});
+      cfg_write(slice, ADDR_REJECT_ACTION, 64'(10 + slice));
+    end
+
+    say("writing rules in both ways");
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      bit programmed;
+      programmed = slice == 1 || slice == 4;
+      write_rule(slice, 0, stimulus.free_key(slice, 0), rule_entry(programmed, 0, 100 + slice, 20 + slice));
+      if (programmed)
+        write_rule(slice, 1, stimulus.free_key(slice, 1), rule_entry(1, 1, 200 + slice, 26 + slice));
+      stimulus.hit_percent[slice] = 75;
+    end
+    set_pause(6'b000000);
+
+    // Steady state over whole frames
+    wait_cycles(60);
+    while ((model.cycle + 1) % 8 != 0)
+      @(posedge core_clk);
+    frames = 320;
+    window_first = model.tick_count;
+    window_end = window_first + 8 * frames;
+    say($sformatf("measuring over %0d frames", frames));
+    wait_cycles(8 * frames + 2);
+    drain();
+
+    say("reading counters, framing and drops");
+    read_counters('{0, 3, 6, 11, 14, 20, 21, 22, 23, 24, 25, 27, 30});
+    check_framing_and_drops();
+
+    rate = 1000.0 * real'(window_results) / (8.0 * real'(frames) * period_ns);
+    $display("FIGURE mheaders_per_s %0.2f", rate);
+    $display("FIGURE latency_cycles %0d", model.latency_max);
+    $display("FIGURE latency_spread_cycles %0d", model.latency_max - model.latency_min);
+    if (window_results != 6 * frames)
+      fail($sformatf("%0d results in %0d frames, expected %0d", window_results, frames,
+                     6 * frames));
+  endtask
+
+  // Registers: reset values, access types, errors and the snapshot rule
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] time_before;
+    logic [255:0] key;
+    bit slverr;
+    int count;
+    int index;
+    logic [15:0] unmapped[$];
+    logic [31:0] patterns[$];
+    logic [11:0] paused_only[$];
+    int beyond[$];
+    stimulus.set_all_sources(SOURCE_RANDOM, 50, 0);
+    start_up(0);
+
+    say("reading every register after reset");
+    read_offsets('{REG_COUNT + 16'h4, REG_CTRL, REG_STATUS, REG_TIME, REG_DROPS, REG_CFG_DATA_LO,
+                   REG_CFG_DATA_HI});
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      apb_read_only(REG_FRAMING + 16'(4 * slice));
+
+    // Sweep every counter slot once
+    say("sweeping the counter slots");
+    count = -1;
+    for (int k = 0; k <= MAX_COUNTERS; k++) begin
+      apb_access(0, REG_COUNT + 16'(8 * k), '0, data, slverr, 0);
+      if (slverr && count < 0)
+        count = k;
+      if (!slverr && count >= 0)
+        fail($sformatf("counter %0d answers beyond the first missing one, %0d", k, count));
+    end
+    if (count < MIN_COUNTERS || count > MAX_COUNTERS)
+      fail($sformatf("%0d counters found", count));
+    model.num_counters = count;
+    model.snapshot_known = 0;
+    say($sformatf("%0d action counters (default %0d)", count, DEFAULT_COUNTERS));
+
+    say("read and write behaviour");
+    apb_write(REG_CTRL, 32'hFFFF_FFC0);
+    apb_read_only(REG_CTRL);
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'h0123_4567};
+    foreach (patterns[i]) begin
+      apb_write(REG_CFG_DATA_LO, patterns[i]);
+      apb_write(REG_CFG_DATA_HI, ~patterns[i]);
+      apb_read_only(REG_CFG_DATA_LO);
+      apb_read_only(REG_CFG_DATA_HI);
+    end
+    apb_write(REG_STATUS, 32'h0000_003F);
+    apb_read_only(REG_STATUS);
+    apb_read(REG_TIME, time_before);
+    apb_write(REG_TIME, 32'h0000_0000);
+    apb_read(REG_TIME, data);
+    if (data <= time_before)
+      fail($sformatf("TIME went from %0d to %0d", time_before, data));
+    apb_write(REG_DROPS, 32'hFFFF_FFFF);
+    apb_read_only(REG_DROPS);
+    apb_read_only(REG_CFG_CMD);
+
+    // A low-word read snapshots the high byte for every COUNT_HI
+    say("counter writes and the snapshot rule");
+    write_counter(3, 40'h5A_1234_5678);
+    write_counter(7, 40'hA5_0000_0001);
+    write_counter(count - 1, 40'h3C_DEAD_BEEF);
+    apb_write(REG_COUNT + 16'(8 * 3 + 4), 32'hFFFF_FF5A);
+    apb_read_only(REG_COUNT + 16'(8 * 3));
+    apb_read_only(REG_COUNT + 16'(8 * 7 + 4));
+    apb_read_only(REG_COUNT + 16'(8 * 7));
+    apb_read_only(REG_COUNT + 16'(8 * 3 + 4));
+    apb_write(REG_COUNT + 16'(8 * 3 + 4), 32'h0000_0011);
+    apb_read_only(REG_COUNT + 16'(8 * 3 + 4));
+    apb_read_only(REG_COUNT + 16'(8 * 3));
+    apb_read_only(REG_COUNT + 16'(8 * 0 + 4));
+    apb_write(REG_COUNT + 16'(8 * 7), 32'h8000_0000);
+    apb_read_only(REG_COUNT + 16'(8 * 3 + 4));
+    read_counter(7);
+    read_counter(count - 1);
+
+    say("counters at and above the counter count");
+    beyond = '{0, 1, MAX_COUNTERS - count};
+    foreach (beyond[i]) begin
+      int k;
+      k = count + beyond[i];
+      apb_write(REG_COUNT + 16'(8 * k), 32'hFFFF_FFFF);
+      apb_write(REG_COUNT + 16'(8 * k + 4), 32'hFFFF_FFFF);
+      apb_read_only(REG_COUNT + 16'(8 * k));
+      apb_read_only(REG_COUNT + 16'(8 * k + 4));
+    end
+    read_counter(count - 1);
+    read_counter(count - 16);
+
+    say("unmapped offsets");
+    unmapped = '{16'h0028, 16'h002C, 16'h003C, 16'h0040, 16'h0080, 16'h00FC,
+                 16'h0300, 16'h0304, 16'h0400, 16'h1000, 16'h4030, 16'h8000, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      apb_write(unmapped[i], 32'hFFFF_FFFF);
+      apb_read_only(unmapped[i]);
+    end
+    say("byte offsets that are not register offsets");
+    unmapped = '{16'h0002, 16'h0031, 16'h0101, 16'h0106};
+    foreach (unmapped[i]) begin
+      apb_write(unmapped[i], 32'hFFFF_FFFF);
+      apb_read_only(unmapped[i]);
+    end
+    apb_read_only(REG_CTRL);
+    apb_read_only(REG_CFG_DATA_LO);
+    apb_read_only(REG_CFG_DATA_HI);
+    read_counter(3);
+    read_counter(count - 1);
+
+    // Refused commands send nothing: the tables stay as they were
+    say("refused configuration commands");
+    key = stimulus.random_key();
+    index = cls_hash(0, key);
+    for (int slice = 0; slice < 2; slice++) begin
+      for (int row = 0; row < 4; row++)
+        cfg_write(slice, stimulus.key_address(0, index, row), key[64 * row +: 64]);
+      stimulus.hit_keys[slice].push_back(key);
+      stimulus.hit_percent[slice] = 50;
+    end
+    apb_write(REG_CFG_DATA_LO, {4'd0, rule_entry(0, 0, 13'h0AB, 7)});
+    apb_write(REG_CFG_DATA_HI, 32'd0);
+    apb_write(REG_CFG_CMD, {17'd0, 3'd6, stimulus.entry_address(0, index)});
+    apb_write(REG_CFG_CMD, {17'd0, 3'd7, stimulus.entry_address(0, index)});
+    apb_write(REG_CFG_DATA_LO, {4'd0, rule_entry(0, 0, 13'h123, 9)});
+    paused_only = '{ADDR_PROGRAM, ADDR_PROGRAM + 12'h0FF, ADDR_KEY_MASK, ADDR_MISS_DEFAULT,
+                    ADDR_REJECT_ACTION};
+    foreach (paused_only[i])
+      apb_write(REG_CFG_CMD, {17'd0, 3'd2, paused_only[i]});
+    wait_cycles(200);
+
+    // Command bits above the slice number are ignored
+    say("command with its upper bits set");
+    apb_write(REG_CFG_DATA_LO, {4'd0, rule_entry(0, 0, 13'h0CD, 11)});
+    apb_write(REG_CFG_CMD, {17'h1FFFF, 3'd1, stimulus.entry_address(0, index)});
+    wait_cycles(200);
+
+    say("pause and STATUS");
+    set_pause(6'b010101);
+    apb_read_only(REG_CTRL);
+    cfg_write(2, ADDR_REJECT_ACTION, 64'd5);
+    set_pause(6'b000000);
+
+    say("framing errors and clearing FRAMING");
+    stimulus.set_source(3, SOURCE_RANDOM, 50, 0, 0, 30);
+    wait_cycles(120);
+    stimulus.set_source(3, SOURCE_RANDOM, 50, 0, 0, 0);
+    wait_cycles(40);
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      apb_read_only(REG_FRAMING + 16'(4 * slice));
+    apb_write(REG_FRAMING + 16'(4 * 3), 32'h0000_0055);
+    apb_read_only(REG_FRAMING + 16'(4 * 3));
+    apb_read(REG_TIME, data);
+    drain();
+    check_framing_and_drops();
+  endtask
+
+  // Counters: every action, the wrap at 2^40 and a write meeting an increment
+  task automatic test_counters();
+    int count;
+    int actions[$];
+    int beyond[$];
+    int index[NUM_SLICES];
+    logic [255:0] key;
+    stimulus.set_all_sources(SOURCE_FULL, 100, 100);
+    stimulus.set_source(1, SOURCE_FULL, 100, 0);
+    stimulus.set_source(3, SOURCE_FULL, 100, 0);
+    stimulus.set_source(5, SOURCE_RANDOM, 50, 0);
+    start_up();
+    count = model.num_counters;
+
+    say("presetting counters near 2^40 - 1");
+    write_counter(5, 40'hFF_FFFF_FFFD);
+    write_counter(9, 40'h12_FFFF_FFF0);
+    read_counter(5);
+    read_counter(9);
+
+    say("one key on slices 0, 2 and 4");
+    for (int slice = 0; slice < NUM_SLICES; slice += 2) begin
+      key = stimulus.free_key(slice, 0);
+      index[slice] = cls_hash(0, key);
+      for (int row = 0; row < 4; row++)
+        cfg_write(slice, stimulus.key_address(0, index[slice], row), key[64 * row +: 64]);
+      stimulus.hit_keys[slice].push_back(key);
+    end
+
+    // Every action below the count, then some at and above it
+    beyond = '{0, 1, 2, 16, 100, 255};
+    for (int action = 1; action < count; action++)
+      actions.push_back(action);
+    foreach (beyond[i])
+      if (count + beyond[i] < 256)
+        actions.push_back(count + beyond[i]);
+    say($sformatf("moving the rules through %0d actions", actions.size()));
+    foreach (actions[i]) begin
+      int slice;
+      slice = 2 * (i % 3);
+      apb_write(REG_CFG_DATA_LO, {4'd0, rule_entry(0, 0, 13'(actions[i]), actions[i])});
+      apb_write(REG_CFG_CMD, {17'd0, 3'(slice), stimulus.entry_address(0, index[slice])});
+    end
+
+    // A counter write while every rule counts that action
+    say("writing a counter while it counts");
+    for (int slice = 0; slice < NUM_SLICES; slice += 2)
+      cfg_write(slice, stimulus.entry_address(0, index[slice]), {36'd0, rule_entry(0, 0, 13'h017, 17)});
+    wait_cycles(40);
+    apb_write(REG_COUNT + 16'(8 * 17), 32'h0000_1000);
+    wait_cycles(20);
+    apb_write(REG_COUNT + 16'(8 * 17 + 4), 32'h0000_0044);
+    wait_cycles(20);
+    read_counter(17);
+    apb_write(REG_COUNT + 16'(8 * 17), 32'hFFFF_FFF8);
+    wait_cycles(30);
+    drain();
+
+    say("reading every counter");
+    for (int k = 0; k < count; k++)
+      read_counter(k);
+    apb_read_only(REG_COUNT + 16'(8 * count));
+  endtask
+
+  // An access overlapped by a core reset that starts offset_ns after its setup phase
+  task automatic reset_during_access(int length, real offset_ns, bit write, logic [15:0] address,
+                                     logic [31:0] data);
+    int ticket;
+    int ends_before;
+    ends_before = reset_ends;
+    ticket = stimulus.post(REQUEST_ACCESS, write, address, data);
+    wait (apb_setup_of >= ticket);
+    #(offset_ns);
+    request_core_reset(length);
+    wait_request(ticket);
+    wait_reset_end(ends_before);
+  endtask
+
+  // State after a core reset, from the first pclk cycle after it
+  task automatic check_after_reset();
+    apb_read_only(REG_CTRL);
+    apb_read_only(REG_COUNT + 16'h4);
+    apb_read_only(REG_CFG_DATA_LO);
+    apb_read_only(REG_CFG_DATA_HI);
+    apb_read_only(REG_TIME);
+    read_counter(0);
+    read_counter(3);
+    apb_read_only(REG_FRAMING + 16'h8);
+  endtask
+
+  // Core resets in mid-traffic, across APB accesses
+  task automatic test_core_reset();
+    logic [63:0] words[8];
+    logic [255:0] key;
+    int index;
+    int trial;
+    logic [15:0] targets[$];
+    int lengths[$];
+    real offsets[$];
+    int ends_before;
+    stimulus.set_all_sources(SOURCE_FULL, 100, 60);
+    start_up();
+
+    say("rule with a program on slice 2");
+    set_pause(6'b000100);
+    load_program(2, 3, 0);
+    set_pause(6'b000000);
+    key = stimulus.free_key(2, 1);
+    index = cls_hash(1, key);
+    write_rule(2, 1, key, rule_entry(1, 3, 13'h0321, 3));
+    write_counter(3, 40'h77_0000_0100);
+    wait_cycles(100);
+
+    // Beats in the last reset cycle are dropped without a framing error
+    stimulus.beat_in_last_reset_cycle = 1;
+    targets = '{REG_CTRL, REG_CFG_DATA_LO, REG_COUNT + 16'(8 * 3), REG_CFG_DATA_HI,
+                REG_COUNT, REG_FRAMING + 16'h8};
+    trial = 0;
+    lengths = '{3, 12, 30};
+    offsets = '{0.0, 7.0, 10.5, 14.0, 21.0, 34.0, 46.0};
+    foreach (lengths[i]) begin
+      int length;
+      length = lengths[i];
+      foreach (offsets[j]) begin
+        real offset_ns;
+        bit write;
+        logic [15:0] address;
+        offset_ns = offsets[j];
+        write = trial % 2 == 0;
+        address = targets[trial % targets.size()];
+        trial++;
+        say($sformatf("core reset of %0d cycles %0.0f ns into a %s of 0x%04h", length, offset_ns,
+                      write ? "write" : "read", address));
+        apb_write(REG_CTRL, 32'h0000_0020);
+        apb_write(REG_CFG_DATA_LO, 32'hCAFE_0000 + 32'(trial));
+        apb_write(REG_CFG_DATA_HI, 32'h0BAD_0000 + 32'(trial));
+        apb_write(REG_COUNT + 16'(8 * 3), 32'h0000_0100 + 32'(trial));
+        reset_during_access(length, offset_ns, write, address, 32'hFFFF_FFF0 + 32'(trial));
+        check_after_reset();
+      end
+    end
+    stimulus.beat_in_last_reset_cycle = 0;
+
+    // A long reset: accesses end with PSLVERR within 12 pclk cycles
+    say("accesses during a long core reset");
+    ends_before = reset_ends;
+    request_core_reset(250);
+    wait_cycles(30);
+    apb_read_only(REG_CTRL);
+    apb_write(REG_CFG_DATA_LO, 32'h1234_5678);
+    apb_read_only(REG_COUNT);
+    wait_reset_end(ends_before);
+    check_after_reset();
+
+    // Key rows and programs outlive the reset, the valid bits do not
+    say("revalidating the slice 2 rule after reset");
+    cfg_write(2, stimulus.entry_address(1, index), {36'd0, rule_entry(1, 3, 13'h0321, 3)});
+    wait_cycles(150);
+    drain();
+    read_counter(3);
+    read_counter(0);
+    check_framing_and_drops();
+  endtask
+
+  // An access cut by the APB reset after the given number of pclk edges, and
+  // a read whose setup phase is in the first cycle after the reset
+  task automatic cut_by_apb_reset(bit write, logic [15:0] address, logic [31:0] data, int edges,
+                                  int reset_cycles, logic [15:0] next_address);
+    int ticket;
+    ticket = stimulus.post(REQUEST_ACCESS, write, address, data);
+    void'(stimulus.post(REQUEST_RESET, 0, '0, 32'(reset_cycles)));
+    wait (apb_setup_of >= ticket);
+    repeat (edges) @(posedge pclk);
+    if (apb_done < ticket)
+      apb_presetn <= 0;
+    wait_request(stimulus.post(REQUEST_ACCESS, 0, next_address, '0));
+  endtask
+
+  // APB reset alone in mid-traffic
+  task automatic test_apb_reset();
+    int cut_edges[$];
+    stimulus.set_all_sources(SOURCE_FULL, 100, 70);
+    start_up();
+    for (int slice = 0; slice < NUM_SLICES; slice += 2)
+      write_rule(slice, 0, stimulus.free_key(slice, 0), rule_entry(0, 0, 300 + slice, 12 + slice));
+    apb_write(REG_CFG_DATA_LO, 32'h1111_2222);
+    apb_write(REG_CFG_DATA_HI, 32'h3333_4444);
+
+    say("APB reset while idle, then an access in the first cycle after it");
+    void'(stimulus.post(REQUEST_RESET, 0, '0, 32'd3));
+    apb_read_only(REG_CFG_DATA_LO);
+
+    cut_edges = '{1, 2, 3, 4, 5, 7};
+    foreach (cut_edges[i]) begin
+      int edges;
+      edges = cut_edges[i];
+      say($sformatf("APB reset %0d pclk cycles into a write", edges));
+      cut_by_apb_reset(1, REG_CFG_DATA_LO, 32'h5555_0000 + 32'(edges), edges, 1 + i % 3,
+                       REG_CFG_DATA_LO);
+      say($sformatf("APB reset %0d pclk cycles into a read", edges));
+      cut_by_apb_reset(0, i % 2 ? REG_COUNT + 16'(8 * 12) : REG_CFG_DATA_HI, '0, edges, 2,
+                       REG_COUNT + 16'h4);
+      apb_read_only(REG_CFG_DATA_HI);
+    end
+
+    say("configuration after the APB reset");
+    write_rule(1, 1, stimulus.free_key(1, 1), rule_entry(0, 0, 13'h0401, 18));
+    wait_cycles(120);
+    drain();
+    read_counter(12);
+    read_counter(18);
+    check_framing_and_drops();
+  endtask
+
+  // Pause and resume with programs, mask and defaults written while paused
+  task automatic test_pause();
+    logic [255:0] mask;
+    logic [11:0] paused_only[$];
+    stimulus.set_all_sources(SOURCE_FULL, 100, 70);
+    start_up();
+
+    say("pausing slice 2 under traffic");
+    set_pause(6'b000100);
+    load_program(2, 0, 0);
+    load_program(2, 1, 1);
+    load_program(2, 31, 0);
+    mask = stimulus.random_key() | stimulus.random_key();
+    for (int word = 0; word < 4; word++)
+      cfg_write(2, ADDR_KEY_MASK + 12'(word), mask[64 * word +: 64]);
+    stimulus.key_mask[2] = mask;
+    cfg_write(2, ADDR_MISS_DEFAULT, {36'd0, rule_entry(1, 31, 13'h1ABC, 6)});
+    cfg_write(2, ADDR_REJECT_ACTION, 64'h0000_0000_0000_0F0E);
+
+    say("the same writes refused on unpaused slice 3");
+    apb_write(REG_CFG_DATA_LO, 32'hFFFF_FFFF);
+    paused_only = '{ADDR_PROGRAM, ADDR_KEY_MASK + 12'd1, ADDR_MISS_DEFAULT, ADDR_REJECT_ACTION};
+    foreach (paused_only[i])
+      apb_write(REG_CFG_CMD, {17'd0, 3'd3, paused_only[i]});
+
+    say("rules on slice 2 while paused");
+    write_rule(2, 0, stimulus.free_key(2, 0), rule_entry(1, 0, 13'h0200, 8));
+    write_rule(2, 1, stimulus.free_key(2, 1), rule_entry(1, 1, 13'h0201, 9));
+    write_rule(2, 0, stimulus.free_key(2, 0), rule_entry(0, 0, 13'h0202, 10));
+
+    say("resuming slice 2");
+    set_pause(6'b000000);
+    wait_cycles(200);
+
+    say("pausing slices 0 and 5, resuming 0 first");
+    set_pause(6'b100001);
+    cfg_write(5, ADDR_MISS_DEFAULT, {36'd0, rule_entry(0, 0, 13'h0505, 14)});
+    set_pause(6'b100000);
+    apb_write(REG_CFG_DATA_LO, 32'd3);
+    apb_write(REG_CFG_CMD, {17'd0, 3'd0, ADDR_REJECT_ACTION});
+    wait_cycles(100);
+    set_pause(6'b000000);
+
+    say("changing a program of slice 2");
+    set_pause(6'b000100);
+    load_program(2, 0, 0);
+    set_pause(6'b000000);
+    wait_cycles(200);
+    drain();
+    read_counter(0);
+    read_counter(6);
+    read_counter(8);
+    read_counter(9);
+    read_counter(14);
+    check_framing_and_drops();
+  endtask
+
+  // Rule writes while traffic runs, lookups before, during and after
+  task automatic test_rules();
+    logic [255:0] old_key;
+    logic [255:0] new_key;
+    logic [63:0] words[8];
+    logic [31:0] values[$];
+    int replaced[$];
+    stimulus.set_all_sources(SOURCE_FULL, 100, 90);
+    start_up();
+
+    // A full 32-bit range in two instructions, then one range of span 16
+    say("programs on slice 3 with a two-instruction range");
+    set_pause(6'b001000);
+    words[0] = cls_compare(5'd9, 4'd1, 4'd8, 2'd3, 32'h1000_0000);
+    words[1] = cls_compare(5'd9, 4'd2, 4'd8, 2'd2, 32'hF000_0001);
+    words[2] = cls_range(5'd10, 4'd9, 4'd3, 16'h0010, 32'h7FFF_FFF8);
+    words[3] = cls_range(5'd11, 4'd9, 4'd4, 16'h0000, 32'hFFFF_FFFF);
+    words[4] = cls_compare(5'd12, 4'd11, 4'd5, 2'd1, 32'h0000_0000);
+    words[5] = cls_compare(5'd13, 4'd0, 4'd10, 2'd0, 32'h8000_0000);
+    words[6] = 64'd0;
+    words[7] = 64'd0;
+    write_program(3, 4, words);
+    values = '{32'h0FFF_FFFF, 32'h1000_0000, 32'hF000_0000, 32'hF000_0001};
+    foreach (values[i])
+      stimulus.note_field(3, 9, values[i]);
+    values = '{32'h7FFF_FFF7, 32'h7FFF_FFF8, 32'h8000_0008, 32'h8000_0009};
+    foreach (values[i])
+      stimulus.note_field(3, 10, values[i]);
+    stimulus.note_field(3, 11, 32'hFFFF_FFFF);
+    stimulus.note_field(3, 11, 32'h0000_0000);
+    stimulus.note_field(3, 12, 32'h0000_0000);
+    stimulus.note_field(3, 13, 32'h8000_0000);
+    load_program(3, 5, 0);
+    cfg_write(3, ADDR_REJECT_ACTION, 64'd19);
+    set_pause(6'b000000);
+
+    say("rules on every slice while traffic runs");
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      write_rule(slice, slice % 2, stimulus.free_key(slice, slice % 2),
+                 rule_entry(slice == 3, 4, 13'h0100 + 13'(slice), 1 + slice));
+    write_rule(3, 0, stimulus.free_key(3, 0), rule_entry(1, 5, 13'h0110, 20));
+
+    // The same key in both ways hits way 0
+    say("one key in both ways");
+    new_key = stimulus.free_key(4, 0);
+    write_rule(4, 1, new_key, rule_entry(0, 0, 13'h0401, 22));
+    write_rule(4, 0, new_key, rule_entry(0, 0, 13'h0400, 21));
+
+    // Replace a rule by a new key at the same index, the old key still sent
+    say("replacing rules at the same index");
+    replaced = '{0, 3, 5};
+    foreach (replaced[i]) begin
+      int slice;
+      int way;
+      slice = replaced[i];
+      way = slice % 2;
+      old_key = stimulus.hit_keys[slice][0];
+      new_key = stimulus.twin_key(slice, way, old_key);
+      write_rule(slice, way, new_key, rule_entry(slice == 3, 4, 13'h0180 + 13'(slice), 23 + i));
+    end
+    wait_cycles(100);
+    drain();
+    read_counters('{1, 4, 6, 19, 20, 21, 22, 23, 24, 25});
+    check_framing_and_drops();
+  endtask
+
+  // Off-phase beats and short headers
+  task automatic test_framing();
+    logic [31:0] data;
+    stimulus.set_all_sources(SOURCE_RANDOM, 70, 0, 30, 10);
+    start_up();
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      write_rule(slice, 0, stimulus.free_key(slice, 0), rule_entry(0, 0, 13'h0600 + 13'(slice), 4));
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      stimulus.hit_percent[slice] = 50;
+
+    say("short headers and stray beats on every slice");
+    wait_cycles(400);
+    check_framing_and_drops();
+    drain();
+    check_framing_and_drops();
+
+    say("clearing FRAMING");
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      apb_write(REG_FRAMING + 16'(4 * slice), 32'(slice));
+    check_framing_and_drops();
+
+    say("beats in every cycle on one slice, stray beats on the others");
+    stimulus.set_source(2, SOURCE_RANDOM, 100, 50, 50, 100);
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      if (slice != 2)
+        stimulus.set_source(slice, SOURCE_IDLE, 0, 0, 0, 0);
+    stimulus.set_source(5, SOURCE_RANDOM, 0, 0, 0, 40);
+    wait_cycles(300);
+    drain();
+    check_framing_and_drops();
+    read_counter(4);
+    apb_read(REG_TIME, data);
+  endtask
+
+  // Random mix of everything above
+  task automatic test_random();
+    int steps;
+    steps = 24;
+    stimulus.set_all_sources(SOURCE_RANDOM, 80, 60, 5, 3);
+    start_up();
+    for (int step = 0; step < steps; step++) begin
+      int slice;
+      int pick;
+      slice = stimulus.random_below(NUM_SLICES);
+      pick = stimulus.random_below(100);
+      if (pick < 25) begin
+        say($sformatf("step %0d: rule on slice %0d", step, slice));
+        write_rule(slice, stimulus.random_below(2), stimulus.free_key(slice, stimulus.random_below(2)),
+                   rule_entry(stimulus.chance(50), stimulus.random_below(4), stimulus.random_below(8192), stimulus.random_below(70)));
+      end else if (pick < 40) begin
+        say($sformatf("step %0d: program %0d on slice %0d", step, step % 4, slice));
+        set_pause(model.ctrl | 6'(1 << slice));
+        load_program(slice, step % 4, stimulus.chance(30));
+        if (stimulus.chance(50))
+          cfg_write(slice, ADDR_MISS_DEFAULT,
+                    {36'd0, rule_entry(stimulus.chance(50), stimulus.random_below(4), stimulus.random_below(8192),
+                                       stimulus.random_below(70))});
+        set_pause(model.ctrl & ~6'(1 << slice));
+      end else if (pick < 55) begin
+        say($sformatf("step %0d: register reads", step));
+        for (int i = 0; i < 4; i++) begin
+          logic [15:0] address;
+          address = stimulus.chance(70) ? 16'(4 * stimulus.random_below(16)) : 16'(REG_COUNT + 4 * stimulus.random_below(140));
+          apb_read_only(address);
+        end
+      end else if (pick < 65) begin
+        say($sformatf("step %0d: counter write", step));
+        apb_write(REG_COUNT + 16'(8 * stimulus.random_below(model.num_counters)), stimulus.random32());
+      end else if (pick < 75) begin
+        int length;
+        length = 3 + stimulus.random_below(28);
+        say($sformatf("step %0d: core reset of %0d cycles", step, length));
+        reset_during_access(length, real'(stimulus.random_below(50)), stimulus.chance(50),
+                            stimulus.chance(50) ? REG_CFG_DATA_LO : REG_TIME, stimulus.random32());
+        check_after_reset();
+      end else if (pick < 85) begin
+        say($sformatf("step %0d: APB reset", step));
+        cut_by_apb_reset(stimulus.chance(50), REG_CFG_DATA_HI, stimulus.random32(), 1 + stimulus.random_below(6),
+                         1 + stimulus.random_below(3), REG_CFG_DATA_HI);
+      end else begin
+        say($sformatf("step %0d: new traffic mix", step));
+        for (int other = 0; other < NUM_SLICES; other++)
+          stimulus.set_source(other, stimulus.chance(20) ? SOURCE_FULL : SOURCE_RANDOM, 30 + stimulus.random_below(71),
+                     stimulus.random_below(101), stimulus.random_below(20), stimulus.random_below(10));
+      end
+      wait_cycles(stimulus.random_below(80));
+    end
+    drain();
+    for (int k = 0; k < 8; k++)
+      read_counter(stimulus.random_below(model.num_counters));
+    check_framing_and_drops();
+  endtask
+
+  // Run one test
+  initial begin
+    real half_core;
+    real half_apb;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("pclk_ns=%f", pclk_ns));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    stimulus = new(test_name, seed);
+
+    // pclk's phase against core_clk differs from run to run
+    pclk_phase_ns = real'(stimulus.random_below(1000)) / 100.0;
+    half_core = period_ns / 2.0;
+    half_apb = pclk_ns / 2.0;
+    say($sformatf("core_clk %0.3f ns, pclk %0.3f ns at phase %0.2f ns, seed %0d", period_ns,
+                  pclk_ns, pclk_phase_ns, seed));
+
+    fork
+      forever #(half_core) core_clk = ~core_clk;
+      begin
+        #(pclk_phase_ns);
+        forever #(half_apb) pclk = ~pclk;
+      end
+      begin
+        #(watchdog_us * 1000.0);
+        fail("watchdog: the run did not finish");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "registers": test_registers();
+      "counters": test_counters();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "pause": test_pause();
+      "rules": test_rules();
+      "framing": test_framing();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain();
+    say($sformatf("%0d results checked, %0d framing errors, latency %0d to %0d", model.results_seen,
+                  model.framing_errors, model.latency_min, model.latency_max));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
