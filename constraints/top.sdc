@@ -74,6 +74,12 @@ set_input_delay {*}$core_outside -max $enable_budget [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$apb_outside -max $enable_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+# The enable changes only between shift and capture, and the shift mode times it at
+# 10 ns against both clocks. Leave its setup out of the layout flow's functional
+# timing, where it would pose as a crossing to pclk, and keep its hold for repair.
+if {$scan_mode eq "flow"} {
+    set_false_path -setup -from [get_ports scan_en]
+}
 set_input_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_inputs]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_outputs]

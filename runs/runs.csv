@@ -12,3 +12,4 @@ check-macro-turned,macro placement (failed as intended),,,,,,,
 check-macro-overlap,macro placement (failed as intended),,,,,,,
 check-grid-open,power grid (failed as intended),,,,,,,
 check-floorplan-turned,floorplan check (failed as intended),,,,,,,
+top-a-03,detailed placement,130.6,0.0,20.6,0.0988,,2407.7,85.1
