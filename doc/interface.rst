@@ -336,7 +336,8 @@ offset         name          type   content
 0x0104+8k      COUNT_HI k    RW     bits 7:0, counter k bits 39:32
 =============  ============  =====  =============================================
 
-Register fields outside those listed read 0 and ignore writes. A write to
+Register fields outside those listed read 0 and ignore writes.
+``apb_prdata`` is unspecified in a write access. A write to
 DROPS or FRAMING n clears it, whatever the data. DROPS and FRAMING n count up
 and wrap at 2^32.
 
@@ -387,7 +388,9 @@ The core domain and the APB domain reset independently.
 ``core_rst_n`` must be low for at least two consecutive cycles, and resets
 the whole core domain: the slices as described above, the timestamp (TIME reads 0 in cycles 0 and 1, and c − 1 in cycle c
 after that), the counters, DROPS, FRAMING, CTRL, CFG_DATA, the snapshot and
-the merge. Headers and results in flight are lost as stated. An APB access
+the merge. Headers and results in flight are lost as stated. After a reset
+of exactly two cycles, FRAMING n can count a framing error of a beat in the
+cycle before the reset. An APB access
 during which ``core_rst_n`` is low ends with PSLVERR or with OKAY. Either way,
 any effect that it had took place before the reset, never after it and never
 twice. A register write is then undone by the reset, so only a CFG_CMD can
