@@ -631,7 +631,7 @@ package cls_top_model_pkg;
         if (!current.write)
           message = check_read_before_reset(current, rdata);
         else if (current.kind == KIND_CFG_CMD)
-          message = "a configuration command overlapped a core reset, which the model does not follow";
+          message = "the model does not follow a configuration command that meets a core reset";
         return message;
       end
 
@@ -748,7 +748,8 @@ package cls_top_model_pkg;
             return mismatch(current, rdata, "0");
         KIND_FRAMING:
           if (rdata - current.lower[31:0] > upper[31:0] - current.lower[31:0])
-            return mismatch(current, rdata, $sformatf("%0d to %0d", current.lower[31:0], upper[31:0]));
+            return mismatch(current, rdata, $sformatf("%0d to %0d", current.lower[31:0],
+                                                      upper[31:0]));
         KIND_CFG_DATA_LO, KIND_CFG_DATA_HI: begin
           int half;
           half = (current.kind == KIND_CFG_DATA_HI) ? 1 : 0;

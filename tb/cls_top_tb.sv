@@ -14,6 +14,7 @@ typedef struct {
   int slice;
   logic [11:0] cfg_address;
   logic [63:0] cfg_data;
+  int cut_after;
 } apb_request_t;
 
 class cls_top_stimulus;
@@ -37,6 +38,7 @@ class cls_top_stimulus;
   logic [255:0] key_mask[cls_top_model_pkg::NUM_SLICES];
   logic [31:0] field_values[cls_top_model_pkg::NUM_SLICES][32][$];
   bit index_used[cls_top_model_pkg::NUM_SLICES][2][64];
+  bit program_loaded[cls_top_model_pkg::NUM_SLICES][32];
 
   // APB requests in order
   apb_request_t requests[$];
@@ -52,6 +54,10 @@ class cls_top_stimulus;
     for (int slice = 0; slice < cls_top_model_pkg::NUM_SLICES; slice++) begin
       key_mask[slice] = '1;
       beat_index[slice] = 0;
+      foreach (index_used[slice][way, index])
+        index_used[slice][way][index] = 0;
+      foreach (program_loaded[slice][number])
+        program_loaded[slice][number] = 0;
       set_source(slice, SOURCE_IDLE, 0, 0);
     end
   endfunction
@@ -154,14 +160,14 @@ class cls_top_stimulus;
   endfunction
 
   function int post(request_kind_e kind, bit write, logic [15:0] address, logic [31:0] data,
-                    bit checked = 1);
-    requests.push_back('{kind, write, address, data, checked, 0, '0, '0});
+                    bit checked = 1, int cut_after = 0);
+    requests.push_back('{kind, write, address, data, checked, 0, '0, '0, cut_after});
     posted++;
     return posted;
   endfunction
 
   function int post_cfg(int slice, logic [11:0] address, logic [63:0] data);
-    requests.push_back('{REQUEST_CFG, 1, '0, '0, 1, slice, address, data});
+    requests.push_back('{REQUEST_CFG, 1, '0, '0, 1, slice, address, data, 0});
     posted++;
     return posted;
   endfunction
@@ -264,8 +270,18 @@ class cls_top_stimulus;
     return post_words(slice, number, words);
   endfunction
 
+  // A program already written to the slice, or -1
+  function int loaded_program(int slice);
+    int numbers[$];
+    foreach (program_loaded[slice][number])
+      if (program_loaded[slice][number])
+        numbers.push_back(number);
+    return (numbers.size() == 0) ? -1 : numbers[random_below(numbers.size())];
+  endfunction
+
   function int post_words(int slice, int number, logic [63:0] words[8]);
     int ticket;
+    program_loaded[slice][number] = 1;
     for (int index = 0; index < 8; index++)
       ticket = post_cfg(slice, 12'(cls_model_pkg::ADDR_PROGRAM + 12'(8 * number + index)),
                         words[index]);
@@ -309,7 +325,7 @@ module cls_top_tb;
   real period_ns = 1.111;
   real pclk_ns = 10.0;
   real pclk_phase_ns = 0.0;
-  real watchdog_us = 200.0;
+  real watchdog_us = 60.0;
   int errors = 0;
   cls_top_model model = new;
   cls_top_stimulus stimulus;
@@ -366,14 +382,17 @@ module cls_top_tb;
     end
   end
 
-  // The APB reset clears the slave's outputs in the next pclk cycle
-  logic apb_reset_seen = 0;
-  always @(posedge pclk) begin
-    if (apb_reset_seen && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0))
+  // The APB reset clears the slave's outputs in the next pclk cycle. The bench
+  // drives and samples APB on the falling edge of pclk, where the design does
+  // nothing, so that no process races the design's own edge.
+  logic apb_reset_sampled = 0;
+  always @(posedge pclk)
+    apb_reset_sampled <= !apb_presetn;
+
+  always @(negedge pclk)
+    if (apb_reset_sampled && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0))
       fail($sformatf("APB outputs not low after APB reset: PREADY %b PSLVERR %b PRDATA 0x%08h",
                      apb_pready, apb_pslverr, apb_prdata));
-    apb_reset_seen = !apb_presetn;
-  end
 
   // APB requester, serving the stimulus's requests in order
   int apb_serving = 0;
@@ -381,15 +400,16 @@ module cls_top_tb;
   int apb_done = 0;
   logic [31:0] apb_rdata;
   bit apb_slverr;
-  int apb_cycles;
   bit apb_cut;
 
   task automatic wait_request(int ticket);
     wait (apb_done >= ticket);
   endtask
 
-  // One access from its setup phase to PREADY, or until the APB reset cuts it
-  task automatic serve_access(bit write, logic [15:0] address, logic [31:0] wdata, bit checked);
+  // One access from its setup phase to PREADY, or until the APB reset that
+  // the request asks for cuts it
+  task automatic serve_access(bit write, logic [15:0] address, logic [31:0] wdata, bit checked,
+                              int cut_after = 0);
     int waited;
     string message;
     apb_psel <= 1;
@@ -398,33 +418,31 @@ module cls_top_tb;
     apb_paddr <= address;
     apb_pwdata <= wdata;
     apb_setup_of = apb_serving;
-    @(posedge pclk);
-    apb_penable <= 1;
 
     // The slave first sees the access at the edge that ends its setup phase,
     // so a core reset wholly before this edge does not overlap it
+    @(posedge pclk);
     if (checked)
       model.begin_access(address, write, wdata);
+    @(negedge pclk);
+    apb_penable <= 1;
 
-    waited = 0;
+    // PREADY seen here completes the access at the next rising edge
+    waited = 1;
     apb_cut = 0;
-    forever begin
-      @(posedge pclk);
-      waited++;
-      if (!apb_presetn) begin
+    while (!apb_pready) begin
+      if (waited == cut_after) begin
+        apb_presetn <= 0;
         apb_cut = 1;
         break;
       end
-      if (apb_pready)
-        break;
       if (waited > 300) begin
         fail($sformatf("no PREADY for the access to offset 0x%04h", address));
         $finish;
       end
+      @(negedge pclk);
+      waited++;
     end
-    apb_psel <= 0;
-    apb_penable <= 0;
-    apb_cycles = waited;
     apb_rdata = apb_prdata;
     apb_slverr = apb_pslverr;
 
@@ -444,7 +462,10 @@ module cls_top_tb;
                          address, waited));
         message = model.end_access(apb_slverr, apb_rdata);
       end
+      @(negedge pclk);
     end
+    apb_psel <= 0;
+    apb_penable <= 0;
     if (message != "")
       fail(message);
   endtask
@@ -455,13 +476,14 @@ module cls_top_tb;
     apb_request_t request;
     wait (stimulus != null);
     forever begin
-      @(posedge pclk);
+      @(negedge pclk);
       while (stimulus.requests.size() > 0) begin
         request = stimulus.requests.pop_front();
         apb_serving = apb_done + 1;
         case (request.kind)
           REQUEST_ACCESS:
-            serve_access(request.write, request.address, request.data, request.checked);
+            serve_access(request.write, request.address, request.data, request.checked,
+                         request.cut_after);
           REQUEST_CFG: begin
             serve_access(1, REG_CFG_DATA_LO, request.cfg_data[31:0], 1);
             if (request.cfg_data[63:32] !== model.cfg_data[63:32] || model.cfg_either[1])
@@ -470,7 +492,7 @@ module cls_top_tb;
           end
           default: begin
             apb_presetn <= 0;
-            repeat (request.data) @(posedge pclk);
+            repeat (request.data) @(negedge pclk);
             apb_presetn <= 1;
           end
         endcase
@@ -582,7 +604,7 @@ module cls_top_tb;
 
   // Both resets from the start, then the counter probe
   task automatic start_up(bit probe = 1);
-    repeat (3) @(posedge pclk);
+    repeat (3) @(negedge pclk);
     apb_presetn <= 1;
     wait_reset_end(0);
     if (probe)
@@ -619,6 +641,11 @@ module cls_top_tb;
     return cls_entry(1, run, 5'(program_number), 13'(rule), 8'(action));
   endfunction
 
+  // Actions reach past every possible counter count
+  function automatic logic [27:0] random_entry(bit run, int program_number);
+    return rule_entry(run, program_number, stimulus.random_below(8192), stimulus.random_below(70));
+  endfunction
+
   task automatic test_workload();
     int frames;
     real rate;
@@ -642,9 +669,11 @@ module cls_top_tb;
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       bit programmed;
       programmed = slice == 1 || slice == 4;
-      write_rule(slice, 0, stimulus.free_key(slice, 0), rule_entry(programmed, 0, 100 + slice, 20 + slice));
+      write_rule(slice, 0, stimulus.free_key(slice, 0),
+                 rule_entry(programmed, 0, 100 + slice, 20 + slice));
       if (programmed)
-        write_rule(slice, 1, stimulus.free_key(slice, 1), rule_entry(1, 1, 200 + slice, 26 + slice));
+        write_rule(slice, 1, stimulus.free_key(slice, 1),
+                   rule_entry(1, 1, 200 + slice, 26 + slice));
       stimulus.hit_percent[slice] = 75;
     end
     set_pause(6'b000000);
@@ -876,7 +905,8 @@ module cls_top_tb;
     // A counter write while every rule counts that action
     say("writing a counter while it counts");
     for (int slice = 0; slice < NUM_SLICES; slice += 2)
-      cfg_write(slice, stimulus.entry_address(0, index[slice]), {36'd0, rule_entry(0, 0, 13'h017, 17)});
+      cfg_write(slice, stimulus.entry_address(0, index[slice]),
+                {36'd0, rule_entry(0, 0, 13'h017, 17)});
     wait_cycles(40);
     apb_write(REG_COUNT + 16'(8 * 17), 32'h0000_1000);
     wait_cycles(20);
@@ -948,7 +978,7 @@ module cls_top_tb;
                 REG_COUNT, REG_FRAMING + 16'h8};
     trial = 0;
     lengths = '{3, 12, 30};
-    offsets = '{0.0, 7.0, 10.5, 14.0, 21.0, 34.0, 46.0};
+    offsets = '{0.0, 4.0, 5.5, 9.0, 16.0, 29.0, 41.0};
     foreach (lengths[i]) begin
       int length;
       length = lengths[i];
@@ -993,23 +1023,18 @@ module cls_top_tb;
     check_framing_and_drops();
   endtask
 
-  // An access cut by the APB reset after the given number of pclk edges, and
-  // a read whose setup phase is in the first cycle after the reset
-  task automatic cut_by_apb_reset(bit write, logic [15:0] address, logic [31:0] data, int edges,
+  // An access cut by the APB reset after the given number of access cycles,
+  // and a read whose setup phase is in the first cycle after the reset
+  task automatic cut_by_apb_reset(bit write, logic [15:0] address, logic [31:0] data, int cycles,
                                   int reset_cycles, logic [15:0] next_address);
-    int ticket;
-    ticket = stimulus.post(REQUEST_ACCESS, write, address, data);
+    void'(stimulus.post(REQUEST_ACCESS, write, address, data, 1, cycles));
     void'(stimulus.post(REQUEST_RESET, 0, '0, 32'(reset_cycles)));
-    wait (apb_setup_of >= ticket);
-    repeat (edges) @(posedge pclk);
-    if (apb_done < ticket)
-      apb_presetn <= 0;
     wait_request(stimulus.post(REQUEST_ACCESS, 0, next_address, '0));
   endtask
 
   // APB reset alone in mid-traffic
   task automatic test_apb_reset();
-    int cut_edges[$];
+    int cut_cycles[$];
     stimulus.set_all_sources(SOURCE_FULL, 100, 70);
     start_up();
     for (int slice = 0; slice < NUM_SLICES; slice += 2)
@@ -1021,15 +1046,15 @@ module cls_top_tb;
     void'(stimulus.post(REQUEST_RESET, 0, '0, 32'd3));
     apb_read_only(REG_CFG_DATA_LO);
 
-    cut_edges = '{1, 2, 3, 4, 5, 7};
-    foreach (cut_edges[i]) begin
-      int edges;
-      edges = cut_edges[i];
-      say($sformatf("APB reset %0d pclk cycles into a write", edges));
-      cut_by_apb_reset(1, REG_CFG_DATA_LO, 32'h5555_0000 + 32'(edges), edges, 1 + i % 3,
+    cut_cycles = '{1, 2, 3, 4, 5, 7};
+    foreach (cut_cycles[i]) begin
+      int cycles;
+      cycles = cut_cycles[i];
+      say($sformatf("APB reset %0d cycles into the access phase of a write", cycles));
+      cut_by_apb_reset(1, REG_CFG_DATA_LO, 32'h5555_0000 + 32'(cycles), cycles, 1 + i % 3,
                        REG_CFG_DATA_LO);
-      say($sformatf("APB reset %0d pclk cycles into a read", edges));
-      cut_by_apb_reset(0, i % 2 ? REG_COUNT + 16'(8 * 12) : REG_CFG_DATA_HI, '0, edges, 2,
+      say($sformatf("APB reset %0d cycles into the access phase of a read", cycles));
+      cut_by_apb_reset(0, i % 2 ? REG_COUNT + 16'(8 * 12) : REG_CFG_DATA_HI, '0, cycles, 2,
                        REG_COUNT + 16'h4);
       apb_read_only(REG_CFG_DATA_HI);
     end
@@ -1208,32 +1233,39 @@ module cls_top_tb;
     start_up();
     for (int step = 0; step < steps; step++) begin
       int slice;
+      int way;
       int pick;
+      int number;
       slice = stimulus.random_below(NUM_SLICES);
+      way = stimulus.random_below(2);
       pick = stimulus.random_below(100);
+      number = stimulus.loaded_program(slice);
       if (pick < 25) begin
         say($sformatf("step %0d: rule on slice %0d", step, slice));
-        write_rule(slice, stimulus.random_below(2), stimulus.free_key(slice, stimulus.random_below(2)),
-                   rule_entry(stimulus.chance(50), stimulus.random_below(4), stimulus.random_below(8192), stimulus.random_below(70)));
+        write_rule(slice, way, stimulus.free_key(slice, way),
+                   random_entry(number >= 0 && stimulus.chance(60), number));
       end else if (pick < 40) begin
         say($sformatf("step %0d: program %0d on slice %0d", step, step % 4, slice));
         set_pause(model.ctrl | 6'(1 << slice));
         load_program(slice, step % 4, stimulus.chance(30));
         if (stimulus.chance(50))
           cfg_write(slice, ADDR_MISS_DEFAULT,
-                    {36'd0, rule_entry(stimulus.chance(50), stimulus.random_below(4), stimulus.random_below(8192),
-                                       stimulus.random_below(70))});
+                    {36'd0, random_entry(stimulus.chance(50), step % 4)});
         set_pause(model.ctrl & ~6'(1 << slice));
       end else if (pick < 55) begin
         say($sformatf("step %0d: register reads", step));
         for (int i = 0; i < 4; i++) begin
           logic [15:0] address;
-          address = stimulus.chance(70) ? 16'(4 * stimulus.random_below(16)) : 16'(REG_COUNT + 4 * stimulus.random_below(140));
+          if (stimulus.chance(70))
+            address = 16'(4 * stimulus.random_below(16));
+          else
+            address = REG_COUNT + 16'(4 * stimulus.random_below(140));
           apb_read_only(address);
         end
       end else if (pick < 65) begin
         say($sformatf("step %0d: counter write", step));
-        apb_write(REG_COUNT + 16'(8 * stimulus.random_below(model.num_counters)), stimulus.random32());
+        apb_write(REG_COUNT + 16'(8 * stimulus.random_below(model.num_counters)),
+                  stimulus.random32());
       end else if (pick < 75) begin
         int length;
         length = 3 + stimulus.random_below(28);
@@ -1243,13 +1275,15 @@ module cls_top_tb;
         check_after_reset();
       end else if (pick < 85) begin
         say($sformatf("step %0d: APB reset", step));
-        cut_by_apb_reset(stimulus.chance(50), REG_CFG_DATA_HI, stimulus.random32(), 1 + stimulus.random_below(6),
-                         1 + stimulus.random_below(3), REG_CFG_DATA_HI);
+        cut_by_apb_reset(stimulus.chance(50), REG_CFG_DATA_HI, stimulus.random32(),
+                         1 + stimulus.random_below(6), 1 + stimulus.random_below(3),
+                         REG_CFG_DATA_HI);
       end else begin
         say($sformatf("step %0d: new traffic mix", step));
         for (int other = 0; other < NUM_SLICES; other++)
-          stimulus.set_source(other, stimulus.chance(20) ? SOURCE_FULL : SOURCE_RANDOM, 30 + stimulus.random_below(71),
-                     stimulus.random_below(101), stimulus.random_below(20), stimulus.random_below(10));
+          stimulus.set_source(other, stimulus.chance(20) ? SOURCE_FULL : SOURCE_RANDOM,
+                              30 + stimulus.random_below(71), stimulus.random_below(101),
+                              stimulus.random_below(20), stimulus.random_below(10));
       end
       wait_cycles(stimulus.random_below(80));
     end
