@@ -62,6 +62,19 @@ package cls_model_pkg;
     return {status, slice_id, count, way, rule, action, timestamp};
   endfunction
 
+  function automatic bit cls_condition(logic [63:0] instruction, logic [31:0] field_value);
+    logic [31:0] operand;
+    operand = instruction[31:0];
+    if (instruction[63] == 1'b0)
+      return (field_value - operand) <= {16'h0000, instruction[47:32]};
+    case (instruction[49:48])
+      2'd0: return field_value == operand;
+      2'd1: return field_value != operand;
+      2'd2: return field_value < operand;
+      default: return field_value >= operand;
+    endcase
+  endfunction
+
   function automatic string cls_result_text(logic [63:0] result);
     return $sformatf("status %0d slice %0d count %0d way %0d rule 0x%04h action 0x%02h ts 0x%08h",
                      result[63:61], result[60:58], result[57:54], result[53], result[52:40],
@@ -161,8 +174,6 @@ package cls_model_pkg;
       logic [3:0] index;
       logic [3:0] target;
       logic [63:0] instruction;
-      logic [31:0] field_value;
-      logic [31:0] operand;
       bit condition;
       int count;
 
@@ -190,18 +201,7 @@ package cls_model_pkg;
       count = 0;
       forever begin
         instruction = program_words[{entry[25:21], index[2:0]}];
-        field_value = header[32 * instruction[62:58] +: 32];
-        operand = instruction[31:0];
-        if (instruction[63] == 1'b0)
-          condition = (field_value - operand) <= {16'h0000, instruction[47:32]};
-        else begin
-          case (instruction[49:48])
-            2'd0: condition = field_value == operand;
-            2'd1: condition = field_value != operand;
-            2'd2: condition = field_value < operand;
-            default: condition = field_value >= operand;
-          endcase
-        end
+        condition = cls_condition(instruction, header[32 * instruction[62:58] +: 32]);
         target = condition ? instruction[57:54] : instruction[53:50];
         count++;
 
