@@ -183,8 +183,10 @@ scan_out       out    8      scan chain outputs
 =============  =====  =====  ====================================================
 
 The west edge carries ``hdr_valid`` and ``hdr_data``, the east edge all other
-ports. Every input is registered at the port and every output comes straight
-from a register.
+ports. Every functional input is registered at the port and every functional
+output comes straight from a register. The scan ports are the exception:
+``scan_en`` goes to the clock gates' test enables and the scan flip-flops, and
+the scan chains end at ``scan_out`` once they are stitched.
 
 Configuration write port
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,8 +253,8 @@ appears.
 
 ``core_rst_n`` must be low for at least two consecutive cycles. A
 configuration write that was taken before the reset and not yet acknowledged
-may or may not be performed, and if it is, it is performed before cycle R + 2
-(R being the first cycle with ``core_rst_n`` low). The reset clears the valid bits of all 128 rules, sets the key mask to all
+may or may not be performed, and if it is, it is performed by the end of
+cycle R + 2 (R being the first cycle with ``core_rst_n`` low). The reset clears the valid bits of all 128 rules, sets the key mask to all
 ones, and clears the miss default, the reject action, the pause state and any
 configuration write in progress. Key rows, the other entry fields and the
 program memory keep their contents, so after a reset every header is a MISS
