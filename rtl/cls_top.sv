@@ -1,6 +1,6 @@
 // Classifier top
 module cls_top #(
-  parameter int NUM_COUNTERS = 48
+  parameter int NUM_COUNTERS = 44
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
