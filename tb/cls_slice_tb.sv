@@ -6,25 +6,25 @@ module cls_slice_tb;
 
   // One started header
   class header_record;
-    int start;
-    int beats;
-    logic [1023:0] bits;
-    logic [31:0] timestamp;
-    bit paused;
-    bit short_header;
+    int start = 0;
+    int beats = 0;
+    logic [1023:0] bits = '0;
+    logic [31:0] timestamp = '0;
+    bit paused = 0;
+    bit short_header = 0;
     cls_slice_model tables;
-    int writes_seen;
+    int writes_seen = 0;
   endclass
 
   // One configuration write at the port
   class write_record;
-    logic [11:0] address;
-    logic [63:0] data;
-    bit harmless;
-    bit paused;
-    bit cut;
-    int raised;
-    int ready;
+    logic [11:0] address = '0;
+    logic [63:0] data = '0;
+    bit harmless = 0;
+    bit paused = 0;
+    bit cut = 0;
+    int raised = -1;
+    int ready = -1;
   endclass
 
   typedef struct {
@@ -97,14 +97,14 @@ module cls_slice_tb;
   class slice_bench;
     // Run settings
     string test_name;
-    bit verbose;
-    int seed;
+    bit verbose = 0;
+    int seed = 1;
     real period_ns;
     logic [2:0] id;
     logic [31:0] ts_base;
 
     // Random numbers, drawn by the bench itself so that every simulator sees the same run
-    bit [31:0] random_state;
+    bit [31:0] random_state = 32'h1;
 
     function automatic bit [31:0] rand32();
       random_state ^= random_state << 13;
@@ -161,58 +161,58 @@ module cls_slice_tb;
     endfunction
 
     // Stimulus set by the tests
-    bit drive_reset_n;
-    bit want_pause;
-    bit drive_pause;
-    int last_pause_change;
-    int pause_free_tick;
+    bit drive_reset_n = 0;
+    bit want_pause = 0;
+    bit drive_pause = 0;
+    int last_pause_change = 0;
+    int pause_free_tick = 0;
     logic [127:0] beat_plan [int];
     header_request_t send_queue [$];
-    int traffic_percent;
-    int short_percent;
-    int stray_percent;
-    int hit_percent;
+    int traffic_percent = 0;
+    int short_percent = 0;
+    int stray_percent = 0;
+    int hit_percent = 0;
     cfg_request_t cfg_queue [$];
-    bit cfg_hold;
-    int cfg_gap_max;
-    int cfg_gap;
-    agent_t agent_state;
+    bit cfg_hold = 0;
+    int cfg_gap_max = 0;
+    int cfg_gap = 0;
+    agent_t agent_state = AGENT_IDLE;
 
     // What the bench knows of the tables, for making headers
     logic [255:0] hit_keys [$];
     logic [31:0] value_pool [$];
     rule_t rule_log [$];
-    logic [63:0] program_image [32][8];
+    logic [63:0] program_image [32][8] = '{default: '{default: 64'h0}};
 
     // Checker state
-    bit reset_seen;
-    bit last_reset_high;
-    int reset_start;
-    int first_check;
-    bit checking;
-    int pause_run;
-    int pause_history [8];
-    bit expect_paused;
-    int paused_since;
+    bit reset_seen = 0;
+    bit last_reset_high = 0;
+    int reset_start = 0;
+    int first_check = 0;
+    bit checking = 0;
+    int pause_run = 0;
+    int pause_history [8] = '{default: 0};
+    bit expect_paused = 0;
+    int paused_since = 0;
     header_record pending [$];
     header_record current;
-    bit in_header;
+    bit in_header = 0;
     int error_ticks [$];
-    handshake_t handshake;
-    int handshake_since;
+    handshake_t handshake = HS_RESET;
+    int handshake_since = 0;
     write_record writes [$];
     cls_slice_model tables;
-    int writes_done;
+    int writes_done = 0;
 
     // Figures
-    int results_seen;
-    int headers_started;
-    int framing_errors;
-    int latency_max;
-    int latency_min;
+    int results_seen = 0;
+    int headers_started = 0;
+    int framing_errors = 0;
+    int latency_max = 0;
+    int latency_min = 0;
     int result_ticks [$];
-    int measure_from;
-    int classified [8];
+    int measure_from = 0;
+    int classified [8] = '{default: 0};
 
     // Configuration addresses
     function automatic logic [11:0] key_address(int way, int index, int row);
@@ -581,8 +581,6 @@ module cls_slice_tb;
               write.address = cfg_queue[0].address;
               write.data = cfg_queue[0].data;
               write.harmless = cfg_queue[0].harmless;
-              write.raised = -1;
-              write.ready = -1;
               writes.push_back(write);
               void'(cfg_queue.pop_front());
               agent_state = AGENT_REQUEST;
@@ -860,7 +858,7 @@ module cls_slice_tb;
 
     // Rules at random free indices, some in both ways with one key
     function automatic void write_rules(int count, int programs [$], logic [255:0] mask);
-      bit used [2][64];
+      bit used [2][64] = '{default: '{default: 0}};
       logic [255:0] key;
       int way;
       int index;
@@ -951,6 +949,7 @@ module cls_slice_tb;
       logic [255:0] key;
       logic [255:0] keys [8];
       int ways [8];
+      int rule;
 
       mask = random_mask(3);
       traffic_percent = 100;
@@ -1027,6 +1026,26 @@ module cls_slice_tb;
         cfg(unmapped[index], rand64());
       wait_config();
       run_cycles(200);
+
+      // A rule at every index of both ways, then valid bits flipped one at a time
+      $display("rules: every index, tick %0d", tick);
+      cfg_gap_max = 0;
+      for (int index = 0; index < 64; index++) begin
+        for (int way = 0; way < 2; way++) begin
+          key = find_key(way, index, mask);
+          write_rule(way, index, key, random_entry(programs), 0);
+        end
+      end
+      wait_config();
+      run_cycles(100);
+      for (int flip = 0; flip < 24; flip++) begin
+        rule = rule_log.size() - 1 - below(128);
+        rule_log[rule].entry[27] = !rule_log[rule].entry[27];
+        cfg(entry_address(rule_log[rule].way, rule_log[rule].index), {36'h0, rule_log[rule].entry});
+        run_cycles(40);
+      end
+      wait_config();
+      run_cycles(100);
       drain();
     endtask
 
@@ -1534,7 +1553,7 @@ module cls_slice_tb;
       logic [255:0] key;
       logic [27:0] entry;
       logic [27:0] miss_default;
-      bit taken [32];
+      bit taken [32] = '{default: 0};
       int way;
       int index;
       int rule;
