@@ -181,6 +181,8 @@ package cls_top_model_pkg;
     int pause_level[NUM_SLICES];
     longint pause_unsure_until[NUM_SLICES];
     int pin_history[NUM_SLICES][64];
+    longint last_low[NUM_SLICES][8];
+    longint last_not_high[NUM_SLICES][8];
     int status_history[NUM_SLICES][8];
 
     // Results due at the east port, by tick
@@ -383,8 +385,8 @@ package cls_top_model_pkg;
     function void track_pause(longint now, bit reset_n);
       for (int slice = 0; slice < NUM_SLICES; slice++) begin
         int level;
-        bit all_high;
-        bit any_low;
+        longint low_tick;
+        longint not_high_tick;
         if (!reset_n)
           level = LEVEL_LOW;
         else if (now < pause_unsure_until[slice])
@@ -393,18 +395,23 @@ package cls_top_model_pkg;
           level = pause_level[slice];
         pin_history[slice][now % 64] = level;
 
+        // Latest cycles so far with the pin low, and with it not surely high
+        low_tick = (now == 0) ? -1 : last_low[slice][(now - 1) % 8];
+        not_high_tick = (now == 0) ? -1 : last_not_high[slice][(now - 1) % 8];
+        if (level == LEVEL_LOW)
+          low_tick = now;
+        if (level != LEVEL_HIGH)
+          not_high_tick = now;
+        last_low[slice][now % 8] = low_tick;
+        last_not_high[slice][now % 8] = not_high_tick;
+
         // High when the pin was high in each of cycles t - 50 to t - 3
-        all_high = now >= 50;
-        any_low = now < 50;
-        for (longint past = now - 50; past <= now - 3; past++) begin
-          if (past < 0)
-            continue;
-          if (pin(slice, past) != LEVEL_HIGH)
-            all_high = 0;
-          if (pin(slice, past) == LEVEL_LOW)
-            any_low = 1;
-        end
-        level = all_high ? LEVEL_HIGH : (any_low ? LEVEL_LOW : LEVEL_EITHER);
+        if (now < 3 || last_low[slice][(now - 3) % 8] >= now - 50)
+          level = LEVEL_LOW;
+        else if (last_not_high[slice][(now - 3) % 8] < now - 50)
+          level = LEVEL_HIGH;
+        else
+          level = LEVEL_EITHER;
         status_history[slice][now % 8] = level;
         if (access != null)
           note_status(slice, level);

@@ -159,6 +159,19 @@ class cls_top_stimulus;
       valid = 1;
   endfunction
 
+  // Address, data and direction on the idle bus, mostly at mapped offsets
+  function void idle_bus(output logic [15:0] address, output logic [31:0] data,
+                         output bit write);
+    case (random_below(4))
+      0: address = cls_top_model_pkg::REG_CTRL;
+      1: address = cls_top_model_pkg::REG_CFG_DATA_LO;
+      2: address = cls_top_model_pkg::REG_COUNT + 16'(8 * random_below(32));
+      default: address = 16'(random32());
+    endcase
+    data = random32();
+    write = chance(50);
+  endfunction
+
   function int post(request_kind_e kind, bit write, logic [15:0] address, logic [31:0] data,
                     bit checked = 1, int cut_after = 0);
     requests.push_back('{kind, write, address, data, checked, 0, '0, '0, cut_after});
@@ -231,7 +244,7 @@ class cls_top_stimulus;
   endfunction
 
   // Eight instructions; a straight program runs all eight and then ends
-  function int post_program(int slice, int number, bit straight);
+  function int post_program(int slice, int number, bit straight, int fields[$] = {});
     logic [63:0] words[8];
     for (int index = 0; index < 8; index++) begin
       logic [4:0] field;
@@ -239,7 +252,10 @@ class cls_top_stimulus;
       logic [3:0] when_false;
       logic [31:0] low;
       logic [15:0] span;
-      field = chance(85) ? 5'(8 + random_below(24)) : 5'(random_below(8));
+      if (fields.size() == 8)
+        field = 5'(fields[index]);
+      else
+        field = chance(85) ? 5'(8 + random_below(24)) : 5'(random_below(8));
       if (straight) begin
         when_true = (index == 7) ? 4'd9 : 4'(index + 1);
         when_false = (index == 7) ? 4'd8 : 4'(index + 1);
@@ -325,7 +341,7 @@ module cls_top_tb;
   real period_ns = 1.111;
   real pclk_ns = 10.0;
   real pclk_phase_ns = 0.0;
-  real watchdog_us = 60.0;
+  real watchdog_us = 120.0;
   int errors = 0;
   cls_top_model model = new;
   cls_top_stimulus stimulus;
@@ -466,8 +482,20 @@ module cls_top_tb;
     end
     apb_psel <= 0;
     apb_penable <= 0;
+    drive_idle_bus();
     if (message != "")
       fail(message);
+  endtask
+
+  // The slave must ignore the bus while PSEL is low
+  task automatic drive_idle_bus();
+    logic [15:0] address;
+    logic [31:0] data;
+    bit write;
+    stimulus.idle_bus(address, data, write);
+    apb_paddr <= address;
+    apb_pwdata <= data;
+    apb_pwrite <= write;
   endtask
 
   // Requests follow each other without a gap, so an access can start in the
@@ -477,6 +505,8 @@ module cls_top_tb;
     wait (stimulus != null);
     forever begin
       @(negedge pclk);
+      if (stimulus.requests.size() == 0)
+        drive_idle_bus();
       while (stimulus.requests.size() > 0) begin
         request = stimulus.requests.pop_front();
         apb_serving = apb_done + 1;
@@ -492,7 +522,10 @@ module cls_top_tb;
           end
           default: begin
             apb_presetn <= 0;
-            repeat (request.data) @(negedge pclk);
+            repeat (request.data) begin
+              @(negedge pclk);
+              drive_idle_bus();
+            end
             apb_presetn <= 1;
           end
         endcase
@@ -656,24 +689,25 @@ module cls_top_tb;
     say("checking framing after full-rate traffic from cycle 0");
     check_framing_and_drops();
 
-    say("loading eight-instruction programs into slices 1 and 4");
-    set_pause(6'b010010);
-    for (int slice = 1; slice < NUM_SLICES; slice += 3) begin
-      load_program(slice, 0, 1);
-      load_program(slice, 1, 1);
-      cfg_write(slice, ADDR_MISS_DEFAULT, {36'd0, rule_entry(1, 1, 13'h0777, 2 + slice)});
-      cfg_write(slice, ADDR_REJECT_ACTION, 64'(10 + slice));
+    // Two programs a slice whose fields reach every bank and half, at program
+    // numbers that differ in every address bit
+    say("loading eight-instruction programs into every slice");
+    set_pause(6'b111111);
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      void'(stimulus.post_program(slice, 5 * slice, 1, '{8, 11, 13, 14, 17, 18, 20, 23}));
+      void'(stimulus.post_program(slice, 31 - 5 * slice, 1, '{24, 27, 29, 30, 9, 10, 12, 15}));
+      void'(stimulus.post_cfg(slice, ADDR_MISS_DEFAULT,
+                              {36'd0, rule_entry(1, 31 - 5 * slice, 13'h0700 + 13'(slice),
+                                                 2 + slice)}));
+      void'(stimulus.post_cfg(slice, ADDR_REJECT_ACTION, 64'(10 + slice)));
     end
 
-    say("writing rules in both ways");
+    say("writing rules in both ways of every slice");
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
-      bit programmed;
-      programmed = slice == 1 || slice == 4;
-      write_rule(slice, 0, stimulus.free_key(slice, 0),
-                 rule_entry(programmed, 0, 100 + slice, 20 + slice));
-      if (programmed)
-        write_rule(slice, 1, stimulus.free_key(slice, 1),
-                   rule_entry(1, 1, 200 + slice, 26 + slice));
+      void'(stimulus.post_rule(slice, 0, stimulus.free_key(slice, 0),
+                               rule_entry(1, 5 * slice, 100 + slice, 20 + slice)));
+      wait_request(stimulus.post_rule(slice, 1, stimulus.free_key(slice, 1),
+                                      rule_entry(1, 31 - 5 * slice, 200 + slice, 26 + slice)));
       stimulus.hit_percent[slice] = 75;
     end
     set_pause(6'b000000);
@@ -690,7 +724,8 @@ module cls_top_tb;
     drain();
 
     say("reading counters, framing and drops");
-    read_counters('{0, 3, 6, 11, 14, 20, 21, 22, 23, 24, 25, 27, 30});
+    for (int k = 0; k < 32; k++)
+      read_counter(k);
     check_framing_and_drops();
 
     rate = 1000.0 * real'(window_results) / (8.0 * real'(frames) * period_ns);
@@ -856,6 +891,15 @@ module cls_top_tb;
     apb_read(REG_TIME, data);
     drain();
     check_framing_and_drops();
+
+    // Carry into the upper half of the timestamp
+    say("idling until the timestamp passes 2^16");
+    while (model.cycle < 65536 + 16)
+      wait_cycles(1024);
+    stimulus.set_all_sources(SOURCE_FULL, 100, 0);
+    apb_read_only(REG_TIME);
+    wait_cycles(100);
+    apb_read_only(REG_TIME);
   endtask
 
   // Counters: every action, the wrap at 2^40 and a write meeting an increment
@@ -872,9 +916,19 @@ module cls_top_tb;
     start_up();
     count = model.num_counters;
 
+    // A different bit pattern in each counter's high byte
+    say("writing every counter");
+    for (int k = 0; k < count; k++) begin
+      void'(stimulus.post(REQUEST_ACCESS, 1, REG_COUNT + 16'(8 * k), 32'hA5A5_0000 + 32'(k)));
+      void'(stimulus.post(REQUEST_ACCESS, 1, REG_COUNT + 16'(8 * k + 4),
+                          {24'hFFFFFF, 8'(37 * k) ^ (k % 2 ? 8'hAA : 8'h55)}));
+    end
+    for (int k = 0; k < count; k++)
+      read_counter(k);
+
     say("presetting counters near 2^40 - 1");
     write_counter(5, 40'hFF_FFFF_FFFD);
-    write_counter(9, 40'h12_FFFF_FFF0);
+    write_counter(9, 40'h12_FFFF_FFF9);
     read_counter(5);
     read_counter(9);
 
@@ -1075,17 +1129,23 @@ module cls_top_tb;
     stimulus.set_all_sources(SOURCE_FULL, 100, 70);
     start_up();
 
-    say("pausing slice 2 under traffic");
-    set_pause(6'b000100);
+    // A rule behind a new key mask on every slice, and slice 2's programs
+    say("pausing every slice under traffic");
+    set_pause(6'b111111);
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      mask = stimulus.random_key() | stimulus.random_key();
+      for (int word = 0; word < 4; word++)
+        void'(stimulus.post_cfg(slice, ADDR_KEY_MASK + 12'(word), mask[64 * word +: 64]));
+      stimulus.key_mask[slice] = mask;
+      wait_request(stimulus.post_rule(slice, slice % 2, stimulus.free_key(slice, slice % 2),
+                                      rule_entry(0, 0, 13'h0300 + 13'(slice), 30 + slice)));
+    end
     load_program(2, 0, 0);
     load_program(2, 1, 1);
     load_program(2, 31, 0);
-    mask = stimulus.random_key() | stimulus.random_key();
-    for (int word = 0; word < 4; word++)
-      cfg_write(2, ADDR_KEY_MASK + 12'(word), mask[64 * word +: 64]);
-    stimulus.key_mask[2] = mask;
     cfg_write(2, ADDR_MISS_DEFAULT, {36'd0, rule_entry(1, 31, 13'h1ABC, 6)});
     cfg_write(2, ADDR_REJECT_ACTION, 64'h0000_0000_0000_0F0E);
+    set_pause(6'b000100);
 
     say("the same writes refused on unpaused slice 3");
     apb_write(REG_CFG_DATA_LO, 32'hFFFF_FFFF);
@@ -1136,8 +1196,8 @@ module cls_top_tb;
     start_up();
 
     // A full 32-bit range in two instructions, then one range of span 16
-    say("programs on slice 3 with a two-instruction range");
-    set_pause(6'b001000);
+    say("pausing every slice, a two-instruction range on slice 3");
+    set_pause(6'b111111);
     words[0] = cls_compare(5'd9, 4'd1, 4'd8, 2'd3, 32'h1000_0000);
     words[1] = cls_compare(5'd9, 4'd2, 4'd8, 2'd2, 32'hF000_0001);
     words[2] = cls_range(5'd10, 4'd9, 4'd3, 16'h0010, 32'h7FFF_FFF8);
@@ -1159,12 +1219,18 @@ module cls_top_tb;
     stimulus.note_field(3, 13, 32'h8000_0000);
     load_program(3, 5, 0);
     cfg_write(3, ADDR_REJECT_ACTION, 64'd19);
+
+    // Branching programs, which may end early, reject or overrun, elsewhere
+    say("branching programs on the other slices");
+    for (int slice = 0; slice < NUM_SLICES; slice++)
+      if (slice != 3)
+        void'(stimulus.post_program(slice, 7 + slice, 0));
     set_pause(6'b000000);
 
     say("rules on every slice while traffic runs");
     for (int slice = 0; slice < NUM_SLICES; slice++)
       write_rule(slice, slice % 2, stimulus.free_key(slice, slice % 2),
-                 rule_entry(slice == 3, 4, 13'h0100 + 13'(slice), 1 + slice));
+                 rule_entry(1, slice == 3 ? 4 : 7 + slice, 13'h0100 + 13'(slice), 1 + slice));
     write_rule(3, 0, stimulus.free_key(3, 0), rule_entry(1, 5, 13'h0110, 20));
 
     // The same key in both ways hits way 0
@@ -1183,7 +1249,8 @@ module cls_top_tb;
       way = slice % 2;
       old_key = stimulus.hit_keys[slice][0];
       new_key = stimulus.twin_key(slice, way, old_key);
-      write_rule(slice, way, new_key, rule_entry(slice == 3, 4, 13'h0180 + 13'(slice), 23 + i));
+      write_rule(slice, way, new_key,
+                 rule_entry(1, slice == 3 ? 4 : 7 + slice, 13'h0180 + 13'(slice), 23 + i));
     end
     wait_cycles(100);
     drain();
