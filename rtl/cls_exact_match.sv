@@ -74,13 +74,15 @@ module cls_exact_match
   end
 
   // Key and entry memories
+  // A write enabled in the cycle before the reset reaches this logic would
+  // take its data from a cycle in reset, so the reset also masks the write.
   logic [1:0][63:0] key_data;
   logic [1:0][27:0] entry_data;
 
   cls_ram_256x64 u_key_0 (
     .clk        (clk),
     .enable     (key_enable[0]),
-    .write      (key_write_enable[0]),
+    .write      (key_write_enable[0] & rst_n),
     .address    (key_address[0]),
     .write_data (cfg_data),
     .read_data  (key_data[0])
@@ -89,7 +91,7 @@ module cls_exact_match
   cls_ram_256x64 u_key_1 (
     .clk        (clk),
     .enable     (key_enable[1]),
-    .write      (key_write_enable[1]),
+    .write      (key_write_enable[1] & rst_n),
     .address    (key_address[1]),
     .write_data (cfg_data),
     .read_data  (key_data[1])
@@ -98,7 +100,7 @@ module cls_exact_match
   cls_ram_64x28 u_entry_0 (
     .clk        (clk),
     .enable     (entry_enable[0]),
-    .write      (entry_write_enable[0]),
+    .write      (entry_write_enable[0] & rst_n),
     .address    (entry_address[0]),
     .write_data (cfg_data[27:0]),
     .read_data  (entry_data[0])
@@ -107,7 +109,7 @@ module cls_exact_match
   cls_ram_64x28 u_entry_1 (
     .clk        (clk),
     .enable     (entry_enable[1]),
-    .write      (entry_write_enable[1]),
+    .write      (entry_write_enable[1] & rst_n),
     .address    (entry_address[1]),
     .write_data (cfg_data[27:0]),
     .read_data  (entry_data[1])

@@ -19,10 +19,11 @@ module cls_program_memory (
       read_address = read_address | (fetch_address[unit] & {8{fetch_request[unit]}});
   end
 
+  // Mask a write in the first cycle of reset, whose data is from a cycle in reset
   cls_ram_256x64 u_program (
     .clk        (clk),
     .enable     ((|fetch_request) | program_write),
-    .write      (program_write),
+    .write      (program_write & rst_n),
     .address    (program_write ? write_address : read_address),
     .write_data (write_data),
     .read_data  (program_data)
