@@ -392,14 +392,25 @@ the whole core domain: the slices as described above, the timestamp (TIME reads 
 after that), the counters, DROPS, FRAMING, CTRL, CFG_DATA, the snapshot and
 the merge. Headers and results in flight are lost as stated. After a reset
 of exactly two cycles, FRAMING n can count a framing error of a beat in the
-cycle before the reset. An APB access
-during which ``core_rst_n`` is low ends with PSLVERR or with OKAY. Either way,
-any effect that it had took place before the reset, never after it and never
-twice. A register write is then undone by the reset, so only a CFG_CMD can
-leave an effect (a key, entry or program word written or not). An access ends
-with PSLVERR within 12 ``pclk`` cycles of the later of its setup phase and the
-start of a core reset, while the core domain stays in reset. An access that
-starts after the core domain left reset is served normally.
+cycle before the reset.
+
+An APB access reaches the core domain at the rising ``pclk`` edge that ends
+its setup phase (edge S), through a two-flop synchronizer. The outcome of an
+access depends on when a core reset falls against that edge:
+
+- If ``core_rst_n`` is low at some time after edge S and before
+  ``apb_pready``, the access ends with PSLVERR or with OKAY. Either way, any
+  effect that it had took place before the reset, never after it and never
+  twice. A register write is undone by the reset, so only a CFG_CMD can leave
+  an effect (a key, entry or program word written or not).
+- If the reset ends before edge S, the access is served normally.
+- If the reset ends within three core cycles after edge S, either of the
+  two outcomes above can occur, because the request may not have crossed yet.
+
+While the core domain stays in reset, an access ends with PSLVERR within 12
+``pclk`` cycles of the later of its setup phase and the start of the reset.
+An access whose setup phase is in the first ``pclk`` cycle after the core
+domain left reset is served normally.
 
 ``apb_presetn`` low resets the APB side of the slave: ``apb_pready``,
 ``apb_pslverr`` and ``apb_prdata`` go low in the next ``pclk`` cycle. An access
