@@ -40,7 +40,14 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rules",
+      "+test=bounds",
+      "+test=pause",
+      "+test=reset",
+      "+test=framing",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

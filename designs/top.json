@@ -59,7 +59,15 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=counters",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=pause",
+      "+test=rules",
+      "+test=framing",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
