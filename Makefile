@@ -18,3 +18,24 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include scripts/scripts.mk
+
+# Continuous integration
+SIGNOFF ?= signoff
+CI_OUT = $(BUILD)/ci
+
+.PHONY: ci ci-function ci-equivalence ci-early
+ci: ci-function ci-layout ci-equivalence ci-early
+
+# Lock, sources, benches, coverage and mutants of both levels
+ci-function:
+	$(SIGNOFF) run signoff/slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice-function
+	$(SIGNOFF) run signoff/top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function
+
+# The placed slice's netlist, scan flops included, against the RTL
+ci-equivalence: ci-layout
+	$(MAKE) eqcheck-slice SLICE_EQ_NETLIST=$(BUILD)/slice/place/cls_slice.v
+
+# Constraints and taps before routing: the placed slice, and the top's netlist on the slice's views
+ci-early: ci-layout views-slice synth-top
+	$(SIGNOFF) run signoff/slice.toml -j $(THREADS) --early $(BUILD)/slice/place/cls_slice.def --out $(CI_OUT)/slice-early
+	$(SIGNOFF) run signoff/top.toml -j $(THREADS) --early $(BUILD)/top/synth/cls_top.v --out $(CI_OUT)/top-early

@@ -1,11 +1,11 @@
 # Project checks
 
-.PHONY: check check-floorplan ci
+.PHONY: check check-floorplan ci-layout
 check: check-floorplan
 
 # The slice's flow through placement, which stops on constraint gaps, illegal macros and open
 # supplies, then the floorplan check of its result
-ci: ci-place-slice check-floorplan
+ci-layout: ci-place-slice check-floorplan
 
 # Check the placed slice against the floorplan and scan targets
 CHECK_SLICE_DEF ?= $(BUILD)/slice/place/cls_slice.def
