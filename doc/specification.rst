@@ -1,23 +1,576 @@
 Classifier specification
 ========================
 
-Slice pipeline
+The classifier looks up every unified packet header of a 400 GbE monitoring
+adapter and returns a 64-bit result (rule ID, action and arrival timestamp) a
+fixed 50 cycles after the header's first beat. It consists of six identical
+lookup slices (``cls_slice``), hardened once and placed six times, and a top
+(``cls_top``) that merges their results, counts actions and holds the APB
+registers. It is built in ASAP7 for 900 MHz (1111 ps) at the slow corner (SS,
+0.63 V, 100 C), and hold is also checked at the fast corner (FF).
+
+What is seen at the ports and in the registers is specified in the interface
+specification (Classifier interface). This document describes how the design
+meets it, with its floorplan, clocking and budgets, as the repository builds
+it. Where the first plan differs from what was built, the difference is
+stated.
+
+Design and data flow
+--------------------
+
+=========  =============  ===================================================
+level      module         content
+=========  =============  ===================================================
+``slice``  ``cls_slice``  hardened partition, placed six times
+``top``    ``cls_top``    six slices in one column, the top's own logic east
+                          of them
+=========  =============  ===================================================
+
+The header extractor, the west neighbour, sends each slice 1024-bit headers
+as eight beats of 128 bits with ``hdr_valid`` high. It starts slice n only in
+cycles c with c mod 8 = n, counted from cycle 0, and nothing back-pressures
+it. A slice writes the header into its header buffer and masks the first 256
+bits into the key. Two hashes of the key select one rule in each of the two
+ways of the exact-match table. The hit rule, or the miss default, names a
+program that one of four processing units runs on the buffered header. The
+unit's result leaves the slice's east edge exactly 48 cycles after the first
+beat.
+
+The top passes each slice's header pins straight through, captures each
+slice's result in a register beside it, and merges the six streams into one
+output register, so a result leaves the top 50 cycles after its first beat.
+The steering block east of the classifier relies on that fixed latency.
+
+Each slice takes one header every 8 cycles, 112.5 M headers/s at 900 MHz.
+Since all six slices share one merge with six of every eight cycles in use,
+the classifier takes 675 M headers/s. The benches measure both figures (see
+Verification).
+
+Slice
+-----
+
+Units
+~~~~~
+
+========================  =======================================================
+unit                      function
+========================  =======================================================
+``cls_ingress``           port registers, phase and frame counters, framing,
+                          buffer writes, masked key register
+``cls_header_buffer``     four 128x64 banks holding 32 headers
+``cls_hash`` (two)        CRC of the masked key to a 6-bit index per way,
+                          built as one XOR tree per index bit
+``cls_exact_match``       key and entry memories of both ways, row compare,
+                          rule valid bits, way select and dispatch register
+``cls_program_memory``    one 256x64 program memory shared by the units
+``cls_crossbar``          one bank read a cycle, field steered to the units
+``cls_pu`` (four)         compare-and-branch units, one instruction per
+                          four-cycle slot
+``cls_result``            result word register and ``res_valid``
+``cls_slice_config``      ``cfg_`` write port, pause drain, key mask, miss
+                          default and reject action
+========================  =======================================================
+
+Every macro sits behind a wrapper (``cls_ram_256x64``,
+``cls_regfile_128x64``, ``cls_ram_64x28``), every clock gate behind
+``cls_clock_gate`` and every synchronizer behind ``cls_sync``.
+
+Ports and reset
+~~~~~~~~~~~~~~~
+
+``hdr_valid``, ``hdr_data``, ``cfg_valid``, ``cfg_addr``, ``cfg_wdata`` and
+``ctl_pause`` each pass two register stages without reset (the port register,
+then a second stage) before they reach any state under reset. ``ts_count``
+and ``slice_id`` pass one port register. ``core_rst_n`` is also registered
+twice (``rst_q1``, ``rst_q2``), and the slice's logic uses ``rst_q2`` as its
+synchronous reset. A transfer in pin cycle c is therefore taken exactly when
+``core_rst_n`` is high in pin cycle c. Every output comes straight from a
+register.
+
+Every pipeline valid flag is cleared by the slice reset. The result register's
+valid is loaded at the end of cycle c0 + 47 from a reset that left the pin in
+cycle c0 + 45, so a header's result appears only if ``core_rst_n`` is high in
+every pin cycle from c0 to c0 + 45. A table or program write that is enabled in
+the first cycle of reset is masked at the macro, because its data comes from a
+cycle in reset.
+
+Phase, frame and unit
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice keeps its own 3-bit phase counter. It is loaded with ``-slice_id``
+by reset and counts every cycle, so it reads 0 in the cycle in which a beat of
+pin cycle c (with c mod 8 = ``slice_id``) reaches the ingress logic, two
+cycles after the pin. A beat with ``hdr_valid`` high starts a header when the
+phase is 0 and no header is in progress, and is otherwise dropped and counted
+as a framing error (``sts_error`` high in pin cycle c + 3). The phase is never
+taken from the timestamp, which is one register behind the cycle count.
+
+A 5-bit frame counter advances once every 8 cycles, whether or not a header
+starts. A header's buffer slot is its frame number mod 32 and its processing
+unit is the frame number mod 4, so each unit takes at most one header per 32
+cycles and a slot is reused 32 headers later.
+
+Pipeline
+~~~~~~~~
+
+Cycles are counted from c0, the pin cycle of the header's first beat.
+
+=================  =========================================================
+cycle              step
+=================  =========================================================
+c0 to c0 + 7       beats at the west pins
+c0 + 2 to c0 + 9   beats at the ingress logic (phase 0 to 7): start, beat
+                   count, paused flag (``ctl_pause`` of pin cycle c0), short
+                   detect and buffer write registers
+c0 + 3 + b         beat b written into the buffer, rows 2b and 2b + 1 into
+                   banks 2b mod 4 and (2b + 1) mod 4 at address 4s + b/2
+c0 + 4             masked key complete (beats 0 and 1), both hashes computed
+                   and registered
+c0 + 5 to c0 + 8   key rows 0 to 3 of both ways addressed, entry memories
+                   and rule valid bits read in c0 + 5
+c0 + 6 to c0 + 9   key rows compared, 64 bits a cycle, hit known at the end
+                   of c0 + 9 and loaded into the dispatch register
+c0 + 10 + u        unit u starts instruction 0
+c0 + 10 + u to     eight instruction slots of four cycles
+c0 + 41 + u
+c0 + 42 + u        the unit's word is loaded into the result register
+c0 + 47            ``res_valid`` loaded
+c0 + 48            result at the east pins
+=================  =========================================================
+
+A PAUSED header starts no lookup. A SHORT header is known only at its eighth
+beat, so its lookup runs and is discarded. Neither runs a program, and neither
+reads the program memory or the banks.
+
+The first plan kept up to two spare stages after the result was formatted.
+They were not needed. The result register itself holds unit u's word from
+cycle c0 + 43 + u until the next header's word is loaded, never before the
+end of c0 + 50, so the word is stable when ``res_valid`` is high in c0 + 48.
+The same unit may take its next header in cycle c0 + 42 + u, the cycle in
+which its word is loaded, and a program with run 0 ends at dispatch, so the
+word must leave the unit in that cycle.
+
+Instruction loop
+~~~~~~~~~~~~~~~~
+
+The loop of one instruction is the critical structure of the slice. Unit u
+starts u cycles after unit 0 and fetches only in cycles c0 + k with
+k mod 4 = (2 + u) mod 4, so the program memory and the crossbar serve exactly
+one unit a cycle. Slot S of instruction i begins at S = c0 + 10 + u + 4i.
+
+=====  ======================================================================
+cycle  path, register to register
+=====  ======================================================================
+S      program counter ``{program, index}`` (no adder) through the 4:1 unit
+       select to the program memory address
+S + 1  program memory data out to the instruction register, and through the
+       field decode and 4:1 slot select to the bank read enable and address
+S + 2  bank data out through the crossbar (4:1 bank, 2:1 half) to the unit's
+       32-bit field register
+S + 3  one 33-bit subtract and compare against the bound or operand, branch,
+       next index or end
+=====  ======================================================================
+
+An instruction holds one 32-bit low bound and a span of up to 16 bits
+(condition field − low ≤ span), or one 32-bit operand with a compare code. A
+full 32-bit range takes two instructions. A program still running after its
+eighth instruction ends with OVERRUN. The instruction, field and context
+registers sit behind clock gates.
+
+Cycles S + 1 and S + 2 start at a macro output, 218 ps at typical and 240 ps
+with the 10% derate of a typical-only view. That leaves about 790 ps for logic
+and wire, so no loop wire from a macro pin to its register may be longer than
+100 um. The floorplan check measures this on the placed slice (see
+Floorplan).
+
+Tables, writes and pause
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules' valid bits are kept in 2 x 64 flip-flops, cleared by reset and
+written together with the entry (data bit 27). The valid bit stored in the
+entry memory is not used. The configuration port serves a key or entry write
+in phase 7, so that it lands in the macro in phase 0. A lookup reads in phases
+3 to 6 (c0 + 5 to c0 + 8), so no write can fall inside it. The first plan
+allowed writes in all four idle cycles of a frame. One write cycle in eight is
+ample, since every write arrives through an APB access of at least 4 ``pclk``
+cycles.
+
+The pause counter counts consecutive cycles in which ``ctl_pause`` is high at
+the second input stage, and the slice is drained after 48 of them.
+``sts_paused`` is its registered copy, so it is high in cycle t exactly when
+``ctl_pause`` and ``core_rst_n`` were high in each pin cycle from t − 50 to
+t − 3. Program memory, key mask, miss default and reject action writes are
+performed only while the slice is drained, and are otherwise acknowledged
+without effect. ``cfg_ready`` rises within 24 cycles of ``cfg_valid``.
+
+Assertions
+~~~~~~~~~~
+
+The RTL holds immediate assertions, which the simulator checks in every bench
+run and synthesis ignores:
+
+- at most one unit fetches from the program memory in a cycle, and never
+  during a program write
+- at most one unit reads a bank in a cycle
+- at most one unit hands over a result in a cycle
+- no header word is read before its last beat is written (one complete bit
+  per buffer slot, which synthesis removes)
+- no read and write meet on one address of a bank (in the macro model)
+
+Top
+---
+
+The top's east strip holds these units:
+
+==========================  ====================================================
+unit                        function
+==========================  ====================================================
+``cls_merge``               gated capture register beside each slice, slot
+                            check and output register
+``cls_action_counters``     ``NUM_COUNTERS`` counters of 40 bits, each with its
+                            own incrementer and clock gate
+``cls_timestamp``           32-bit timestamp, drives every ``ts_count`` and TIME
+``cls_apb_slave``           APB3 slave on ``pclk``
+``cls_config_engine``       register map on ``core_clk``, slice configuration
+                            handshakes, DROPS and FRAMING
+==========================  ====================================================
+
+The merge gives slot (TIME mod 8) = n to slice n. In the merge cycle c0 + 49
+TIME reads c0 + 48, which is n mod 8, so every result arrives in its own slot.
+Slots 6 and 7 are idle. A result outside its slot is dropped and counted in
+DROPS.
+
+``NUM_COUNTERS`` is 44. The requirements allow 32 to 64, to be chosen once
+synthesis gives area, and 44 brings the top nearest its estimate of 13,000
+cells (see Threshold voltages and cell counts).
+
+APB accesses cross to ``core_clk`` through a four-phase request and
+acknowledge, each through a two-flop ``cls_sync``. The command (address, data,
+direction) is held in ``pclk`` registers without reset that change only while
+request and acknowledge are both low. The response is held in ``core_clk``
+registers without reset. The request synchronizer has no reset, so a request
+held through a core reset is still seen high afterwards. A core reset sets a
+flag that clears only once the request is seen low, and while it is set a
+request is acknowledged with an error and not performed. A synchronized copy
+of the core's reset state lets the APB side end an access with PSLVERR during
+a long reset without waiting for the core.
+
+Memories
+--------
+
+=====================  ======================  ============  =====  ===================  ==================================
+instance               macro                   size (um)     count  use                  accesses per 8 cycles
+=====================  ======================  ============  =====  ===================  ==================================
+header bank 0 to 3     ``fakeregfile_128x64``  8.36 x 33.6   4      header buffer,       4 writes each, up to 8 reads
+                                                                    32 headers           across the four (one a cycle)
+key way 0 and 1        ``fakeram_256x64``      16.72 x 42.0  2      rule keys, 4 rows    4 reads, 1 write slot
+                                                                    per rule
+entry way 0 and 1      ``fakeram7_64x28``      14.63 x 6.0   2      valid, run, program  1 read, 1 write slot
+                                                                    number, rule ID,
+                                                                    action
+program memory         ``fakeram_256x64``      16.72 x 42.0  1      32 programs of 8     up to 8 reads, writes only while
+                                                                    instructions         drained
+=====================  ======================  ============  =====  ===================  ==================================
+
+That is 9 macros a slice, 3,405.9 um2, and 54 in the classifier. The
+platform's macro views are typical only, so every timing figure that passes
+through a macro is an estimate. The project simulates the macros with its own
+models.
+
+Clocks and resets
+-----------------
+
+=============  ==========  =====================================  ==============
+clock          port        period                                 levels
+=============  ==========  =====================================  ==============
+``core_clk``   core_clk    1111 ps in ``func``, 10 ns in          both
+                           ``shift``
+``pclk``       pclk        10 ns, asynchronous to ``core_clk``    top
+=============  ==========  =====================================  ==============
+
+Setup uncertainty is 33 ps and hold uncertainty 8 ps in every mode.
+
+``core_clk`` enters each slice at the middle of its east edge, and the top at
+the middle of its east edge. The macros' clock pins hang on the register tree.
+Register groups with an enable sit behind ``cls_clock_gate`` (26 gates in the
+slice and 64 in the top as synthesized), an ``ICGx1_ASAP7_75t_R`` whose test
+enable is ``scan_en``. A group that holds state under reset has its gate
+opened by the reset as well (enable OR reset), since a synchronous reset
+reaches a register only on a clock edge. The targets for the clock tree are
+30 ps of skew at the registers on port paths and about 250 ps of insertion in
+the slice. At the top a trunk in the east strip feeds the six slice clock pins
+early by the slice's insertion delay, so that port registers of the two levels
+meet within 40 ps. ``pclk`` gets a small tree at the APB logic. No clock tree
+has been built yet.
+
+Both resets are synchronous and active low, and no flip-flop has an
+asynchronous reset. ``core_rst_n`` must be low for at least two cycles. The
+top passes its port unregistered to the six slices' ``core_rst_n`` pins over a
+buffered, timed net, each slice registers it twice and the top's own logic
+once. ``apb_presetn`` resets the APB side only and is used directly, so an
+access in the first ``pclk`` cycle after it rises is served.
+
+Modes and scan
 --------------
 
-This section fixes the slice's internal schedule, which meets the interface
-page cycle for cycle. Cycle numbers are relative to c0, the cycle of a
-header's first beat at the slice pins.
+=========  =====================================================================
+mode       use
+=========  =====================================================================
+``func``   both clocks at speed, ``scan_en`` held at 0 by case analysis
+``shift``  both clocks at 10 ns, ``scan_en`` a timed input, so that shift and
+           capture are both checked at 100 MHz
+``flow``   the layout flow's constraints, ``func`` timing in which ``scan_en``
+           is given the whole cycle for its tree and, at the top, its setup is
+           left to ``shift``
+=========  =====================================================================
 
-- Input pipe: hdr_valid, hdr_data, cfg_valid, cfg_addr, cfg_wdata and ctl_pause each pass two register stages with no reset (port register, then a second stage) before any state under reset; ts_count and slice_id one port register. core_rst_n is registered twice (rst_q1, rst_q2) and the slice's logic uses !rst_q2 as its synchronous reset, so a transfer in pin cycle c is taken exactly when core_rst_n was high in pin cycle c. Every output comes straight from a register.
-- Phase counter: 3 bits, reset to 0, +1 every cycle, so in the cycle a beat of pin cycle c reaches the ingress logic (c + 2) it reads c mod 8; a header starts when it equals slice_id. A 5-bit frame counter advances once every 8 cycles whether or not a header starts; the header's buffer slot is frame mod 32 and its processing unit is frame mod 4.
-- Ingress (c0+2 to c0+9): start detect, beat count, paused flag (ctl_pause of pin cycle c0), short-header detect, framing error (sts_error in pin cycle c + 3), header buffer write registers (beat b writes rows 2b and 2b+1 into banks (2b) mod 4 and (2b+1) mod 4 at address 4*slot + row/4, written at the end of c0+3+b), key low and high halves masked into the key register (complete in c0+4).
-- Hash: both CRCs of the key register in c0+4, registered, index valid in c0+5.
-- Exact match: key rows 0 to 3 of each way read with the address at the macro pins in c0+5 to c0+8 (data c0+6 to c0+9, compared 64 bits a cycle, accumulated); entry memory read in c0+5 and the entry-valid flop bit taken in c0+5; hit per way known at the end of c0+9. Entry valid bits are 2 x 64 flip-flops cleared by reset and written together with the entry memory (bit 27 of the data); the valid bit stored in the memory is not used. Key and entry writes from the configuration port land only in the four cycles of each eight that are not lookup cycles (the four cycles that are c0+9 to c0+12 of any frame, counted whether or not a header started), so no write falls inside a lookup's c0+5 to c0+8.
-- Dispatch and programs: unit u = frame mod 4 starts its program with instruction 0 in slot S0 = c0 + 10 + u, so every unit fetches only in cycles c0 + 2 + u (mod 4) and the program memory and the crossbar serve exactly one unit a cycle. Slot cycles of instruction i (S = S0 + 4i): S+0 the unit's program counter through a 4:1 slot mux to the program memory address pins; S+1 program memory data out, decode of the field index to bank (row mod 4), address (4*slot + row/4) and half, 4:1 slot mux to the bank read address and read enable, instruction register loaded; S+2 bank data out through the crossbar (4:1 bank, 2:1 half) into the unit's 32-bit field register; S+3 the 32-bit compare (range: one subtract and one compare against the 16-bit span; or compare code), branch, next program counter or end. The program counter is {program[4:0], index[2:0]}, no adder. PAUSED and SHORT headers run no lookup result and no program and make no program memory or bank read. Instruction register, field register and context registers sit behind clock gates.
-- Result: unit u's final result word is ready in c0 + 42 + u (the last instruction ends in c0 + 41 + u), and the unit may overwrite it when its next header is dispatched in c0 + 42 + u (a program with run 0 ends at dispatch). cls_result therefore copies unit u's word in cycle c0 + 42 + u into a holding register, and res_valid/res_data leave the output register in pin cycle c0 + 48 exactly. A header that is both paused and short gets PAUSED.
-- Every pipeline valid flag is reset by the slice reset, so a header's result appears only if core_rst_n is high in every pin cycle from c0 to c0+45, as the interface page states. Check that figure against your pipeline and make it exact.
-- Pause: the drain counter counts consecutive cycles of (ctl_pause and out of reset) as seen at the second input stage, saturating at 48; sts_paused as the interface page defines it (high in cycle t exactly when ctl_pause and core_rst_n were high in each pin cycle t-50 to t-3). Program memory, key mask, miss default and reject action writes are performed only while that paused state holds, otherwise acknowledged without effect.
-- Configuration port: four-phase handshake as the interface page says; cfg_ready rises within 24 cycles of cfg_valid.
-- Assertions (immediate assertions in always_ff blocks, or concurrent SVA; they are checked in simulation and ignored by synthesis): at most one unit requests the program memory in any cycle, and at most one bank is read in any cycle (review R1); no header word is read before it is written (keep, for example, one "complete" bit for each of the 32 buffer slots, set when beat 7 is written and cleared when a new header starts in that slot, and assert it on every bank read). The fakeregfile model asserts that no read and write meet on one address in one cycle.
-- Clock gates: cls_clock_gate(clk, enable, test_enable, gated_clk) around ICGx1_ASAP7_75t_R; its enable is ORed with the local reset inside the wrapper's caller or the wrapper (enable OR reset), so every gated group is cleared by every reset (review R4). test_enable is scan_en.
-- Timing: 1111 ps at SS with ASAP7; an SRAM's clock-to-output is about 240 ps with derate, so keep logic after a macro output or before a macro input short, and keep every stage to roughly 20 gate levels. The hashes are XOR trees, the key compare is a 64-bit equality a cycle.
+Every flip-flop is scanned. The layout flow swaps each flip-flop for its scan
+twin at the floorplan and ties scan input and enable to ``scan_en`` until the
+chains are stitched. There are eight chains a slice (about 270 flip-flops
+each) and four at the top, chains 0 to 2 on ``core_clk`` and chain 3 on
+``pclk``, so no chain crosses clocks. At the top's pins, chains 8n + 4 to
+8n + 11 are slice n's. No chain may end on the first stage of a synchronizer.
+The chains are not stitched yet, and the RTL ties ``scan_out`` to 0 until they
+are.
+
+Timing budgets
+--------------
+
+A cycle of 1111 ps less 33 ps of setup uncertainty leaves 1078 ps, from which
+the 5% late derate on cells and nets is taken. Macros take a 10% derate
+because their views are typical only. Every port is registered on both sides
+of each boundary, with no logic between a port and its register. Port budgets
+count from the mean clock arrival at the level's registers, so they stay
+valid once a clock tree is built.
+
+The slice's east ports are split between the levels. Outside the slice, the
+top gets 710 ps for its wire from a slice pin to the strip and its register.
+The longest such net, to slice 5, runs about 430 um and has 282.7 ps of slack
+at placement (top-a-03, an estimate). Inside, the slice keeps about 300 ps for
+its port register and its wire to the east edge. The remaining 65 ps cover
+40 ps of clock skew between the levels and 25 ps of derate on the unshared
+clock branches, so a path that meets both budgets also meets flat timing.
+
+The header ports abut. The header extractor's 445 ps at the top's pin, 15 ps
+for the abutting wire, 40 ps of skew and 25 ps of derate give the slice's
+``hdr_`` input delay of 525 ps. The slice's ``core_rst_n`` gets the top's
+445 ps, 200 ps for the buffered net of about 300 um to the six slices, and the
+same 65 ps, 710 ps in all.
+
+===============================  ====================  ==================================
+boundary                         budget                source
+===============================  ====================  ==================================
+top ``hdr_`` in                  445 ps                requirements
+top ``res_`` out                 500 ps                requirements
+top APB in and out, ``pclk``     5.0 ns                requirements
+top ``core_rst_n`` in            445 ps                released with the headers
+top scan ports, ``shift``        2.5 ns of 10 ns       own
+top scan ports, ``func``         100 ps                own, no data moves, leaves the
+                                                       cycle to the north wires
+slice ``hdr_`` in                525 ps                derived above
+slice ``cfg_``, ``ctl_``,        710 ps                derived above
+``ts_``, ``slice_id`` in
+slice ``res_``, ``cfg_ready``,   710 ps                derived above
+``sts_`` out
+slice ``core_rst_n`` in          710 ps                derived above
+slice scan ports                 710 ps in ``func``,   own
+                                 2.5 ns in ``shift``
+``pclk`` to ``core_clk``         1.0 ns max delay,     held words and synchronizers
+crossings, both ways             no hold
+===============================  ====================  ==================================
+
+The crossings are bounded by ``set_max_delay -ignore_clock_latency`` between
+the two clocks' registers, with hold removed, because the held command and
+response words never change while they are captured.
+
+Flat timing across the hierarchy (the slices' netlists and parasitics inside
+the top) is the project's own check and must agree with both levels'
+sign-off. It has not been run.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The outline is computed from the synthesized netlist. Every flip-flop is
+counted at the area of its scan twin, 10% is added for the clock tree and hold
+buffers, and the macros are added as drawn. For the netlist of slice-a-05
+that is 1,228.6 um2 of cells and 3,405.9 um2 of macros, so at 50% utilization
+the core is (1.10 x 1,228.6 + 3,405.9) / 0.50 = 9,514.7 um2. At 1.5 to 1 that
+is 119.5 x 79.6 um, which is rounded up to whole sites (0.432 um) and row
+pairs (0.54 um) to 119.664 x 79.920 um. The first plan assumed 22,000 cells
+and 136 x 90.5 um.
+
+.. image:: images/slice_placed.png
+   :alt: placed slice, west edge on the left
+
+Macros are never turned by 90 degrees. Their pins lie on M4 along one vertical
+edge, the west edge in R0 and MX and the east edge in MY and R180, with the
+read data in the lowest 9 um of that edge in R0. Every macro sits flush with
+the north or south edge, and those on the south edge are mirrored in y so that
+their read data lie toward the middle of the slice. Two key memories stacked
+in one column need 84 um, more than the outline's height, so the key memories
+sit side by side on the south edge (slice-a-01). Banks 0 and 1 face east
+toward the units (slice-a-03).
+
+=====================  ==============  ===========  =========  ====================================
+macro                  x, y (um)       orientation  pins face  across
+=====================  ==============  ===========  =========  ====================================
+E0 entry way 0         0, 0            R180         east       ingress band, 11.4 um to K0
+E1 entry way 1         0, 73.92        MY           east       ingress band
+K0 key way 0           26.03, 0        MX           west       ingress band, 11.4 um
+K1 key way 1           42.75, 0        R180         east       units, 10.0 um to PM
+B0 bank 0              42.75, 46.32    MY           east       units, 10.0 um to B1
+B1 bank 1              61.11, 46.32    MY           east       units
+PM program memory      69.47, 0        R180         east       bank 2, 10.8 um
+B2 bank 2              96.99, 0        MX           west       program memory and units
+B3 bank 3              96.99, 46.32    R0           west       units
+=====================  ==============  ===========  =========  ====================================
+
+Every pin edge faces its logic across at least 10 um. Facing edges without
+pins either abut (K0 and K1) or, where the gap is under 14 um and rows there
+would get no tap, carry a soft placement blockage (K1 to B0 at 4.3 um and B2
+to B3 at 12.7 um). The blockages are soft because the taps of rows that cross
+them are placed later and may stay there (slice-a-01). The east 14.3 um hold
+no macro, which leaves room for revision B's strip.
+
+The header pins lie on the west edge between the entry memories, from y 9.0
+to 70.9 um, alternating M4 and M6. The east pins alternate M4 and M6 at a
+0.4 um step, with ``core_clk`` at mid-height (y 39.95 um). Below it are
+``core_rst_n``, the results, ``cfg_ready``, the status outputs, ``ts_count``
+and ``slice_id``, and above it ``ctl_pause``, the configuration inputs and the
+scan ports. The south run needs 41.2 um and only 39.6 um are available, so in
+slice-a-05 the last five pins (``ts_count[1:0]`` and ``slice_id[2:0]``) were
+pushed into the south-east corner out of their order. The pin step or the run
+must be changed before the slice's views are handed over. Signals route on M2
+to M6.
+
+The floorplan check (``make check-floorplan``) holds the placed slice to these
+rules: utilization 45% to 55%, aspect 1.4 to 1.6, macro orientations, edges
+and channels, the program memory facing bank 2, the free east strip, pin
+sides and layers, the clock pin's position, routing and grid layers, scan
+flip-flops and clock gates, and the distance from each loop macro's read-data
+pin to its farthest register. On slice-a-05 every item passes. The placement
+is at 50.0%, and the farthest loop register lies 88.3 um from the program
+memory's read data, within the 100 um budget.
+
+Top
+~~~
+
+The top stacks slice 0 (south) to slice 5 (north), unturned so that their pins
+line up, at a pitch of 84.24 um (79.92 um and a channel of 4.32 um, eight
+rows). East of the column a 4.32 um channel and a 16 um strip hold the top's
+logic. The outline is 119.664 + 4.32 + 16.0 = 139.984 um, rounded up to
+140.400 um, by 6 x 79.92 + 5 x 4.32 = 501.120 um. Rows exist only in the strip,
+so the column and its channels hold no cells. The first plan, with larger
+slices, had about 160 x 567 um.
+
+Each top header pin lies on the west edge level with its slice's own pin and
+on the same layer. The header nets are kept free of buffers, because the only
+rows for one lie in the strip about 120 um away (top-a-01). ``core_clk`` lies
+at mid-height of the east edge with ``core_rst_n`` above it and the results
+below. APB pins lie on the south edge and scan pins on the north edge, on M5
+and M7, between x 120.7 and 133.4 um, which lies inside revision B's outline.
+Signals route up to M7, which also runs over the slices, and M8 and M9 carry
+power.
+
+Revision B
+~~~~~~~~~~
+
+Revision B uses the same frozen netlist and targets. The slice and the top
+each give up a strip of 5% of the slice width (5.98 um, rounded to whole
+sites) at their east edges. The slice becomes about 113.7 x 79.9 um at about
+52.6% utilization, and the top's strip moves west with the narrower slices,
+to about 134.4 x 501.1 um. West, north and south pins stay exactly as in A.
+East pins keep their order and their y and move with the edge. The
+requirements expected the slice near 55%. With the outline as built the
+figure is 52.6%. Revision B has not been built, and the pin comparison
+script does not exist yet.
+
+Power grid and IR drop
+----------------------
+
+The slice has M1 and M2 rails (pitch 0.54 um) and M5 and M6 straps (pitch
+5.4 um), with its supply pins on M6. Each macro gets extra M5 straps (pitch
+2.7 um) that reach down to its M4 supply pins and up to the M6 straps. The
+top adds M7 straps (pitch 10.8 um) over the whole outline, which drop onto the
+slices' M6 pins, and an M8 and M9 mesh (pitch 21.6 um) with its supply pins on
+M9. The flow gives M8 and M9 the extraction rules' resistance, because the
+platform gives them none and the grid analysis stops without it. The flow
+checks the grid's connectivity after it is built (check-grid-open in
+checks-01 shows it failing without the macro grid).
+
+Static IR drop is limited to 3% per rail in all. The two levels' drops add, so
+the slice may drop 0.75% and the top 2.25%. Power counts 3 mW for each 256x64,
+2 mW for each 128x64 and 1 mW for each 64x28, 19 mW of macro power a slice and
+114 mW in the classifier. The top is to be fed at bumps no more than 45 um
+apart on each rail. No power or IR analysis has been run yet.
+
+Threshold voltages and cell counts
+----------------------------------
+
+LVT is free to use. SLVT is limited to 35% of the cells and is left to repair
+after placement. Synthesis reads the LVT library first, which gives the
+flip-flops, and allows RVT beside it.
+
+The first synthesis of the slice gave 6,405 cells, about 29% of the estimate
+of 22,000. The first synthesis of the top with 48 counters gave 13,989 cells
+against 13,000 (Tools, section Log excerpts). Trial syntheses of the top with
+other counter numbers (``make synth-top NUM_COUNTERS=N``, then
+``make cells``, on the RTL of commit 43116e2) gave these counts:
+
+============  ======  ======  ======  ======  ======  ======
+counters      32      42      43      44      48      64
+============  ======  ======  ======  ======  ======  ======
+cells         10,380  12,703  12,839  13,126  14,073  17,796
+============  ======  ======  ======  ======  ======  ======
+
+44 counters come nearest 13,000. The counts at commit 21e5848 (``make
+synth``, then ``make cells``) are these:
+
+======================  ======  ========  ==========  =====  =====  ======
+netlist                 cells   area um2  flip-flops  LVT    RVT    SLVT
+======================  ======  ========  ==========  =====  =====  ======
+slice, synthesized      6,592   1,082.0   2,171       40.9%  59.1%  0%
+top, synthesized        13,126  1,845.2   2,883       34.9%  65.1%  0%
+slice, slice-a-05       7,331   1,304.5   2,171       7.6%   90.8%  1.6%
+top, top-a-03           16,438  2,413.7   3,047       14.1%  78.9%  7.0%
+======================  ======  ========  ==========  =====  =====  ======
+
+The placed counts exclude the tap cells (2,429 in the slice and 3,712 in the
+top). The placed top (top-a-03) still has 48 counters, since it was placed
+before ``NUM_COUNTERS`` was set to 44. In the placed slice most scan
+flip-flops are RVT, so LVT is no longer the flip-flops' threshold voltage as
+first planned. The slice's outline is computed from its netlist, so it will
+change slightly when the slice is placed again from the current netlist.
+
+Verification
+------------
+
+Each level has its own self-checking testbench with a reference model. The
+slice's bench drives the slice's pins as the top would, and the top's bench
+drives the top's pins as the header extractor, the APB requester and the
+steering block would. The workload runs measure the throughput over whole
+8-cycle frames and the longest and shortest latency. With ``make sim`` at
+commit 21e5848 they gave these figures:
+
+=======  =====================  ===============  ================
+level    throughput (M/s)       latency cycles   latency spread
+=======  =====================  ===============  ================
+slice    112.511                48               0
+top      675.07                 50               0
+=======  =====================  ===============  ================
+
+In that run every slice run passes. Every top run passes except
+``core_reset``, which fails. After a core reset the top returns PAUSED
+results where the model expects MISS.
+
+Not built yet
+-------------
+
+The clock tree, scan stitching, routing, GDS, parasitic extraction, flat
+timing, power and IR analysis, revision B and the pin comparison have not been
+run. Placement figures use ideal clocks and placement parasitics, and every
+path through a macro rests on its typical-only view, so the slacks in runs/
+are estimates.
