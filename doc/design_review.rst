@@ -1,0 +1,190 @@
+Design review
+=============
+
+The plan was reviewed before any design work by three reviewers who had no
+part in it, each given only the requirements and the plan. Each review
+hunted one kind of failure across the whole design (ordinary operation,
+limits, errors and mode changes, and budgets), worked concrete cases through
+the plan, and reported only faults it could show. Their findings are R1 to
+R10. Later, the interface specification and the slice pipeline were reviewed
+by a reviewer who had no part in them, given only the requirements and those
+two documents. Those findings are I1 to I7. Every fix is now in the
+specification, the interface specification or the RTL. No requirement was
+eased.
+
+The tests named below are runs of the slice bench (``tb/cls_slice_tb.sv``)
+and the top bench (``tb/cls_top_tb.sv``), started by ``make sim``, and the
+layout runs in ``runs/``. Every bench run also checks the RTL's assertions.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Headers all dispatched at cycle 10 fetch in cycles 2 mod 4, so in
+       cycle 34 four units drive the one program memory address and in
+       cycles 35 to 37 none does.
+     - serious
+     - Unit u starts u cycles later and fetches only in cycles of phase
+       (2 + u) mod 4.
+     - Assertions of one fetch and one bank read a cycle, in slice
+       ``workload`` and top ``workload`` (eight-instruction programs at
+       full rate on every unit).
+   * - R2
+     - Two 32-bit bounds, a field index and targets need at least 73 bits,
+       more than the 64-bit program word.
+     - serious
+     - One 32-bit bound and a 16-bit span, or one operand and a compare
+       code. A full range takes two instructions.
+     - Slice ``bounds`` (low − 1, low, low + span, low + span + 1, and a
+       two-instruction range at both ends), top ``rules``.
+   * - R3
+     - A phase taken from the timestamp is one cycle off, so slice 0's
+       second header is dropped and later ones are framed a beat late.
+     - serious
+     - Each slice keeps its own phase counter under its own reset.
+     - Top ``workload`` (every slot from cycle 0 framed and classified,
+       spread 0), slice ``framing`` (a header in cycle 0).
+   * - R4
+     - A clock gate that is closed during reset never clears its group, so
+       a counter at 1,000 still reads 1,000 after reset.
+     - serious
+     - Gates of groups under reset open while the reset is active.
+     - Slice ``reset`` (key mask back to all ones), top ``core_reset``
+       (counters and CTRL read in the first access after reset). The short
+       four-state script is open.
+   * - R5
+     - A core reset of 3 cycles between two ``pclk`` edges is never seen
+       on the APB side, so a counter write is performed again after the
+       reset, with OKAY.
+     - moderate
+     - A core-side flag, set by reset and cleared when the request is seen
+       low, refuses requests with an error.
+     - Top ``core_reset`` (resets of 3, 12 and 30 cycles at seven offsets
+       into reads and writes, and one of 250 cycles).
+   * - R6
+     - With the reset registered once in the slice, a beat in the last
+       cycle of reset is kept and one in the first cycle of reset dropped.
+     - moderate
+     - The top passes its reset unregistered, each slice registers it
+       twice.
+     - Slice ``reset`` and ``framing`` (beats in the cycle before reset, the
+       last cycle of reset and cycle 0), top ``core_reset``.
+   * - R7
+     - 2,560 scan flip-flops leave 0.065 um2 for each other cell, too
+       little for the hash trees, so the outline would overflow.
+     - moderate
+     - Content recounted, hold buffers included. The outline follows the
+       first synthesis.
+     - ``make cells`` and the outline from the netlist, floorplan check at
+       50.0% (slice-a-05). Revision B is open.
+   * - R8
+     - No point lies within 40 um of both bank 0's and bank 3's read data,
+       and the program memory did not face bank 3.
+     - moderate
+     - A 100 um wire budget from each loop macro pin to its register, read
+       data facing the crossbar, program memory facing bank 2.
+     - Floorplan check, loop reach at most 88.3 um, and placed loop paths
+       (slice-a-03, slice-a-05). Routed timing is open.
+   * - R9
+     - Port budgets of 328 ps inside and 750 ps outside use the whole
+       cycle, so a path meeting both misses flat timing by up to 65 ps.
+     - moderate
+     - 300 ps inside, 710 ps outside, 525 ps on ``hdr_``.
+     - Open. The flat timing script is not written and nothing is routed.
+   * - R10
+     - The top's share was set from the average power density, but 174 mW
+       falls on the slices, about 2.1% of drop against a 2.0% share.
+     - moderate
+     - Slice 0.75%, top 2.25%, bumps at most 45 um apart on each rail.
+     - Open. No IR analysis has run at either level.
+   * - I1
+     - The hash example "1 followed by 63 zeros" is 2^252 and gives 3 and
+       52. The indices 24 and 28 belong to 2^255.
+     - moderate
+     - The row now reads "8 followed by 63 zero digits".
+     - Every slice run first checks the model's hashes against the table,
+       and every lookup compares the RTL with the model.
+   * - I2
+     - A one-cycle core reset leaves the top stale in cycle 0, since the
+       top registers it once and the slices twice (a write replayed, a
+       stale pause, a result in the wrong slot, TIME not 0).
+     - serious
+     - ``core_rst_n`` must be low for at least two cycles. The top's result
+       needs the reset high from c0 to c0 + 48.
+     - Slice ``reset`` (resets of 2 to 46 cycles), top ``core_reset``. The
+       top's runs use 3 cycles or more, so the two-cycle minimum is
+       exercised at the slice only.
+   * - I3
+     - A CFG_CMD write performed in the slice just before a core reset could
+       end with PSLVERR although the word was written.
+     - serious
+     - An overlapping access ends with PSLVERR or OKAY, with any effect
+       before the reset only. A slice write taken before reset is performed
+       by the end of R + 2 or not at all.
+     - Slice ``reset`` (key row writes cut by a reset in every phase). At the
+       top it is open, because no run aims a core reset at a CFG_CMD.
+   * - I4
+     - A run-0 header dispatched to the same unit 32 cycles later overwrites
+       the unit's word in c0 + 42 + u, so the word cannot be taken later.
+     - moderate
+     - The word is loaded into the result register in c0 + 42 + u.
+     - Slice ``workload`` and ``bounds`` (run-0 rules behind
+       eight-instruction programs).
+   * - I5
+     - A slice write at 0x800 or above while ``ctl_pause`` falls had no
+       defined outcome, and could leave a half-written key mask.
+     - moderate
+     - Performed when ``sts_paused`` is high as ``cfg_valid`` rises and the
+       pause holds until ``cfg_ready``, not when ``sts_paused`` is low
+       throughout, and free otherwise.
+     - Slice ``pause`` (writes while running, before the drain, while
+       paused, at random pauses and with the pause toggled).
+   * - I6
+     - A header both paused and short had no status.
+     - minor
+     - PAUSED.
+     - Slice ``framing`` (paused short headers).
+   * - I7
+     - The reset section did not match the design (``sts_error`` can be
+       high in cycle 3 after reset), and the APB time bounds had no
+       reference point.
+     - minor
+     - Outputs low from R + 3 to cycle 2 after reset. Accesses take 4 to 16
+       ``pclk`` cycles (CFG_CMD 16 plus 64 core cycles), the 12-cycle bound
+       counts from the later of the setup phase and the reset start.
+     - Output checks after every reset in the slice runs, access watchdogs
+       in top ``registers`` and ``core_reset``.
+
+The plan's review also raised one point that it did not count as a fault. A
+rule written while traffic runs stays consistent only if the entry is written
+invalid first and valid last. The interface specification states that order
+and what a lookup sees at each step, and slice ``rules`` and top ``rules``
+write rules in that order, and out of it, under traffic.
+
+The interface review checked these and found them sound: the latencies of 48
+and 50 cycles, the header phase, the arrival timestamp, the framing error
+cycle, the slice's reset window c0 to c0 + 45, the ``sts_paused`` window
+t − 50 to t − 3, the merge slot, one unit a cycle on the program memory and
+the crossbar, write before read and slot reuse in the header buffer, write
+windows against lookups, and the safe rule-write order.
+
+Status
+------
+
+``make sim`` at commit 21e5848 passes every slice run. Every top run passes
+except ``core_reset``, which returns PAUSED results after a core reset where
+the model expects MISS. Until that run passes, R5 has no passing run, and R4,
+R6 and I2 rest on the slice runs alone.
+
+Two changes made since the reviews have not had a review of their own: the
+floorplan as built (key memories side by side in a 119.7 x 79.9 um slice) and
+the table write slot, cut from four cycles in eight to one.
