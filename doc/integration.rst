@@ -1,0 +1,216 @@
+Classifier integration notes
+============================
+
+You integrate the classifier as one hard block, ``cls_top``. It contains six
+copies of the hardened lookup slice ``cls_slice`` stacked in one column, with
+the top's own logic in a strip east of them. The header extractor abuts its
+west edge, the steering block its east edge, and the APB requester reaches its
+south edge. Every port, register and timing rule that you can observe is
+specified in the interface specification (Classifier interface). These notes
+cover what you need to place, connect, clock, power and program the block.
+
+Instantiation
+-------------
+
+``cls_top`` has one parameter, ``NUM_COUNTERS``, the number of 40-bit action
+counters. The hardened block is built with 44. Any other value from 32 to 64
+is legal in the RTL, but it changes the register map's counter range and needs
+a new synthesis and layout of the top. ``cls_top`` instantiates the slices as
+``u_slice_0`` (south) to ``u_slice_5`` (north) and ties each ``slice_id`` to
+its index, so you never instantiate a slice yourself.
+
+.. code-block:: systemverilog
+
+   cls_top #(
+     .NUM_COUNTERS (44)
+   ) u_classifier (
+     .core_clk    (core_clk),
+     .core_rst_n  (core_rst_n),
+     .hdr_valid   (extractor_valid),
+     .hdr_data    (extractor_data),
+     .res_valid   (steering_valid),
+     .res_data    (steering_data),
+     .pclk        (pclk),
+     .apb_presetn (apb_presetn),
+     .apb_psel    (apb_psel),
+     .apb_penable (apb_penable),
+     .apb_pwrite  (apb_pwrite),
+     .apb_paddr   (apb_paddr),
+     .apb_pwdata  (apb_pwdata),
+     .apb_prdata  (apb_prdata),
+     .apb_pready  (apb_pready),
+     .apb_pslverr (apb_pslverr),
+     .scan_en     (scan_en),
+     .scan_in     (scan_in),
+     .scan_out    (scan_out)
+   );
+
+Hold ``scan_en`` at 0 in functional operation.
+
+Views
+-----
+
+=================  ================================================  ======================================
+view               slice                                             top
+=================  ================================================  ======================================
+RTL                ``rtl/``, file list in ``designs/slice.json``     ``rtl/``, file list in
+                                                                     ``designs/top.json``
+netlist            ``make synth-slice``, placed netlist with scan    ``make synth-top``, placed netlist
+                   flip-flops from ``make place-slice``              from ``make place-top``
+constraints        ``constraints/slice_func.sdc``,                   ``constraints/top_func.sdc``,
+                   ``constraints/slice_shift.sdc``                   ``constraints/top_shift.sdc``
+LEF abstract       ``make views-slice``, from the placed slice       not written yet
+Liberty SS, FF,    ``make views-slice``, from the placed slice       not written yet
+TT
+GDS, SPEF          not built yet                                     not built yet
+=================  ================================================  ======================================
+
+The slice's timing views are written from the placed slice with ideal clocks
+and placement parasitics, and every arc through a macro rests on the macros'
+typical-only Liberty, so they are estimates. They will be written again from
+the routed slice. The constraint files take their port reference from the
+sign-off installation's SDC helper (``at_mean_arrival``). Without it, give
+the port delays ``-clock core_clk`` or ``-clock pclk`` instead.
+
+Pins
+----
+
+=========  ===============================================  ========  =============================================
+edge       ports                                            layers    position (revision A)
+=========  ===============================================  ========  =============================================
+west       ``hdr_valid[n]``, ``hdr_data[128n+127:128n]``    M4, M6    level with slice n's own pins, y 9.0 to
+                                                                      70.9 um above the slice's origin at
+                                                                      y = 84.24 n
+east       ``core_clk``                                     M4        y 250.57 um, mid-height
+east       ``core_rst_n``                                   M6        y 250.96 um
+east       ``res_valid``, ``res_data[0]`` to ``[63]``       M6, M4    from y 250.19 um down to 224.53 um,
+                                                                      0.4 um step
+south      ``pclk``, ``apb_*``                              M5, M7    x 120.68 to 133.40 um
+north      ``scan_en``, ``scan_in``, ``scan_out``           M5, M7    x 120.68 to 133.40 um, in and out of each
+                                                                      chain side by side
+=========  ===============================================  ========  =============================================
+
+The outline of revision A is 140.400 x 501.120 um. Signals route up to M7,
+also over the slices, and M8 and M9 carry power. The supply pins are the M9
+straps of the top's mesh. The header nets run pin to pin into the slices with
+no buffer, so the header extractor's drivers see the slice pins directly.
+
+Inside, each slice is 119.664 x 79.920 um with 129 pins on the west edge and
+200 on the east edge, all on M4 and M6, none north or south, and its supply
+pins on M6. In the placed slice the last five east pins (``ts_count[1:0]``
+and ``slice_id[2:0]``) sit in the south-east corner out of their order, and
+the pin placement will change before the slice is routed.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 900 MHz (1111 ps). The block is timed with 33 ps of
+setup and 8 ps of hold uncertainty, at SS for setup and at SS and FF for
+hold. ``pclk`` runs at up to 100 MHz and is asynchronous to ``core_clk``. In
+scan shift both clocks run at 10 ns. The top's clock tree has not been built,
+so its insertion delay is not known yet.
+
+``core_rst_n`` is synchronous and active low. It must be low for at least two
+consecutive cycles, and your reset controller must release it in the same
+cycle as the header extractor's reset. That shared release defines cycle 0,
+from which the extractor counts its phases. The top gives ``core_rst_n`` the
+headers' input budget of 445 ps. ``apb_presetn`` is synchronous to ``pclk``
+and resets only the APB side. Each reset may be asserted alone, and the
+interface specification (section Resets) states what each does.
+
+Header extractor
+----------------
+
+The extractor must start slice n only in cycles c with c mod 8 = n, counted
+from cycle 0, and send a header as eight consecutive beats with
+``hdr_valid[n]`` high. A low ``hdr_valid[n]`` inside a header ends it as a
+SHORT header. A beat outside its slice's phase with no header in progress is
+dropped and counted in FRAMING n. The classifier never back-pressures. A beat
+in the last cycle of a core reset is dropped, and a beat in cycle 0 is taken.
+
+Steering block
+--------------
+
+Every header that starts produces exactly one result. ``res_valid`` is high
+for one cycle, exactly 50 cycles after the header's first beat at the top's
+west pins, with the 64-bit result on ``res_data`` in the same cycle. The
+latency is the same for every header, PAUSED and SHORT headers included, so
+the steering block can rely on it. ``res_data`` is unspecified while
+``res_valid`` is low. At most one result leaves in a cycle, and none in the
+two cycles of every eight in which TIME mod 8 is 6 or 7. A result is
+classified when its status is 0 to 3. A header's result is lost if
+``core_rst_n`` is low in any cycle from c0 to c0 + 48.
+
+APB
+---
+
+The register map is in the interface specification (section APB registers).
+Accesses are served one at a time. An access takes 4 to 16 ``pclk`` cycles,
+and a CFG_CMD access also waits for the slice and ends within 16 ``pclk``
+cycles plus 64 core cycles. Each CFG_CMD sends ``{CFG_DATA_HI,
+CFG_DATA_LO}`` to one slice address, so you set the data registers first.
+
+To add or change a rule while traffic runs, write the entry with valid 0,
+then its four key rows, then the entry with valid 1. Keys must be written
+already masked with the slice's key mask. A lookup then sees the old rule, no
+rule at that index, or the new rule, and never a mix.
+
+Program memory, key mask, miss default and reject action may be written only
+while the slice is paused. Use this sequence:
+
+#. Set bit n of CTRL.
+#. Read STATUS until bit n is set, at least 50 core cycles later.
+#. Write the words through CFG_CMD.
+#. Clear bit n of CTRL.
+
+Headers that start while the slice is paused return PAUSED at the usual
+latency. A CFG_CMD to slice address 0x800 or above while STATUS bit n is low
+ends with PSLVERR and sends nothing.
+
+Read a counter low word first. The read of COUNT_LO k copies bits 39:32 into
+a snapshot that the next COUNT_HI read returns.
+
+A core reset clears the rules' valid bits, sets the key mask to all ones, and
+clears the miss default, the reject action, CTRL, the counters and the other
+registers. Key rows and programs are kept. After a core reset you write the
+entries, the key mask and the defaults again. An access that overlaps a core
+reset ends with PSLVERR or OKAY, and any effect it had came before the reset.
+
+Power and IR drop
+-----------------
+
+The top is fed through its M9 mesh (pitch 21.6 um), at bumps no more than
+45 um apart on each rail. The classifier's static IR drop is limited to 3%
+per rail in all. The slice takes 0.75% of that and the top's grid 2.25%,
+because the two levels' drops add. The macros count 3 mW for each 256x64,
+2 mW for each 128x64 and 1 mW for each 64x28, which is 19 mW a slice and
+114 mW for the six. The power and IR drop of the whole block have not been
+analyzed yet.
+
+Revision B
+----------
+
+Both revisions ship, from the same frozen netlist and with the same targets.
+In revision B the slice and the top each give up a strip of 5% of the slice
+width at their east edges, 5.98 um rounded to whole sites. The slice becomes
+about 113.7 um wide at about 52.6% utilization, and the top about 134.4 um.
+West, north and south pins stay exactly where they are in revision A, which is
+why the APB and scan pins lie west of revision B's east edge in both. East
+pins keep their order and their y positions and move west with the edge, so
+the steering block gains the strip. Each revision has its own views, and the
+pin comparison of B against A must show movement on the east edges only.
+
+Not built yet
+-------------
+
+These parts of the hand-off do not exist yet:
+
+- the clock trees, the stitched scan chains and routing at both levels
+- GDS, SPEF and sign-off reports
+- the top's LEF abstract and Liberty views
+- a placement of the top with 44 counters (the placed top still has 48)
+- revision B and the pin comparison
+- flat timing across the two levels, and power and IR analysis
+
+Until then every figure in these notes that comes from layout is taken from
+placement (runs slice-a-05 and top-a-03).
