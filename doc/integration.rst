@@ -69,7 +69,7 @@ The slice's timing views are written from the placed slice with ideal clocks
 and placement parasitics, and every arc through a macro rests on the macros'
 typical-only Liberty, so they are estimates. They will be written again from
 the routed slice. The constraint files take their port reference from the
-sign-off installation's SDC helper (``at_mean_arrival``). Without it, give
+sign-off installation's SDC procedure ``at_mean_arrival``. Without it, give
 the port delays ``-clock core_clk`` or ``-clock pclk`` instead.
 
 Pins
