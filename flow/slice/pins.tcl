@@ -15,7 +15,8 @@ set west_step [expr {($height - 2 * $west_low) / ([llength $west_pins] - 1)}]
 place_pin_line $west_pins {M4 M6} west $west_low $west_step
 
 # Place the clock mid-east, outputs below it, writes and control above
-set east_step 0.40
+# The 104 pins below the clock need 37.4 um at 0.36 um, inside the half height of 39.96 um
+set east_step 0.36
 set middle [expr {$height / 2}]
 place_pin_line core_clk {M4 M6} east $middle 0
 
