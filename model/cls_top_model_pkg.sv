@@ -204,6 +204,7 @@ package cls_top_model_pkg;
 
     // Figures
     longint results_seen;
+    longint status_seen[8];
     longint framing_errors;
     int latency_min;
     int latency_max;
@@ -219,6 +220,8 @@ package cls_top_model_pkg;
       in_reset = 1;
       check_from = -1;
       results_seen = 0;
+      foreach (status_seen[status])
+        status_seen[status] = 0;
       framing_errors = 0;
       latency_min = 1 << 30;
       latency_max = 0;
@@ -347,6 +350,7 @@ package cls_top_model_pkg;
       end
 
       results_seen++;
+      status_seen[res_data[63:61]]++;
       if (pending.exists(now)) begin
         expected = pending[now];
         pending.delete(now);

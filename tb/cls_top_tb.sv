@@ -5,6 +5,10 @@
 typedef enum int {SOURCE_IDLE, SOURCE_FULL, SOURCE_RANDOM} source_mode_e;
 typedef enum int {REQUEST_ACCESS, REQUEST_CFG, REQUEST_RESET} request_kind_e;
 
+// A straight program runs all eight instructions, a chain rejects at its first
+// false condition, and a branching one jumps at random
+typedef enum int {PROGRAM_STRAIGHT, PROGRAM_CHAIN, PROGRAM_BRANCHING} program_shape_e;
+
 typedef struct {
   request_kind_e kind;
   bit write;
@@ -33,10 +37,14 @@ class cls_top_stimulus;
   int header_length[cls_top_model_pkg::NUM_SLICES];
   logic [1023:0] current_header[cls_top_model_pkg::NUM_SLICES];
 
-  // Keys that hit, the mask each slice applies, and field values near bounds
-  logic [255:0] hit_keys[cls_top_model_pkg::NUM_SLICES][$];
+  // Keys that hit, the mask each slice applies, and field values near bounds.
+  // These are associative arrays with counts, because the simulator keeps only
+  // the last element pushed onto a queue that is an array element in a class.
+  logic [255:0] hit_keys[int];
+  int hit_key_count[cls_top_model_pkg::NUM_SLICES];
   logic [255:0] key_mask[cls_top_model_pkg::NUM_SLICES];
-  logic [31:0] field_values[cls_top_model_pkg::NUM_SLICES][32][$];
+  logic [31:0] field_values[int];
+  int field_count[cls_top_model_pkg::NUM_SLICES][32];
   bit index_used[cls_top_model_pkg::NUM_SLICES][2][64];
   bit program_loaded[cls_top_model_pkg::NUM_SLICES][32];
 
@@ -58,6 +66,9 @@ class cls_top_stimulus;
         index_used[slice][way][index] = 0;
       foreach (program_loaded[slice][number])
         program_loaded[slice][number] = 0;
+      hit_key_count[slice] = 0;
+      foreach (field_count[slice][field])
+        field_count[slice][field] = 0;
       set_source(slice, SOURCE_IDLE, 0, 0);
     end
   endfunction
@@ -107,16 +118,16 @@ class cls_top_stimulus;
       header[32 * word +: 32] = random32();
 
     // Key of a rule, with random bits where the mask clears them
-    if (hit_keys[slice].size() > 0 && chance(hit_percent[slice])) begin
-      key = hit_keys[slice][random_below(hit_keys[slice].size())];
+    if (hit_key_count[slice] > 0 && chance(hit_percent[slice])) begin
+      key = hit_key(slice, random_below(hit_key_count[slice]));
       header[255:0] = (key & key_mask[slice]) | (header[255:0] & ~key_mask[slice]);
     end
 
     // Fields on and beside the programs' bounds
     for (int field = 8; field < 32; field++) begin
-      size = field_values[slice][field].size();
+      size = field_count[slice][field];
       if (size > 0 && chance(80))
-        header[32 * field +: 32] = field_values[slice][field][random_below(size)];
+        header[32 * field +: 32] = field_values[64 * (32 * slice + field) + random_below(size)];
     end
     return header;
   endfunction
@@ -222,13 +233,24 @@ class cls_top_stimulus;
     for (int row = 0; row < 4; row++)
       ticket = post_cfg(slice, key_address(way, index, row), key[64 * row +: 64]);
     ticket = post_cfg(slice, entry_address(way, index), {36'd0, 1'b1, entry[26:0]});
-    hit_keys[slice].push_back(key);
+    add_hit_key(slice, key);
     return ticket;
   endfunction
 
+  function void add_hit_key(int slice, logic [255:0] key);
+    hit_keys[1024 * slice + hit_key_count[slice]] = key;
+    hit_key_count[slice]++;
+  endfunction
+
+  function logic [255:0] hit_key(int slice, int number);
+    return hit_keys[1024 * slice + number];
+  endfunction
+
   function void note_field(int slice, int field, logic [31:0] value);
-    if (field >= 8 && field_values[slice][field].size() < 48)
-      field_values[slice][field].push_back(value);
+    if (field >= 8 && field_count[slice][field] < 64) begin
+      field_values[64 * (32 * slice + field) + field_count[slice][field]] = value;
+      field_count[slice][field]++;
+    end
   endfunction
 
   function logic [3:0] random_target(int index);
@@ -243,8 +265,10 @@ class cls_top_stimulus;
     return 4'(random_below(8));
   endfunction
 
-  // Eight instructions; a straight program runs all eight and then ends
-  function int post_program(int slice, int number, bit straight, int fields[$] = {});
+  // The last target taken on a true condition ends a straight or chain
+  // program with accept (9), or loops back into an overrun (0)
+  function int post_program(int slice, int number, program_shape_e shape, int fields[$] = {},
+                            logic [3:0] last_true = 4'd9);
     logic [63:0] words[8];
     for (int index = 0; index < 8; index++) begin
       logic [4:0] field;
@@ -256,9 +280,12 @@ class cls_top_stimulus;
         field = 5'(fields[index]);
       else
         field = chance(85) ? 5'(8 + random_below(24)) : 5'(random_below(8));
-      if (straight) begin
-        when_true = (index == 7) ? 4'd9 : 4'(index + 1);
+      if (shape == PROGRAM_STRAIGHT) begin
+        when_true = (index == 7) ? last_true : 4'(index + 1);
         when_false = (index == 7) ? 4'd8 : 4'(index + 1);
+      end else if (shape == PROGRAM_CHAIN) begin
+        when_true = (index == 7) ? last_true : 4'(index + 1);
+        when_false = 4'd8;
       end else begin
         when_true = random_target(index);
         when_false = random_target(index);
@@ -563,8 +590,8 @@ module cls_top_tb;
     wait_request(stimulus.post_rule(slice, way, key, entry));
   endtask
 
-  task automatic load_program(int slice, int number, bit straight);
-    wait_request(stimulus.post_program(slice, number, straight));
+  task automatic load_program(int slice, int number, program_shape_e shape);
+    wait_request(stimulus.post_program(slice, number, shape));
   endtask
 
   task automatic write_program(int slice, int number, logic [63:0] words[8]);
@@ -670,6 +697,10 @@ module cls_top_tb;
     apb_read_only(REG_DROPS);
   endtask
 
+  // Fields that together reach every header bank, both halves and rows 4 to 15
+  int fields_a[$] = '{8, 11, 13, 14, 17, 18, 20, 23};
+  int fields_b[$] = '{24, 27, 29, 30, 9, 10, 12, 15};
+
   function automatic logic [27:0] rule_entry(bit run, int program_number, int rule, int action);
     return cls_entry(1, run, 5'(program_number), 13'(rule), 8'(action));
   endfunction
@@ -694,8 +725,8 @@ module cls_top_tb;
     say("loading eight-instruction programs into every slice");
     set_pause(6'b111111);
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
-      void'(stimulus.post_program(slice, 5 * slice, 1, '{8, 11, 13, 14, 17, 18, 20, 23}));
-      void'(stimulus.post_program(slice, 31 - 5 * slice, 1, '{24, 27, 29, 30, 9, 10, 12, 15}));
+      void'(stimulus.post_program(slice, 5 * slice, PROGRAM_STRAIGHT, fields_a));
+      void'(stimulus.post_program(slice, 31 - 5 * slice, PROGRAM_STRAIGHT, fields_b, 4'd0));
       void'(stimulus.post_cfg(slice, ADDR_MISS_DEFAULT,
                               {36'd0, rule_entry(1, 31 - 5 * slice, 13'h0700 + 13'(slice),
                                                  2 + slice)}));
@@ -716,11 +747,14 @@ module cls_top_tb;
     wait_cycles(60);
     while ((model.cycle + 1) % 8 != 0)
       @(posedge core_clk);
-    frames = 320;
+    frames = 1000;
     window_first = model.tick_count;
     window_end = window_first + 8 * frames;
     say($sformatf("measuring over %0d frames", frames));
-    wait_cycles(8 * frames + 2);
+    $display("FIGURE steady_start_ns %0.1f", $realtime);
+    wait_cycles(8 * frames);
+    $display("FIGURE steady_end_ns %0.1f", $realtime);
+    wait_cycles(2);
     drain();
 
     say("reading counters, framing and drops");
@@ -853,7 +887,7 @@ module cls_top_tb;
     for (int slice = 0; slice < 2; slice++) begin
       for (int row = 0; row < 4; row++)
         cfg_write(slice, stimulus.key_address(0, index, row), key[64 * row +: 64]);
-      stimulus.hit_keys[slice].push_back(key);
+      stimulus.add_hit_key(slice, key);
       stimulus.hit_percent[slice] = 50;
     end
     apb_write(REG_CFG_DATA_LO, {4'd0, rule_entry(0, 0, 13'h0AB, 7)});
@@ -938,7 +972,7 @@ module cls_top_tb;
       index[slice] = cls_hash(0, key);
       for (int row = 0; row < 4; row++)
         cfg_write(slice, stimulus.key_address(0, index[slice], row), key[64 * row +: 64]);
-      stimulus.hit_keys[slice].push_back(key);
+      stimulus.add_hit_key(slice, key);
     end
 
     // Every action below the count, then some at and above it
@@ -1018,7 +1052,7 @@ module cls_top_tb;
 
     say("rule with a program on slice 2");
     set_pause(6'b000100);
-    load_program(2, 3, 0);
+    load_program(2, 3, PROGRAM_BRANCHING);
     set_pause(6'b000000);
     key = stimulus.free_key(2, 1);
     index = cls_hash(1, key);
@@ -1140,9 +1174,9 @@ module cls_top_tb;
       wait_request(stimulus.post_rule(slice, slice % 2, stimulus.free_key(slice, slice % 2),
                                       rule_entry(0, 0, 13'h0300 + 13'(slice), 30 + slice)));
     end
-    load_program(2, 0, 0);
-    load_program(2, 1, 1);
-    load_program(2, 31, 0);
+    load_program(2, 0, PROGRAM_BRANCHING);
+    load_program(2, 1, PROGRAM_STRAIGHT);
+    load_program(2, 31, PROGRAM_CHAIN);
     cfg_write(2, ADDR_MISS_DEFAULT, {36'd0, rule_entry(1, 31, 13'h1ABC, 6)});
     cfg_write(2, ADDR_REJECT_ACTION, 64'h0000_0000_0000_0F0E);
     set_pause(6'b000100);
@@ -1173,7 +1207,7 @@ module cls_top_tb;
 
     say("changing a program of slice 2");
     set_pause(6'b000100);
-    load_program(2, 0, 0);
+    load_program(2, 0, PROGRAM_CHAIN);
     set_pause(6'b000000);
     wait_cycles(200);
     drain();
@@ -1217,20 +1251,30 @@ module cls_top_tb;
     stimulus.note_field(3, 11, 32'h0000_0000);
     stimulus.note_field(3, 12, 32'h0000_0000);
     stimulus.note_field(3, 13, 32'h8000_0000);
-    load_program(3, 5, 0);
+    load_program(3, 5, PROGRAM_BRANCHING);
     cfg_write(3, ADDR_REJECT_ACTION, 64'd19);
 
-    // Branching programs, which may end early, reject or overrun, elsewhere
-    say("branching programs on the other slices");
-    for (int slice = 0; slice < NUM_SLICES; slice++)
+    // Chains, in which every condition shows in the count, and branching
+    // programs, which may end early, reject or overrun
+    say("chain and branching programs on every slice");
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      void'(stimulus.post_program(slice, 13 + slice, PROGRAM_CHAIN, fields_a));
+      void'(stimulus.post_program(slice, 19 + slice, PROGRAM_CHAIN, fields_b, 4'd0));
+      void'(stimulus.post_cfg(slice, ADDR_MISS_DEFAULT,
+                              {36'd0, rule_entry(1, 19 + slice, 13'h0900 + 13'(slice),
+                                                 40 + slice)}));
       if (slice != 3)
-        void'(stimulus.post_program(slice, 7 + slice, 0));
+        void'(stimulus.post_program(slice, 7 + slice, PROGRAM_BRANCHING));
+    end
     set_pause(6'b000000);
 
     say("rules on every slice while traffic runs");
-    for (int slice = 0; slice < NUM_SLICES; slice++)
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      void'(stimulus.post_rule(slice, 1 - slice % 2, stimulus.free_key(slice, 1 - slice % 2),
+                               rule_entry(1, 13 + slice, 13'h0140 + 13'(slice), 34 + slice)));
       write_rule(slice, slice % 2, stimulus.free_key(slice, slice % 2),
                  rule_entry(1, slice == 3 ? 4 : 7 + slice, 13'h0100 + 13'(slice), 1 + slice));
+    end
     write_rule(3, 0, stimulus.free_key(3, 0), rule_entry(1, 5, 13'h0110, 20));
 
     // The same key in both ways hits way 0
@@ -1247,14 +1291,15 @@ module cls_top_tb;
       int way;
       slice = replaced[i];
       way = slice % 2;
-      old_key = stimulus.hit_keys[slice][0];
+      old_key = stimulus.hit_key(slice, 0);
       new_key = stimulus.twin_key(slice, way, old_key);
       write_rule(slice, way, new_key,
                  rule_entry(1, slice == 3 ? 4 : 7 + slice, 13'h0180 + 13'(slice), 23 + i));
     end
     wait_cycles(100);
     drain();
-    read_counters('{1, 4, 6, 19, 20, 21, 22, 23, 24, 25});
+    for (int k = 0; k < 46; k++)
+      read_counter(k);
     check_framing_and_drops();
   endtask
 
@@ -1314,7 +1359,8 @@ module cls_top_tb;
       end else if (pick < 40) begin
         say($sformatf("step %0d: program %0d on slice %0d", step, step % 4, slice));
         set_pause(model.ctrl | 6'(1 << slice));
-        load_program(slice, step % 4, stimulus.chance(30));
+        load_program(slice, step % 4,
+                     stimulus.chance(30) ? PROGRAM_STRAIGHT : PROGRAM_BRANCHING);
         if (stimulus.chance(50))
           cfg_write(slice, ADDR_MISS_DEFAULT,
                     {36'd0, random_entry(stimulus.chance(50), step % 4)});
@@ -1406,6 +1452,9 @@ module cls_top_tb;
     drain();
     say($sformatf("%0d results checked, %0d framing errors, latency %0d to %0d", model.results_seen,
                   model.framing_errors, model.latency_min, model.latency_max));
+    say($sformatf("by status: hit %0d, miss %0d, reject %0d, overrun %0d, paused %0d, short %0d",
+                  model.status_seen[0], model.status_seen[1], model.status_seen[2],
+                  model.status_seen[3], model.status_seen[4], model.status_seen[5]));
     if (errors == 0)
       $display("BENCH PASS");
     else
