@@ -46,3 +46,11 @@ define run_bench
 	  fi; \
 	done; exit $$status
 endef
+
+# Four-state runs of the project's checks: $(1) bench top, $(2) files, $(3) build folder
+sim_four_state = $(call poppy_bench,$(1),$(2),$(3))
+
+# Gate-level netlists from X with cell models and without timing: $(1) bench top, $(2) cell models,
+# $(3) build folder, $(4) netlists, macro models and bench
+sim_gates = $(SIM_EXE) sim --top $(1) -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_BUILD_THREADS) \
+  --cache $(3)/poppy $(addprefix -v ,$(2)) $(4)
