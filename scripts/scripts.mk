@@ -15,3 +15,64 @@ check-floorplan: $(CHECK_SLICE_DEF)
 	  CHECK_CONFIG="flow/common.mk flow/slice/config.mk" openroad -exit -no_splash -threads $(FLOW_THREADS) \
 	  scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|Floorplan check)|Error' $(BUILD)/check_floorplan.log; exit $$status
+
+# Checks that sign-off does not make
+.PHONY: check-scan-slice check-scan-top
+check: check-scan-slice check-scan-top
+
+CHECK_DIR = $(BUILD)/checks
+CHECK_THREADS ?= $(THREADS)
+
+# Stop when an input is missing. The checks never name the flow's files as prerequisites, so that
+# they judge what exists and never start a layout run.
+require = @for file in $(1); do [ -f $$file ] || { echo "FAIL missing input $$file"; exit 1; }; done
+
+# Cell models for gate-level runs: the platform's own for RVT, and models generated from the
+# Liberty functions for LVT and SLVT, which the platform does not ship
+CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+GENERATED_MODELS = $(CHECK_DIR)/models/asap7_lvt_slvt.v
+GATE_MODELS = $(foreach lib,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 \
+  SIMPLE_RVT_TT_201020,$(CELL_MODEL_DIR)/asap7sc7p5t_$(lib).v) $(CELL_MODEL_DIR)/empty.v $(GENERATED_MODELS)
+CELL_LEFS = $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(GENERATED_MODELS): scripts/liberty_models.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/liberty_models.py --liberty $(call asap7_libs,TT,LVT SLVT) \
+	  --lef $(filter-out %_R_1x_220121a.lef,$(CELL_LEFS)) -o $@ | tail -n 1
+
+# Scan shift through every chain
+# SCAN_BREAK=chain moves one scan input onto another chain, SCAN_BREAK=gate ties one clock gate's
+# test enable low, each in a copy of the netlist, and the check must then fail.
+SCAN_SLICE_NETLIST ?= $(SLICE_A)/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_A)/6_final.v
+SCAN_BREAK ?=
+
+# Top chains 0 to 2 run on core_clk and 3 on pclk, and slice n holds chains 8n+4 to 8n+11
+SCAN_TOP_PLAN = --expect 0-2:core_clk 3:pclk 4-51:core_clk --within 4-11:u_slice_0 12-19:u_slice_1 \
+  20-27:u_slice_2 28-35:u_slice_3 36-43:u_slice_4 44-51:u_slice_5
+
+# Usage: $(call scan_check,level,top,chains,netlists,planned clocks and blocks of the chains)
+define scan_check
+	@echo "check: scan shift of $(2) in $(firstword $(4))$(if $(SCAN_BREAK), with a broken $(SCAN_BREAK))"
+	@rm -rf $(CHECK_DIR)/scan-$(1) && mkdir -p $(CHECK_DIR)/scan-$(1)
+	$(if $(SCAN_BREAK),@$(PYTHON) scripts/check_scan.py break --break $(SCAN_BREAK) --netlist $(4) --top $(2) \
+	  --liberty $(SS_CELL_LIBS) $(MACRO_LIBS) --lef $(CELL_LEFS) --out $(CHECK_DIR)/scan-$(1) \
+	  --output $(CHECK_DIR)/scan-$(1)/broken.v)
+	@$(PYTHON) scripts/check_scan.py prepare \
+	  --netlist $(if $(SCAN_BREAK),$(CHECK_DIR)/scan-$(1)/broken.v $(wordlist 2,9,$(4)),$(4)) --top $(2) \
+	  --chains $(3) --liberty $(SS_CELL_LIBS) $(MACRO_LIBS) --lef $(CELL_LEFS) --out $(CHECK_DIR)/scan-$(1) $(5)
+	@echo "check: shifting in the simulator, log in $(CHECK_DIR)/scan-$(1)/sim.log"
+	@$(call sim_gates,scan_shift_tb,$(GATE_MODELS),$(CHECK_DIR)/scan-$(1),$(MACRO_SIM_MODELS) \
+	  $(if $(SCAN_BREAK),$(CHECK_DIR)/scan-$(1)/broken.v $(wordlist 2,9,$(4)),$(4)) \
+	  $(CHECK_DIR)/scan-$(1)/scan_shift_tb.sv) > $(CHECK_DIR)/scan-$(1)/sim.log 2>&1; \
+	  $(PYTHON) scripts/check_scan.py judge --out $(CHECK_DIR)/scan-$(1) --log $(CHECK_DIR)/scan-$(1)/sim.log \
+	  --sim-status $$?
+endef
+
+check-scan-slice: $(GENERATED_MODELS)
+	$(call require,$(SCAN_SLICE_NETLIST))
+	$(call scan_check,slice,cls_slice,8,$(SCAN_SLICE_NETLIST),--expect 0-7:core_clk)
+
+check-scan-top: $(GENERATED_MODELS)
+	$(call require,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST))
+	$(call scan_check,top,cls_top,52,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),$(SCAN_TOP_PLAN))
