@@ -17,8 +17,8 @@ check-floorplan: $(CHECK_SLICE_DEF)
 	  grep -E '^(PASS|FAIL|Floorplan check)|Error' $(BUILD)/check_floorplan.log; exit $$status
 
 # Checks that sign-off does not make
-.PHONY: check-scan-slice check-scan-top
-check: check-scan-slice check-scan-top
+.PHONY: check-scan-slice check-scan-top check-xprop check-xprop-slice check-xprop-top
+check: check-scan-slice check-scan-top check-xprop
 
 CHECK_DIR = $(BUILD)/checks
 CHECK_THREADS ?= $(THREADS)
@@ -76,3 +76,36 @@ check-scan-slice: $(GENERATED_MODELS)
 check-scan-top: $(GENERATED_MODELS)
 	$(call require,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST))
 	$(call scan_check,top,cls_top,52,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),$(SCAN_TOP_PLAN))
+
+# Four-state RTL from X: no control output unknown after reset
+# XPROP_BREAK=1 runs both levels with the reset of the result's pending flag removed, and the check
+# must then fail.
+XPROP_BREAK ?=
+XPROP_BROKEN = $(CHECK_DIR)/xprop/broken/cls_result.sv
+xprop_rtl = $(if $(XPROP_BREAK),$(patsubst rtl/cls_result.sv,$(XPROP_BROKEN),$(1)),$(1))
+
+$(XPROP_BROKEN): rtl/cls_result.sv
+	@mkdir -p $(@D)
+	@sed "0,/pending <= 1'b0;/{//d}" $< > $@
+	@! cmp -s $< $@ || { echo "check: the patch of $< matched nothing"; rm -f $@; exit 1; }
+	@echo "check: $@ is $< without the reset of pending"
+
+# Usage: $(call xprop_check,level,bench,files)
+define xprop_check
+	@mkdir -p $(CHECK_DIR)/xprop/$(1)
+	@echo "check: four-state $(1), log in $(CHECK_DIR)/xprop/$(1)/sim.log"
+	@$(call sim_four_state,$(2),$(3) scripts/xprop_pkg.sv scripts/$(2).sv,$(CHECK_DIR)/xprop/$(1)) \
+	  > $(CHECK_DIR)/xprop/$(1)/sim.log 2>&1; \
+	  status=$$?; grep -E '^(xprop:|PASS|FAIL|ERROR)' $(CHECK_DIR)/xprop/$(1)/sim.log; \
+	  [ $$status -eq 0 ] && grep -q '^PASS xprop' $(CHECK_DIR)/xprop/$(1)/sim.log \
+	  || { echo "Four-state check: FAIL, $(1) (simulator exit $$status)"; exit 1; }
+endef
+
+check-xprop: check-xprop-slice check-xprop-top
+	@echo "Four-state check: PASS, slice and top"
+
+check-xprop-slice: $(if $(XPROP_BREAK),$(XPROP_BROKEN))
+	$(call xprop_check,slice,xprop_slice_tb,$(call xprop_rtl,$(SLICE_SIM_RTL)) $(MACRO_SIM_MODELS))
+
+check-xprop-top: $(if $(XPROP_BREAK),$(XPROP_BROKEN))
+	$(call xprop_check,top,xprop_top_tb,$(call xprop_rtl,$(TOP_SIM_RTL)) $(MACRO_SIM_MODELS))
