@@ -17,8 +17,8 @@ check-floorplan: $(CHECK_SLICE_DEF)
 	  grep -E '^(PASS|FAIL|Floorplan check)|Error' $(BUILD)/check_floorplan.log; exit $$status
 
 # Checks that sign-off does not make
-.PHONY: check-scan-slice check-scan-top check-xprop check-xprop-slice check-xprop-top
-check: check-scan-slice check-scan-top check-xprop
+.PHONY: check-scan-slice check-scan-top check-xprop check-xprop-slice check-xprop-top check-cells
+check: check-scan-slice check-scan-top check-xprop check-cells
 
 CHECK_DIR = $(BUILD)/checks
 CHECK_THREADS ?= $(THREADS)
@@ -109,3 +109,26 @@ check-xprop-slice: $(if $(XPROP_BREAK),$(XPROP_BROKEN))
 
 check-xprop-top: $(if $(XPROP_BREAK),$(XPROP_BROKEN))
 	$(call xprop_check,top,xprop_top_tb,$(call xprop_rtl,$(TOP_SIM_RTL)) $(MACRO_SIM_MODELS))
+
+# Cell counts, SLVT share and slice utilization as placed
+# The estimates are the plan's, and "about" is taken as within 25%.
+# CELLS_BREAK=slvt counts a copy of the slice with every RVT cell swapped for its SLVT twin, and the
+# check must then fail.
+CELLS_SLICE_DEF ?= $(BUILD)/slice/place/cls_slice.def
+CELLS_TOP_DEF ?= $(BUILD)/top/place/cls_top.def
+CELLS_BREAK ?=
+CELLS_REVISION ?= a
+CELLS_UTILIZATION_a = 50
+CELLS_UTILIZATION_b = 55
+CELLS_SLICE_BROKEN = $(CHECK_DIR)/cells/broken/cls_slice.def
+
+check-cells:
+	$(call require,$(CELLS_SLICE_DEF) $(CELLS_TOP_DEF) $(SLICE_VIEWS)/cls_slice.lef)
+	$(if $(CELLS_BREAK),@mkdir -p $(dir $(CELLS_SLICE_BROKEN)) && \
+	  sed 's/\(_ASAP7_75t\)_R /\1_SL /' $(CELLS_SLICE_DEF) > $(CELLS_SLICE_BROKEN) && \
+	  ! cmp -s $(CELLS_SLICE_DEF) $(CELLS_SLICE_BROKEN))
+	@echo "check: cells of $(CELLS_SLICE_$(if $(CELLS_BREAK),BROKEN,DEF)) and $(CELLS_TOP_DEF)"
+	@$(PYTHON) scripts/check_cells.py --liberty $(SS_CELL_LIBS) --macro-liberty $(MACRO_LIBS) \
+	  --lef $(SLICE_LEFS) $(SLICE_VIEWS)/cls_slice.lef --slice $(CELLS_SLICE_$(if $(CELLS_BREAK),BROKEN,DEF)) \
+	  --top $(CELLS_TOP_DEF) --estimates 22000 13000 145000 --tolerance 25 --srams 54 --slvt-max 35 \
+	  --utilization $(CELLS_UTILIZATION_$(CELLS_REVISION)) 5
