@@ -17,8 +17,9 @@ check-floorplan: $(CHECK_SLICE_DEF)
 	  grep -E '^(PASS|FAIL|Floorplan check)|Error' $(BUILD)/check_floorplan.log; exit $$status
 
 # Checks that sign-off does not make
-.PHONY: check-scan-slice check-scan-top check-xprop check-xprop-slice check-xprop-top check-cells
-check: check-scan-slice check-scan-top check-xprop check-cells
+.PHONY: check-scan-slice check-scan-top check-xprop check-xprop-slice check-xprop-top check-cells check-clocks \
+  check-clocks-top
+check: check-scan-slice check-scan-top check-xprop check-cells check-clocks check-clocks-top
 
 CHECK_DIR = $(BUILD)/checks
 CHECK_THREADS ?= $(THREADS)
@@ -132,3 +133,51 @@ check-cells:
 	  --lef $(SLICE_LEFS) $(SLICE_VIEWS)/cls_slice.lef --slice $(CELLS_SLICE_$(if $(CELLS_BREAK),BROKEN,DEF)) \
 	  --top $(CELLS_TOP_DEF) --estimates 22000 13000 145000 --tolerance 25 --srams 54 --slvt-max 35 \
 	  --utilization $(CELLS_UTILIZATION_$(CELLS_REVISION)) 5
+
+# Clock skew at port registers and insertion delay, from the routed database
+# Insertion may reach the plan's 250 ps and 50 ps of margin, and is judged at the slow corner only.
+# Less is allowed, since the top takes the slice's insertion from its timing view.
+# CLOCKS_BREAK=1 moves one port register's clock pin onto the clock port's net before timing, and
+# the check must then fail.
+CLOCKS_BREAK ?=
+CLOCKS_SKEW_PS = 30
+CLOCKS_INSERTION_MAX_PS = 300
+CLOCKS_SLICE_RESULTS ?= $(SLICE_A)
+CLOCKS_TOP_RESULTS ?= $(TOP_A)
+
+# Usage: $(call clock_check,level,results,corner,libraries,insertion limit,extra LEFs,corner of the
+# Liberty names), in a recipe line that starts with status=0 and ends with exit $$status
+# The flow's constraints name the slow library in their driving cells, so each corner gets a copy
+# that names its own.
+define clock_check
+  echo "check: clocks of $(1) at the $(3) corner, log in $(CHECK_DIR)/clocks/$(1)_$(3).log"; \
+  sed 's/_SS_nldm_/_$(7)_nldm_/g' $(2)/6_final.sdc > $(CHECK_DIR)/clocks/$(1)_$(3).sdc; \
+  CHECK_LEFS="$(SLICE_LEFS) $(6)" CHECK_LIBS="$(4)" CHECK_DEF=$(2)/6_final.def \
+    CHECK_SDC=$(CHECK_DIR)/clocks/$(1)_$(3).sdc \
+    CHECK_SPEF=$(2)/6_final.spef CHECK_CLOCK=core_clk CHECK_BLOCKS=cls_slice CHECK_CORNER=$(3) \
+    CHECK_BREAK=$(CLOCKS_BREAK) CHECK_SKEW_PS=$(CLOCKS_SKEW_PS) CHECK_INSERTION_MAX_PS=$(strip $(5)) \
+    openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/check_clocks.tcl \
+    > $(CHECK_DIR)/clocks/$(1)_$(3).log 2>&1 || status=1; \
+  grep -E '^(clocks:|PASS|FAIL|Clock check)|Error' $(CHECK_DIR)/clocks/$(1)_$(3).log;
+endef
+
+check-clocks:
+	$(call require,$(addprefix $(CLOCKS_SLICE_RESULTS)/6_final.,def sdc spef))
+	@mkdir -p $(CHECK_DIR)/clocks
+	@status=0; \
+	$(call clock_check,slice,$(CLOCKS_SLICE_RESULTS),slow,$(SS_CELL_LIBS) $(MACRO_LIBS), \
+	  $(CLOCKS_INSERTION_MAX_PS),,SS) \
+	$(call clock_check,slice,$(CLOCKS_SLICE_RESULTS),fast,$(FF_CELL_LIBS) $(MACRO_LIBS),,,FF) \
+	exit $$status
+
+# At the top only the skew of the top's own port registers is judged, since no insertion limit is set
+# for them and the slices' registers lie behind their abstracts.
+check-clocks-top:
+	$(call require,$(addprefix $(CLOCKS_TOP_RESULTS)/6_final.,def sdc spef) $(SLICE_VIEW_FILES))
+	@mkdir -p $(CHECK_DIR)/clocks
+	@status=0; \
+	$(call clock_check,top,$(CLOCKS_TOP_RESULTS),slow,$(SS_CELL_LIBS) $(MACRO_LIBS) \
+	  $(SLICE_VIEWS)/cls_slice_ss.lib,,$(SLICE_VIEWS)/cls_slice.lef,SS) \
+	$(call clock_check,top,$(CLOCKS_TOP_RESULTS),fast,$(FF_CELL_LIBS) $(MACRO_LIBS) \
+	  $(SLICE_VIEWS)/cls_slice_ff.lib,,$(SLICE_VIEWS)/cls_slice.lef,FF) \
+	exit $$status
