@@ -282,11 +282,14 @@ package cls_top_model_pkg;
           enter_reset(now);
         in_reset = 1;
         drop_in_flight(now);
-        if (access != null)
+        if (access != null) begin
+          if (now == access.start_tick)
+            access.started_in_reset = 1;
           if (!access.reset_seen) begin
             access.reset_seen = 1;
             access.upper_at_reset = upper_bound(access);
           end
+        end
       end else begin
         cycle = in_reset ? 0 : cycle + 1;
         in_reset = 0;
@@ -545,9 +548,10 @@ package cls_top_model_pkg;
       access.write = write;
       access.wdata = wdata;
       access.kind = decode_offset(address, num_counters, access.index);
+      // Whether the cycle in progress is in reset shows when it completes
       access.start_tick = tick_count;
-      access.started_in_reset = in_reset;
-      access.reset_seen = in_reset;
+      access.started_in_reset = 0;
+      access.reset_seen = 0;
       access.ahead_applied = 0;
       access.upper_at_reset = '0;
 
@@ -572,11 +576,11 @@ package cls_top_model_pkg;
       endcase
 
       // Effects that a lookup or a pin may show before the access ends
-      if (write && access.kind == KIND_CTRL && !in_reset)
+      if (write && access.kind == KIND_CTRL)
         for (int slice = 0; slice < NUM_SLICES; slice++)
           if (wdata[slice] != ctrl[slice])
             pause_unsure_until[slice] = 64'h7FFF_FFFF_FFFF_FFFF;
-      if (write && access.kind == KIND_CFG_CMD && !in_reset && cfg_command_allowed(wdata)) begin
+      if (write && access.kind == KIND_CFG_CMD && cfg_command_allowed(wdata)) begin
         ahead[wdata[14:12]].cfg_write(wdata[11:0], cfg_data, wdata[11]);
         access.ahead_applied = 1;
       end
@@ -639,6 +643,7 @@ package cls_top_model_pkg;
         return message;
       end
       if (current.reset_seen) begin
+        settle_pause(current, 0);
         if (!current.write)
           message = check_read_before_reset(current, rdata);
         else if (current.kind == KIND_CFG_CMD)
@@ -653,11 +658,12 @@ package cls_top_model_pkg;
       return message;
     endfunction
 
+    // A reset has already set every pin low and certain
     function void settle_pause(cls_access current, bit written);
-      if (current.kind != KIND_CTRL || !current.write || current.reset_seen)
+      if (current.kind != KIND_CTRL || !current.write)
         return;
       for (int slice = 0; slice < NUM_SLICES; slice++)
-        if (current.wdata[slice] != ctrl[slice]) begin
+        if (pause_unsure_until[slice] > tick_count + PAUSE_SETTLE) begin
           if (written)
             pause_level[slice] = current.wdata[slice];
           pause_unsure_until[slice] = tick_count + PAUSE_SETTLE;
