@@ -10,6 +10,9 @@ SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl
 SIM_CMD = $(SIM_EXE) sim
 EQUIV_CMD = $(EQUIV_EXE) --config
 
+# The router's own clock tree options: a bound on skew and a slew aim at the sinks, in ps
+PNR_CTS_OPTIONS = -max_skew 30 -max_slew 60
+
 # Platform views
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
