@@ -1,5 +1,29 @@
 # Shared procedures of the layout scripts
 
+# Core grid straps: layer {width spacing pitch offset} in microns
+set ::core_straps {M5 {0.12 0.072 5.4 0.3} M6 {0.288 0.096 5.4 0.513}}
+
+# Tell whether a pin at a position along its edge lies within 0.2 um of a core strap on its layer.
+# The router finds no way into a pin there (DRT-0073). Each pair of straps is centred on its offset
+# and one pitch of spacing and width further on.
+proc near_strap {layer position} {
+  if {![dict exists $::core_straps $layer]} {
+    return 0
+  }
+  lassign [dict get $::core_straps $layer] width spacing pitch offset
+  set clearance 0.2
+  set start [expr {$offset - $width / 2 - $clearance}]
+  set phase [expr {fmod($position - $start + $pitch, $pitch)}]
+  expr {$phase < 2 * $width + $spacing + 2 * $clearance}
+}
+
+# Snap a position to the nearest track of a layer
+proc on_track {layer position} {
+  set tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
+  lassign [dict get $tracks $layer] offset pitch
+  expr {$offset + round(($position - $offset) / $pitch) * $pitch}
+}
+
 # Return the die size in microns
 proc die_size {} {
   set die [[ord::get_db_block] getDieArea]
@@ -26,16 +50,22 @@ proc bus_bits {name width} {
   return $bits
 }
 
-# Place a row or column of pins along an edge, alternating two layers, each pin on its layer's track
+# Place a row or column of pins along an edge, alternating two layers, each pin on its layer's track.
+# A pin that would lie beside a strap of its layer takes the other layer.
 proc place_pin_line {pins layers edge start step} {
-  set tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
   lassign [die_size] width height
   set position $start
   set index 0
   foreach pin $pins {
     set layer [lindex $layers [expr {$index % 2}]]
-    lassign [dict get $tracks $layer] offset pitch
-    set on_track [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]
+    set on_track [on_track $layer $position]
+    if {[near_strap $layer $on_track]} {
+      set layer [lindex $layers [expr {($index + 1) % 2}]]
+      set on_track [on_track $layer $position]
+      if {[near_strap $layer $on_track]} {
+        error "pin $pin at $position um lies beside a strap on both [join $layers { and }]"
+      }
+    }
     switch $edge {
       west {set location [list 0 $on_track]}
       east {set location [list $width $on_track]}
@@ -70,8 +100,10 @@ proc define_core_grid {pin_layer} {
   define_pdn_grid -name core -voltage_domains CORE -pins $pin_layer
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  foreach layer {M5 M6} {
+    lassign [dict get $::core_straps $layer] width spacing pitch offset
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}

@@ -63,9 +63,32 @@ set placements [list \
   B3 fakeregfile_128x64 *u_bank_3.u_macro $bank_east_x north R0 \
 ]
 
+# Move a macro east by the least amount that keeps every M5 track out of its pin column.
+# The router drops a via onto a pin that a track crosses, and the via's M4 enclosure breaks the
+# corner spacing to the macro's own supply stripes: bank 1 at x 61.110 um left 315 markers.
+proc clear_of_tracks {x master orientation} {
+  set track_offset 12
+  set track_pitch 48
+  set pin_width 24
+  set macro_width [expr {round([lindex [macro_size $master] 0] * 1000)}]
+  set x_nm [expr {round($x * 1000)}]
+  if {$orientation in {MY R180}} {
+    set pin_x [expr {$x_nm + $macro_width - $pin_width}]
+  } else {
+    set pin_x $x_nm
+  }
+  set gap [expr {($pin_x - $track_offset) % $track_pitch}]
+  if {$gap > 0 && $gap < $pin_width} {
+    return $x
+  }
+  set shift [expr {(($pin_width / 2) - $gap + $track_pitch) % $track_pitch}]
+  expr {($x_nm + $shift) / 1000.0}
+}
+
 # Place each macro flush with its edge
 foreach {role master pattern x edge orientation} $placements {
   set inst [find_macro $master $pattern]
+  set x [clear_of_tracks $x $master $orientation]
   set macro_height [lindex [macro_size $master] 1]
   if {$edge eq "north"} {
     set y [expr {$height - $macro_height}]

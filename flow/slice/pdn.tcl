@@ -5,7 +5,16 @@ source $::env(FLOW_HOOKS)/common.tcl
 # Add rails, straps and supply pins on M6
 define_core_grid M6
 
-# Strap every macro on M5, down to its M4 supply pins and up to the M6 straps.
+# Strap the entry memories on wide M5 at half the pitch.
+# They are only 6 um tall, so no core strap crosses their middle, and on the common macro grid
+# their drop was 1.06% of the supply against the 0.75% allowed inside the slice.
+define_pdn_grid -name entries -voltage_domains CORE -macro -cells fakeram7_64x28 \
+  -orient {R0 MX MY R180} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid entries -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_connect -grid entries -layers {M4 M5}
+add_pdn_connect -grid entries -layers {M5 M6}
+
+# Strap every other macro on M5, down to its M4 supply pins and up to the M6 straps.
 # The halo is half the rows' halo, so that the core straps still reach the rail next to a macro.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -orient {R0 MX MY R180} -halo {0.5 0.5 0.5 0.5}
