@@ -35,7 +35,9 @@ ci-function:
 ci-equivalence: ci-layout
 	$(MAKE) eqcheck-slice SLICE_EQ_NETLIST=$(BUILD)/slice/place/cls_slice.v
 
-# Constraints and taps before routing: the placed slice, and the top's netlist on the slice's views
-ci-early: ci-layout views-slice synth-top
+# Constraints and taps before routing: the placed slice, and the top's netlist on the placed slice's views
+ci-early: ci-layout synth-top
+	$(MAKE) views-slice SLICE_VIEW_STAGE=3_place
 	$(SIGNOFF) run signoff/slice.toml -j $(THREADS) --early $(BUILD)/slice/place/cls_slice.def --out $(CI_OUT)/slice-early
-	$(SIGNOFF) run signoff/top.toml -j $(THREADS) --early $(BUILD)/top/synth/cls_top.v --out $(CI_OUT)/top-early
+	$(SIGNOFF) run signoff/top.toml -j $(THREADS) --early $(BUILD)/top/synth/cls_top.v \
+	  -D slice_views=$(BUILD)/slice/views-3_place --out $(CI_OUT)/top-early

@@ -16,7 +16,7 @@ flow_make = $(if $(PNR_EXE),,$(error PNR_EXE is not set))$(MAKE) --no-print-dire
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(2) \
   WORK_HOME=$(abspath $(BUILD))/$(1)/flow FLOW_ROOT=$(CURDIR) NUM_CORES=$(FLOW_THREADS) \
   OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1 \
-  $(FLOW_VARS_$(1))
+  PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' $(FLOW_VARS_$(1))
 
 # Run one stage: level, revision, stage, previous stage, hooks, flow steps
 define flow_stage
@@ -57,6 +57,31 @@ endef
 
 FLOW_CHECKS = flow/checks.tcl flow/common.tcl
 
+# Export the routed layout, netlist and timing reports: level, revision, design, extra timing libraries
+define flow_routed
+$(BUILD)/$(1)/final/$(3).def $(BUILD)/$(1)/final/$(3).gds $(BUILD)/$(1)/final/$(3).v \
+    $(BUILD)/$(1)/final/$(3).odb $(BUILD)/$(1)/final/$(3).sdc &: $(call flow_results,$(1),$(2))/6_final.gds
+	@mkdir -p $(BUILD)/$(1)/final
+	$$(foreach kind,def gds v odb sdc,cp $(call flow_results,$(1),$(2))/6_final.$$(kind) $(BUILD)/$(1)/final/$(3).$$(kind) &&) true
+	cp $(BUILD)/$(1)/flow/reports/asap7/$(1)/$(2)/scan_chains.txt $(BUILD)/$(1)/final/scan_chains.txt
+
+$(BUILD)/$(1)/final/timing.rpt: $(BUILD)/$(1)/final/$(3).odb flow/report_routed.tcl $(wildcard constraints/*.sdc)
+	$$(call routed_timing,$(1),$$<,$$@,func,slow,$(SS_CELL_LIBS) $(MACRO_LIBS) $(4))
+	$$(call routed_timing,$(1),$$<,$$@,func,fast,$(FF_CELL_LIBS) $(MACRO_LIBS) $(4))
+	$$(call routed_timing,$(1),$$<,$$@,shift,slow,$(SS_CELL_LIBS) $(MACRO_LIBS) $(4))
+	$$(call routed_timing,$(1),$$<,$$@,shift,fast,$(FF_CELL_LIBS) $(MACRO_LIBS) $(4))
+	@cat $$@.func-slow $$@.func-fast $$@.shift-slow $$@.shift-fast > $$@
+	@cat $$@
+endef
+
+# Report routed timing of one mode and corner: level, database, report, mode, corner, libraries
+define routed_timing
+	@echo "flow: $(1) routed timing, $(4) mode, $(5) corner"
+	$(call flow_script,flow/report_routed.tcl,$(3).$(4)-$(5).log,REPORT_DB=$(2) \
+	  REPORT_SDC=constraints/$(1)_$(4).sdc REPORT=$(3).$(4)-$(5) REPORT_MODE=$(4) REPORT_CORNER=$(5) \
+	  PLATFORM_DIR=$(FLOW_PLATFORM_DIR) REPORT_LIBS="$(6)")
+endef
+
 # Chain the floorplan and placement stages: level, revision, floorplan inputs, placement hooks
 define flow_stages
 $(call flow_stage,$(1),$(2),2_1_floorplan,1_synth,$(3) flow/common.mk flow/$(1)/config.mk flow/floorplan.tcl \
@@ -68,6 +93,18 @@ $(call flow_stage,$(1),$(2),2_floorplan,2_3_floorplan_tapcell,flow/$(1)/pdn.tcl 
   do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 $(call flow_stage,$(1),$(2),3_3_place_gp,2_floorplan,$(4),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 $(call flow_stage,$(1),$(2),3_place,3_3_place_gp,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+endef
+
+# Chain the clock tree, routing and finishing stages: level, revision, clock tree hooks
+define flow_finish
+$(call flow_stage,$(1),$(2),4_cts,3_place,$(3) flow/cts_repair.tcl,do-4_1_cts do-4_cts)
+$(call flow_stage,$(1),$(2),5_1_grt,4_cts,,do-5_1_grt)
+$(call flow_stage,$(1),$(2),5_route,5_1_grt,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+$(call flow_stage,$(1),$(2),6_final,5_route,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+$(call flow_results,$(1),$(2))/6_final.gds: $(call flow_results,$(1),$(2))/6_final.odb
+	@echo "flow: $(1) $(2), GDS"
+	@$$(call flow_make,$(1),$(2)) do-gds
 endef
 
 # Run a script in the layout tool: script, log, environment
@@ -98,7 +135,7 @@ SLICE_OUTLINE = $(BUILD)/slice/outline.mk
 FLOW_VARS_slice = SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) SLICE_OUTLINE=$(abspath $(SLICE_OUTLINE)) \
   FLOW_SDC=$(abspath $(SLICE_SDC))
 
-.PHONY: place-slice floorplan-slice ci-place-slice views-slice
+.PHONY: place-slice floorplan-slice ci-place-slice views-slice route-slice
 
 # Size the outline from the netlist
 $(SLICE_OUTLINE): $(SLICE_NETLIST) flow/slice/outline.tcl
@@ -110,7 +147,9 @@ $(SLICE_OUTLINE): $(SLICE_NETLIST) flow/slice/outline.tcl
 	@tail -n 1 $(@D)/outline.log
 
 $(eval $(call flow_inputs,slice,a,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_OUTLINE)))
-$(eval $(call flow_stages,slice,a,$(SLICE_OUTLINE)))
+$(eval $(call flow_stages,slice,a,$(SLICE_OUTLINE) flow/slice/layer_rc.tcl,flow/scan_stitch.tcl))
+
+$(eval $(call flow_finish,slice,a,flow/slice/cts_pre.tcl flow/slice/cts_post.tcl))
 
 floorplan-slice: $(SLICE_A)/2_floorplan.odb
 ci-place-slice: $(SLICE_A)/3_place.odb
@@ -121,31 +160,46 @@ place-slice: $(SLICE_PLACE)/cls_slice.def $(SLICE_PLACE)/timing.rpt
 
 $(eval $(call flow_placed,slice,a,cls_slice))
 
-# Write the abstract and timing views, one corner a session, without the slow library's driving cells
-SLICE_VIEWS = $(BUILD)/slice/views
+# Route the slice
+route-slice: $(BUILD)/slice/final/cls_slice.def $(BUILD)/slice/final/timing.rpt
+
+$(eval $(call flow_routed,slice,a,cls_slice))
+
+# Write the abstract and timing views, one corner a session, without the slow library's driving cells.
+# They come from the routed slice. Continuous integration takes them from the placed one
+# (SLICE_VIEW_STAGE=3_place), into a folder of their own.
+SLICE_VIEW_STAGE ?= 6_final
+SLICE_VIEWS = $(BUILD)/slice/views$(if $(filter-out 6_final,$(SLICE_VIEW_STAGE)),-$(SLICE_VIEW_STAGE))
+SLICE_VIEW_DB = $(SLICE_A)/$(SLICE_VIEW_STAGE).odb
+slice_view_env = VIEW_DB=$(SLICE_VIEW_DB) VIEW_SDC=$(SLICE_VIEWS)/cls_slice.sdc PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+  VIEW_PARASITICS=$(if $(filter 6_final,$(SLICE_VIEW_STAGE)),extraction,placement)
 views-slice: $(SLICE_VIEWS)/cls_slice.lef $(SLICE_VIEWS)/cls_slice_ss.lib $(SLICE_VIEWS)/cls_slice_ff.lib \
   $(SLICE_VIEWS)/cls_slice_tt.lib
 
-$(SLICE_VIEWS)/cls_slice.sdc: $(SLICE_A)/3_place.odb
+$(SLICE_VIEWS)/cls_slice.sdc: $(SLICE_VIEW_DB)
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(SLICE_A)/3_place.sdc > $@
+	grep -v '^set_driving_cell' $(SLICE_A)/$(SLICE_VIEW_STAGE).sdc > $@
 
 $(SLICE_VIEWS)/cls_slice.lef $(SLICE_VIEWS)/cls_slice_ss.lib &: $(SLICE_VIEWS)/cls_slice.sdc flow/slice/views.tcl
 	@echo "flow: slice views, slow corner"
-	$(call flow_script,flow/slice/views.tcl,$(SLICE_VIEWS)/ss.log,VIEW_DB=$(SLICE_A)/3_place.odb \
-	  VIEW_SDC=$< VIEW_LIBS="$(SS_CELL_LIBS) $(MACRO_LIBS)" VIEW_LIB=$(SLICE_VIEWS)/cls_slice_ss.lib \
-	  VIEW_LEF=$(SLICE_VIEWS)/cls_slice.lef PLATFORM_DIR=$(FLOW_PLATFORM_DIR))
+	$(call flow_script,flow/slice/views.tcl,$(SLICE_VIEWS)/ss.log,$(slice_view_env) \
+	  VIEW_LIBS="$(SS_CELL_LIBS) $(MACRO_LIBS)" VIEW_LIB=$(SLICE_VIEWS)/cls_slice_ss.lib \
+	  VIEW_LEF=$(SLICE_VIEWS)/cls_slice.lef)
 
 # The typical view serves the top's power estimate
 $(SLICE_VIEWS)/cls_slice_ff.lib $(SLICE_VIEWS)/cls_slice_tt.lib: $(SLICE_VIEWS)/cls_slice_%.lib: \
     $(SLICE_VIEWS)/cls_slice.sdc flow/slice/views.tcl
 	@echo "flow: slice views, $* corner"
-	$(call flow_script,flow/slice/views.tcl,$(SLICE_VIEWS)/$*.log,VIEW_DB=$(SLICE_A)/3_place.odb \
-	  VIEW_SDC=$< VIEW_LIBS="$($(shell echo $* | tr a-z A-Z)_CELL_LIBS) $(MACRO_LIBS)" VIEW_LIB=$@ PLATFORM_DIR=$(FLOW_PLATFORM_DIR))
+	$(call flow_script,flow/slice/views.tcl,$(SLICE_VIEWS)/$*.log,$(slice_view_env) \
+	  VIEW_LIBS="$($(shell echo $* | tr a-z A-Z)_CELL_LIBS) $(MACRO_LIBS)" VIEW_LIB=$@)
 
 # Draw the placed slice
 SLICE_LEFS = $(TECH_LEF) $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 doc/images/slice_placed.png: $(SLICE_PLACE)/cls_slice.def flow/image.tcl
+	$(call flow_image,$<,$(SLICE_LEFS),$@,500)
+
+# Draw the routed slice
+doc/images/slice_routed.png: $(BUILD)/slice/final/cls_slice.def flow/image.tcl
 	$(call flow_image,$<,$(SLICE_LEFS),$@,500)
 
 # Top

@@ -25,5 +25,28 @@ export PDN_TCL = $(FLOW_HOOKS)/slice/pdn.tcl
 # Signals on M1 to M6
 export MAX_ROUTING_LAYER = M6
 
+# Clock wires are estimated on M5, where the tree is routed
+export LAYER_PARASITICS_FILE = $(FLOW_HOOKS)/slice/layer_rc.tcl
+
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Scan chains, stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
+export SCAN_CHAINS = core_clk 8
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# Clock tree
+# Timing is repaired in POST_CTS_TCL, once the SRAMs hang on the tree and the port budgets
+# count from its mean arrival.
+export PRE_CTS_TCL = $(FLOW_HOOKS)/slice/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_HOOKS)/slice/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} $(PNR_CTS_OPTIONS)
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,10 +1,25 @@
 # Slice abstract and timing view of one corner
 
-source [file join [file dirname [info script]] .. common.tcl]
-read_placed $::env(VIEW_LIBS) $::env(VIEW_DB) $::env(VIEW_SDC)
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_DB)
 
-# Drop the source latency, since clocks are ideal before the tree
-set_clock_latency -source 0 [all_clocks]
+# Time a routed slice on its extraction and built tree, a placed one on estimates and ideal clocks.
+# The parasitics go through a SPEF file, since timing sees an extraction only once it is read.
+if {$::env(VIEW_PARASITICS) eq "extraction"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef [file rootname $::env(VIEW_LIB)].spef
+  read_spef [file rootname $::env(VIEW_LIB)].spef
+  file delete [file rootname $::env(VIEW_LIB)].spef
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_sdc $::env(VIEW_SDC)
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
 
 # Write the views
 write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] -cell_name cls_slice \
