@@ -61,7 +61,8 @@ foreach port [concat [all_inputs] [all_outputs]] {
   }
 }
 item [expr {[llength $strays] == 0}] \
-  "port paths end at flip-flops: [dict size $port_registers] registers, [llength $strays] other ends [join [lrange $strays 0 3] {, }]"
+  [string trimright "port paths end at flip-flops: [dict size $port_registers] registers,\
+  [llength $strays] other ends [join [lrange $strays 0 3] {, }]"]
 if {[dict size $block_pins] > 0} {
   puts "clocks: [dict size $block_pins] port paths end at hardened blocks, which flat timing covers"
 }

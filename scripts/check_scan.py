@@ -537,9 +537,10 @@ def bench(design, chains, gates, clocks):
               "  logic seen [CHAINS][0:CYCLES];",
               f"  int pulses [{max(len(gates), 1)}];", ""]
 
-    # Count each gate's output pulses
+    # Count each gate's clean output pulses, since a rise from 0 to x is a posedge too
     for index, gate in enumerate(gates):
-        lines.append(f"  always @(posedge dut.{gate['name']}.{gate['output']}) pulses[{index}]++;")
+        output = f"dut.{gate['name']}.{gate['output']}"
+        lines.append(f"  always @(posedge {output}) if ({output} === 1'b1) pulses[{index}]++;")
     lines.append("")
 
     inputs = [name for name in module.ports if module.direction.get(name) == "input"]
