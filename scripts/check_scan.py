@@ -598,12 +598,31 @@ def plan(specs, chains):
     return result
 
 
+def read_chain_file(path):
+    """Flop names of each chain, in shift order, from the flow's chain file."""
+    chains = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 3:
+                raise ValueError(f"{path}: cannot read '{line.strip()}'")
+            chain, position, name = int(words[0]), int(words[1]), shown(words[2])
+            members = chains.setdefault(chain, [])
+            if position != len(members):
+                raise ValueError(f"{path}: chain {chain} position {position} out of order")
+            members.append(name)
+    return chains
+
+
 def prepare(arguments):
     design = load_design(arguments)
     chains, on_chain = trace(design, arguments.chains)
     flops, others, gates = census(design)
     clocks = sorted({chain["clock"] for chain in chains if chain["clock"]})
     os.makedirs(arguments.out, exist_ok=True)
+    listed = read_chain_file(arguments.chain_file) if arguments.chain_file else None
     clock_plan = plan(arguments.expect, arguments.chains)
     block_plan = plan(arguments.within, arguments.chains)
     for chain in chains:
@@ -611,6 +630,12 @@ def prepare(arguments):
         chain["block"] = block_plan.get(chain["chain"])
         chain["outside"] = sum(1 for path, _ in chain["members"]
                                if chain["block"] and not (len(path) > 1 and path[1][1].name.strip() == chain["block"]))
+        if listed is not None:
+            names = [shown(hierarchy_name(path, instance)) for path, instance in chain["members"]]
+            expected = listed.get(chain["chain"], [])
+            differences = [index for index, (name, other) in enumerate(zip(names, expected)) if name != other]
+            chain["listed"] = len(expected)
+            chain["listed_difference"] = differences[0] if differences else None
         del chain["members"]
     summary = {"top": arguments.top, "chains": chains, "flops": len(flops),
                "off_chain": sorted(set(flops) - on_chain)[:20], "off_chain_count": len(set(flops) - on_chain),
@@ -651,10 +676,15 @@ def judge(arguments):
             problems.append(f"planned on {chain['expected_clock']}")
         if chain["outside"]:
             problems.append(f"{chain['outside']} flops outside {chain['block']}")
+        if "listed" in chain and chain["listed"] != chain["flops"]:
+            problems.append(f"the flow's chain file lists {chain['listed']}")
+        elif chain.get("listed_difference") is not None:
+            problems.append(f"the flow's chain file differs at position {chain['listed_difference']}")
         place = f" in {chain['block']}" if chain["block"] else ""
+        order = ", as the flow lists them" if "listed" in chain and not problems else ""
         arrival = f"first bit out after {first} cycles" if first >= 0 else "no bit out"
         item(first == chain["flops"] and right == total and total > summary["shifted_bits"] and not problems,
-             f"chain {number}: {chain['flops']} flops on {chain['clock']}{place}, {arrival}, "
+             f"chain {number}: {chain['flops']} flops on {chain['clock']}{place}{order}, {arrival}, "
              f"{right} of {total} bits right" + "".join(f", {problem}" for problem in problems))
     pulses = {int(index): (int(count), int(expected))
               for index, count, expected in re.findall(r"^GATE (\d+) (\d+) of (\d+)", log, re.M)}
@@ -729,6 +759,7 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[], help="cell LEF files, for cells without logic")
     parser.add_argument("--expect", nargs="*", default=[], help="planned clocks, such as 0-2:core_clk")
     parser.add_argument("--within", nargs="*", default=[], help="chains inside one block, such as 4-11:u_slice_0")
+    parser.add_argument("--chain-file", help="the flow's list of each chain's flops, to compare with the trace")
     parser.add_argument("--sim-status", type=int, help="exit status of the simulator, for judge")
     parser.add_argument("--break", dest="fault", choices=["chain", "gate"], help="fault to plant, for break")
     parser.add_argument("--output", help="netlist with the fault, for break")

@@ -44,8 +44,9 @@ $(GENERATED_MODELS): scripts/liberty_models.py
 # Scan shift through every chain
 # SCAN_BREAK=chain moves one scan input onto another chain, SCAN_BREAK=gate ties one clock gate's
 # test enable low, each in a copy of the netlist, and the check must then fail.
-SCAN_SLICE_NETLIST ?= $(SLICE_A)/6_final.v
-SCAN_TOP_NETLIST ?= $(TOP_A)/6_final.v
+SCAN_SLICE_NETLIST ?= $(BUILD)/slice/final/cls_slice.v
+SCAN_SLICE_CHAINS ?= $(BUILD)/slice/final/scan_chains.txt
+SCAN_TOP_NETLIST ?= $(BUILD)/top/final/cls_top.v
 SCAN_BREAK ?=
 
 # Top chains 0 to 2 run on core_clk and 3 on pclk, and slice n holds chains 8n+4 to 8n+11
@@ -71,8 +72,8 @@ define scan_check
 endef
 
 check-scan-slice: $(GENERATED_MODELS)
-	$(call require,$(SCAN_SLICE_NETLIST))
-	$(call scan_check,slice,cls_slice,8,$(SCAN_SLICE_NETLIST),--expect 0-7:core_clk)
+	$(call require,$(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS))
+	$(call scan_check,slice,cls_slice,8,$(SCAN_SLICE_NETLIST),--expect 0-7:core_clk --chain-file $(SCAN_SLICE_CHAINS))
 
 check-scan-top: $(GENERATED_MODELS)
 	$(call require,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST))
