@@ -13,3 +13,8 @@ check-macro-overlap,macro placement (failed as intended),,,,,,,
 check-grid-open,power grid (failed as intended),,,,,,,
 check-floorplan-turned,floorplan check (failed as intended),,,,,,,
 top-a-03,detailed placement,130.6,0.0,20.6,0.0988,,2407.7,85.1
+check-scan-chain,scan shift check (failed as intended),,,,,,,
+check-scan-gate,scan shift check (failed as intended),,,,,,,
+check-xprop-reset,four-state check (failed as intended),,,,,,,
+check-cells-slvt,cell check (failed as intended),,,,,,,
+check-clocks-bypass,clock check (failed as intended),,,,,,,
