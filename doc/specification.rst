@@ -325,13 +325,22 @@ mode       use
 =========  =====================================================================
 
 Every flip-flop is scanned. The layout flow swaps each flip-flop for its scan
-twin at the floorplan and ties scan input and enable to ``scan_en`` until the
-chains are stitched. There are eight chains a slice (about 270 flip-flops
-each) and four at the top, chains 0 to 2 on ``core_clk`` and chain 3 on
-``pclk``, so no chain crosses clocks. At the top's pins, chains 8n + 4 to
-8n + 11 are slice n's. No chain may end on the first stage of a synchronizer.
-The chains are not stitched yet, and the RTL ties ``scan_out`` to 0 until they
-are.
+twin at the floorplan and stitches the chains by location after the first
+global placement. There are eight chains a slice and four at the top, chains 0
+to 2 on ``core_clk`` and chain 3 on ``pclk``, so no chain crosses clocks. At
+the top's pins, chains 8n + 4 to 8n + 11 are slice n's. No chain may end on
+the first stage of a synchronizer. The slice has no synchronizer, and the
+top's chains are not stitched yet, so the RTL of the top still ties its own
+``scan_out`` to 0.
+
+Slice chain k runs from ``scan_in[k]`` west through one band of the slice's
+height and back east to ``scan_out[k]``, both buffered at the east edge.
+Chains 2, 5 and 7 hold 272 flip-flops and the others 271. The scan flip-flop
+has only an inverted output, which drives the next scan input, so a chain
+inverts at every stage: the flip-flop at position p (0 at ``scan_in``) holds
+the shifted bit inverted p times, and a chain of odd length shifts its data
+out inverted. The flow lists each chain in shift order in ``scan_chains.txt``
+beside the routed netlist.
 
 Timing budgets
 --------------
