@@ -1,7 +1,5 @@
 // Classifier top testbench
 
-// Header sources, APB requests and random choices. These live in a class so
-// that each is compiled once rather than at every call.
 typedef enum int {SOURCE_IDLE, SOURCE_FULL, SOURCE_RANDOM} source_mode_e;
 typedef enum int {REQUEST_ACCESS, REQUEST_CFG, REQUEST_RESET} request_kind_e;
 
@@ -21,6 +19,8 @@ typedef struct {
   int cut_after;
 } apb_request_t;
 
+// Header sources, APB requests and random choices. These live in a class so
+// that each is compiled once rather than at every call.
 class cls_top_stimulus;
 
   // Repeatable random numbers, apart from the simulator's own
