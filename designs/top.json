@@ -62,12 +62,14 @@
       "+test=workload",
       "+test=registers",
       "+test=counters",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset +pclk_ns=10.07",
+      "+test=apb_reset +pclk_ns=9.93",
       "+test=pause",
       "+test=rules",
       "+test=framing",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2 +pclk_ns=10.05",
+      "+test=random +seed=3 +pclk_ns=9.95"
     ]
   },
   "spec": "doc/interface.rst",
