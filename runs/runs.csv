@@ -18,3 +18,7 @@ check-scan-gate,scan shift check (failed as intended),,,,,,,
 check-xprop-reset,four-state check (failed as intended),,,,,,,
 check-cells-slvt,cell check (failed as intended),,,,,,,
 check-clocks-bypass,clock check (failed as intended),,,,,,,
+slice-a-06,global route (detailed route failed),50.0,0.0,15.0,,,,
+slice-a-07,detailed route (315 markers),,,,,315,,
+slice-a-08,sign-off (failed: ir),153.2,0.0,12.4,,0,1530.7,
+slice-a-09,sign-off (passed),88.0,0.0,12.6,0.0990,0,1515.4,52.2
