@@ -55,20 +55,22 @@ view               slice                                             top
 =================  ================================================  ======================================
 RTL                ``rtl/``, file list in ``designs/slice.json``     ``rtl/``, file list in
                                                                      ``designs/top.json``
-netlist            ``make synth-slice``, placed netlist with scan    ``make synth-top``, placed netlist
-                   flip-flops from ``make place-slice``              from ``make place-top``
+netlist            ``make synth-slice``, routed netlist with scan    ``make synth-top``, placed netlist
+                   chains from ``make route-slice``                  from ``make place-top``
 constraints        ``constraints/slice_func.sdc``,                   ``constraints/top_func.sdc``,
                    ``constraints/slice_shift.sdc``                   ``constraints/top_shift.sdc``
-LEF abstract       ``make views-slice``, from the placed slice       not written yet
-Liberty SS, FF,    ``make views-slice``, from the placed slice       not written yet
+LEF abstract       ``make views-slice``, from the routed slice       not written yet
+Liberty SS, FF,    ``make views-slice``, from the routed slice       not written yet
 TT
-GDS, SPEF          not built yet                                     not built yet
+GDS, SPEF          ``make route-slice``                              not built yet
 =================  ================================================  ======================================
 
-The slice's timing views are written from the placed slice with ideal clocks
-and placement parasitics, and every arc through a macro rests on the macros'
-typical-only Liberty, so they are estimates. They will be written again from
-the routed slice. The constraint files take their port reference from the
+The slice's timing views are written from the routed slice, one corner a
+session, on its extracted parasitics and built clock tree, from the flow's
+constraints without their driving cells. Every arc through a macro rests on
+the macros' typical-only Liberty, so they are estimates. Continuous
+integration writes views of the placed slice, with ideal clocks, into a folder
+of their own (``SLICE_VIEW_STAGE=3_place``). The constraint files take their port reference from the
 sign-off installation's SDC procedure ``at_mean_arrival``. Without it, give
 the port delays ``-clock core_clk`` or ``-clock pclk`` instead.
 
@@ -97,9 +99,8 @@ no buffer, so the header extractor's drivers see the slice pins directly.
 
 Inside, each slice is 119.664 x 79.920 um with 129 pins on the west edge and
 200 on the east edge, all on M4 and M6, none north or south, and its supply
-pins on M6. In the placed slice the last five east pins (``ts_count[1:0]``
-and ``slice_id[2:0]``) sit in the south-east corner out of their order, and
-the pin placement will change before the slice is routed.
+pins on M6. In the routed slice the last five east pins (``ts_count[1:0]``
+and ``slice_id[2:0]``) still sit in the south-east corner out of their order.
 
 Clocks and resets
 -----------------
@@ -205,12 +206,13 @@ Not built yet
 
 These parts of the hand-off do not exist yet:
 
-- the clock trees, the stitched scan chains and routing at both levels
-- GDS, SPEF and sign-off reports
+- the top's clock trees, scan chains and routing
+- the top's GDS, SPEF and sign-off reports
 - the top's LEF abstract and Liberty views
 - a placement of the top with 44 counters (the placed top still has 48)
 - revision B and the pin comparison
-- flat timing across the two levels, and power and IR analysis
+- flat timing across the two levels, and the top's power and IR analysis
 
-Until then every figure in these notes that comes from layout is taken from
-placement (runs slice-a-05 and top-a-03).
+The slice is routed and passes sign-off (run slice-a-09). Every figure in
+these notes that comes from the top's layout is taken from placement (run
+top-a-03).

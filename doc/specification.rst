@@ -578,8 +578,8 @@ results where the model expects MISS.
 Not built yet
 -------------
 
-The clock tree, scan stitching, routing, GDS, parasitic extraction, flat
-timing, power and IR analysis, revision B and the pin comparison have not been
-run. Placement figures use ideal clocks and placement parasitics, and every
-path through a macro rests on its typical-only view, so the slacks in runs/
-are estimates.
+The slice has its clock tree, scan chains, routing, GDS, extraction, power
+and IR analysis, and passes sign-off. The top has none of these yet, and flat
+timing, revision B and the pin comparison have not been run. The top's
+figures use ideal clocks and placement parasitics, and every path through a
+macro rests on its typical-only view, so the slacks in runs/ are estimates.
