@@ -45,7 +45,10 @@ the router closed with no marker.
 
 The worst drop is now at bank 2's clock buffer, in the rows beside the bank.
 Of the placed cells, 1.1% are SLVT. DRC ran on 36 of the 96 windows of 10 um;
-three more draws (``--only drc --seed 2``, 3 and 4) are listed in runs.csv as
-slice-a-09-drc. Not checked here: flat timing with the top, the scan shift
+three more draws (``--only drc --seed 2``, 3 and 4, listed in runs.csv as
+slice-a-09-drc) found no marker either, beyond the 12 rules that stock blocks
+break. Windows may repeat between draws, so this is no proof of all 96.
+The flow rebuilt from an empty build folder gives the same netlist, DEF and
+chain list. Not checked here: flat timing with the top, the scan shift
 simulation and the four-state simulation, which are the project's own
 scripts.
