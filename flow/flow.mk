@@ -63,7 +63,9 @@ $(BUILD)/$(1)/final/$(3).def $(BUILD)/$(1)/final/$(3).gds $(BUILD)/$(1)/final/$(
     $(BUILD)/$(1)/final/$(3).odb $(BUILD)/$(1)/final/$(3).sdc $(BUILD)/$(1)/final/$(3).spef &: \
     $(call flow_results,$(1),$(2))/6_final.gds
 	@mkdir -p $(BUILD)/$(1)/final
-	$$(foreach kind,def gds v odb sdc spef,cp $(call flow_results,$(1),$(2))/6_final.$$(kind) $(BUILD)/$(1)/final/$(3).$$(kind) &&) true
+	$$(foreach kind,def v odb sdc spef,cp $(call flow_results,$(1),$(2))/6_final.$$(kind) $(BUILD)/$(1)/final/$(3).$$(kind) &&) true
+	klayout -zz -rd source=$(call flow_results,$(1),$(2))/6_final.gds -rd target=$(BUILD)/$(1)/final/$(3).gds \
+	  -r flow/gds_copy.py
 	cp $(BUILD)/$(1)/flow/reports/asap7/$(1)/$(2)/scan_chains.txt $(BUILD)/$(1)/final/scan_chains.txt
 
 $(BUILD)/$(1)/final/timing.rpt: $(BUILD)/$(1)/final/$(3).odb flow/report_routed.tcl $(wildcard constraints/*.sdc)

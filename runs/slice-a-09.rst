@@ -43,6 +43,9 @@ pins arrive 10 to 27 ps after the registers' mean. The global route's
 overflow is 6 tracks on 6 gcell edges, each with free tracks beside it, and
 the router closed with no marker.
 
+``scan_en`` reaches its 2,197 pins (every flop's and clock gate's scan
+enable) through 180 buffers and inverters, at most 10 deep.
+
 The worst drop is now at bank 2's clock buffer, in the rows beside the bank.
 Of the placed cells, 1.1% are SLVT. DRC ran on 36 of the 96 windows of 10 um;
 three more draws (``--only drc --seed 2``, 3 and 4, listed in runs.csv as

@@ -49,7 +49,7 @@ if {[llength $leaves] == 0} {
 # an SRAM's clock pins load it with up to 50 fF.
 set macros [dict create]
 foreach entry $::macro_clock_pins {
-  lassign $entry name pin net
+  lassign $entry name pin
   dict lappend macros $name $pin
 }
 dict for {name pins} $macros {

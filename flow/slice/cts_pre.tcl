@@ -10,7 +10,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"] {
     set iterm [sta::sta_to_db_pin $pin]
-    lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+    lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
     $iterm disconnect
   }
 }
