@@ -12,6 +12,10 @@ whole sign-off run, with ``--record``, passed::
     PASS  drc          3 of 3 items passed, 467 s
     SIGNOFF PASS slice-a: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+A second whole run, on the same layout with its GDS streamed without
+timestamps, passed the same way, with the record check against
+``runs/signoff.csv`` (29 passed).
+
 =============================  ==========  ==========
 figure                         slice-a-08  slice-a-09
 =============================  ==========  ==========
