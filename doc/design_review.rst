@@ -60,7 +60,8 @@ Findings
      - Gates of groups under reset open while the reset is active.
      - Slice ``reset`` (key mask back to all ones), top ``core_reset``
        (counters and CTRL read in the first access after reset). The short
-       four-state script is open.
+       four-state check (``make check-xprop``) finds no control output unknown
+       after reset at either level (checks-03).
    * - R5
      - A core reset of 3 cycles between two ``pclk`` edges is never seen
        on the APB side, so a counter write is performed again after the
@@ -93,7 +94,8 @@ Findings
      - A 100 um wire budget from each loop macro pin to its register, read
        data facing the crossbar, program memory facing bank 2.
      - Floorplan check, loop reach at most 88.3 um, and placed loop paths
-       (slice-a-03, slice-a-05). Routed timing is open.
+       (slice-a-03, slice-a-05), and the routed slice's sign-off timing
+       (slice-a-09, setup +88.0 ps).
    * - R9
      - Port budgets of 328 ps inside and 750 ps outside use the whole
        cycle, so a path meeting both misses flat timing by up to 65 ps.
@@ -105,7 +107,9 @@ Findings
        falls on the slices, about 2.1% of drop against a 2.0% share.
      - moderate
      - Slice 0.75%, top 2.25%, bumps at most 45 um apart on each rail.
-     - Open. No IR analysis has run at either level.
+     - Slice: sign-off's ir check, 0.51% on VDD and 0.58% on VSS
+       (slice-a-09). The top's share and the sum are open until the top is
+       routed.
    * - I1
      - The hash example "1 followed by 63 zeros" is 2^252 and gives 3 and
        52. The indices 24 and 28 belong to 2^255.
