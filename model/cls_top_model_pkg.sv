@@ -190,6 +190,8 @@ package cls_top_model_pkg;
 
     // Registers
     logic [5:0] ctrl;
+    bit ctrl_either;
+    logic [5:0] ctrl_other;
     logic [63:0] cfg_data;
     bit cfg_either[2];
     logic [31:0] cfg_other[2];
@@ -231,6 +233,7 @@ package cls_top_model_pkg;
 
     function void clear_registers();
       ctrl = '0;
+      ctrl_either = 0;
       cfg_data = '0;
       cfg_either = '{0, 0};
       snapshot = '0;
@@ -680,6 +683,7 @@ package cls_top_model_pkg;
         KIND_CTRL: begin
           settle_pause(current, 1);
           ctrl = current.wdata[5:0];
+          ctrl_either = 0;
         end
         KIND_FRAMING: begin
           framing_low[k] = '0;
@@ -744,9 +748,19 @@ package cls_top_model_pkg;
       k = current.index;
       upper = upper_bound(current);
       case (current.kind)
-        KIND_CTRL:
+        KIND_CTRL: begin
+          if (ctrl_either && rdata === {26'd0, ctrl_other})
+            ctrl = ctrl_other;
           if (rdata !== {26'd0, ctrl})
             return mismatch(current, rdata, $sformatf("0x%08h", {26'd0, ctrl}));
+          if (ctrl_either)
+            for (int slice = 0; slice < NUM_SLICES; slice++)
+              if (pause_unsure_until[slice] > tick_count + PAUSE_SETTLE) begin
+                pause_level[slice] = ctrl[slice];
+                pause_unsure_until[slice] = tick_count + PAUSE_SETTLE;
+              end
+          ctrl_either = 0;
+        end
         KIND_STATUS: begin
           if (rdata[31:NUM_SLICES] !== '0)
             return mismatch(current, rdata, "zeros above bit 5");
@@ -838,6 +852,14 @@ package cls_top_model_pkg;
           end
         end
         KIND_DROPS, KIND_STATUS, KIND_TIME, KIND_UNMAPPED: ;
+
+        // The pins that the write would change stay uncertain until CTRL is
+        // read or written again
+        KIND_CTRL:
+          if (current.wdata[5:0] !== ctrl) begin
+            ctrl_either = 1;
+            ctrl_other = current.wdata[5:0];
+          end
         KIND_FRAMING: begin
           framing_span[current.index] = framing_low[current.index] + framing_span[current.index];
           framing_low[current.index] = '0;

@@ -1159,6 +1159,7 @@ module cls_top_tb;
   // Pause and resume with programs, mask and defaults written while paused
   task automatic test_pause();
     logic [255:0] mask;
+    logic [63:0] words[8];
     logic [11:0] paused_only[$];
     stimulus.set_all_sources(SOURCE_FULL, 100, 70);
     start_up();
@@ -1210,6 +1211,37 @@ module cls_top_tb;
     load_program(2, 0, PROGRAM_CHAIN);
     set_pause(6'b000000);
     wait_cycles(200);
+
+    // Every slice 0 header misses and rejects at its first instruction, so its
+    // result carries the reject action as it stands when the program ends
+    say("slice 0 rejecting every header");
+    stimulus.hit_percent[0] = 0;
+    set_pause(6'b000001);
+    words[0] = cls_compare(5'd8, 4'd8, 4'd8, 2'd0, 32'd0);
+    for (int index = 1; index < 8; index++)
+      words[index] = 64'd0;
+    write_program(0, 30, words);
+    cfg_write(0, ADDR_MISS_DEFAULT, {36'd0, rule_entry(1, 30, 13'h0A00, 7)});
+    set_pause(6'b000000);
+
+    // Cut a CTRL write that pauses slice 0 with an APB reset. The core has
+    // already performed it, so the reject action command in the first cycle
+    // after the reset checks sts_paused only about 36 cycles after the pin
+    // rose, while unpaused headers are still in flight. Their results must
+    // keep the old reject action.
+    say("pausing slice 0 with a cut CTRL write, then a reject action command");
+    for (int trial = 0; trial < 8; trial++) begin
+      apb_write(REG_CFG_DATA_LO, 32'h0000_0040 + 32'(trial));
+
+      // Move the pin's rise by one cycle of the frame per pclk cycle
+      repeat (trial) @(negedge pclk);
+      void'(stimulus.post(REQUEST_ACCESS, 1, REG_CTRL, 32'h0000_0001, 1, 1));
+      void'(stimulus.post(REQUEST_RESET, 0, '0, 32'd3));
+      void'(stimulus.post(REQUEST_ACCESS, 1, REG_CFG_CMD, {17'd0, 3'd0, ADDR_REJECT_ACTION}));
+      apb_read_only(REG_CTRL);
+      apb_write(REG_CTRL, 32'h0000_0000);
+      wait_cycles(40);
+    end
     drain();
     read_counter(0);
     read_counter(6);
