@@ -53,6 +53,19 @@ proc port_buffer {port name input output} {
   return $buffer
 }
 
+# Tell whether a name matches any of a list of patterns
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Flops that must not end a chain, such as a synchronizer's first stage
+set not_last [expr {[info exists ::env(SCAN_NOT_LAST)] ? $::env(SCAN_NOT_LAST) : {}}]
+
 # Group the scan flops by clock
 set groups {}
 foreach inst [$block getInsts] {
@@ -77,9 +90,17 @@ dict for {clock flops} $groups {
 set listing [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $listing "# chain position flop (scan_in\[chain\] feeds position 0, the last drives scan_out\[chain\])"
 
-# Cut each clock's flops into bands by height, one chain a band.
-# A chain runs west through the lower half of its band and back east through the upper half,
-# so that both ends lie near the scan ports on the east edge.
+# Cut each clock's flops into bands that run away from the scan ports' edge, one chain a band.
+# With the ports on the east edge, the bands are stacked by height, and a chain runs west through
+# the lower half of its band and back east through the upper half, so that both ends lie near the
+# ports. With the ports on the north edge, the bands stand side by side, and a chain runs south
+# through the west half and back north through the east half.
+set port_edge [expr {[info exists ::env(SCAN_PORT_EDGE)] ? $::env(SCAN_PORT_EDGE) : "east"}]
+switch $port_edge {
+  east {lassign {2 1} across along}
+  north {lassign {1 2} across along}
+  default {error "scan ports on the $port_edge edge are not supported"}
+}
 set chain 0
 set total_wire 0.0
 dict for {clock count} $chains_per_clock {
@@ -91,7 +112,7 @@ dict for {clock count} $chains_per_clock {
     lassign [centre $inst] x y
     lappend flops [list $inst $x $y]
   }
-  set flops [lsort -real -index 2 $flops]
+  set flops [lsort -real -index $across $flops]
   set size [llength $flops]
   for {set band 0} {$band < $count} {incr band} {
     set first [expr {$band * $size / $count}]
@@ -99,8 +120,18 @@ dict for {clock count} $chains_per_clock {
     set members [lrange $flops $first $last]
     set half [expr {[llength $members] / 2}]
     set order [concat \
-      [lsort -real -decreasing -index 1 [lrange $members 0 [expr {$half - 1}]]] \
-      [lsort -real -index 1 [lrange $members $half end]]]
+      [lsort -real -decreasing -index $along [lrange $members 0 [expr {$half - 1}]]] \
+      [lsort -real -index $along [lrange $members $half end]]]
+
+    # Keep a synchronizer's first stage off the end of a chain, where the crossing check fails it
+    set tail [expr {[llength $order] - 1}]
+    while {$tail > 0 && [matches_any [[lindex $order $tail 0] getName] $not_last]} {
+      incr tail -1
+    }
+    if {$tail < [llength $order] - 1} {
+      set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+      puts "Chain $chain ends on [[lindex $order end 0] getName], not on a synchronizer stage"
+    }
 
     # Link the scan input port to the first flop
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -156,14 +187,15 @@ dict for {clock count} $chains_per_clock {
 }
 close $listing
 
-# Check that every scan port has its chain
-set ports 0
+# Check that every scan input feeds a chain, its own or a hardened block's
+set idle {}
 foreach port [$block getBTerms] {
-  if {[string match {scan_in\[*\]} [$port getName]]} {
-    incr ports
+  if {[string match {scan_in\[*\]} [$port getName]] &&
+      ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+    lappend idle [$port getName]
   }
 }
-if {$ports != $chain} {
-  error "$ports scan inputs for $chain chains"
+if {[llength $idle] > 0} {
+  error "scan inputs without a chain: $idle"
 }
 puts [format "Stitched %d chains, %.0f um between flops in all" $chain $total_wire]
