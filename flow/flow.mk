@@ -58,6 +58,7 @@ endef
 FLOW_CHECKS = flow/checks.tcl flow/common.tcl
 
 # Export the routed layout, netlist and timing reports: level, revision, design, extra timing libraries
+# of the slow and the fast corner
 define flow_routed
 $(BUILD)/$(1)/final/$(3).def $(BUILD)/$(1)/final/$(3).gds $(BUILD)/$(1)/final/$(3).v \
     $(BUILD)/$(1)/final/$(3).odb $(BUILD)/$(1)/final/$(3).sdc $(BUILD)/$(1)/final/$(3).spef &: \
@@ -70,9 +71,9 @@ $(BUILD)/$(1)/final/$(3).def $(BUILD)/$(1)/final/$(3).gds $(BUILD)/$(1)/final/$(
 
 $(BUILD)/$(1)/final/timing.rpt: $(BUILD)/$(1)/final/$(3).odb flow/report_routed.tcl $(wildcard constraints/*.sdc)
 	$$(call routed_timing,$(1),$$<,$$@,func,slow,$(SS_CELL_LIBS) $(MACRO_LIBS) $(4))
-	$$(call routed_timing,$(1),$$<,$$@,func,fast,$(FF_CELL_LIBS) $(MACRO_LIBS) $(4))
+	$$(call routed_timing,$(1),$$<,$$@,func,fast,$(FF_CELL_LIBS) $(MACRO_LIBS) $(5))
 	$$(call routed_timing,$(1),$$<,$$@,shift,slow,$(SS_CELL_LIBS) $(MACRO_LIBS) $(4))
-	$$(call routed_timing,$(1),$$<,$$@,shift,fast,$(FF_CELL_LIBS) $(MACRO_LIBS) $(4))
+	$$(call routed_timing,$(1),$$<,$$@,shift,fast,$(FF_CELL_LIBS) $(MACRO_LIBS) $(5))
 	@cat $$@.func-slow $$@.func-fast $$@.shift-slow $$@.shift-fast > $$@
 	@cat $$@
 endef
@@ -212,7 +213,8 @@ TOP_A = $(call flow_results,top,a)
 TOP_OUTLINE = $(BUILD)/top/outline.mk
 SLICE_VIEW_FILES = $(SLICE_VIEWS)/cls_slice.lef $(SLICE_VIEWS)/cls_slice_ss.lib $(SLICE_VIEWS)/cls_slice_ff.lib
 FLOW_VARS_top = TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_OUTLINE=$(abspath $(TOP_OUTLINE)) \
-  FLOW_SDC=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
+  FLOW_SDC=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
+  SLICE_GDS=$(abspath $(BUILD)/slice/final/cls_slice.gds)
 
 .PHONY: place-top floorplan-top
 
@@ -226,12 +228,32 @@ $(TOP_OUTLINE): $(SLICE_VIEWS)/cls_slice.lef flow/top/outline.tcl flow/top/confi
 	@tail -n 1 $(@D)/outline.log
 
 $(eval $(call flow_inputs,top,a,$(TOP_NETLIST),$(TOP_SDC),$(TOP_OUTLINE) $(SLICE_VIEW_FILES)))
-$(eval $(call flow_stages,top,a,$(TOP_OUTLINE) flow/top/layer_rc.tcl,flow/top/place.tcl))
+$(eval $(call flow_stages,top,a,$(TOP_OUTLINE) flow/top/layer_rc.tcl,flow/top/place.tcl flow/scan_stitch.tcl))
+$(eval $(call flow_finish,top,a,flow/top/cts_pre.tcl flow/top/cts_post.tcl))
 
 floorplan-top: $(TOP_A)/2_floorplan.odb
 place-top: $(BUILD)/top/place/cls_top.def $(BUILD)/top/place/timing.rpt
 
 $(eval $(call flow_placed,top,a,cls_top,$(SLICE_VIEWS)/cls_slice_ss.lib))
+
+# Route the top, with the routed slice's GDS merged in six times
+.PHONY: route-top
+route-top: $(BUILD)/top/final/cls_top.def $(BUILD)/top/final/timing.rpt
+
+$(TOP_A)/6_final.gds: $(BUILD)/slice/final/cls_slice.gds
+$(eval $(call flow_routed,top,a,cls_top,$(SLICE_VIEWS)/cls_slice_ss.lib,$(SLICE_VIEWS)/cls_slice_ff.lib))
+
+# Write the bump map, the sources of sign-off's drop analysis, from the routed top's M9 straps
+signoff/top.bumps.toml: $(BUILD)/top/final/cls_top.def flow/top/bumps.tcl
+	@echo "flow: top bump map"
+	@BUMP_DEF=$< BUMP_LEFS="$(SLICE_LEFS) $(SLICE_VIEWS)/cls_slice.lef" BUMP_TOML=$@ \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) flow/top/bumps.tcl > $(BUILD)/top/bumps.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/top/bumps.log; exit 1; }
+	@tail -n 1 $(BUILD)/top/bumps.log
+
+# Draw the routed top
+doc/images/top_routed.png: $(BUILD)/top/final/cls_top.def flow/image.tcl
+	$(call flow_image,$<,$(SLICE_LEFS) $(SLICE_VIEWS)/cls_slice.lef,$@,300)
 
 # Draw the placed top
 doc/images/top_placed.png: $(BUILD)/top/place/cls_top.def flow/image.tcl

@@ -1,6 +1,7 @@
 # Classifier top sign-off
-include = "signoff/top.limits.toml"
+include = ["signoff/top.limits.toml", "signoff/top.bumps.toml"]
 name = "top-$rev"
+patience = 4
 design = "designs/top.json"
 
 [vars]
@@ -9,7 +10,8 @@ slice_views = "build/slice/views"
 
 [files]
 synth = "build/top/synth/cls_top.v"
-def = "build/top/place/cls_top.def"
+def = "build/top/final/cls_top.def"
+gds = "build/top/final/cls_top.gds"
 
 [[mode]]
 name = "func"
@@ -53,6 +55,7 @@ output_ns = [0.0, 0.1]
 [[macro]]
 name = "cls_slice"
 lef = "$slice_views/cls_slice.lef"
+gds = "build/slice/final/cls_slice.gds"
 lib = { slow = "$slice_views/cls_slice_ss.lib", typical = "$slice_views/cls_slice_tt.lib", fast = "$slice_views/cls_slice_ff.lib" }
 
 # SRAMs inside the slice, simulated by the project's own models

@@ -16,11 +16,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/cls_slice_ff.lib
 export LAYER_PARASITICS_FILE = $(FLOW_HOOKS)/top/layer_rc.tcl
 
 # Floorplan
-export SLICE_CHANNEL = 4.32
+# The channel makes the slice pitch 84.288 um, a multiple of 0.192 um, where the M4 and M6 tracks
+# meet, so that the pins of every slice lie on the top's tracks.
+export SLICE_CHANNEL = 4.368
 export IO_CONSTRAINTS = $(FLOW_HOOKS)/top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_HOOKS)/top/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_HOOKS)/top/blockages.tcl
 export PDN_TCL = $(FLOW_HOOKS)/top/pdn.tcl
+
+# M7 straps over the whole top: width, spacing, pitch and offset in um, which the pins keep clear of
+export TOP_M7_STRAPS = 0.544 0.128 10.8 2.0
 
 # The slices tie their scan outputs low until the chains are stitched, so these ports have no path yet
 export FLOW_UNTIMED = scan_out*
@@ -31,3 +36,27 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/top/place.tcl
+
+# Scan chains, stitched by location after global placement.
+# Three chains run on core_clk and one on pclk, each from and back to the north edge.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
+export SCAN_CHAINS = core_clk 3 pclk 1
+export SCAN_PORT_EDGE = north
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_NOT_LAST = *_sync.first_stage*
+
+# Clock tree
+# The tree builder clocks the top's registers, and POST_CTS_TCL adds the slices' own trunk,
+# balances it against them by the slices' insertion delay and repairs timing.
+export PRE_CTS_TCL = $(FLOW_HOOKS)/top/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_HOOKS)/top/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_SLOW_LIB = $(SLICE_VIEWS)/cls_slice_ss.lib
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} $(PNR_CTS_OPTIONS)
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
+
+# Routing and GDS, with the routed slice merged in
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*

@@ -6,3 +6,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # The platform gives them none, which stops the grid's analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Estimate clock wires as M5, like the slice's
+set_wire_rc -clock -layer M5

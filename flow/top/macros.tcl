@@ -5,6 +5,13 @@ set block [ord::get_db_block]
 set slice_height [expr {[[[ord::get_db] findMaster cls_slice] getHeight] / 1000.0}]
 set pitch [expr {$slice_height + $::env(SLICE_CHANNEL)}]
 
+# Check that the pitch keeps each slice's M4 and M6 pins on the top's tracks
+set track_grid 192
+if {round($pitch * 1000) % $track_grid != 0} {
+  error [format "slice pitch %.3f um is no multiple of the M4 and M6 track grid of %.3f um" $pitch \
+    [expr {$track_grid / 1000.0}]]
+}
+
 # Stack slice 0 to 5 from south to north, unturned so that their pins line up
 for {set index 0} {$index < 6} {incr index} {
   set found {}

@@ -5,10 +5,13 @@ source $::env(FLOW_HOOKS)/common.tcl
 # Add rails and straps for the strip's cells, supply pins on M9
 define_core_grid M9
 
-# Add M7 straps over the whole top and the M8 and M9 mesh
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+# Add M7 straps over the whole top and the M8 and M9 mesh.
+# The mesh pitch is under the bumps' 16 um width, so that every bump lands on a strap of its rail.
+# Straps over 1 um wide need 1 um of spacing on M8 and M9.
+lassign $::env(TOP_M7_STRAPS) width spacing pitch offset
+add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M7 M8}
 
 # Widen the cut pitch of the M6 to M7 and M8 to M9 vias.

@@ -38,8 +38,9 @@ place_pin_line core_rst_n {M6 M4} east [expr {$middle + $east_step}] 0
 place_pin_line [concat res_valid [bus_bits res_data 64]] {M6 M4} east \
   [expr {$middle - $east_step}] [expr {-$east_step}]
 
-# Spread APB on the south and scan on the north edge inside revision B's outline.
-# That outline ends 5% of the slice width further west.
+# Spread APB on the south and scan on the north edge inside revision B's outline, clear of the M7
+# straps as of the core's. That outline ends 5% of the slice width further west.
+dict set ::core_straps M7 $::env(TOP_M7_STRAPS)
 set revision_b_east [expr {$width - 0.05 * $slice_width}]
 set window [list [expr {$slice_width + 1.0}] [expr {$revision_b_east - 1.0}]]
 proc spread {pins layers edge window} {

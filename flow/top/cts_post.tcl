@@ -1,0 +1,196 @@
+# Top clock tree, after the tree is built
+
+set block [ord::get_db_block]
+set clock_port [$block findBTerm core_clk]
+set port_net [$clock_port getNet]
+set ::trunk_cells {}
+
+# Add a clock buffer at a place in microns, driving a new net of the given name.
+# The instance takes the name with _buffer, since a netlist keeps nets and instances in one scope.
+proc clock_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+  $inst setPlacementStatus PLACED
+  lappend ::trunk_cells $inst
+  return $net
+}
+
+# Find the rows' west end, the port and each slice's clock pin
+set strip_x 1e12
+foreach row [$block getRows] {
+  set strip_x [expr {min($strip_x, [[$row getBBox] xMin] / 1000.0)}]
+}
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_x [expr {[$port_box xMin] / 1000.0 - 2.0}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2000.0}]
+set slices {}
+foreach entry $::slice_clock_pins {
+  set inst [$block findInst [lindex $entry 0]]
+  lassign [[$inst findITerm core_clk] getAvgXY] found x y
+  lappend slices [list $inst [expr {$y / 1000.0}]]
+}
+set slices [lsort -real -index 1 $slices]
+
+# Add a chain of clock buffers evenly spaced from one place to another, the last at the far end,
+# and return the net that the last one drives
+proc clock_chain {name master input x0 y0 x1 y1 stages} {
+  set net $input
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
+    set y [expr {$y0 + ($y1 - $y0) * $stage / double($stages)}]
+    set net [clock_buffer ${name}_$stage $master $net $x $y]
+  }
+  return $net
+}
+
+# Build the slice trunk: a root at the port, a branch level with the middle slice of each half of
+# the column, and a leaf beside each slice's clock pin. Repeaters keep every wire under 45 um, and
+# every slice is reached through the same six buffers, so that the trunk is made of cell delay
+# like the register tree and follows it from corner to corner.
+set trunk_master BUFx12f_ASAP7_75t_L
+set repeater_master BUFx6f_ASAP7_75t_L
+set leaf_master BUFx4_ASAP7_75t_L
+set strip_middle [expr {$strip_x + 8.0}]
+set root_net [clock_buffer slice_clock_root $trunk_master $port_net $port_x $port_y]
+foreach half {south north} members [list [lrange $slices 0 2] [lrange $slices 3 5]] {
+  set branch_y [lindex $members 1 1]
+  set branch_net [clock_chain slice_clock_$half $repeater_master $root_net $port_x $port_y \
+    $strip_middle $branch_y 2]
+  set branch_net [clock_buffer slice_clock_${half}_branch $trunk_master $branch_net $strip_middle $branch_y]
+
+  # Send the middle slice's clock out half a slice pitch and back, as long a way as its neighbours'
+  set half_pitch [expr {([lindex $members 2 1] - [lindex $members 0 1]) / 4}]
+  foreach entry $members {
+    lassign $entry inst y
+    set index [string index [$inst getName] end]
+    set leaf_x [expr {$strip_x + 0.5}]
+    set repeater_y [expr {$y == $branch_y ? $y + $half_pitch : ($branch_y + $y) / 2}]
+    set leaf_net [clock_chain slice_clock_leaf_$index $repeater_master $branch_net $strip_middle $branch_y \
+      $leaf_x $repeater_y 1]
+    set leaf_net [clock_buffer slice_clock_leaf_$index $leaf_master $leaf_net $leaf_x $y]
+    [$inst findITerm core_clk] connect $leaf_net
+  }
+}
+global_connect
+detailed_placement
+puts "Built the slice trunk from [$port_net getName] to [llength $slices] slice clock pins"
+
+# Read the slice's insertion delay at a clock slew from the max_clock_tree_path table of its
+# slow Liberty view
+proc slice_insertion {slew} {
+  set stream [open $::env(SLICE_SLOW_LIB)]
+  set text [read $stream]
+  close $stream
+  if {![regexp {pin\("core_clk"\)(.*?)\n    pin\(} $text -> clock_pin] ||
+      ![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $clock_pin -> template values]} {
+    error "no max_clock_tree_path on core_clk in $::env(SLICE_SLOW_LIB)"
+  }
+  set values [split $values ,]
+  if {$template eq "scalar"} {
+    return [lindex $values 0]
+  }
+  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]*)"\)}]
+  if {![regexp $pattern $text -> index]} {
+    error "no table template $template in $::env(SLICE_SLOW_LIB)"
+  }
+  set index [split $index ,]
+  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+  lassign [lrange $index [expr {$i - 1}] $i] x0 x1
+  lassign [lrange $values [expr {$i - 1}] $i] y0 y1
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+# Find the top's flip-flops on paths to and from the slices' pins, which meet the slices' own
+# port registers
+set register_pins {}
+foreach entry $::slice_clock_pins {
+  foreach pin [get_pins [lindex $entry 0]/*] {
+    set name [get_property $pin lib_pin_name]
+    if {$name eq "core_clk" || [string match scan_* $name] || [string match slice_id* $name]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set ends [get_fanin -to $pin -startpoints_only -flat]
+    } else {
+      set ends [get_fanout -from $pin -endpoints_only -flat]
+    }
+    foreach end $ends {
+      set cell [get_cells -quiet -of_objects $end]
+      if {$cell ne "" && [string match SDFH* [get_property $cell ref_name]]} {
+        dict set register_pins [get_full_name $cell]/CLK 1
+      }
+    }
+  }
+}
+set register_pins [get_pins [dict keys $register_pins]]
+
+# Measure how late the slices' registers are clocked against the top's port registers, at the
+# slow corner. The latest of each side is compared, since max_clock_tree_path gives the slice's
+# latest register, and its port registers lie about 10 ps before that.
+proc slice_lateness {register_pins} {
+  estimate_parasitics -placement
+  set register_late 0.0
+  foreach pin $register_pins {
+    set register_late [expr {max($register_late, [get_property $pin arrival_max_rise])}]
+  }
+  set slice_late 0.0
+  foreach entry $::slice_clock_pins {
+    set pin [get_pins [lindex $entry 0]/core_clk]
+    set slice_late [expr {max($slice_late, [get_property $pin arrival_max_rise] + \
+      [slice_insertion [get_property $pin slew_max_rise]])}]
+  }
+  puts [format "Latest slice register at %.1f ps, latest of %d top port registers at %.1f ps" $slice_late \
+    [llength $register_pins] $register_late]
+  expr {$slice_late - $register_late}
+}
+
+# Delay the earlier side, one buffer at a time, until the next buffer would overshoot.
+# Buffers on the register side go between the port and the tree's root, those on the slice side
+# ahead of the trunk's root.
+set delay_master BUFx4_ASAP7_75t_L
+set register_net $port_net
+set lateness [slice_lateness $register_pins]
+set step 20.0
+for {set added 0} {abs($lateness) > $step / 2} {incr added} {
+  if {$added == 16} {
+    error [format "the slices are still %.1f ps late after 16 delay buffers" $lateness]
+  }
+  set root_input [[$block findInst slice_clock_root_buffer] findITerm A]
+  if {$lateness > 0} {
+    set loads {}
+    foreach iterm [$register_net getITerms] {
+      if {[$iterm isInputSignal] && $iterm ne $root_input} {
+        lappend loads $iterm
+      }
+    }
+    set register_net [clock_buffer register_clock_delay_$added $delay_master $register_net $port_x $port_y]
+    set delayed_net $register_net
+  } else {
+    set loads [list $root_input]
+    set delayed_net [clock_buffer slice_clock_delay_$added $delay_master [$root_input getNet] $port_x $port_y]
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed_net
+  }
+  set previous $lateness
+  set lateness [slice_lateness $register_pins]
+  set step [expr {max(abs($previous - $lateness), 1.0)}]
+}
+
+# Keep the trunk and its delay buffers from repair and resizing
+foreach inst $::trunk_cells {
+  $inst setDoNotTouch 1
+}
+global_connect
+detailed_placement
+puts [format "Balanced with %d delay buffers: the slices' latest register is clocked %.1f ps after the top's" \
+  $added $lateness]
+
+# Time and repair with the port budgets of the built tree
+source $::env(FLOW_HOOKS)/cts_repair.tcl
