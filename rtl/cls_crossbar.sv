@@ -41,9 +41,19 @@ module cls_crossbar (
   assign row = bank_data[bank_select];
   assign field_data = upper_half ? row[63:32] : row[31:0];
 
+  // Arm the checks once a reset has been seen. Before it the state is
+  // arbitrary, and gate simulation starts from random values and all ones.
+  localparam logic [15:0] ARMED = 16'hC1A5;
+  logic [15:0] reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= ARMED;
+  end
+
   // Check that one unit at most reads a bank
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && reset_seen == ARMED)
       assert ((read_request & (read_request - 4'd1)) == 4'd0);
   end
 

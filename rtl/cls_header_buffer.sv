@@ -63,9 +63,19 @@ module cls_header_buffer (
       complete[write_address[6:2]] <= 1'b1;
   end
 
+  // Arm the checks once a reset has been seen. Before it the state is
+  // arbitrary, and gate simulation starts from random values and all ones.
+  localparam logic [15:0] ARMED = 16'hC1A5;
+  logic [15:0] reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= ARMED;
+  end
+
   // Check that no header word is read before its last beat is written
   always_ff @(posedge clk) begin
-    if (rst_n & (|read_enable))
+    if (rst_n && reset_seen == ARMED && (|read_enable))
       assert (complete[read_address[6:2]]);
   end
 

@@ -29,9 +29,19 @@ module cls_program_memory (
     .read_data  (program_data)
   );
 
+  // Arm the checks once a reset has been seen. Before it the state is
+  // arbitrary, and gate simulation starts from random values and all ones.
+  localparam logic [15:0] ARMED = 16'hC1A5;
+  logic [15:0] reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= ARMED;
+  end
+
   // Check that one unit at most fetches, and never during a write
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen == ARMED) begin
       assert ((fetch_request & (fetch_request - 4'd1)) == 4'd0);
       assert (~(program_write & (|fetch_request)));
     end

@@ -62,9 +62,19 @@ module cls_result
     end
   end
 
+  // Arm the checks once a reset has been seen. Before it the state is
+  // arbitrary, and gate simulation starts from random values and all ones.
+  localparam logic [15:0] ARMED = 16'hC1A5;
+  logic [15:0] reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= ARMED;
+  end
+
   // Check that units hand over one at a time
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && reset_seen == ARMED)
       assert ((result_ready & (result_ready - 4'd1)) == 4'd0);
   end
 
