@@ -222,13 +222,14 @@ FLOW_VARS_top = TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_OUTLINE=$(abspath $(TO
 $(TOP_OUTLINE): $(SLICE_VIEWS)/cls_slice.lef flow/top/outline.tcl flow/top/config.mk
 	@mkdir -p $(@D)
 	@echo "flow: top outline"
-	@SLICE_LEF=$< SLICE_CHANNEL=$$(sed -n 's/^export SLICE_CHANNEL = //p' flow/top/config.mk) OUTLINE=$@ \
+	@SLICE_LEF=$< SLICE_CHANNEL=$$(sed -n 's/^export SLICE_CHANNEL = //p' flow/top/config.mk) \
+	  PORT_COLUMN=$$(sed -n 's/^export PORT_COLUMN = //p' flow/top/config.mk) OUTLINE=$@ \
 	  PLATFORM_DIR=$(FLOW_PLATFORM_DIR) $(PNR_EXE) -exit -threads $(FLOW_THREADS) flow/top/outline.tcl \
 	  > $(@D)/outline.log 2>&1 || { tail -n 20 $(@D)/outline.log; exit 1; }
 	@tail -n 1 $(@D)/outline.log
 
 $(eval $(call flow_inputs,top,a,$(TOP_NETLIST),$(TOP_SDC),$(TOP_OUTLINE) $(SLICE_VIEW_FILES)))
-$(eval $(call flow_stages,top,a,$(TOP_OUTLINE) flow/top/layer_rc.tcl,flow/top/place.tcl flow/scan_stitch.tcl))
+$(eval $(call flow_stages,top,a,$(TOP_OUTLINE) flow/top/layer_rc.tcl,flow/scan_stitch.tcl))
 $(eval $(call flow_finish,top,a,flow/top/cts_pre.tcl flow/top/cts_post.tcl))
 
 floorplan-top: $(TOP_A)/2_floorplan.odb

@@ -37,7 +37,7 @@ foreach net {VDD VSS} {
   }
 }
 
-# Feed each bump at three points along every strap of its rail under the pad
+# Feed each bump at five points along every strap of its rail under the pad
 set points {VDD {} VSS {}}
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
@@ -47,7 +47,7 @@ for {set row 0} {$row < $rows} {incr row} {
     set found 0
     foreach strap [lsort -real -unique [dict get $straps $net]] {
       if {abs($strap - $x) <= $pad / 2} {
-        foreach offset {-6.0 0.0 6.0} {
+        foreach offset {-6.0 -3.0 0.0 3.0 6.0} {
           dict lappend points $net [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
         }
         incr found

@@ -19,6 +19,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_HOOKS)/top/layer_rc.tcl
 # The channel makes the slice pitch 84.288 um, a multiple of 0.192 um, where the M4 and M6 tracks
 # meet, so that the pins of every slice lie on the top's tracks.
 export SLICE_CHANNEL = 4.368
+
+# A column of rows west of the slices holds the header ports' buffers
+export PORT_COLUMN = 4.32
 export IO_CONSTRAINTS = $(FLOW_HOOKS)/top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_HOOKS)/top/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_HOOKS)/top/blockages.tcl
@@ -35,7 +38,6 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/top/place.tcl
 
 # Scan chains, stitched by location after global placement.
 # Three chains run on core_clk and one on pclk, each from and back to the north edge.

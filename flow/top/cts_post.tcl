@@ -20,10 +20,16 @@ proc clock_buffer {name master input x y} {
   return $net
 }
 
-# Find the rows' west end, the port and each slice's clock pin
+# Find the west end of the strip's rows, the port and each slice's clock pin
+set slice_east 0
+foreach entry $::slice_clock_pins {
+  set slice_east [expr {max($slice_east, [[[$block findInst [lindex $entry 0]] getBBox] xMax])}]
+}
 set strip_x 1e12
 foreach row [$block getRows] {
-  set strip_x [expr {min($strip_x, [[$row getBBox] xMin] / 1000.0)}]
+  if {[[$row getBBox] xMin] > $slice_east} {
+    set strip_x [expr {min($strip_x, [[$row getBBox] xMin] / 1000.0)}]
+  }
 }
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set port_x [expr {[$port_box xMin] / 1000.0 - 2.0}]

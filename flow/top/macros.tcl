@@ -12,7 +12,8 @@ if {round($pitch * 1000) % $track_grid != 0} {
     [expr {$track_grid / 1000.0}]]
 }
 
-# Stack slice 0 to 5 from south to north, unturned so that their pins line up
+# Stack slice 0 to 5 from south to north east of the port column, unturned so that their pins line up
+set x $::env(PORT_COLUMN)
 for {set index 0} {$index < 6} {incr index} {
   set found {}
   foreach inst [$block getInsts] {
@@ -24,8 +25,8 @@ for {set index 0} {$index < 6} {incr index} {
     error "expected one slice matching *u_slice_$index, found [llength $found]"
   }
   set y [expr {$index * $pitch}]
-  puts [format "Placing slice %d (%s) at 0 %.3f" $index [[lindex $found 0] getName] $y]
-  place_macro -macro_name [[lindex $found 0] getName] -location [list 0 $y] -orientation R0 -exact
+  puts [format "Placing slice %d (%s) at %.3f %.3f" $index [[lindex $found 0] getName] $x $y]
+  place_macro -macro_name [[lindex $found 0] getName] -location [list $x $y] -orientation R0 -exact
 }
 
 # Check the result

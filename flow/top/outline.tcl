@@ -7,10 +7,11 @@ set slice [[ord::get_db] findMaster cls_slice]
 set slice_width [expr {[$slice getWidth] / 1000.0}]
 set slice_height [expr {[$slice getHeight] / 1000.0}]
 
-# Add up six slices in one column, a routing channel east of them and the strip for the top's logic
+# Add up the port column, six slices in one column, a routing channel east of them and the strip
+# for the top's logic
 set channel $::env(SLICE_CHANNEL)
 set strip 16.0
-set width [expr {$slice_width + $channel + $strip}]
+set width [expr {$::env(PORT_COLUMN) + $slice_width + $channel + $strip}]
 set height [expr {6 * $slice_height + 5 * $channel}]
 
 # Snap the width to the site and M5 pitch, the height to a pair of rows

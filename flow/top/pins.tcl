@@ -42,7 +42,7 @@ place_pin_line [concat res_valid [bus_bits res_data 64]] {M6 M4} east \
 # straps as of the core's. That outline ends 5% of the slice width further west.
 dict set ::core_straps M7 $::env(TOP_M7_STRAPS)
 set revision_b_east [expr {$width - 0.05 * $slice_width}]
-set window [list [expr {$slice_width + 1.0}] [expr {$revision_b_east - 1.0}]]
+set window [list [expr {$::env(PORT_COLUMN) + $slice_width + 1.0}] [expr {$revision_b_east - 1.0}]]
 proc spread {pins layers edge window} {
   lassign $window low high
   place_pin_line $pins $layers $edge $low [expr {($high - $low) / ([llength $pins] - 1)}]
