@@ -182,3 +182,40 @@ check-clocks-top:
 	$(call clock_check,top,$(CLOCKS_TOP_RESULTS),fast,$(FF_CELL_LIBS) $(MACRO_LIBS) \
 	  $(SLICE_VIEWS)/cls_slice_ff.lib,,$(SLICE_VIEWS)/cls_slice.lef,FF) \
 	exit $$status
+
+# Flat timing across the hierarchy: the top's and the six slices' routed netlists and parasitics as
+# sign-off wrote them, each mode at the slow and fast corner, against both levels' sign-off slacks
+# and 40 ps of skew between the levels' port registers.
+# FLAT_BREAK=spef leaves out one slice's parasitics, and the check must then fail.
+.PHONY: check-flat-timing
+FLAT_TOP_DIR ?= $(BUILD)/signoff/top-a
+FLAT_SLICE_DIR ?= $(BUILD)/signoff/slice-a
+FLAT_SKEW_PS = 40
+FLAT_BREAK ?=
+FLAT_LIBS_SS = $(SS_CELL_LIBS) $(MACRO_LIBS)
+FLAT_LIBS_FF = $(FF_CELL_LIBS) $(MACRO_LIBS)
+check: check-flat-timing
+
+# Usage: $(call flat_check,mode,corner), in a recipe line that starts with status=0
+define flat_check
+  echo "check: flat timing, $(1) mode, $(2) corner, log in $(CHECK_DIR)/flat/$(1)_$(2).log"; \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_SDC=constraints/top_$(1).sdc \
+    FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/layout/final.v FLAT_SLICE_NETLIST=$(FLAT_SLICE_DIR)/layout/final.v \
+    FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/parasitics/$(2).spef FLAT_SLICE_SPEF=$(FLAT_SLICE_DIR)/parasitics/$(2).spef \
+    FLAT_TOP_REPORT=$(FLAT_TOP_DIR)/report.json FLAT_SLICE_REPORT=$(FLAT_SLICE_DIR)/report.json \
+    FLAT_SKIP=$(if $(FLAT_BREAK),u_slice_3) FLAT_SKEW_PS=$(FLAT_SKEW_PS) \
+    sta -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
+    > $(CHECK_DIR)/flat/$(1)_$(2).log 2>&1 || status=1; \
+  grep -E '^(flat:|PASS|FAIL|Flat timing)|Error' $(CHECK_DIR)/flat/$(1)_$(2).log;
+endef
+
+check-flat-timing:
+	$(call require,$(addprefix $(FLAT_TOP_DIR)/,report.json layout/final.v parasitics/SS.spef parasitics/FF.spef) \
+	  $(addprefix $(FLAT_SLICE_DIR)/,report.json layout/final.v parasitics/SS.spef parasitics/FF.spef))
+	@mkdir -p $(CHECK_DIR)/flat
+	@status=0; \
+	$(call flat_check,func,SS) \
+	$(call flat_check,func,FF) \
+	$(call flat_check,shift,SS) \
+	$(call flat_check,shift,FF) \
+	if [ $$status -eq 0 ]; then echo "Flat timing: PASS"; else echo "Flat timing: FAIL"; fi; exit $$status
