@@ -101,15 +101,18 @@ Findings
        cycle, so a path meeting both misses flat timing by up to 65 ps.
      - moderate
      - 300 ps inside, 710 ps outside, 525 ps on ``hdr_``.
-     - Open. The flat timing script is not written and nothing is routed.
+     - Flat timing (``make check-flat-timing``) on the routed top with the
+       slices' sign-off parasitics: 19.8 ps between the levels' port
+       registers at SS and hold +3.3 ps at FF (top-a-05, top-a-06). It has
+       not run on the sign-off parasitics of a finished top run.
    * - R10
      - The top's share was set from the average power density, but 174 mW
        falls on the slices, about 2.1% of drop against a 2.0% share.
      - moderate
      - Slice 0.75%, top 2.25%, bumps at most 45 um apart on each rail.
      - Slice: sign-off's ir check, 0.51% on VDD and 0.58% on VSS
-       (slice-a-09). The top's share and the sum are open until the top is
-       routed.
+       (slice-a-09). The top passes its 2.25% share in sign-off's ir check
+       (top-a-07) with bumps on each rail and a 5.4 um M8 and M9 mesh.
    * - I1
      - The hash example "1 followed by 63 zeros" is 2^252 and gives 3 and
        52. The indices 24 and 28 belong to 2^255.
