@@ -24,3 +24,4 @@ slice-a-08,sign-off (failed: ir),153.2,0.0,12.4,,0,1530.7,
 slice-a-09,sign-off (passed),88.0,0.0,12.6,0.0990,0,1515.4,52.2
 slice-a-09-drc,DRC on three more draws of 36 windows (seeds 2 to 4),,,,,0,,
 slice-a-10,sign-off (passed),88.0,0.0,12.6,0.0990,0,1515.4,52.2
+top-a-07,sign-off (cut before its verdict: structure failed),,,,,,,
