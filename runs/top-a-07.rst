@@ -27,5 +27,6 @@ unread inputs       1           1
 ==================  ==========  ==========
 
 The unread ``apb_penable`` stands in the pending list. Not finished in this
-run: mutants, drc, levels, goals and record. Adding the slice's 0.58% to the
-top's 1.74% gives 2.32% on the worse rail, within the 3% in all.
+run: mutants, drc, levels, goals and record. The levels' drops add to 2.25%
+on VDD (0.51% and 1.74%) and 2.24% on VSS (0.58% and 1.66%), within the 3%
+in all.
