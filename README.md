@@ -15,7 +15,8 @@ program of up to eight compare-and-branch instructions on the header's
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`),
-at commit `f373f2c` of the RTL, which is frozen. Figures that involve the
+made from the RTL of commit `f373f2c`, which is frozen, and the layout
+scripts of commit `de73ced`. Figures that involve the
 SRAMs rest on their typical-only Liberty and are estimates.
 
 | item | target | measured | run |
@@ -38,8 +39,10 @@ SRAMs rest on their typical-only Liberty and are estimates.
 
 Revision A of the slice is signed off (SIGNOFF PASS, run slice-a-10).
 Revision A of the top is routed, with its GDS and a full sign-off run
-(top-a-07), and is not signed off: its open items stand in
-`signoff/pending`. The design is therefore not signed off. Revision B, the
+(top-a-06, which failed on five checks), and a second run (top-a-07) that
+cleared all but the unread `apb_penable` before it was cut short of its
+mutant and DRC checks. The top is not signed off, and its open items stand
+in `signoff/pending`. The design is therefore not signed off. Revision B, the
 hand-off views and the pin comparison of B against A are not built yet.
 
 The cell counts stay well below the plan's estimates, because the RTL as
