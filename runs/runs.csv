@@ -24,4 +24,8 @@ slice-a-08,sign-off (failed: ir),153.2,0.0,12.4,,0,1530.7,
 slice-a-09,sign-off (passed),88.0,0.0,12.6,0.0990,0,1515.4,52.2
 slice-a-09-drc,DRC on three more draws of 36 windows (seeds 2 to 4),,,,,0,,
 slice-a-10,sign-off (passed),88.0,0.0,12.6,0.0990,0,1515.4,52.2
-top-a-07,sign-off (cut before its verdict: structure failed),,,,,,,
+top-a-04,detailed route (59 markers),99.8,0.0,8.0,0.0994,59,,
+top-a-05,detailed route,132.7,0.0,5.4,0.0999,0,,
+top-a-06,"sign-off (failed: parasitics, electrical, ir, drc, structure, gatesim, levels)",132.4,0.0,5.2,0.0999,0,2758.7,
+top-a-07,"sign-off (failed: structure, drc)",103.4,0.0,13.4,0.0984,72,2816.9,83.2
+check-flat-spef,flat timing check (failed as intended),,,,,,,

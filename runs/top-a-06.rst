@@ -34,13 +34,13 @@ The unread ``apb_penable`` and the assertion, which fires at 1 ns from
 random and all-ones start states, before the slices' registered reset is
 low, are matters of the RTL and stand in the pending list.
 
-====================  ==========  ==========  ==========
-figure                top-a-06    port column M7 over slices
-====================  ==========  ==========  ==========
-nets without RC       774         0           0
-unbuffered ports      774         0           0
-drop VDD              2.43%       n/a         2.31%
-drop VSS              2.70%       n/a         2.61%
-hold WNS, FF (flow)   +5.4 ps     +11.2 ps    +11.2 ps
-flat skew, SS         27.7 ps     19.8 ps     n/a
-====================  ==========  ==========  ==========
+====================  ==========  ===========  ==============
+figure                top-a-06    port column  M7 over slices
+====================  ==========  ===========  ==============
+nets without RC       774         0            0
+unbuffered ports      774         0            0
+drop VDD              2.43%       n/a          2.31%
+drop VSS              2.70%       n/a          2.61%
+hold WNS, FF (flow)   +5.4 ps     +11.2 ps     +11.2 ps
+flat skew, SS         27.7 ps     19.8 ps      n/a
+====================  ==========  ===========  ==============
