@@ -46,16 +46,30 @@ proc item {passed text} {
 
 # Check that every driven net is annotated.
 # Drivers without loads, such as unused adder and SRAM outputs, have no net to extract.
+# A listed pin or port that cannot be found counts as missing, and so does a report without its summary.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set missing {}
+set listed 0
 foreach line [split $annotation "\n"] {
   if {![string match " *" $line]} {
     continue
   }
-  set pin [get_pins -quiet [string trim $line]]
-  if {$pin ne "" && [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] > 0} {
-    lappend missing [get_full_name $pin]
+  incr listed
+  set name [string trim $line]
+  if {[get_pins -quiet $name] ne ""} {
+    set net [get_nets -of_objects [get_pins $name]]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    lappend missing "$name (not found)"
+    continue
   }
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend missing $name
+  }
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated != $listed} {
+  lappend missing "the annotation report lists $listed drivers and has no matching summary"
 }
 item [expr {[llength $missing] == 0}] [string trimright "parasitics: [llength $missing] driven nets without\
   extraction [join [lrange $missing 0 2] {, }]"]
