@@ -29,3 +29,4 @@ top-a-05,detailed route,132.7,0.0,5.4,0.0999,0,,
 top-a-06,"sign-off (failed: parasitics, electrical, ir, drc, structure, gatesim, levels)",132.4,0.0,5.2,0.0999,0,2758.7,
 top-a-07,"sign-off (failed: structure, drc)",103.4,0.0,13.4,0.0984,72,2816.9,83.2
 check-flat-spef,flat timing check (failed as intended),,,,,,,
+top-a-07-drc,"DRC on a second draw of 153 windows (seed 2; failed: M4.W.3 inside the slices' memory pins)",,,,,422,,

@@ -25,7 +25,9 @@ Every M4.W.3 marker is an edge of one of the slice's own M4 via landings
 slice coordinates 0.2 to 4.8 um and 73.9 to 77.1 um. At the slice, where that
 memory is placed, sign-off leaves markers inside a memory's pins out. At the
 top the memory sits inside ``cls_slice``, and the same shapes count. The top
-adds no M4 there, so no ECO of the top can remove them. The pending list
+adds no M4 there, so no ECO of the top can remove them. A second draw of
+windows (``--only drc --seed 2``) failed on the same rule alone, with 422
+markers at the south-west entry memories of slices 0 and 3. The pending list
 carries the item as a fault of the command.
 
 ==================  ==========  ==========
