@@ -33,15 +33,16 @@ SRAMs rest on their typical-only Liberty and are estimates.
 | static IR drop | slice 0.75%, top 2.25% | slice 0.51% VDD, 0.58% VSS; top passes sign-off | slice-a-10, top-a-07 |
 | SLVT share | at most 35% of cells | slice 1.1% | slice-a-09 |
 | port register skew | 30 ps in the slice, 40 ps across levels | 10.8 ps; 19.8 ps flat | slice-a-09, top-a-06 |
-| sign-off | SIGNOFF PASS at every level, A and B | slice-a PASS; top-a not signed off (open items in `signoff/pending`); revision B not built | slice-a-10, top-a-07 |
+| sign-off | SIGNOFF PASS at every level, A and B | slice-a PASS; top-a SIGNOFF FAIL on structure and drc (open items in `signoff/pending`); revision B not built | slice-a-10, top-a-07 |
 
 ## Status
 
 Revision A of the slice is signed off (SIGNOFF PASS, run slice-a-10).
 Revision A of the top is routed, with its GDS and a full sign-off run
-(top-a-06, which failed on five checks), and a second run (top-a-07) that
-cleared all but the unread `apb_penable` before it was cut short of its
-mutant and DRC checks. The top is not signed off, and its open items stand
+(top-a-06, which failed on five checks), and a second whole run (top-a-07,
+SIGNOFF FAIL) that fails only on the unread `apb_penable` and on M4 markers
+inside the slices' entry-memory pins, which sign-off counts at the top but
+not at the slice (a 'tool:' row). The top is not signed off, and its open items stand
 in `signoff/pending`. The design is therefore not signed off. Revision B, the
 hand-off views and the pin comparison of B against A are not built yet.
 
