@@ -351,8 +351,12 @@ slice number is 6 or 7, or when address bit 11 is set and the slice's
 
 A read of COUNT_LO k returns bits 31:0 and copies bits 39:32 into a snapshot.
 A read of any COUNT_HI returns the snapshot, so you read a 40-bit counter low
-word first. A write of COUNT_LO k sets bits 31:0, a write of COUNT_HI k sets
-bits 39:32, and the other bits keep their value.
+word first. A write of COUNT_HI k leaves the counters unchanged and stores
+bits 7:0 in a holding register that all counters share. A write of COUNT_LO k
+loads all 40 bits of counter k in one cycle, bits 39:32 from the holding
+register and bits 31:0 from the write, and clears the holding register. You
+therefore write a 40-bit value high byte first, and you clear a counter with
+one COUNT_LO write, so a carry between two writes can never be kept or lost.
 
 An access to an offset not in the table, to a counter k ≥ ``NUM_COUNTERS``, a
 write to an RO register or a read of a WO register ends with PSLVERR and has
@@ -368,8 +372,9 @@ cycles.
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-- A counter write and an increment of the same counter in one cycle: the
-  written bits take the written value, the increment is lost.
+- A COUNT_LO write and an increment of the same counter in one cycle: the
+  counter takes the written 40-bit value, the increment is lost. A COUNT_HI
+  write meets no increment, since it changes only the holding register.
 - A write to DROPS or FRAMING n and an increment in one cycle: the register
   reads 0 afterwards, the increment is lost.
 - A key or entry write and a lookup: the lookup sees the tables before or
@@ -390,7 +395,7 @@ The core domain and the APB domain reset independently.
 ``core_rst_n`` must be low for at least two consecutive cycles, and resets
 the whole core domain: the slices as described above, the timestamp (TIME reads 0 in cycles 0 and 1, and c − 1 in cycle c
 after that), the counters, DROPS, FRAMING, CTRL, CFG_DATA, the snapshot and
-the merge. Headers and results in flight are lost as stated. After a reset
+the holding register and the merge. Headers and results in flight are lost as stated. After a reset
 of exactly two cycles, FRAMING n can count a framing error of a beat in the
 cycle before the reset.
 
@@ -412,8 +417,19 @@ While the core domain stays in reset, an access ends with PSLVERR within 12
 An access whose setup phase is in the first ``pclk`` cycle after the core
 domain left reset is served normally.
 
+An access that ends early because the core domain is in reset may still be
+answered by the core domain a few core cycles later, when that reset has just
+ended. To keep such a late answer from ending the next access, the slave passes
+no new access to the core domain for 8 ``pclk`` cycles after an access ends
+early, nor for 8 ``pclk`` cycles after ``apb_presetn`` rises, nor while the
+synchronized acknowledge is high. The 8 cycles cover the core domain's
+answer and both synchronizers for any ``pclk`` up to the ``core_clk``
+frequency. Every access therefore ends with its own response, and an access
+that ends with OKAY has been performed exactly once.
+
 ``apb_presetn`` low resets the APB side of the slave: ``apb_pready``,
 ``apb_pslverr`` and ``apb_prdata`` go low in the next ``pclk`` cycle. An access
 cut by this reset takes effect at most once. An access whose setup phase is in
-the first ``pclk`` cycle after ``apb_presetn`` rises is served. The core
+the first ``pclk`` cycle after ``apb_presetn`` rises is served, once the wait
+of 8 cycles has passed. The core
 domain, its registers and the traffic are not affected.
