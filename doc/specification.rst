@@ -438,11 +438,23 @@ B3 bank 3              96.99, 46.32    R0           west       units
 =====================  ==============  ===========  =========  ====================================
 
 Every pin edge faces its logic across at least 10 um. Facing edges without
-pins either abut (K0 and K1) or, where the gap is under 14 um and rows there
-would get no tap, carry a soft placement blockage (K1 to B0 at 4.3 um and B2
-to B3 at 12.7 um). The blockages are soft because the taps of rows that cross
-them are placed later and may stay there (slice-a-01). The east 14.3 um hold
-no macro, which leaves room for revision B's strip.
+pins either abut (K0 and K1) or, where the gap is under 14 um, carry a soft
+placement blockage (K1 to B0 at 4.3 um and B2 to B3 at 12.7 um), which keeps
+the placer's logic out of gaps that no unit needs (slice-a-01). The blockages
+are soft because the taps of the rows that cross them are placed later.
+
+Rows are cut at every macro, 1 um from its edge, and each row segment is a
+well of its own. The tap placement puts a tap at both ends of every segment
+and every 25 um along it, so a channel in front of a pin edge, such as the
+11.4 um between the entry and key memories, has its taps like any other row.
+The tap check (``make check-taps``) holds every placed and routed level to
+this: every row segment that holds a cell holds a tap, and no cell lies
+farther than 25 um from a tap of its own segment. The slice's narrowest
+segments holding cells are 8.0 um wide, and its farthest cell lies 24.6 um
+from a tap (checks-07). The check fails when the taps of one segment are
+replaced by fillers (``make check-taps-broken``).
+
+The east 14.3 um hold no macro, which leaves room for revision B's strip.
 
 The header pins lie on the west edge between the entry memories, from y 9.0
 to 70.9 um, alternating M4 and M6. The east pins alternate M4 and M6 at a

@@ -5,7 +5,7 @@ check: check-floorplan
 
 # The slice's flow through placement, which stops on constraint gaps, illegal macros and open
 # supplies, then the floorplan check of its result
-ci-layout: ci-place-slice check-floorplan
+ci-layout: ci-place-slice check-floorplan check-taps check-taps-broken
 
 # Check the placed slice against the floorplan and scan targets
 CHECK_SLICE_DEF ?= $(BUILD)/slice/place/cls_slice.def
@@ -15,6 +15,42 @@ check-floorplan: $(CHECK_SLICE_DEF)
 	  CHECK_CONFIG="flow/common.mk flow/slice/config.mk" openroad -exit -no_splash -threads $(FLOW_THREADS) \
 	  scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|Floorplan check)|Error' $(BUILD)/check_floorplan.log; exit $$status
+
+# Check that every row segment holding a cell has a well tap, and that no cell lies farther from
+# one than the tap distance of flow/taps.tcl: level, DEF, LEFs
+TAP_REACH = 25
+define check_taps
+	@echo "check: well taps of $(2)"
+	$(call require,$(2))
+	@CHECK_DEF=$(2) CHECK_LEFS="$(3)" CHECK_TAP_REACH=$(TAP_REACH) CHECK_TAP_CELL=TAPCELL_ASAP7_75t_* \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/check_taps.tcl > $(BUILD)/check_taps_$(1).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|Tap check)|Error' $(BUILD)/check_taps_$(1).log; \
+	  [ $$status -eq 0 ] && grep -q '^Tap check: PASS' $(BUILD)/check_taps_$(1).log
+endef
+
+# Remove the taps of the narrowest row segment that holds a cell, to see the check fail
+TAPS_BROKEN_DEF = $(BUILD)/checks/taps/broken.def
+$(TAPS_BROKEN_DEF): $(CHECK_SLICE_DEF) scripts/break_taps.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/break_taps.py $< $@
+
+.PHONY: check-taps check-taps-broken check-taps-routed
+check: check-taps check-taps-routed
+check-taps: $(CHECK_SLICE_DEF)
+	$(call check_taps,slice_placed,$(CHECK_SLICE_DEF),$(SLICE_LEFS))
+
+check-taps-routed:
+	$(call check_taps,slice_routed,$(BUILD)/slice/final/cls_slice.def,$(SLICE_LEFS))
+	$(call check_taps,top_routed,$(BUILD)/top/final/cls_top.def,$(SLICE_LEFS) $(SLICE_VIEWS)/cls_slice.lef)
+
+check-taps-broken: $(TAPS_BROKEN_DEF)
+	@echo "check: well taps of $<, which must fail"
+	@CHECK_DEF=$< CHECK_LEFS="$(SLICE_LEFS)" CHECK_TAP_REACH=$(TAP_REACH) CHECK_TAP_CELL=TAPCELL_ASAP7_75t_* \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/check_taps.tcl > $(BUILD)/check_taps_broken.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|Tap check)|Error' $(BUILD)/check_taps_broken.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL tapped segments' $(BUILD)/check_taps_broken.log; then \
+	    echo "PASS the tap check fails on a segment without taps"; \
+	  else echo "FAIL the tap check did not report the segment without taps"; exit 1; fi
 
 # Checks that sign-off does not make
 .PHONY: check-scan-slice check-scan-top check-xprop check-xprop-slice check-xprop-top check-cells check-clocks \
