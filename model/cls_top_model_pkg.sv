@@ -146,6 +146,8 @@ package cls_top_model_pkg;
     longint start_tick;
     bit started_in_reset;
     bit reset_seen;
+    longint last_reset_tick;
+    bit held;
     bit ahead_applied;
     logic [39:0] lower;
     logic [39:0] upper_at_reset;
@@ -197,6 +199,7 @@ package cls_top_model_pkg;
     logic [31:0] cfg_other[2];
     logic [7:0] snapshot;
     bit snapshot_known;
+    logic [7:0] holding;
     logic [39:0] count_low[MAX_COUNTERS];
     logic [39:0] count_span[MAX_COUNTERS];
     logic [39:0] framing_low[NUM_SLICES];
@@ -238,6 +241,7 @@ package cls_top_model_pkg;
       cfg_either = '{0, 0};
       snapshot = '0;
       snapshot_known = 1;
+      holding = '0;
       foreach (count_low[k]) begin
         count_low[k] = '0;
         count_span[k] = '0;
@@ -288,6 +292,7 @@ package cls_top_model_pkg;
         if (access != null) begin
           if (now == access.start_tick)
             access.started_in_reset = 1;
+          access.last_reset_tick = now;
           if (!access.reset_seen) begin
             access.reset_seen = 1;
             access.upper_at_reset = upper_bound(access);
@@ -545,8 +550,11 @@ package cls_top_model_pkg;
       return !command[11] || status_now(slice) == LEVEL_HIGH;
     endfunction
 
-    function void begin_access(logic [15:0] address, bit write, logic [31:0] wdata);
+    // A held access may reach the core domain later than edge S
+    function void begin_access(logic [15:0] address, bit write, logic [31:0] wdata,
+                               bit held = 0);
       access = new;
+      access.held = held;
       access.address = address;
       access.write = write;
       access.wdata = wdata;
@@ -555,6 +563,7 @@ package cls_top_model_pkg;
       access.start_tick = tick_count;
       access.started_in_reset = 0;
       access.reset_seen = 0;
+      access.last_reset_tick = -1;
       access.ahead_applied = 0;
       access.upper_at_reset = '0;
 
@@ -645,6 +654,20 @@ package cls_top_model_pkg;
         settle_pause(current, 0);
         return message;
       end
+
+      // A reset that ends within three core cycles after edge S, or before a
+      // held access reaches the core domain, may also let it be served
+      // normally after the reset
+      if (current.reset_seen && !in_reset
+          && (current.held || current.last_reset_tick <= current.start_tick + 3)) begin
+        if (!current.write) begin
+          message = check_read_before_reset(current, rdata);
+          if (message != "")
+            message = check_read(current, rdata);
+          return message;
+        end
+        return write_maybe_done(current);
+      end
       if (current.reset_seen) begin
         settle_pause(current, 0);
         if (!current.write)
@@ -711,19 +734,19 @@ package cls_top_model_pkg;
             ahead[write_entry.slice].cfg_write(write_entry.address, write_entry.data, 1);
         end
 
-        // The written bits take the value, increments in the window may be lost
+        // Load all 40 bits at once. Increments seen since the access began
+        // may land after the load or be lost to it.
         KIND_COUNT_LO: begin
           window = upper - current.lower;
-          count_low[k] = {current.lower[39:32], current.wdata};
-          count_span[k] = {upper[39:32], current.wdata} - count_low[k] + window;
+          count_low[k] = {holding, current.wdata};
+          count_span[k] = window;
+          holding = '0;
           drop_events(0, k);
         end
-        KIND_COUNT_HI: begin
-          window = upper - current.lower;
-          count_low[k] = {current.wdata[7:0], current.lower[31:0]};
-          count_span[k] = window + window;
-          drop_events(0, k);
-        end
+
+        // Only the shared holding register changes
+        KIND_COUNT_HI:
+          holding = current.wdata[7:0];
         default: ;
       endcase
     endfunction
@@ -842,6 +865,11 @@ package cls_top_model_pkg;
           snapshot_known = 0;
         return "";
       end
+      return write_maybe_done(current);
+    endfunction
+
+    // A write that may or may not have taken effect
+    function string write_maybe_done(cls_access current);
       case (current.kind)
         KIND_CFG_DATA_LO, KIND_CFG_DATA_HI: begin
           int half;
@@ -859,14 +887,17 @@ package cls_top_model_pkg;
           if (current.wdata[5:0] !== ctrl) begin
             ctrl_either = 1;
             ctrl_other = current.wdata[5:0];
+            for (int slice = 0; slice < NUM_SLICES; slice++)
+              if (current.wdata[slice] != ctrl[slice])
+                pause_unsure_until[slice] = 64'h7FFF_FFFF_FFFF_FFFF;
           end
         KIND_FRAMING: begin
           framing_span[current.index] = framing_low[current.index] + framing_span[current.index];
           framing_low[current.index] = '0;
           drop_events(1, current.index);
         end
-        default: return $sformatf("the model does not follow a cut write of offset 0x%04h",
-                                  current.address);
+        default: return $sformatf("the model does not follow a write of offset 0x%04h %s",
+                                  current.address, "that may have taken effect");
       endcase
       return "";
     endfunction

@@ -395,17 +395,30 @@ module cls_top_tb;
   int reset_cycles_left = 12;
   int reset_ends = 0;
 
+  // A reset placed in time holds core_rst_n low from the first core_clk edge
+  // at or after its start to the first at or after its end
+  real timed_reset_from_ns = -1.0;
+  real timed_reset_until_ns = -1.0;
+  real reset_fall_ns = 0.0;
+  real reset_rise_ns = 0.0;
+
+  // Classified results that left the east port, by action
+  longint action_results[256];
+
   // Every core cycle: check what the design showed, then drive the next cycle
   always @(posedge core_clk) begin
     string message;
     longint now;
     bit next_reset_n;
+    bit last_reset_cycle;
     longint next_cycle;
     bit valid;
     logic [127:0] beat;
     now = model.tick_count;
     if (res_valid && now >= window_first && now < window_end)
       window_results++;
+    if (res_valid && core_rst_n && is_classified(res_data))
+      action_results[res_data[39:32]]++;
     message = model.tick(core_rst_n, hdr_valid, hdr_data, res_valid, res_data);
     if (message != "")
       fail(message);
@@ -413,13 +426,26 @@ module cls_top_tb;
     next_reset_n = reset_cycles_left == 0;
     if (!next_reset_n)
       reset_cycles_left--;
+    last_reset_cycle = !next_reset_n && reset_cycles_left == 0;
+    if (timed_reset_until_ns >= 0.0 && $realtime >= timed_reset_from_ns) begin
+      if ($realtime < timed_reset_until_ns) begin
+        next_reset_n = 0;
+        last_reset_cycle = 0;
+      end else
+        timed_reset_until_ns = -1.0;
+    end
+
+    // Edges at which the reset falls and rises
+    if (!next_reset_n && core_rst_n)
+      reset_fall_ns = $realtime;
+    if (next_reset_n && !core_rst_n)
+      reset_rise_ns = $realtime;
     core_rst_n <= next_reset_n;
     if (next_reset_n && model.in_reset)
       reset_ends++;
     next_cycle = model.in_reset ? 0 : model.cycle + 1;
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
-      stimulus.next_beat(slice, next_reset_n, next_cycle, !next_reset_n && reset_cycles_left == 0,
-                         valid, beat);
+      stimulus.next_beat(slice, next_reset_n, next_cycle, last_reset_cycle, valid, beat);
       hdr_valid[slice] <= valid;
       hdr_data[128 * slice +: 128] <= beat;
     end
@@ -437,6 +463,11 @@ module cls_top_tb;
       fail($sformatf("APB outputs not low after APB reset: PREADY %b PSLVERR %b PRDATA 0x%08h",
                      apb_pready, apb_pslverr, apb_prdata));
 
+  // PREADY only in an access phase
+  always @(posedge pclk)
+    assert (apb_pready !== 1'b1 || (apb_psel === 1'b1 && apb_penable === 1'b1))
+    else fail($sformatf("PREADY high with PSEL %b and PENABLE %b", apb_psel, apb_penable));
+
   // APB requester, serving the stimulus's requests in order
   int apb_serving = 0;
   int apb_setup_of = 0;
@@ -445,9 +476,53 @@ module cls_top_tb;
   bit apb_slverr;
   bit apb_cut;
 
+  // The slave may hold an access back for 8 pclk cycles after an APB reset
+  // or an early end. An access that ended with PSLVERR after meeting a core
+  // reset is taken as an early end.
+  real hold_end_ns = 0.0;
+
+  // Outcome of each request's last access, by ticket
+  bit outcome_error[int];
+  logic [31:0] outcome_data[int];
+  real outcome_setup_ns[int];
+  real outcome_end_ns[int];
+
   task automatic wait_request(int ticket);
     wait (apb_done >= ticket);
   endtask
+
+  // Time bounds of an access that ended with PREADY at the edge end_ns
+  function automatic string access_time_fault(logic [15:0] address, int waited, real setup_ns,
+                                              real end_ns, bit held);
+    cls_access current;
+    real from_ns;
+    real limit_ns;
+    current = model.access;
+    if (current == null || !current.reset_seen) begin
+      if (waited < 4)
+        return $sformatf("access to offset 0x%04h ended %0d pclk cycles after its setup phase",
+                         address, waited);
+      if (current == null)
+        return "";
+    end
+
+    // Counted from the setup phase, or from a reset that started later. The
+    // bound is 12 cycles while the core stays in reset and 16 otherwise.
+    from_ns = setup_ns;
+    if (current.reset_seen && reset_fall_ns > setup_ns)
+      from_ns = reset_fall_ns;
+    limit_ns = pclk_ns * ((current.reset_seen && model.in_reset) ? 12.0 : 16.0);
+    if (held)
+      limit_ns += 8.0 * pclk_ns;
+    if (current.kind == KIND_CFG_CMD)
+      limit_ns += 64.0 * period_ns;
+    if (end_ns - from_ns > limit_ns + 0.001)
+      return $sformatf("%s of offset 0x%04h ended %0.1f ns after %s at %0.1f ns, bound %0.1f ns",
+                       current.write ? "write" : "read", address, end_ns - from_ns,
+                       from_ns == setup_ns ? "its setup phase" : "the core reset", from_ns,
+                       limit_ns);
+    return "";
+  endfunction
 
   // One access from its setup phase to PREADY, or until the APB reset that
   // the request asks for cuts it
@@ -455,6 +530,9 @@ module cls_top_tb;
                               int cut_after = 0);
     int waited;
     string message;
+    real setup_ns;
+    real end_ns;
+    bit held;
     apb_psel <= 1;
     apb_penable <= 0;
     apb_pwrite <= write;
@@ -465,8 +543,10 @@ module cls_top_tb;
     // The slave first sees the access at the edge that ends its setup phase,
     // so a core reset wholly before this edge does not overlap it
     @(posedge pclk);
+    setup_ns = $realtime;
+    held = setup_ns < hold_end_ns + pclk_ns;
     if (checked)
-      model.begin_access(address, write, wdata);
+      model.begin_access(address, write, wdata, held);
     @(negedge pclk);
     apb_penable <= 1;
 
@@ -488,6 +568,7 @@ module cls_top_tb;
     end
     apb_rdata = apb_prdata;
     apb_slverr = apb_pslverr;
+    end_ns = $realtime + pclk_ns / 2.0;
 
     message = "";
     if (apb_cut) begin
@@ -496,17 +577,20 @@ module cls_top_tb;
       if (checked)
         message = model.cut_access();
     end else begin
-      if (waited < 4)
-        fail($sformatf("access to offset 0x%04h ended %0d pclk cycles after its setup phase",
-                       address, waited));
-      if (checked) begin
-        if (model.access.started_in_reset && model.in_reset && waited > 12)
-          fail($sformatf("access to offset 0x%04h during core reset took %0d pclk cycles",
-                         address, waited));
+      message = access_time_fault(address, waited, setup_ns, end_ns, held);
+      if (message != "")
+        fail(message);
+      message = "";
+      if (checked && apb_slverr && model.access.reset_seen)
+        hold_end_ns = end_ns + 8.0 * pclk_ns;
+      if (checked)
         message = model.end_access(apb_slverr, apb_rdata);
-      end
       @(negedge pclk);
     end
+    outcome_error[apb_serving] = apb_slverr;
+    outcome_data[apb_serving] = apb_rdata;
+    outcome_setup_ns[apb_serving] = setup_ns;
+    outcome_end_ns[apb_serving] = end_ns;
     apb_psel <= 0;
     apb_penable <= 0;
     drive_idle_bus();
@@ -554,6 +638,7 @@ module cls_top_tb;
               drive_idle_bus();
             end
             apb_presetn <= 1;
+            hold_end_ns = $realtime + 8.5 * pclk_ns;
           end
         endcase
         apb_done++;
@@ -666,6 +751,7 @@ module cls_top_tb;
   task automatic start_up(bit probe = 1);
     repeat (3) @(negedge pclk);
     apb_presetn <= 1;
+    hold_end_ns = $realtime + 8.5 * pclk_ns;
     wait_reset_end(0);
     if (probe)
       probe_counters();
@@ -686,9 +772,10 @@ module cls_top_tb;
       apb_read_only(list[i]);
   endtask
 
+  // High byte first: COUNT_LO loads all 40 bits
   task automatic write_counter(int k, logic [39:0] value);
-    apb_write(REG_COUNT + 16'(8 * k), value[31:0]);
     apb_write(REG_COUNT + 16'(8 * k + 4), {24'd0, value[39:32]});
+    apb_write(REG_COUNT + 16'(8 * k), value[31:0]);
   endtask
 
   task automatic check_framing_and_drops();
@@ -953,9 +1040,9 @@ module cls_top_tb;
     // A different bit pattern in each counter's high byte
     say("writing every counter");
     for (int k = 0; k < count; k++) begin
-      void'(stimulus.post(REQUEST_ACCESS, 1, REG_COUNT + 16'(8 * k), 32'hA5A5_0000 + 32'(k)));
       void'(stimulus.post(REQUEST_ACCESS, 1, REG_COUNT + 16'(8 * k + 4),
                           {24'hFFFFFF, 8'(37 * k) ^ (k % 2 ? 8'hAA : 8'h55)}));
+      void'(stimulus.post(REQUEST_ACCESS, 1, REG_COUNT + 16'(8 * k), 32'hA5A5_0000 + 32'(k)));
     end
     for (int k = 0; k < count; k++)
       read_counter(k);
@@ -1438,20 +1525,304 @@ module cls_top_tb;
     check_framing_and_drops();
   endtask
 
+  // Counter k, low word first, against an exact value
+  task automatic expect_counter(int k, logic [39:0] value, string label);
+    logic [31:0] low;
+    logic [31:0] high;
+    apb_read(REG_COUNT + 16'(8 * k), low);
+    apb_read(REG_COUNT + 16'(8 * k + 4), high);
+    if ({high, low} !== {24'd0, value})
+      fail($sformatf("%s: counter %0d reads 0x%02h_%08h, expected 0x%02h_%08h", label, k,
+                     high[7:0], low, value[39:32], value[31:0]));
+    else
+      say($sformatf("%s: counter %0d reads 0x%02h_%08h", label, k, high[7:0], low));
+  endtask
+
+  // Hits on one slice for about the given number of frames, then misses
+  // until the last hit has left the east port
+  task automatic send_matches(int slice, int frames);
+    stimulus.hit_percent[slice] = 100;
+    wait_cycles(8 * frames);
+    stimulus.hit_percent[slice] = 0;
+    wait_cycles(TOP_LATENCY + 16);
+  endtask
+
+  // Counter loads through the holding register, and clears that meet a carry
+  task automatic test_counter_clear();
+    int k;
+    int slice;
+    int count;
+    longint mark;
+    longint mark_after;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] data;
+    bit slverr;
+    int ends_before;
+
+    // Slice 2 hits a rule of action 21 only while asked to. Every other
+    // result misses and counts in counter 0.
+    k = 21;
+    slice = 2;
+    stimulus.set_all_sources(SOURCE_FULL, 100, 0);
+    start_up();
+    count = model.num_counters;
+    say($sformatf("rule of action %0d on slice %0d", k, slice));
+    write_rule(slice, 0, stimulus.free_key(slice, 0), rule_entry(0, 0, 13'h0515, k));
+
+    say("presetting the counter to 0x00_FFFF_FFFF, high byte first");
+    write_counter(k, 40'h00_FFFF_FFFF);
+    expect_counter(k, 40'h00_FFFF_FFFF, "preset");
+
+    // The review's case: a carry into bit 32 between the two writes of a clear
+    say("clearing it with COUNT_HI 0, a carry into bit 32, then COUNT_LO 0");
+    apb_write(REG_COUNT + 16'(8 * k + 4), 32'd0);
+    mark = action_results[k];
+    send_matches(slice, 3);
+    if (action_results[k] == mark)
+      fail("no result of the rule left between the two writes");
+    say($sformatf("%0d results of action %0d left between the writes", action_results[k] - mark,
+                  k));
+    apb_write(REG_COUNT + 16'(8 * k), 32'd0);
+    expect_counter(k, 40'd0, "cleared across a carry");
+
+    // The same clear while hits keep coming. Only hits after the load count.
+    say("the same clear with hits before, during and after the COUNT_LO write");
+    write_counter(k, 40'h00_FFFF_FFFF);
+    expect_counter(k, 40'h00_FFFF_FFFF, "preset");
+    apb_write(REG_COUNT + 16'(8 * k + 4), 32'd0);
+    mark = action_results[k];
+    stimulus.hit_percent[slice] = 100;
+    for (int wait_count = 0; wait_count < 200 && action_results[k] < mark + 2; wait_count++)
+      wait_cycles(1);
+    mark = action_results[k];
+    apb_write(REG_COUNT + 16'(8 * k), 32'd0);
+    mark_after = action_results[k];
+    wait_cycles(40);
+    stimulus.hit_percent[slice] = 0;
+    wait_cycles(TOP_LATENCY + 16);
+    apb_read(REG_COUNT + 16'(8 * k), low);
+    apb_read(REG_COUNT + 16'(8 * k + 4), high);
+    if (high !== 32'd0 || low < 32'(action_results[k] - mark_after)
+        || low > 32'(action_results[k] - mark))
+      fail($sformatf("cleared under traffic: counter %0d reads 0x%02h_%08h, expected %0d to %0d",
+                     k, high[7:0], low, action_results[k] - mark_after,
+                     action_results[k] - mark));
+    else
+      say($sformatf("cleared under traffic: counter %0d reads 0x%02h_%08h", k, high[7:0], low));
+
+    // A lone COUNT_HI write changes no counter, and the next COUNT_LO takes it
+    say("COUNT_HI 0x7E alone, then hits, then COUNT_LO");
+    write_counter(k, 40'h00_0000_0040);
+    apb_write(REG_COUNT + 16'(8 * k + 4), 32'h0000_007E);
+    expect_counter(k, 40'h00_0000_0040, "after COUNT_HI alone");
+    mark = action_results[k];
+    send_matches(slice, 2);
+    expect_counter(k, 40'h00_0000_0040 + 40'(action_results[k] - mark), "after hits");
+    apb_write(REG_COUNT + 16'(8 * k), 32'h0000_1234);
+    expect_counter(k, 40'h7E_0000_1234, "loaded with the held byte");
+
+    // The load cleared the holding register
+    say("COUNT_LO 0 alone clears a counter whose high byte is set");
+    apb_write(REG_COUNT + 16'(8 * k), 32'd0);
+    expect_counter(k, 40'd0, "cleared by COUNT_LO alone");
+
+    say("presetting near the wrap, high byte first, then hits across 2^40");
+    write_counter(k, 40'hFF_FFFF_FFFD);
+    expect_counter(k, 40'hFF_FFFF_FFFD, "near the wrap");
+    mark = action_results[k];
+    send_matches(slice, 5);
+    if (action_results[k] < mark + 3)
+      fail($sformatf("only %0d hits, too few to wrap", action_results[k] - mark));
+    expect_counter(k, 40'hFF_FFFF_FFFD + 40'(action_results[k] - mark), "after the wrap");
+
+    // One holding register for every counter. Refused accesses leave it alone.
+    say("COUNT_HI of counter 5, COUNT_LO of counter 9");
+    apb_write(REG_COUNT + 16'(8 * 5 + 4), 32'h0000_003C);
+    apb_write(REG_COUNT + 16'(8 * 9), 32'h0000_0055);
+    expect_counter(9, 40'h3C_0000_0055, "loaded from another counter's COUNT_HI");
+    expect_counter(5, 40'd0, "counter 5 after its COUNT_HI");
+    say($sformatf("refused COUNT_HI and COUNT_LO of counter %0d between the two", count));
+    apb_write(REG_COUNT + 16'(8 * 5 + 4), 32'h0000_0033);
+    apb_access(1, REG_COUNT + 16'(8 * count), 32'h0000_0077, data, slverr);
+    if (!slverr)
+      fail($sformatf("COUNT_LO of counter %0d ended with OKAY", count));
+    apb_access(1, REG_COUNT + 16'(8 * count + 4), 32'h0000_0099, data, slverr);
+    if (!slverr)
+      fail($sformatf("COUNT_HI of counter %0d ended with OKAY", count));
+    apb_write(REG_COUNT + 16'(8 * 9), 32'h0000_0066);
+    expect_counter(9, 40'h33_0000_0066, "after refused counter writes");
+
+    say("a core reset between COUNT_HI and COUNT_LO");
+    apb_write(REG_COUNT + 16'(8 * k + 4), 32'h0000_0066);
+    ends_before = reset_ends;
+    request_core_reset(4);
+    wait_reset_end(ends_before);
+    apb_write(REG_COUNT + 16'(8 * 9), 32'h0000_0077);
+    expect_counter(9, 40'h00_0000_0077, "loaded after the reset");
+    expect_counter(k, 40'd0, "after the reset");
+    read_counter(0);
+  endtask
+
+  int early_end_misses = 0;
+
+  // Write B right after access A, which a core reset around its edge S may
+  // end early, then two reads. Every access carries its own value, so a
+  // response that ends the wrong access shows.
+  task automatic early_end_trial(int trial, real release_ns);
+    logic [31:0] high_value;
+    logic [31:0] a_data;
+    logic [31:0] b_data;
+    bit a_write;
+    bit a_kept;
+    bit b_overlap;
+    bit b_right;
+    bit d_right;
+    int a;
+    int b;
+    int c;
+    int d;
+    real edge_ns;
+    high_value = 32'hA100_0000 + 32'(trial);
+    a_data = 32'hA200_0000 + 32'(trial);
+    b_data = 32'hB000_0000 + 32'(trial);
+    a_write = trial % 2 == 0;
+    apb_write(REG_CFG_DATA_HI, high_value);
+
+    // An idle bus before A, so that no earlier acknowledge holds A back
+    repeat (8) @(negedge pclk);
+    a = stimulus.post(REQUEST_ACCESS, a_write, REG_CFG_DATA_HI, a_data);
+    b = stimulus.post(REQUEST_ACCESS, 1, REG_CFG_DATA_LO, b_data);
+    c = stimulus.post(REQUEST_ACCESS, 0, REG_CFG_DATA_LO, '0);
+    d = stimulus.post(REQUEST_ACCESS, 0, REG_CFG_DATA_HI, '0);
+
+    // The reset starts 1 ns before edge S of A, where the APB side cannot
+    // have seen it yet
+    wait (apb_setup_of >= a);
+    edge_ns = $realtime + pclk_ns / 2.0;
+    timed_reset_from_ns = edge_ns - 1.0;
+    timed_reset_until_ns = edge_ns + release_ns;
+    wait_request(d);
+
+    say($sformatf({"trial %0d: from A's edge S at %0.1f ns, reset %0.2f to %0.2f, ",
+                   "A %s at %0.1f, B %s at %0.1f"},
+                  trial, edge_ns, reset_fall_ns - edge_ns, reset_rise_ns - edge_ns,
+                  outcome_error[a] ? "PSLVERR" : "OKAY", outcome_end_ns[a] - edge_ns,
+                  outcome_error[b] ? "PSLVERR" : "OKAY", outcome_end_ns[b] - edge_ns));
+    if (reset_rise_ns - reset_fall_ns < 2.0 * period_ns - 0.001)
+      fail($sformatf("trial %0d: reset shorter than two cycles", trial));
+
+    // B is served normally when its edge S follows the reset. Otherwise it may
+    // end with PSLVERR and no effect, or with OKAY. A write A may take effect
+    // after a reset that ends just after its edge S.
+    b_overlap = reset_rise_ns > outcome_setup_ns[b];
+    a_kept = a_write && !outcome_error[a] && reset_rise_ns - edge_ns <= 4.0 * period_ns;
+    if (b_overlap)
+      b_right = outcome_error[b] ? outcome_data[c] === 32'd0
+                                 : outcome_data[c] === 32'd0 || outcome_data[c] === b_data;
+    else
+      b_right = !outcome_error[b] && outcome_data[c] === b_data;
+    d_right = outcome_data[d] === 32'd0 || (a_kept && outcome_data[d] === a_data);
+    if (!b_right)
+      fail($sformatf("trial %0d: B of 0x%08h ended with %s at %0.1f ns, then read 0x%08h",
+                     trial, b_data, outcome_error[b] ? "PSLVERR" : "OKAY",
+                     outcome_end_ns[b] - edge_ns, outcome_data[c]));
+    if (outcome_error[c] || outcome_error[d] || !d_right)
+      fail($sformatf("trial %0d: reads after B ended with %s 0x%08h and %s 0x%08h",
+                     trial, outcome_error[c] ? "PSLVERR" : "OKAY", outcome_data[c],
+                     outcome_error[d] ? "PSLVERR" : "OKAY", outcome_data[d]));
+    if (!b_right || outcome_error[c] || outcome_error[d] || !d_right)
+      early_end_misses++;
+    wait_cycles(20);
+  endtask
+
+  // Releases of a core reset swept across A's edge S at the current pclk
+  task automatic sweep_release();
+    real first_ns;
+    real last_ns;
+    real step_ns;
+    int trials;
+    int misses_before;
+
+    // At least two pclk cycles and 12 core cycles, so that the core's answer
+    // and both synchronizers are covered at every pclk
+    first_ns = 1.5;
+    last_ns = first_ns + ((2.0 * pclk_ns > 12.0 * period_ns) ? 2.0 * pclk_ns : 12.0 * period_ns);
+    step_ns = 0.3;
+    trials = int'((last_ns - first_ns) / step_ns) + 1;
+    misses_before = early_end_misses;
+    say($sformatf("%0d core resets from 1 ns before edge S of A, released %0.1f to %0.1f ns after",
+                  trials, first_ns, first_ns + step_ns * (trials - 1)));
+    for (int trial = 0; trial < trials; trial++)
+      early_end_trial(trial, first_ns + step_ns * real'(trial));
+    say($sformatf("%0d of %0d trials went wrong", early_end_misses - misses_before, trials));
+  endtask
+
+  // APB resets in mid-access. The access right after each must end with its
+  // own response, not the cut one's.
+  task automatic apb_reset_then_access();
+    int next;
+    logic [31:0] low_value;
+    say("APB resets during an access, each followed by an access in the first cycle after it");
+    for (int cycles = 1; cycles <= 8; cycles++) begin
+      low_value = 32'hC000_0000 + 32'(cycles);
+      apb_write(REG_CFG_DATA_LO, low_value);
+      apb_write(REG_CFG_DATA_HI, 32'hD000_0000 + 32'(cycles));
+      void'(stimulus.post(REQUEST_ACCESS, cycles % 2 == 0, REG_CFG_DATA_HI,
+                          32'hE000_0000 + 32'(cycles), 1, cycles));
+      void'(stimulus.post(REQUEST_RESET, 0, '0, 32'(1 + cycles % 2)));
+      next = stimulus.post(REQUEST_ACCESS, 0, REG_CFG_DATA_LO, '0);
+      wait_request(next);
+      say($sformatf("cut after %0d cycles: next read %s with 0x%08h, %0.1f ns after edge S",
+                    cycles, outcome_error[next] ? "PSLVERR" : "OKAY", outcome_data[next],
+                    outcome_end_ns[next] - outcome_setup_ns[next]));
+      if (outcome_error[next] || outcome_data[next] !== low_value)
+        fail($sformatf("read after an APB reset returned 0x%08h%s, expected 0x%08h",
+                       outcome_data[next], outcome_error[next] ? " with PSLVERR" : "", low_value));
+      apb_read_only(REG_CFG_DATA_HI);
+    end
+  endtask
+
+  // Change the pclk period between accesses
+  task automatic set_pclk(real period);
+    do
+      @(negedge pclk);
+    while (stimulus.requests.size() > 0 || apb_done != stimulus.posted);
+    pclk_ns = period;
+    say($sformatf("pclk %0.3f ns", pclk_ns));
+  endtask
+
+  // Early ends and APB resets at the run's pclk, then at faster ones up to
+  // about the core clock's rate, none of them a multiple of its period. One
+  // slice carries traffic, which keeps the run short.
+  task automatic test_early_end();
+    real periods[$];
+    stimulus.set_source(1, SOURCE_RANDOM, 50, 0);
+    start_up();
+    periods = '{pclk_ns, 4.61, 3.07, 2.29, 1.53, 1.19};
+    foreach (periods[i]) begin
+      set_pclk(periods[i]);
+      sweep_release();
+      apb_reset_then_access();
+    end
+  endtask
+
   // Run one test
   initial begin
     real half_core;
-    real half_apb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("pclk_ns=%f", pclk_ns));
     void'($value$plusargs("period_ns=%f", period_ns));
     stimulus = new(test_name, seed);
 
+    // The early end sweeps run longer than any other test
+    if (test_name == "early_end")
+      watchdog_us = 200.0;
+
     // pclk's phase against core_clk differs from run to run
     pclk_phase_ns = real'(stimulus.random_below(1000)) / 100.0;
     half_core = period_ns / 2.0;
-    half_apb = pclk_ns / 2.0;
     say($sformatf("core_clk %0.3f ns, pclk %0.3f ns at phase %0.2f ns, seed %0d", period_ns,
                   pclk_ns, pclk_phase_ns, seed));
 
@@ -1459,7 +1830,7 @@ module cls_top_tb;
       forever #(half_core) core_clk = ~core_clk;
       begin
         #(pclk_phase_ns);
-        forever #(half_apb) pclk = ~pclk;
+        forever #(pclk_ns / 2.0) pclk = ~pclk;
       end
       begin
         #(watchdog_us * 1000.0);
@@ -1478,6 +1849,8 @@ module cls_top_tb;
       "rules": test_rules();
       "framing": test_framing();
       "random": test_random();
+      "counter_clear": test_counter_clear();
+      "early_end": test_early_end();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -15,9 +15,10 @@ TOP_SIM_FILES = $(TOP_SIM_RTL) $(MACRO_SIM_MODELS) model/cls_model_pkg.sv \
 # Runs, one plusargs entry each, with commas between the plusargs of one run
 SLICE_RUNS = test=workload test=rules test=bounds test=pause test=reset test=framing \
   test=random,seed=1 test=random,seed=2
-TOP_RUNS = test=workload test=registers test=counters test=core_reset,pclk_ns=10.07 \
-  test=apb_reset,pclk_ns=9.93 test=pause test=rules test=framing test=random,seed=1 \
-  test=random,seed=2,pclk_ns=10.05 test=random,seed=3,pclk_ns=9.95
+TOP_RUNS = test=workload test=registers test=counters test=counter_clear \
+  test=core_reset,pclk_ns=10.07 test=early_end,pclk_ns=10.37 test=apb_reset,pclk_ns=9.93 \
+  test=pause test=rules test=framing test=random,seed=1 test=random,seed=2,pclk_ns=10.05 \
+  test=random,seed=3,pclk_ns=9.95
 
 .PHONY: sim sim-slice sim-top
 sim: sim-slice sim-top
