@@ -1704,11 +1704,11 @@ module cls_top_tb;
     timed_reset_until_ns = edge_ns + release_ns;
     wait_request(d);
 
-    say($sformatf({"trial %0d: from A's edge S at %0.1f ns, reset %0.2f to %0.2f, ",
-                   "A %s at %0.1f, B %s at %0.1f"},
-                  trial, edge_ns, reset_fall_ns - edge_ns, reset_rise_ns - edge_ns,
-                  outcome_error[a] ? "PSLVERR" : "OKAY", outcome_end_ns[a] - edge_ns,
-                  outcome_error[b] ? "PSLVERR" : "OKAY", outcome_end_ns[b] - edge_ns));
+    say({$sformatf("trial %0d: from A's edge S at %0.1f ns, reset %0.2f to %0.2f, ", trial,
+                   edge_ns, reset_fall_ns - edge_ns, reset_rise_ns - edge_ns),
+         $sformatf("A %s at %0.1f, B %s at %0.1f", outcome_error[a] ? "PSLVERR" : "OKAY",
+                   outcome_end_ns[a] - edge_ns, outcome_error[b] ? "PSLVERR" : "OKAY",
+                   outcome_end_ns[b] - edge_ns)});
     if (reset_rise_ns - reset_fall_ns < 2.0 * period_ns - 0.001)
       fail($sformatf("trial %0d: reset shorter than two cycles", trial));
 
