@@ -30,35 +30,42 @@ module cls_action_counters #(
     end
   end
 
+  // Hold the high byte of a load until the low-word write
+  logic [7:0] holding;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || write_low) begin
+      holding <= '0;
+    end else if (write_high) begin
+      holding <= write_data[7:0];
+    end
+  end
+
   // Counters, each behind its own clock gate
   logic [NUM_COUNTERS-1:0][39:0] count;
 
   for (genvar k = 0; k < NUM_COUNTERS; k++) begin : g_counter
     logic        increment;
-    logic        load_low;
-    logic        load_high;
+    logic        load;
     logic        counter_clk;
     logic [39:0] value;
 
     assign increment = classified && result.action == 8'(k);
-    assign load_low = write_low && select[k];
-    assign load_high = write_high && select[k];
+    assign load = write_low && select[k];
 
     cls_clock_gate u_gate (
       .clk         (clk),
-      .enable      (increment || load_low || load_high || !rst_n),
+      .enable      (increment || load || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (counter_clk)
     );
 
-    // A write wins over an increment in the same cycle
+    // A load wins over an increment in the same cycle
     always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
         value <= '0;
-      end else if (load_low) begin
-        value[31:0] <= write_data;
-      end else if (load_high) begin
-        value[39:32] <= write_data[7:0];
+      end else if (load) begin
+        value <= {holding, write_data};
       end else begin
         value <= value + 40'd1;
       end

@@ -146,7 +146,7 @@ module cls_config_engine #(
   end
 
   // Strobe a counter access for the perform stage
-  // The strobes are registered because each fans out to every counter's clock gate.
+  // The strobes are registered because the low-word write fans out to every counter's clock gate.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       counter_write_low <= 1'b0;
