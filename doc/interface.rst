@@ -399,9 +399,12 @@ the holding register and the merge. Headers and results in flight are lost as st
 of exactly two cycles, FRAMING n can count a framing error of a beat in the
 cycle before the reset.
 
-An APB access reaches the core domain at the rising ``pclk`` edge that ends
-its setup phase (edge S), through a two-flop synchronizer. The outcome of an
-access depends on when a core reset falls against that edge:
+An APB access reaches the core domain through a two-flop synchronizer from
+the rising ``pclk`` edge at which the slave raises its request (edge S). That
+is the edge that ends the setup phase, or, while the acknowledge of the access
+before it is still seen high through its own synchronizer, a later edge, at
+most two cycles after the end of the setup phase. The outcome of an access
+depends on when a core reset falls against edge S:
 
 - If ``core_rst_n`` is low at some time after edge S and before
   ``apb_pready``, the access ends with PSLVERR or with OKAY. Either way, any
@@ -417,19 +420,17 @@ While the core domain stays in reset, an access ends with PSLVERR within 12
 An access whose setup phase is in the first ``pclk`` cycle after the core
 domain left reset is served normally.
 
-An access that ends early because the core domain is in reset may still be
-answered by the core domain a few core cycles later, when that reset has just
-ended. To keep such a late answer from ending the next access, the slave passes
-no new access to the core domain for 8 ``pclk`` cycles after an access ends
-early, nor for 8 ``pclk`` cycles after ``apb_presetn`` rises, nor while the
-synchronized acknowledge is high. The 8 cycles cover the core domain's
-answer and both synchronizers for any ``pclk`` up to the ``core_clk``
-frequency. Every access therefore ends with its own response, and an access
-that ends with OKAY has been performed exactly once.
+``pclk`` runs at up to 100 MHz. An access that ends early because the core
+domain is in reset may still be answered by the core domain up to four core
+cycles after its request falls, when that reset has just ended. Since
+``apb_pready`` is registered, the slave raises the next request two ``pclk``
+cycles after an early end at the soonest, and only while the synchronized
+acknowledge is low. By then such a late answer has ended, so it never ends
+the next access, and every access ends with its own response. With a
+``pclk`` period of about 3 ns or less this no longer holds.
 
 ``apb_presetn`` low resets the APB side of the slave: ``apb_pready``,
 ``apb_pslverr`` and ``apb_prdata`` go low in the next ``pclk`` cycle. An access
 cut by this reset takes effect at most once. An access whose setup phase is in
-the first ``pclk`` cycle after ``apb_presetn`` rises is served, once the wait
-of 8 cycles has passed. The core
+the first ``pclk`` cycle after ``apb_presetn`` rises is served. The core
 domain, its registers and the traffic are not affected.

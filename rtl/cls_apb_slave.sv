@@ -37,35 +37,10 @@ module cls_apb_slave (
     .sync_out (core_running_sync)
   );
 
-  // Age the request, so the reset state it is judged by was sampled after it rose
-  logic [1:0] request_age;
-  logic       core_lost;
-  logic       finish;
-  logic       early_end;
-
-  assign core_lost = request_age[1] && !core_running_sync;
-  assign finish = request && (acknowledge_sync || core_lost);
-  assign early_end = finish && !acknowledge_sync;
-
-  // Wait after an early end or an APB reset
-  // Pass no new access on for 8 pclk cycles, because the core can still
-  // acknowledge the cut access up to about 4 core cycles after the request
-  // falls, and the acknowledge then needs 2 pclk edges to leave the
-  // synchronizer. Both fit in 8 cycles at any pclk up to the core_clk frequency.
-  logic [3:0] wait_count;
-
-  always_ff @(posedge pclk) begin
-    if (!apb_presetn || early_end) begin
-      wait_count <= 4'd8;
-    end else if (wait_count != '0) begin
-      wait_count <= wait_count - 4'd1;
-    end
-  end
-
   // Start an access once the previous handshake has drained
   logic start;
 
-  assign start = apb_psel && !apb_pready && !request && !acknowledge_sync && wait_count == '0;
+  assign start = apb_psel && !apb_pready && !request && !acknowledge_sync;
 
   // Hold the command while the handshake runs
   always_ff @(posedge pclk) begin
@@ -76,7 +51,14 @@ module cls_apb_slave (
     end
   end
 
-  // Raise the request until the access ends
+  // Age the request, so the reset state it is judged by was sampled after it rose
+  logic [1:0] request_age;
+  logic       core_lost;
+  logic       finish;
+
+  assign core_lost = request_age[1] && !core_running_sync;
+  assign finish = request && (acknowledge_sync || core_lost);
+
   always_ff @(posedge pclk) begin
     if (!apb_presetn) begin
       request <= 1'b0;
