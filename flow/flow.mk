@@ -16,7 +16,7 @@ flow_make = $(if $(PNR_EXE),,$(error PNR_EXE is not set))$(MAKE) --no-print-dire
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(2) \
   WORK_HOME=$(abspath $(BUILD))/$(1)/flow FLOW_ROOT=$(CURDIR) NUM_CORES=$(FLOW_THREADS) \
   OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1 \
-  PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' $(FLOW_VARS_$(1))
+  PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' REVISION=$(2) $(FLOW_VARS_$(1)_$(2))
 
 # Run one stage: level, revision, stage, previous stage, hooks, flow steps
 define flow_stage
@@ -43,15 +43,15 @@ endef
 
 # Export the placed layout, netlist and timing report: level, revision, design, extra timing libraries
 define flow_placed
-$(BUILD)/$(1)/place/$(3).def $(BUILD)/$(1)/place/$(3).v $(BUILD)/$(1)/place/$(3).odb &: \
+$(BUILD)/$(1)/$(2)/place/$(3).def $(BUILD)/$(1)/$(2)/place/$(3).v $(BUILD)/$(1)/$(2)/place/$(3).odb &: \
     $(call flow_results,$(1),$(2))/3_place.odb flow/export.tcl
-	@mkdir -p $(BUILD)/$(1)/place
-	cp $(call flow_results,$(1),$(2))/3_place.odb $(BUILD)/$(1)/place/$(3).odb
-	$$(call flow_script,flow/export.tcl,$(BUILD)/$(1)/place/export.log, \
-	  EXPORT_DB=$(call flow_results,$(1),$(2))/3_place.odb EXPORT_DEF=$(BUILD)/$(1)/place/$(3).def \
-	  EXPORT_VERILOG=$(BUILD)/$(1)/place/$(3).v)
+	@mkdir -p $(BUILD)/$(1)/$(2)/place
+	cp $(call flow_results,$(1),$(2))/3_place.odb $(BUILD)/$(1)/$(2)/place/$(3).odb
+	$$(call flow_script,flow/export.tcl,$(BUILD)/$(1)/$(2)/place/export.log, \
+	  EXPORT_DB=$(call flow_results,$(1),$(2))/3_place.odb EXPORT_DEF=$(BUILD)/$(1)/$(2)/place/$(3).def \
+	  EXPORT_VERILOG=$(BUILD)/$(1)/$(2)/place/$(3).v)
 
-$(BUILD)/$(1)/place/timing.rpt: $(call flow_results,$(1),$(2))/3_place.odb flow/report_paths.tcl flow/common.tcl
+$(BUILD)/$(1)/$(2)/place/timing.rpt: $(call flow_results,$(1),$(2))/3_place.odb flow/report_paths.tcl flow/common.tcl
 	$$(call flow_timing,$(1),$(call flow_results,$(1),$(2))/3_place.odb,$(call flow_results,$(1),$(2))/3_place.sdc,$$@,$(4))
 endef
 
@@ -60,16 +60,16 @@ FLOW_CHECKS = flow/checks.tcl flow/common.tcl
 # Export the routed layout, netlist and timing reports: level, revision, design, extra timing libraries
 # of the slow and the fast corner
 define flow_routed
-$(BUILD)/$(1)/final/$(3).def $(BUILD)/$(1)/final/$(3).gds $(BUILD)/$(1)/final/$(3).v \
-    $(BUILD)/$(1)/final/$(3).odb $(BUILD)/$(1)/final/$(3).sdc $(BUILD)/$(1)/final/$(3).spef &: \
+$(BUILD)/$(1)/$(2)/final/$(3).def $(BUILD)/$(1)/$(2)/final/$(3).gds $(BUILD)/$(1)/$(2)/final/$(3).v \
+    $(BUILD)/$(1)/$(2)/final/$(3).odb $(BUILD)/$(1)/$(2)/final/$(3).sdc $(BUILD)/$(1)/$(2)/final/$(3).spef &: \
     $(call flow_results,$(1),$(2))/6_final.gds
-	@mkdir -p $(BUILD)/$(1)/final
-	$$(foreach kind,def v odb sdc spef,cp $(call flow_results,$(1),$(2))/6_final.$$(kind) $(BUILD)/$(1)/final/$(3).$$(kind) &&) true
-	klayout -zz -rd source=$(call flow_results,$(1),$(2))/6_final.gds -rd target=$(BUILD)/$(1)/final/$(3).gds \
+	@mkdir -p $(BUILD)/$(1)/$(2)/final
+	$$(foreach kind,def v odb sdc spef,cp $(call flow_results,$(1),$(2))/6_final.$$(kind) $(BUILD)/$(1)/$(2)/final/$(3).$$(kind) &&) true
+	klayout -zz -rd source=$(call flow_results,$(1),$(2))/6_final.gds -rd target=$(BUILD)/$(1)/$(2)/final/$(3).gds \
 	  -r flow/gds_copy.py
-	cp $(BUILD)/$(1)/flow/reports/asap7/$(1)/$(2)/scan_chains.txt $(BUILD)/$(1)/final/scan_chains.txt
+	cp $(BUILD)/$(1)/flow/reports/asap7/$(1)/$(2)/scan_chains.txt $(BUILD)/$(1)/$(2)/final/scan_chains.txt
 
-$(BUILD)/$(1)/final/timing.rpt: $(BUILD)/$(1)/final/$(3).odb flow/report_routed.tcl $(wildcard constraints/*.sdc)
+$(BUILD)/$(1)/$(2)/final/timing.rpt: $(BUILD)/$(1)/$(2)/final/$(3).odb flow/report_routed.tcl $(wildcard constraints/*.sdc)
 	$$(call routed_timing,$(1),$$<,$$@,func,slow,$(SS_CELL_LIBS) $(MACRO_LIBS) $(4))
 	$$(call routed_timing,$(1),$$<,$$@,func,fast,$(FF_CELL_LIBS) $(MACRO_LIBS) $(5))
 	$$(call routed_timing,$(1),$$<,$$@,shift,slow,$(SS_CELL_LIBS) $(MACRO_LIBS) $(4))
@@ -133,132 +133,207 @@ define flow_image
 	@echo "flow: picture $(3)"
 endef
 
+# Revisions: A, and B with the east strip given up at both levels, from the same netlists.
+# REV picks the revision of the phony targets below.
+REVISIONS = a b
+REV ?= a
+
 # Slice
-SLICE_A = $(call flow_results,slice,a)
-SLICE_OUTLINE = $(BUILD)/slice/outline.mk
-FLOW_VARS_slice = SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) SLICE_OUTLINE=$(abspath $(SLICE_OUTLINE)) \
-  FLOW_SDC=$(abspath $(SLICE_SDC))
+slice_outline = $(BUILD)/slice/outline-$(1).mk
+SLICE_OUTLINE = $(call slice_outline,$(REV))
+SLICE_DIR = $(BUILD)/slice/$(REV)
+SLICE_PLACE = $(SLICE_DIR)/place
+SLICE_FINAL = $(SLICE_DIR)/final
 
 .PHONY: place-slice floorplan-slice ci-place-slice views-slice route-slice
 
-# Size the outline from the netlist
-$(SLICE_OUTLINE): $(SLICE_NETLIST) flow/slice/outline.tcl
-	@mkdir -p $(@D)
-	@echo "flow: slice outline"
-	@NETLIST=$(SLICE_NETLIST) OUTLINE=$@ PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
-	  $(PNR_EXE) -exit -threads $(FLOW_THREADS) flow/slice/outline.tcl > $(@D)/outline.log 2>&1 \
-	  || { tail -n 20 $(@D)/outline.log; exit 1; }
-	@tail -n 1 $(@D)/outline.log
-
-$(eval $(call flow_inputs,slice,a,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_OUTLINE)))
-$(eval $(call flow_stages,slice,a,$(SLICE_OUTLINE) flow/slice/layer_rc.tcl,flow/scan_stitch.tcl))
-
-$(eval $(call flow_finish,slice,a,flow/slice/cts_pre.tcl flow/slice/cts_post.tcl))
-
-floorplan-slice: $(SLICE_A)/2_floorplan.odb
-ci-place-slice: $(SLICE_A)/3_place.odb
-
-# Place the slice
-SLICE_PLACE = $(BUILD)/slice/place
-place-slice: $(SLICE_PLACE)/cls_slice.def $(SLICE_PLACE)/timing.rpt
-
-$(eval $(call flow_placed,slice,a,cls_slice))
-
-# Route the slice
-route-slice: $(BUILD)/slice/final/cls_slice.def $(BUILD)/slice/final/timing.rpt
-
-$(eval $(call flow_routed,slice,a,cls_slice))
+# Size the outline from the netlist: revision
+define slice_outline_rule
+$(call slice_outline,$(1)): $(SLICE_NETLIST) flow/slice/outline.tcl
+	@mkdir -p $$(@D)
+	@echo "flow: slice outline, revision $(1)"
+	@NETLIST=$(SLICE_NETLIST) OUTLINE=$$@ REVISION=$(1) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+	  $(PNR_EXE) -exit -threads $(FLOW_THREADS) flow/slice/outline.tcl > $$(@D)/outline-$(1).log 2>&1 \
+	  || { tail -n 20 $$(@D)/outline-$(1).log; exit 1; }
+	@tail -n 1 $$(@D)/outline-$(1).log
+endef
 
 # Write the abstract and timing views, one corner a session, without the slow library's driving cells.
 # They come from the routed slice. Continuous integration takes them from the placed one
 # (SLICE_VIEW_STAGE=3_place), into a folder of their own.
 SLICE_VIEW_STAGE ?= 6_final
-SLICE_VIEWS = $(BUILD)/slice/views$(if $(filter-out 6_final,$(SLICE_VIEW_STAGE)),-$(SLICE_VIEW_STAGE))
-SLICE_VIEW_DB = $(SLICE_A)/$(SLICE_VIEW_STAGE).odb
-slice_view_env = VIEW_DB=$(SLICE_VIEW_DB) VIEW_SDC=$(SLICE_VIEWS)/cls_slice.sdc PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+slice_views = $(BUILD)/slice/$(1)/views$(if $(filter-out 6_final,$(SLICE_VIEW_STAGE)),-$(SLICE_VIEW_STAGE))
+SLICE_VIEWS = $(call slice_views,$(REV))
+
+# Views of one revision
+define slice_view_rules
+$(call slice_views,$(1))/cls_slice.sdc: $(call flow_results,slice,$(1))/$(SLICE_VIEW_STAGE).odb
+	@mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $(call flow_results,slice,$(1))/$(SLICE_VIEW_STAGE).sdc > $$@
+
+$(call slice_views,$(1))/cls_slice.lef $(call slice_views,$(1))/cls_slice_ss.lib &: \
+    $(call slice_views,$(1))/cls_slice.sdc flow/views.tcl
+	@echo "flow: slice $(1) views, slow corner"
+	$$(call flow_script,flow/views.tcl,$(call slice_views,$(1))/ss.log,$$(call slice_view_env,$(1)) \
+	  VIEW_LIBS="$(SS_CELL_LIBS) $(MACRO_LIBS)" VIEW_LIB=$(call slice_views,$(1))/cls_slice_ss.lib \
+	  VIEW_LEF=$(call slice_views,$(1))/cls_slice.lef)
+
+# The typical view serves the top's power estimate
+$(call slice_views,$(1))/cls_slice_ff.lib $(call slice_views,$(1))/cls_slice_tt.lib: \
+    $(call slice_views,$(1))/cls_slice_%.lib: $(call slice_views,$(1))/cls_slice.sdc flow/views.tcl
+	@echo "flow: slice $(1) views, $$* corner"
+	$$(call flow_script,flow/views.tcl,$(call slice_views,$(1))/$$*.log,$$(call slice_view_env,$(1)) \
+	  VIEW_LIBS="$$($$(shell echo $$* | tr a-z A-Z)_CELL_LIBS) $(MACRO_LIBS)" VIEW_LIB=$$@)
+endef
+slice_view_env = VIEW_DB=$(call flow_results,slice,$(1))/$(SLICE_VIEW_STAGE).odb \
+  VIEW_SDC=$(call slice_views,$(1))/cls_slice.sdc PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
   VIEW_PARASITICS=$(if $(filter 6_final,$(SLICE_VIEW_STAGE)),extraction,placement)
+
+# Every stage of a revision
+define slice_revision
+FLOW_VARS_slice_$(1) = SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) \
+  SLICE_OUTLINE=$(abspath $(call slice_outline,$(1))) FLOW_SDC=$(abspath $(SLICE_SDC))
+$(call slice_outline_rule,$(1))
+$(call flow_inputs,slice,$(1),$(SLICE_NETLIST),$(SLICE_SDC),$(call slice_outline,$(1)))
+$(call flow_stages,slice,$(1),$(call slice_outline,$(1)) flow/slice/layer_rc.tcl,flow/scan_stitch.tcl)
+$(call flow_finish,slice,$(1),flow/slice/cts_pre.tcl flow/slice/cts_post.tcl)
+$(call flow_placed,slice,$(1),cls_slice)
+$(call flow_routed,slice,$(1),cls_slice)
+$(call slice_view_rules,$(1))
+endef
+$(foreach rev,$(REVISIONS),$(eval $(call slice_revision,$(rev))))
+
+floorplan-slice: $(call flow_results,slice,$(REV))/2_floorplan.odb
+ci-place-slice: $(call flow_results,slice,$(REV))/3_place.odb
+place-slice: $(SLICE_PLACE)/cls_slice.def $(SLICE_PLACE)/timing.rpt
+route-slice: $(SLICE_FINAL)/cls_slice.def $(SLICE_FINAL)/timing.rpt
 views-slice: $(SLICE_VIEWS)/cls_slice.lef $(SLICE_VIEWS)/cls_slice_ss.lib $(SLICE_VIEWS)/cls_slice_ff.lib \
   $(SLICE_VIEWS)/cls_slice_tt.lib
 
-$(SLICE_VIEWS)/cls_slice.sdc: $(SLICE_VIEW_DB)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(SLICE_A)/$(SLICE_VIEW_STAGE).sdc > $@
-
-$(SLICE_VIEWS)/cls_slice.lef $(SLICE_VIEWS)/cls_slice_ss.lib &: $(SLICE_VIEWS)/cls_slice.sdc flow/slice/views.tcl
-	@echo "flow: slice views, slow corner"
-	$(call flow_script,flow/slice/views.tcl,$(SLICE_VIEWS)/ss.log,$(slice_view_env) \
-	  VIEW_LIBS="$(SS_CELL_LIBS) $(MACRO_LIBS)" VIEW_LIB=$(SLICE_VIEWS)/cls_slice_ss.lib \
-	  VIEW_LEF=$(SLICE_VIEWS)/cls_slice.lef)
-
-# The typical view serves the top's power estimate
-$(SLICE_VIEWS)/cls_slice_ff.lib $(SLICE_VIEWS)/cls_slice_tt.lib: $(SLICE_VIEWS)/cls_slice_%.lib: \
-    $(SLICE_VIEWS)/cls_slice.sdc flow/slice/views.tcl
-	@echo "flow: slice views, $* corner"
-	$(call flow_script,flow/slice/views.tcl,$(SLICE_VIEWS)/$*.log,$(slice_view_env) \
-	  VIEW_LIBS="$($(shell echo $* | tr a-z A-Z)_CELL_LIBS) $(MACRO_LIBS)" VIEW_LIB=$@)
-
-# Draw the placed slice
+# Draw the placed and the routed slice
 SLICE_LEFS = $(TECH_LEF) $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
-doc/images/slice_placed.png: $(SLICE_PLACE)/cls_slice.def flow/image.tcl
+doc/images/slice_placed.png: $(BUILD)/slice/a/place/cls_slice.def flow/image.tcl
 	$(call flow_image,$<,$(SLICE_LEFS),$@,500)
 
-# Draw the routed slice
-doc/images/slice_routed.png: $(BUILD)/slice/final/cls_slice.def flow/image.tcl
+doc/images/slice_routed.png: $(BUILD)/slice/a/final/cls_slice.def flow/image.tcl
+	$(call flow_image,$<,$(SLICE_LEFS),$@,500)
+
+doc/images/slice_b_routed.png: $(BUILD)/slice/b/final/cls_slice.def flow/image.tcl
 	$(call flow_image,$<,$(SLICE_LEFS),$@,500)
 
 # Top
 TOP_NETLIST ?= $(BUILD)/top/synth/cls_top.v
 TOP_SDC ?= constraints/top_flow.sdc
-TOP_A = $(call flow_results,top,a)
-TOP_OUTLINE = $(BUILD)/top/outline.mk
-SLICE_VIEW_FILES = $(SLICE_VIEWS)/cls_slice.lef $(SLICE_VIEWS)/cls_slice_ss.lib $(SLICE_VIEWS)/cls_slice_ff.lib
-FLOW_VARS_top = TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_OUTLINE=$(abspath $(TOP_OUTLINE)) \
-  FLOW_SDC=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
-  SLICE_GDS=$(abspath $(BUILD)/slice/final/cls_slice.gds)
+top_outline = $(BUILD)/top/outline-$(1).mk
+TOP_DIR = $(BUILD)/top/$(REV)
+slice_view_files = $(foreach kind,.lef _ss.lib _ff.lib,$(call slice_views,$(1))/cls_slice$(kind))
 
-.PHONY: place-top floorplan-top
+.PHONY: place-top floorplan-top route-top
 
-# Size the outline from the slice abstract
-$(TOP_OUTLINE): $(SLICE_VIEWS)/cls_slice.lef flow/top/outline.tcl flow/top/config.mk
-	@mkdir -p $(@D)
-	@echo "flow: top outline"
-	@SLICE_LEF=$< SLICE_CHANNEL=$$(sed -n 's/^export SLICE_CHANNEL = //p' flow/top/config.mk) \
-	  PORT_COLUMN=$$(sed -n 's/^export PORT_COLUMN = //p' flow/top/config.mk) OUTLINE=$@ \
+# Size the outline from the slice abstract of a revision
+define top_revision
+FLOW_VARS_top_$(1) = TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_OUTLINE=$(abspath $(call top_outline,$(1))) \
+  FLOW_SDC=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(call slice_views,$(1))) \
+  SLICE_GDS=$(abspath $(BUILD)/slice/$(1)/final/cls_slice.gds)
+
+$(call top_outline,$(1)): $(call slice_views,$(1))/cls_slice.lef $(call slice_outline,$(1)) flow/top/outline.tcl \
+    flow/top/config.mk
+	@mkdir -p $$(@D)
+	@echo "flow: top outline, revision $(1)"
+	@SLICE_LEF=$$< SLICE_CHANNEL=$$$$(sed -n 's/^export SLICE_CHANNEL = //p' flow/top/config.mk) \
+	  PORT_COLUMN=$$$$(sed -n 's/^export PORT_COLUMN = //p' flow/top/config.mk) OUTLINE=$$@ \
+	  REVISION_STRIP=$$$$(sed -n 's/^export REVISION_STRIP = //p' $(call slice_outline,$(1))) \
 	  PLATFORM_DIR=$(FLOW_PLATFORM_DIR) $(PNR_EXE) -exit -threads $(FLOW_THREADS) flow/top/outline.tcl \
-	  > $(@D)/outline.log 2>&1 || { tail -n 20 $(@D)/outline.log; exit 1; }
-	@tail -n 1 $(@D)/outline.log
+	  > $$(@D)/outline-$(1).log 2>&1 || { tail -n 20 $$(@D)/outline-$(1).log; exit 1; }
+	@tail -n 1 $$(@D)/outline-$(1).log
 
-$(eval $(call flow_inputs,top,a,$(TOP_NETLIST),$(TOP_SDC),$(TOP_OUTLINE) $(SLICE_VIEW_FILES)))
-$(eval $(call flow_stages,top,a,$(TOP_OUTLINE) flow/top/layer_rc.tcl,flow/scan_stitch.tcl))
-$(eval $(call flow_finish,top,a,flow/top/cts_pre.tcl flow/top/cts_post.tcl))
-
-floorplan-top: $(TOP_A)/2_floorplan.odb
-place-top: $(BUILD)/top/place/cls_top.def $(BUILD)/top/place/timing.rpt
-
-$(eval $(call flow_placed,top,a,cls_top,$(SLICE_VIEWS)/cls_slice_ss.lib))
+$(call flow_inputs,top,$(1),$(TOP_NETLIST),$(TOP_SDC),$(call top_outline,$(1)) $(call slice_view_files,$(1)))
+$(call flow_stages,top,$(1),$(call top_outline,$(1)) flow/top/layer_rc.tcl,flow/scan_stitch.tcl)
+$(call flow_finish,top,$(1),flow/top/cts_pre.tcl flow/top/cts_post.tcl)
+$(call flow_placed,top,$(1),cls_top,$(call slice_views,$(1))/cls_slice_ss.lib)
 
 # Route the top, with the routed slice's GDS merged in six times
-.PHONY: route-top
-route-top: $(BUILD)/top/final/cls_top.def $(BUILD)/top/final/timing.rpt
-
-$(TOP_A)/6_final.gds: $(BUILD)/slice/final/cls_slice.gds
-$(eval $(call flow_routed,top,a,cls_top,$(SLICE_VIEWS)/cls_slice_ss.lib,$(SLICE_VIEWS)/cls_slice_ff.lib))
+$(call flow_results,top,$(1))/6_final.gds: $(BUILD)/slice/$(1)/final/cls_slice.gds
+$(call flow_routed,top,$(1),cls_top,$(call slice_views,$(1))/cls_slice_ss.lib,$(call slice_views,$(1))/cls_slice_ff.lib)
 
 # Write the bump map, the sources of sign-off's drop analysis, from the routed top's M9 straps
-signoff/top.bumps.toml: $(BUILD)/top/final/cls_top.def flow/top/bumps.tcl
-	@echo "flow: top bump map"
-	@BUMP_DEF=$< BUMP_LEFS="$(SLICE_LEFS) $(SLICE_VIEWS)/cls_slice.lef" BUMP_TOML=$@ \
-	  openroad -exit -no_splash -threads $(FLOW_THREADS) flow/top/bumps.tcl > $(BUILD)/top/bumps.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/top/bumps.log; exit 1; }
-	@tail -n 1 $(BUILD)/top/bumps.log
+signoff/top-$(1).bumps.toml: $(BUILD)/top/$(1)/final/cls_top.def flow/top/bumps.tcl
+	@echo "flow: top $(1) bump map"
+	@BUMP_DEF=$$< BUMP_LEFS="$(SLICE_LEFS) $(call slice_views,$(1))/cls_slice.lef" BUMP_TOML=$$@ \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) flow/top/bumps.tcl > $(BUILD)/top/bumps-$(1).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/top/bumps-$(1).log; exit 1; }
+	@tail -n 1 $(BUILD)/top/bumps-$(1).log
+endef
+$(foreach rev,$(REVISIONS),$(eval $(call top_revision,$(rev))))
 
-# Draw the routed top
-doc/images/top_routed.png: $(BUILD)/top/final/cls_top.def flow/image.tcl
-	$(call flow_image,$<,$(SLICE_LEFS) $(SLICE_VIEWS)/cls_slice.lef,$@,300)
+floorplan-top: $(call flow_results,top,$(REV))/2_floorplan.odb
+place-top: $(TOP_DIR)/place/cls_top.def $(TOP_DIR)/place/timing.rpt
+route-top: $(TOP_DIR)/final/cls_top.def $(TOP_DIR)/final/timing.rpt
 
-# Draw the placed top
-doc/images/top_placed.png: $(BUILD)/top/place/cls_top.def flow/image.tcl
-	$(call flow_image,$<,$(SLICE_LEFS) $(SLICE_VIEWS)/cls_slice.lef,$@,300)
+# Draw the routed and the placed top
+doc/images/top_routed.png: $(BUILD)/top/a/final/cls_top.def flow/image.tcl
+	$(call flow_image,$<,$(SLICE_LEFS) $(call slice_views,a)/cls_slice.lef,$@,300)
+
+doc/images/top_b_routed.png: $(BUILD)/top/b/final/cls_top.def flow/image.tcl
+	$(call flow_image,$<,$(SLICE_LEFS) $(call slice_views,b)/cls_slice.lef,$@,300)
+
+doc/images/top_placed.png: $(BUILD)/top/a/place/cls_top.def flow/image.tcl
+	$(call flow_image,$<,$(SLICE_LEFS) $(call slice_views,a)/cls_slice.lef,$@,300)
 
 .PHONY: place
 place: place-slice views-slice place-top
+
+# Write the top's abstract and timing views of a revision, one corner a session
+top_views = $(BUILD)/top/$(1)/views
+define top_view_rules
+$(call top_views,$(1))/cls_top.sdc: $(call flow_results,top,$(1))/6_final.odb
+	@mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $(call flow_results,top,$(1))/6_final.sdc > $$@
+
+$(call top_views,$(1))/cls_top.lef $(call top_views,$(1))/cls_top_ss.lib &: $(call top_views,$(1))/cls_top.sdc flow/views.tcl
+	@echo "flow: top $(1) views, slow corner"
+	$$(call flow_script,flow/views.tcl,$(call top_views,$(1))/ss.log,$$(call top_view_env,$(1)) \
+	  VIEW_LIBS="$(SS_CELL_LIBS) $(call slice_views,$(1))/cls_slice_ss.lib" \
+	  VIEW_LIB=$(call top_views,$(1))/cls_top_ss.lib VIEW_LEF=$(call top_views,$(1))/cls_top.lef)
+
+$(call top_views,$(1))/cls_top_ff.lib $(call top_views,$(1))/cls_top_tt.lib: \
+    $(call top_views,$(1))/cls_top_%.lib: $(call top_views,$(1))/cls_top.sdc flow/views.tcl
+	@echo "flow: top $(1) views, $$* corner"
+	$$(call flow_script,flow/views.tcl,$(call top_views,$(1))/$$*.log,$$(call top_view_env,$(1)) \
+	  VIEW_LIBS="$$($$(shell echo $$* | tr a-z A-Z)_CELL_LIBS) $(call slice_views,$(1))/cls_slice_$$*.lib" VIEW_LIB=$$@)
+endef
+top_view_env = VIEW_DB=$(call flow_results,top,$(1))/6_final.odb VIEW_SDC=$(call top_views,$(1))/cls_top.sdc \
+  PLATFORM_DIR=$(FLOW_PLATFORM_DIR) VIEW_PARASITICS=extraction
+$(foreach rev,$(REVISIONS),$(eval $(call top_view_rules,$(rev))))
+
+.PHONY: views-top
+views-top: $(foreach corner,ss ff tt,$(call top_views,$(REV))/cls_top_$(corner).lib) $(call top_views,$(REV))/cls_top.lef
+
+# Gather the hand-off views of both levels of a revision: GDS, abstract, timing views at the slow, fast
+# and typical corners, netlist, parasitics, constraints and the sign-off report.
+HANDOFF = $(BUILD)/handoff
+handoff_files = $(BUILD)/$(1)/$(3)/final/$(2).gds $(2).lef $(2)_ss.lib $(2)_ff.lib $(2)_tt.lib \
+  $(BUILD)/$(1)/$(3)/final/$(2).v $(BUILD)/$(1)/$(3)/final/$(2).spef $(2).sdc
+define handoff_revision
+.PHONY: handoff-$(1)
+handoff-$(1): $(call slice_view_files,$(1)) $(call slice_views,$(1))/cls_slice_tt.lib \
+    $(foreach corner,ss ff tt,$(call top_views,$(1))/cls_top_$(corner).lib) $(call top_views,$(1))/cls_top.lef \
+    $(BUILD)/slice/$(1)/final/cls_slice.gds $(BUILD)/top/$(1)/final/cls_top.gds
+	$(call require,$(BUILD)/signoff/slice-$(1)/report.json $(BUILD)/signoff/top-$(1)/report.json)
+	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)/slice $(HANDOFF)/$(1)/top
+	cp $(addprefix $(BUILD)/slice/$(1)/final/cls_slice.,gds v spef) $(HANDOFF)/$(1)/slice/
+	cp $(call slice_views,$(1))/cls_slice.lef $(foreach corner,ss ff tt,$(call slice_views,$(1))/cls_slice_$(corner).lib) \
+	  $(call slice_views,$(1))/cls_slice.sdc $(HANDOFF)/$(1)/slice/
+	cp $(BUILD)/signoff/slice-$(1)/report.json $(HANDOFF)/$(1)/slice/signoff_report.json
+	cp $(addprefix $(BUILD)/top/$(1)/final/cls_top.,gds v spef) $(HANDOFF)/$(1)/top/
+	cp $(call top_views,$(1))/cls_top.lef $(foreach corner,ss ff tt,$(call top_views,$(1))/cls_top_$(corner).lib) \
+	  $(call top_views,$(1))/cls_top.sdc $(HANDOFF)/$(1)/top/
+	cp $(BUILD)/signoff/top-$(1)/report.json $(HANDOFF)/$(1)/top/signoff_report.json
+	@echo "flow: hand-off views of revision $(1) in $(HANDOFF)/$(1)"
+endef
+$(foreach rev,$(REVISIONS),$(eval $(call handoff_revision,$(rev))))
+
+.PHONY: handoff
+handoff: handoff-a handoff-b check-pins
+	cp $(PINS_DIR)/slice.txt $(HANDOFF)/pins_slice_b_against_a.txt
+	cp $(PINS_DIR)/top.txt $(HANDOFF)/pins_top_b_against_a.txt

@@ -170,7 +170,7 @@ if {[dict exists $macros PM] && [dict exists $macros B2]} {
 }
 
 # Keep revision B's east strip free of macros
-set east_strip 12.0
+set east_strip [expr {$::env(CHECK_REVISION) eq "b" ? 12.0 - [setting REVISION_STRIP] : 12.0}]
 set east_most 0
 dict for {role inst} $macros {
   set east_most [expr {max($east_most, [[$inst getBBox] xMax])}]

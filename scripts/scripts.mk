@@ -8,11 +8,11 @@ check: check-floorplan
 ci-layout: ci-place-slice check-floorplan check-taps check-taps-broken
 
 # Check the placed slice against the floorplan and scan targets
-CHECK_SLICE_DEF ?= $(BUILD)/slice/place/cls_slice.def
+CHECK_SLICE_DEF ?= $(BUILD)/slice/$(REV)/place/cls_slice.def
 check-floorplan: $(CHECK_SLICE_DEF)
 	@echo "check: floorplan and scan of $(CHECK_SLICE_DEF)"
 	@CHECK_DEF=$(CHECK_SLICE_DEF) CHECK_LEFS="$(SLICE_LEFS)" CHECK_LIBS="$(SS_CELL_LIBS) $(MACRO_LIBS)" \
-	  CHECK_CONFIG="flow/common.mk flow/slice/config.mk" openroad -exit -no_splash -threads $(FLOW_THREADS) \
+	  CHECK_CONFIG="flow/common.mk flow/slice/config.mk $(SLICE_OUTLINE)" CHECK_REVISION=$(REV) openroad -exit -no_splash -threads $(FLOW_THREADS) \
 	  scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|Floorplan check)|Error' $(BUILD)/check_floorplan.log; exit $$status
 
@@ -40,8 +40,8 @@ check-taps: $(CHECK_SLICE_DEF)
 	$(call check_taps,slice_placed,$(CHECK_SLICE_DEF),$(SLICE_LEFS))
 
 check-taps-routed:
-	$(call check_taps,slice_routed,$(BUILD)/slice/final/cls_slice.def,$(SLICE_LEFS))
-	$(call check_taps,top_routed,$(BUILD)/top/final/cls_top.def,$(SLICE_LEFS) $(SLICE_VIEWS)/cls_slice.lef)
+	$(call check_taps,slice_routed,$(BUILD)/slice/$(REV)/final/cls_slice.def,$(SLICE_LEFS))
+	$(call check_taps,top_routed,$(BUILD)/top/$(REV)/final/cls_top.def,$(SLICE_LEFS) $(SLICE_VIEWS)/cls_slice.lef)
 
 check-taps-broken: $(TAPS_BROKEN_DEF)
 	@echo "check: well taps of $<, which must fail"
@@ -51,6 +51,27 @@ check-taps-broken: $(TAPS_BROKEN_DEF)
 	  if [ $$status -ne 0 ] && grep -q '^FAIL tapped segments' $(BUILD)/check_taps_broken.log; then \
 	    echo "PASS the tap check fails on a segment without taps"; \
 	  else echo "FAIL the tap check did not report the segment without taps"; exit 1; fi
+
+# Compare revision B's pins against A's at both levels, on the routed layouts.
+# PINS_BREAK=1 moves one west pin of the slice's B by a track, and the check must then fail.
+PINS_DIR = $(CHECK_DIR)/pins
+PINS_BREAK ?=
+define compare_pins
+	@echo "check: pins of $(1) B against A"
+	$(call require,$(BUILD)/$(1)/a/final/$(2).def $(BUILD)/$(1)/b/final/$(2).def $(call slice_outline,b))
+	@mkdir -p $(PINS_DIR)
+	$(if $(PINS_BREAK),@sed -E '/^ +- hdr_data\[5\] \+ NET/{n;n;n;s/(PLACED|FIXED) \( ([0-9]+) ([0-9]+) \)/\1 ( \2 999 )/}' \
+	  $(BUILD)/$(1)/b/final/$(2).def > $(PINS_DIR)/$(1)_b_broken.def)
+	@$(PYTHON) scripts/compare_pins.py --a $(BUILD)/$(1)/a/final/$(2).def \
+	  --b $(if $(PINS_BREAK),$(PINS_DIR)/$(1)_b_broken.def,$(BUILD)/$(1)/b/final/$(2).def) \
+	  --strip $$(sed -n 's/^export REVISION_STRIP = //p' $(call slice_outline,b)) --report $(PINS_DIR)/$(1).txt
+endef
+
+.PHONY: check-pins
+check: check-pins
+check-pins:
+	$(call compare_pins,slice,cls_slice)
+	$(call compare_pins,top,cls_top)
 
 # Checks that sign-off does not make
 .PHONY: check-scan-slice check-scan-top check-xprop check-xprop-slice check-xprop-top check-cells check-clocks \
@@ -80,9 +101,9 @@ $(GENERATED_MODELS): scripts/liberty_models.py
 # Scan shift through every chain
 # SCAN_BREAK=chain moves one scan input onto another chain, SCAN_BREAK=gate ties one clock gate's
 # test enable low, each in a copy of the netlist, and the check must then fail.
-SCAN_SLICE_NETLIST ?= $(BUILD)/slice/final/cls_slice.v
-SCAN_SLICE_CHAINS ?= $(BUILD)/slice/final/scan_chains.txt
-SCAN_TOP_NETLIST ?= $(BUILD)/top/final/cls_top.v
+SCAN_SLICE_NETLIST ?= $(BUILD)/slice/$(REV)/final/cls_slice.v
+SCAN_SLICE_CHAINS ?= $(BUILD)/slice/$(REV)/final/scan_chains.txt
+SCAN_TOP_NETLIST ?= $(BUILD)/top/$(REV)/final/cls_top.v
 SCAN_BREAK ?=
 
 # Top chains 0 to 2 run on core_clk and 3 on pclk, and slice n holds chains 8n+4 to 8n+11
@@ -102,7 +123,7 @@ define scan_check
 	@echo "check: shifting in the simulator, log in $(CHECK_DIR)/scan-$(1)/sim.log"
 	@$(call sim_gates,scan_shift_tb,$(GATE_MODELS),$(CHECK_DIR)/scan-$(1),$(MACRO_SIM_MODELS) \
 	  $(if $(SCAN_BREAK),$(CHECK_DIR)/scan-$(1)/broken.v $(wordlist 2,9,$(4)),$(4)) \
-	  $(CHECK_DIR)/scan-$(1)/scan_shift_tb.sv) > $(CHECK_DIR)/scan-$(1)/sim.log 2>&1; \
+	  $(CHECK_DIR)/scan-$(1)/scan_shift_tb.sv +scan_shift) > $(CHECK_DIR)/scan-$(1)/sim.log 2>&1; \
 	  $(PYTHON) scripts/check_scan.py judge --out $(CHECK_DIR)/scan-$(1) --log $(CHECK_DIR)/scan-$(1)/sim.log \
 	  --sim-status $$?
 endef
@@ -152,8 +173,8 @@ check-xprop-top: $(if $(XPROP_BREAK),$(XPROP_BROKEN))
 # The estimates are the plan's, and "about" is taken as within 25%.
 # CELLS_BREAK=slvt counts a copy of the slice with every RVT cell swapped for its SLVT twin, and the
 # check must then fail.
-CELLS_SLICE_DEF ?= $(BUILD)/slice/place/cls_slice.def
-CELLS_TOP_DEF ?= $(BUILD)/top/place/cls_top.def
+CELLS_SLICE_DEF ?= $(BUILD)/slice/$(REV)/place/cls_slice.def
+CELLS_TOP_DEF ?= $(BUILD)/top/$(REV)/place/cls_top.def
 CELLS_BREAK ?=
 CELLS_REVISION ?= a
 CELLS_UTILIZATION_a = 50
@@ -179,8 +200,8 @@ check-cells:
 CLOCKS_BREAK ?=
 CLOCKS_SKEW_PS = 30
 CLOCKS_INSERTION_MAX_PS = 300
-CLOCKS_SLICE_RESULTS ?= $(SLICE_A)
-CLOCKS_TOP_RESULTS ?= $(TOP_A)
+CLOCKS_SLICE_RESULTS ?= $(call flow_results,slice,$(REV))
+CLOCKS_TOP_RESULTS ?= $(call flow_results,top,$(REV))
 
 # Usage: $(call clock_check,level,results,corner,libraries,insertion limit,extra LEFs,corner of the
 # Liberty names), in a recipe line that starts with status=0 and ends with exit $$status
@@ -210,7 +231,7 @@ check-clocks:
 # At the top only the skew of the top's own port registers is judged, since no insertion limit is set
 # for them and the slices' registers lie behind their abstracts.
 check-clocks-top:
-	$(call require,$(addprefix $(CLOCKS_TOP_RESULTS)/6_final.,def sdc spef) $(SLICE_VIEW_FILES))
+	$(call require,$(addprefix $(CLOCKS_TOP_RESULTS)/6_final.,def sdc spef) $(call slice_view_files,$(REV)))
 	@mkdir -p $(CHECK_DIR)/clocks
 	@status=0; \
 	$(call clock_check,top,$(CLOCKS_TOP_RESULTS),slow,$(SS_CELL_LIBS) $(MACRO_LIBS) \
@@ -224,8 +245,8 @@ check-clocks-top:
 # and 40 ps of skew between the levels' port registers.
 # FLAT_BREAK=spef leaves out one slice's parasitics, and the check must then fail.
 .PHONY: check-flat-timing
-FLAT_TOP_DIR ?= $(BUILD)/signoff/top-a
-FLAT_SLICE_DIR ?= $(BUILD)/signoff/slice-a
+FLAT_TOP_DIR ?= $(BUILD)/signoff/top-$(REV)
+FLAT_SLICE_DIR ?= $(BUILD)/signoff/slice-$(REV)
 FLAT_SKEW_PS = 40
 FLAT_BREAK ?=
 FLAT_LIBS_SS = $(SS_CELL_LIBS) $(MACRO_LIBS)

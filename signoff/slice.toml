@@ -8,8 +8,8 @@ rev = "a"
 
 [files]
 synth = "build/slice/synth/cls_slice.v"
-def = "build/slice/final/cls_slice.def"
-gds = "build/slice/final/cls_slice.gds"
+def = "build/slice/$rev/final/cls_slice.def"
+gds = "build/slice/$rev/final/cls_slice.gds"
 
 [[mode]]
 name = "func"

@@ -1,17 +1,17 @@
 # Classifier top sign-off
-include = ["signoff/top.limits.toml", "signoff/top.bumps.toml"]
+include = ["signoff/top.limits.toml", "signoff/top-$rev.bumps.toml"]
 name = "top-$rev"
 patience = 4
 design = "designs/top.json"
 
 [vars]
 rev = "a"
-slice_views = "build/slice/views"
+slice_views = "build/slice/$rev/views"
 
 [files]
 synth = "build/top/synth/cls_top.v"
-def = "build/top/final/cls_top.def"
-gds = "build/top/final/cls_top.gds"
+def = "build/top/$rev/final/cls_top.def"
+gds = "build/top/$rev/final/cls_top.gds"
 
 [[mode]]
 name = "func"
@@ -51,11 +51,18 @@ modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
+# The APB slave takes the command at the setup phase and answers no earlier than 4 pclk cycles
+# later, so apb_pready only rises in the access phase; the testbench asserts that
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave starts an access at the end of its setup phase and raises apb_pready at least 4 pclk cycles later, always in the access phase, so the enable carries nothing that the slave needs; the top testbench asserts that apb_pready is never high without apb_psel and apb_penable"
+
 # The slice, hardened once and placed six times
 [[macro]]
 name = "cls_slice"
 lef = "$slice_views/cls_slice.lef"
-gds = "build/slice/final/cls_slice.gds"
+gds = "build/slice/$rev/final/cls_slice.gds"
 lib = { slow = "$slice_views/cls_slice_ss.lib", typical = "$slice_views/cls_slice_tt.lib", fast = "$slice_views/cls_slice_ff.lib" }
 
 # SRAMs inside the slice, simulated by the project's own models

@@ -35,7 +35,7 @@ set ingress_channel 11.4
 set key_channel 10.0
 set bank_channel 10.0
 set program_channel 10.8
-set east_strip 12.0
+set east_strip [expr {$::env(REVISION) eq "b" ? 12.0 - $::env(REVISION_STRIP) : 12.0}]
 set entry_x 0.0
 set key_x [expr {$entry_x + $entry_width + $ingress_channel}]
 set bank_west_x [expr {$key_x + $key_width}]

@@ -39,10 +39,18 @@ place_pin_line [concat res_valid [bus_bits res_data 64]] {M6 M4} east \
   [expr {$middle - $east_step}] [expr {-$east_step}]
 
 # Spread APB on the south and scan on the north edge inside revision B's outline, clear of the M7
-# straps as of the core's. That outline ends 5% of the slice width further west.
+# straps as of the core's. Both revisions take the window from revision A's slice and B's east edge,
+# so that these pins stand exactly alike.
 dict set ::core_straps M7 $::env(TOP_M7_STRAPS)
-set revision_b_east [expr {$width - 0.05 * $slice_width}]
-set window [list [expr {$::env(PORT_COLUMN) + $slice_width + 1.0}] [expr {$revision_b_east - 1.0}]]
+set strip $::env(REVISION_STRIP)
+if {$::env(REVISION) eq "b"} {
+  set slice_width_a [expr {$slice_width + $strip}]
+  set revision_b_east $width
+} else {
+  set slice_width_a $slice_width
+  set revision_b_east [expr {$width - $strip}]
+}
+set window [list [expr {$::env(PORT_COLUMN) + $slice_width_a + 1.0}] [expr {$revision_b_east - 1.0}]]
 proc spread {pins layers edge window} {
   lassign $window low high
   place_pin_line $pins $layers $edge $low [expr {($high - $low) / ([llength $pins] - 1)}]

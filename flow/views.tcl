@@ -1,11 +1,11 @@
-# Slice abstract and timing view of one corner
+# Abstract and timing view of one corner of a level
 
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEW_DB)
 
-# Time a routed slice on its extraction and built tree, a placed one on estimates and ideal clocks.
+# Time a routed level on its extraction and built tree, a placed one on estimates and ideal clocks.
 # The parasitics go through a SPEF file, since timing sees an extraction only once it is read.
 if {$::env(VIEW_PARASITICS) eq "extraction"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -22,7 +22,7 @@ if {$::env(VIEW_PARASITICS) eq "extraction"} {
 }
 
 # Write the views
-write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] -cell_name cls_slice \
+write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] -cell_name [[ord::get_db_block] getName] \
   $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)

@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+"""Compare the pins of revision B against revision A: west, north and south pins must stand exactly
+as in A, east pins must keep their layer, shape and height and move with the east edge."""
+
+import argparse
+import re
+import sys
+
+
+def read_def(path):
+    """Return the die box and each pin's layer and absolute rectangle, in DEF units."""
+    text = open(path).read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    die = [int(value) for value in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M).groups()]
+    section = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS", text, re.M | re.S)
+    if not section:
+        sys.exit("compare_pins: %s has no PINS section" % path)
+    pins = {}
+    for entry in re.findall(r"^\s*- .*?;\s*$", section.group(2), re.M | re.S):
+        name = re.match(r"\s*- (\S+)", entry).group(1)
+        layer = re.search(r"\+ LAYER (\S+)(?: MASK \d+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        if not layer or not placed:
+            sys.exit("compare_pins: pin %s in %s has no layer or position" % (name, path))
+        x1, y1, x2, y2 = (int(value) for value in layer.groups()[1:])
+        x, y, orientation = int(placed.group(1)), int(placed.group(2)), placed.group(3)
+        if orientation not in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
+            sys.exit("compare_pins: pin %s in %s has orientation %s" % (name, path, orientation))
+        corners = [transform(orientation, px, py) for px, py in ((x1, y1), (x2, y2))]
+        xs = sorted(x + cx for cx, cy in corners)
+        ys = sorted(y + cy for cx, cy in corners)
+        pins[name] = (layer.group(1), (xs[0], ys[0], xs[1], ys[1]))
+    if len(pins) != int(section.group(1)):
+        sys.exit("compare_pins: %s declares %s pins and holds %d" % (path, section.group(1), len(pins)))
+    return units, die, pins
+
+
+def transform(orientation, x, y):
+    """Turn a pin shape's point by the pin's orientation."""
+    return {
+        "N": (x, y), "S": (-x, -y), "E": (y, -x), "W": (-y, x),
+        "FN": (-x, y), "FS": (x, -y), "FE": (y, x), "FW": (-y, -x),
+    }[orientation]
+
+
+def edge(die, box):
+    """Name the die edge that a pin touches."""
+    touches = []
+    if box[0] <= die[0]:
+        touches.append("west")
+    if box[2] >= die[2]:
+        touches.append("east")
+    if box[1] <= die[1]:
+        touches.append("south")
+    if box[3] >= die[3]:
+        touches.append("north")
+    return touches[0] if len(touches) == 1 else "none"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--a", required=True, help="revision A's DEF")
+    parser.add_argument("--b", required=True, help="revision B's DEF")
+    parser.add_argument("--strip", type=float, required=True, help="width given up in B, in um")
+    parser.add_argument("--report", required=True, help="table of every pin")
+    args = parser.parse_args()
+
+    units, die_a, pins_a = read_def(args.a)
+    units_b, die_b, pins_b = read_def(args.b)
+    strip = round(args.strip * units)
+    failures = []
+
+    # Compare the outlines
+    print("compare: A %s, B %s" % (args.a, args.b))
+    expected_b = [die_a[0], die_a[1], die_a[2] - strip, die_a[3]]
+    if units_b != units or die_b != expected_b:
+        failures.append("outline: B is %s, expected %s (A less %.3f um in x)" % (die_b, expected_b, args.strip))
+    if set(pins_a) != set(pins_b):
+        failures.append("pin names: %d only in A, %d only in B" % (len(set(pins_a) - set(pins_b)),
+                                                                 len(set(pins_b) - set(pins_a))))
+
+    # Compare each pin
+    counts = {}
+    moved = {}
+    rows = []
+    for name in sorted(set(pins_a) & set(pins_b)):
+        layer_a, box_a = pins_a[name]
+        layer_b, box_b = pins_b[name]
+        side_a = edge(die_a, box_a)
+        side_b = edge(die_b, box_b)
+        shift = -strip if side_a == "east" else 0
+        expected = (box_a[0] + shift, box_a[1], box_a[2] + shift, box_a[3])
+        same = layer_a == layer_b and side_a == side_b and box_b == expected and side_a != "none"
+        counts[side_a] = counts.get(side_a, 0) + 1
+        if box_b != box_a:
+            moved[side_a] = moved.get(side_a, 0) + 1
+        if not same:
+            failures.append("pin %s: A %s %s on %s, B %s %s on %s" % (name, layer_a, box_a, side_a, layer_b, box_b, side_b))
+        rows.append("%-20s %-6s %-4s %10.3f %10.3f %10.3f %10.3f %s" % (
+            name, side_a, layer_a, box_a[0] / units, box_a[1] / units, (box_b[0] - box_a[0]) / units,
+            (box_b[1] - box_a[1]) / units, "same" if same else "DIFFERENT"))
+
+    # Write the table and the summary
+    with open(args.report, "w") as report:
+        report.write("# Pins of B against A, generated by scripts/compare_pins.py\n")
+        report.write("# pin edge layer x_a y_a dx dy verdict (um)\n")
+        report.write("\n".join(rows) + "\n")
+    for side in ("west", "north", "south", "east", "none"):
+        if side in counts:
+            print("compare: %-5s %4d pins, %4d moved" % (side, counts[side], moved.get(side, 0)))
+    for failure in failures[:20]:
+        print("FAIL " + failure)
+    if failures:
+        print("Pin comparison: FAIL, %d items" % len(failures))
+        sys.exit(1)
+    print("PASS every west, north and south pin stands as in A, every east pin moved %.3f um west with the edge"
+          % args.strip)
+    print("Pin comparison: PASS")
+
+
+if __name__ == "__main__":
+    main()
