@@ -93,7 +93,7 @@ cells:
 
 # Equivalence of a netlist with the RTL
 # eqcheck refuses paths through links, so it runs in the real build folder.
-# SLICE_EQ_NETLIST can name the placed netlist, $(BUILD)/slice/place/cls_slice.v.
+# SLICE_EQ_NETLIST can name the placed netlist, $(BUILD)/slice/$(REV)/place/cls_slice.v.
 EQUIV_THREADS ?= $(THREADS)
 EQUIV_BUDGET_S ?= 3600
 EQUIV_LIBS = $(SS_CELL_LIBS) $(MACRO_LIBS)
