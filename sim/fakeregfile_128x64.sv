@@ -26,13 +26,19 @@ module fakeregfile_128x64 (
   end
 
   // The enables are random until the reset reaches their registers, so the
-  // collision check starts only once both have been seen low.
+  // collision check starts only once both have been seen low. A scan shift run
+  // (+scan_shift) drives enables and addresses from random register states, so
+  // it never starts the check.
   logic checking;
+  logic shifting;
 
-  initial checking = 1'b0;
+  initial begin
+    checking = 1'b0;
+    shifting = $test$plusargs("scan_shift");
+  end
 
   always @(posedge rclk) begin
-    if (ren_in === 1'b0 && wen_in === 1'b0)
+    if (ren_in === 1'b0 && wen_in === 1'b0 && !shifting)
       checking <= 1'b1;
   end
 
