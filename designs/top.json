@@ -63,6 +63,7 @@
       "+test=registers",
       "+test=counters",
       "+test=core_reset +pclk_ns=10.07",
+      "+test=early_end +pclk_ns=10.37",
       "+test=apb_reset +pclk_ns=9.93",
       "+test=pause",
       "+test=rules",

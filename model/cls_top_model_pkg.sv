@@ -147,9 +147,10 @@ package cls_top_model_pkg;
     bit started_in_reset;
     bit reset_seen;
     longint last_reset_tick;
-    bit held;
+    int edge_delay;
     bit ahead_applied;
     logic [39:0] lower;
+    logic [39:0] other_lower;
     logic [39:0] upper_at_reset;
     logic [31:0] prior;
     bit status_high_seen[NUM_SLICES];
@@ -202,6 +203,9 @@ package cls_top_model_pkg;
     logic [7:0] holding;
     logic [39:0] count_low[MAX_COUNTERS];
     logic [39:0] count_span[MAX_COUNTERS];
+    bit count_either[MAX_COUNTERS];
+    logic [39:0] count_other_low[MAX_COUNTERS];
+    logic [39:0] count_other_span[MAX_COUNTERS];
     logic [39:0] framing_low[NUM_SLICES];
     logic [39:0] framing_span[NUM_SLICES];
     lagged_event_t lagged_events[$];
@@ -245,6 +249,7 @@ package cls_top_model_pkg;
       foreach (count_low[k]) begin
         count_low[k] = '0;
         count_span[k] = '0;
+        count_either[k] = 0;
       end
       lagged_events.delete();
       foreach (framing_low[slice]) begin
@@ -384,6 +389,7 @@ package cls_top_model_pkg;
       // Count classified actions as they leave
       if (!in_reset && is_classified(res_data) && int'(res_data[39:32]) < MAX_COUNTERS) begin
         count_span[res_data[39:32]]++;
+        count_other_span[res_data[39:32]]++;
         lagged_events.push_back('{now + COUNT_LAG, 1'b0, int'(res_data[39:32])});
       end
       return message;
@@ -521,6 +527,8 @@ package cls_top_model_pkg;
         end else begin
           count_low[event_entry.index]++;
           count_span[event_entry.index]--;
+          count_other_low[event_entry.index]++;
+          count_other_span[event_entry.index]--;
         end
       end
       lagged_events = kept;
@@ -550,11 +558,11 @@ package cls_top_model_pkg;
       return !command[11] || status_now(slice) == LEVEL_HIGH;
     endfunction
 
-    // A held access may reach the core domain later than edge S
+    // Edge S may follow the end of the setup phase by up to edge_delay cycles
     function void begin_access(logic [15:0] address, bit write, logic [31:0] wdata,
-                               bit held = 0);
+                               int edge_delay);
       access = new;
-      access.held = held;
+      access.edge_delay = edge_delay;
       access.address = address;
       access.write = write;
       access.wdata = wdata;
@@ -579,7 +587,10 @@ package cls_top_model_pkg;
         KIND_FRAMING: access.lower = framing_low[access.index];
         KIND_CFG_DATA_LO: access.prior = cfg_data[31:0];
         KIND_CFG_DATA_HI: access.prior = cfg_data[63:32];
-        KIND_COUNT_LO: access.lower = count_low[access.index];
+        KIND_COUNT_LO: begin
+          access.lower = count_low[access.index];
+          access.other_lower = count_other_low[access.index];
+        end
         KIND_COUNT_HI: begin
           access.lower = count_low[access.index];
           access.prior = {24'd0, snapshot};
@@ -655,11 +666,10 @@ package cls_top_model_pkg;
         return message;
       end
 
-      // A reset that ends within three core cycles after edge S, or before a
-      // held access reaches the core domain, may also let it be served
-      // normally after the reset
+      // A reset that ends within three core cycles after the latest edge S
+      // may also let it be served normally after the reset
       if (current.reset_seen && !in_reset
-          && (current.held || current.last_reset_tick <= current.start_tick + 3)) begin
+          && current.last_reset_tick <= current.start_tick + current.edge_delay + 3) begin
         if (!current.write) begin
           message = check_read_before_reset(current, rdata);
           if (message != "")
@@ -740,6 +750,7 @@ package cls_top_model_pkg;
           window = upper - current.lower;
           count_low[k] = {holding, current.wdata};
           count_span[k] = window;
+          count_either[k] = 0;
           holding = '0;
           drop_events(0, k);
         end
@@ -816,12 +827,38 @@ package cls_top_model_pkg;
           cfg_either[half] = 0;
         end
         KIND_COUNT_LO: begin
+          bit fits;
+          bit fits_other;
+          logic [39:0] other;
+          logic [39:0] other_upper;
           value = current.lower + 40'(rdata - current.lower[31:0]);
-          if (above40(value, current.lower) > above40(upper, current.lower))
-            return mismatch(current, rdata, $sformatf("counter %0d within 0x%010h to 0x%010h", k,
-                                                      current.lower, upper));
+          fits = above40(value, current.lower) <= above40(upper, current.lower);
+
+          // A write that may have been performed leaves a second range
+          fits_other = 0;
+          if (count_either[k]) begin
+            other = current.other_lower + 40'(rdata - current.other_lower[31:0]);
+            other_upper = count_other_low[k] + count_other_span[k];
+            fits_other = above40(other, current.other_lower)
+                           <= above40(other_upper, current.other_lower);
+          end
+          if (!fits && !fits_other) begin
+            string expected;
+            expected = $sformatf("counter %0d within 0x%010h to 0x%010h", k, current.lower, upper);
+            if (count_either[k])
+              expected = $sformatf("%s or 0x%010h to 0x%010h", expected, current.other_lower,
+                                   other_upper);
+            return mismatch(current, rdata, expected);
+          end
+          if (fits_other && !fits) begin
+            count_low[k] = count_other_low[k];
+            count_span[k] = count_other_span[k];
+            value = other;
+          end
           snapshot = value[39:32];
-          snapshot_known = 1;
+          snapshot_known = !(fits && fits_other) || other[39:32] == value[39:32];
+          if (fits != fits_other)
+            count_either[k] = 0;
         end
         KIND_COUNT_HI:
           if (snapshot_known && rdata !== {24'd0, snapshot})
@@ -895,6 +932,22 @@ package cls_top_model_pkg;
           framing_span[current.index] = framing_low[current.index] + framing_span[current.index];
           framing_low[current.index] = '0;
           drop_events(1, current.index);
+        end
+
+        // The counter as it stands, or the written value with the increments
+        // since the access began, or since the reset that met it
+        KIND_COUNT_LO: begin
+          logic [39:0] window;
+          if (holding !== '0 || count_either[current.index])
+            return $sformatf("the model does not follow a write of offset 0x%04h %s",
+                             current.address, "that may have taken effect a second way");
+          drop_events(0, current.index);
+          window = upper_bound(current);
+          if (!current.reset_seen)
+            window = above40(window, current.lower);
+          count_either[current.index] = 1;
+          count_other_low[current.index] = {holding, current.wdata};
+          count_other_span[current.index] = window;
         end
         default: return $sformatf("the model does not follow a write of offset 0x%04h %s",
                                   current.address, "that may have taken effect");

@@ -370,6 +370,7 @@ module cls_top_tb;
   real pclk_phase_ns = 0.0;
   real watchdog_us = 120.0;
   int errors = 0;
+  int error_limit = 10;
   cls_top_model model = new;
   cls_top_stimulus stimulus;
 
@@ -380,7 +381,7 @@ module cls_top_tb;
   function automatic void fail(string message);
     errors++;
     $display("BENCH FAIL: [%0.1f ns, cycle %0d] %s", $realtime, model.tick_count, message);
-    if (errors >= 10) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL: stopping after %0d errors", errors);
       $finish;
     end
@@ -476,11 +477,6 @@ module cls_top_tb;
   bit apb_slverr;
   bit apb_cut;
 
-  // The slave may hold an access back for 8 pclk cycles after an APB reset
-  // or an early end. An access that ended with PSLVERR after meeting a core
-  // reset is taken as an early end.
-  real hold_end_ns = 0.0;
-
   // Outcome of each request's last access, by ticket
   bit outcome_error[int];
   logic [31:0] outcome_data[int];
@@ -493,7 +489,7 @@ module cls_top_tb;
 
   // Time bounds of an access that ended with PREADY at the edge end_ns
   function automatic string access_time_fault(logic [15:0] address, int waited, real setup_ns,
-                                              real end_ns, bit held);
+                                              real end_ns);
     cls_access current;
     real from_ns;
     real limit_ns;
@@ -512,8 +508,6 @@ module cls_top_tb;
     if (current.reset_seen && reset_fall_ns > setup_ns)
       from_ns = reset_fall_ns;
     limit_ns = pclk_ns * ((current.reset_seen && model.in_reset) ? 12.0 : 16.0);
-    if (held)
-      limit_ns += 8.0 * pclk_ns;
     if (current.kind == KIND_CFG_CMD)
       limit_ns += 64.0 * period_ns;
     if (end_ns - from_ns > limit_ns + 0.001)
@@ -532,7 +526,7 @@ module cls_top_tb;
     string message;
     real setup_ns;
     real end_ns;
-    bit held;
+    int edge_delay;
     apb_psel <= 1;
     apb_penable <= 0;
     apb_pwrite <= write;
@@ -540,13 +534,14 @@ module cls_top_tb;
     apb_pwdata <= wdata;
     apb_setup_of = apb_serving;
 
-    // The slave first sees the access at the edge that ends its setup phase,
-    // so a core reset wholly before this edge does not overlap it
+    // The slave raises its request at the edge that ends the setup phase, or
+    // up to two cycles later while the last access's acknowledge is still
+    // high. The bench cannot see which, so the model allows every such edge.
     @(posedge pclk);
     setup_ns = $realtime;
-    held = setup_ns < hold_end_ns + pclk_ns;
+    edge_delay = int'($ceil(2.0 * pclk_ns / period_ns));
     if (checked)
-      model.begin_access(address, write, wdata, held);
+      model.begin_access(address, write, wdata, edge_delay);
     @(negedge pclk);
     apb_penable <= 1;
 
@@ -577,12 +572,10 @@ module cls_top_tb;
       if (checked)
         message = model.cut_access();
     end else begin
-      message = access_time_fault(address, waited, setup_ns, end_ns, held);
+      message = access_time_fault(address, waited, setup_ns, end_ns);
       if (message != "")
         fail(message);
       message = "";
-      if (checked && apb_slverr && model.access.reset_seen)
-        hold_end_ns = end_ns + 8.0 * pclk_ns;
       if (checked)
         message = model.end_access(apb_slverr, apb_rdata);
       @(negedge pclk);
@@ -638,7 +631,6 @@ module cls_top_tb;
               drive_idle_bus();
             end
             apb_presetn <= 1;
-            hold_end_ns = $realtime + 8.5 * pclk_ns;
           end
         endcase
         apb_done++;
@@ -751,7 +743,6 @@ module cls_top_tb;
   task automatic start_up(bit probe = 1);
     repeat (3) @(negedge pclk);
     apb_presetn <= 1;
-    hold_end_ns = $realtime + 8.5 * pclk_ns;
     wait_reset_end(0);
     if (probe)
       probe_counters();
@@ -1023,7 +1014,8 @@ module cls_top_tb;
     apb_read_only(REG_TIME);
   endtask
 
-  // Counters: every action, the wrap at 2^40 and a write meeting an increment
+  // Counters: every action, the wrap at 2^40, a write meeting an increment
+  // and clears across a carry
   task automatic test_counters();
     int count;
     int actions[$];
@@ -1096,6 +1088,7 @@ module cls_top_tb;
     for (int k = 0; k < count; k++)
       read_counter(k);
     apb_read_only(REG_COUNT + 16'(8 * count));
+    clear_across_carries();
   endtask
 
   // An access overlapped by a core reset that starts offset_ns after its setup phase
@@ -1548,7 +1541,7 @@ module cls_top_tb;
   endtask
 
   // Counter loads through the holding register, and clears that meet a carry
-  task automatic test_counter_clear();
+  task automatic clear_across_carries();
     int k;
     int slice;
     int count;
@@ -1560,12 +1553,12 @@ module cls_top_tb;
     bit slverr;
     int ends_before;
 
-    // Slice 2 hits a rule of action 21 only while asked to. Every other
-    // result misses and counts in counter 0.
+    // Slice 2 hits a rule of action 21 only while asked to, with no other key.
+    // Every other result misses and counts in counter 0.
     k = 21;
     slice = 2;
     stimulus.set_all_sources(SOURCE_FULL, 100, 0);
-    start_up();
+    stimulus.hit_key_count[slice] = 0;
     count = model.num_counters;
     say($sformatf("rule of action %0d on slice %0d", k, slice));
     write_rule(slice, 0, stimulus.free_key(slice, 0), rule_entry(0, 0, 13'h0515, k));
@@ -1638,10 +1631,12 @@ module cls_top_tb;
 
     // One holding register for every counter. Refused accesses leave it alone.
     say("COUNT_HI of counter 5, COUNT_LO of counter 9");
+    apb_read(REG_COUNT + 16'(8 * 5), low);
+    apb_read(REG_COUNT + 16'(8 * 5 + 4), high);
     apb_write(REG_COUNT + 16'(8 * 5 + 4), 32'h0000_003C);
     apb_write(REG_COUNT + 16'(8 * 9), 32'h0000_0055);
     expect_counter(9, 40'h3C_0000_0055, "loaded from another counter's COUNT_HI");
-    expect_counter(5, 40'd0, "counter 5 after its COUNT_HI");
+    expect_counter(5, {high[7:0], low}, "counter 5 after its COUNT_HI");
     say($sformatf("refused COUNT_HI and COUNT_LO of counter %0d between the two", count));
     apb_write(REG_COUNT + 16'(8 * 5 + 4), 32'h0000_0033);
     apb_access(1, REG_COUNT + 16'(8 * count), 32'h0000_0077, data, slverr);
@@ -1792,19 +1787,30 @@ module cls_top_tb;
     say($sformatf("pclk %0.3f ns", pclk_ns));
   endtask
 
-  // Early ends and APB resets at the run's pclk, then at faster ones up to
-  // about the core clock's rate, none of them a multiple of its period. One
-  // slice carries traffic, which keeps the run short.
-  task automatic test_early_end();
-    real periods[$];
+  // Early ends and APB resets at each pclk period. One slice carries traffic,
+  // which keeps the run short.
+  task automatic sweep_periods(real periods[$]);
     stimulus.set_source(1, SOURCE_RANDOM, 50, 0);
     start_up();
-    periods = '{pclk_ns, 4.61, 3.07, 2.29, 1.53, 1.19};
     foreach (periods[i]) begin
       set_pclk(periods[i]);
       sweep_release();
       apb_reset_then_access();
     end
+  endtask
+
+  // At the run's pclk and at another near 10 ns
+  task automatic test_early_end();
+    sweep_periods('{pclk_ns, 9.91});
+  endtask
+
+  // Faster than the 100 MHz that the crossing is specified for, up to about
+  // the core clock's rate, none a multiple of its period. This run marks
+  // where the crossing stops working, and fails from about 3 ns down. It goes
+  // on past ten errors, so that every period reports its trials.
+  task automatic test_early_end_fast();
+    error_limit = 200;
+    sweep_periods('{4.61, 3.07, 2.29, 1.53, 1.19});
   endtask
 
   // Run one test
@@ -1817,7 +1823,7 @@ module cls_top_tb;
     stimulus = new(test_name, seed);
 
     // The early end sweeps run longer than any other test
-    if (test_name == "early_end")
+    if (test_name == "early_end" || test_name == "early_end_fast")
       watchdog_us = 200.0;
 
     // pclk's phase against core_clk differs from run to run
@@ -1849,8 +1855,8 @@ module cls_top_tb;
       "rules": test_rules();
       "framing": test_framing();
       "random": test_random();
-      "counter_clear": test_counter_clear();
       "early_end": test_early_end();
+      "early_end_fast": test_early_end_fast();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -15,12 +15,16 @@ TOP_SIM_FILES = $(TOP_SIM_RTL) $(MACRO_SIM_MODELS) model/cls_model_pkg.sv \
 # Runs, one plusargs entry each, with commas between the plusargs of one run
 SLICE_RUNS = test=workload test=rules test=bounds test=pause test=reset test=framing \
   test=random,seed=1 test=random,seed=2
-TOP_RUNS = test=workload test=registers test=counters test=counter_clear \
-  test=core_reset,pclk_ns=10.07 test=early_end,pclk_ns=10.37 test=apb_reset,pclk_ns=9.93 \
-  test=pause test=rules test=framing test=random,seed=1 test=random,seed=2,pclk_ns=10.05 \
-  test=random,seed=3,pclk_ns=9.95
+TOP_RUNS = test=workload test=registers test=counters test=core_reset,pclk_ns=10.07 \
+  test=early_end,pclk_ns=10.37 test=apb_reset,pclk_ns=9.93 test=pause test=rules test=framing \
+  test=random,seed=1 test=random,seed=2,pclk_ns=10.05 test=random,seed=3,pclk_ns=9.95
 
-.PHONY: sim sim-slice sim-top
+# Runs that drive pclk faster than its specified 100 MHz, to show where the
+# crossing stops working. They fail from a pclk period of about 3 ns down and
+# are in no passing list.
+TOP_RUNS_BEYOND = test=early_end_fast
+
+.PHONY: sim sim-slice sim-top sim-top-beyond
 sim: sim-slice sim-top
 
 sim-slice:
@@ -28,3 +32,6 @@ sim-slice:
 
 sim-top:
 	$(call run_bench,cls_top_tb,$(TOP_SIM_FILES),$(TOP_RUNS),$(BUILD)/sim/top)
+
+sim-top-beyond:
+	$(call run_bench,cls_top_tb,$(TOP_SIM_FILES),$(TOP_RUNS_BEYOND),$(BUILD)/sim/top-beyond)
