@@ -902,6 +902,11 @@ package cls_top_model_pkg;
           snapshot_known = 0;
         return "";
       end
+
+      // A cut command stays in the tables ahead and never settles, so that a
+      // lookup may see the tables with or without it
+      if (current.kind == KIND_CFG_CMD)
+        return "";
       return write_maybe_done(current);
     endfunction
 

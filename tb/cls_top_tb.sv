@@ -591,12 +591,18 @@ module cls_top_tb;
       fail(message);
   endtask
 
+  // The idle bus can show one offset throughout
+  bit idle_offset_fixed = 0;
+  logic [15:0] idle_offset = '0;
+
   // The slave must ignore the bus while PSEL is low
   task automatic drive_idle_bus();
     logic [15:0] address;
     logic [31:0] data;
     bit write;
     stimulus.idle_bus(address, data, write);
+    if (idle_offset_fixed)
+      address = idle_offset;
     apb_paddr <= address;
     apb_pwdata <= data;
     apb_pwrite <= write;
@@ -1200,6 +1206,44 @@ module cls_top_tb;
     wait_request(stimulus.post(REQUEST_ACCESS, 0, next_address, '0));
   endtask
 
+  // Configuration commands cut by APB resets one after another, so that the
+  // core still works on one when the next starts. Each may take effect once,
+  // and no late answer may end a later access. The bus between them shows
+  // CFG_DATA_HI's offset, so a command taken from the bus after its setup
+  // phase would show in that register.
+  task automatic cut_behind_commands();
+    logic [255:0] key;
+    logic [11:0] row_address;
+    int index;
+    int trials;
+    trials = 12;
+
+    // Key rows of an index that no rule of slice 5 uses
+    key = stimulus.free_key(5, 1);
+    index = int'(cls_hash(1, key));
+    stimulus.index_used[5][1][index] = 1;
+    say($sformatf("%0d runs of four cut commands to slice 5 and a cut write", trials));
+    idle_offset = REG_CFG_DATA_HI;
+    for (int trial = 0; trial < trials; trial++) begin
+      apb_write(REG_CFG_DATA_LO, 32'h4C00_0000 + 32'(trial));
+      apb_write(REG_CFG_DATA_HI, 32'h4A00_0000 + 32'(trial));
+
+      // Move the first command against the slice's write slot and core_clk
+      repeat (trial % 4) @(negedge pclk);
+      idle_offset_fixed = 1;
+      for (int row = 0; row < 4; row++) begin
+        row_address = stimulus.key_address(1, index, row);
+        void'(stimulus.post(REQUEST_ACCESS, 1, REG_CFG_CMD, {17'd0, 3'd5, row_address}, 1, 1));
+        void'(stimulus.post(REQUEST_RESET, 0, '0, 32'd1));
+      end
+      void'(stimulus.post(REQUEST_ACCESS, 1, REG_CFG_DATA_LO, 32'h4B00_0000 + 32'(trial), 1, 1));
+      void'(stimulus.post(REQUEST_RESET, 0, '0, 32'd1));
+      wait_request(stimulus.post(REQUEST_ACCESS, 0, REG_CFG_DATA_HI, '0));
+      idle_offset_fixed = 0;
+      apb_read_only(REG_CFG_DATA_LO);
+    end
+  endtask
+
   // APB reset alone in mid-traffic
   task automatic test_apb_reset();
     int cut_cycles[$];
@@ -1226,6 +1270,8 @@ module cls_top_tb;
                        REG_COUNT + 16'h4);
       apb_read_only(REG_CFG_DATA_HI);
     end
+
+    cut_behind_commands();
 
     say("configuration after the APB reset");
     write_rule(1, 1, stimulus.free_key(1, 1), rule_entry(0, 0, 13'h0401, 18));
