@@ -464,9 +464,15 @@ module cls_top_tb;
       fail($sformatf("APB outputs not low after APB reset: PREADY %b PSLVERR %b PRDATA 0x%08h",
                      apb_pready, apb_pslverr, apb_prdata));
 
-  // PREADY only in an access phase
+  // PREADY only in an access phase, once an APB reset has acted
+  // A netlist can start with PREADY high, which only the reset clears.
+  logic apb_reset_acted = 0;
   always @(posedge pclk)
-    assert (apb_pready !== 1'b1 || (apb_psel === 1'b1 && apb_penable === 1'b1))
+    if (!apb_presetn)
+      apb_reset_acted <= 1'b1;
+
+  always @(posedge pclk)
+    assert (!apb_reset_acted || apb_pready !== 1'b1 || (apb_psel === 1'b1 && apb_penable === 1'b1))
     else fail($sformatf("PREADY high with PSEL %b and PENABLE %b", apb_psel, apb_penable));
 
   // APB requester, serving the stimulus's requests in order
