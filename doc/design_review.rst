@@ -184,14 +184,73 @@ t − 50 to t − 3, the merge slot, one unit a cycle on the program memory and
 the crossbar, write before read and slot reuse in the header buffer, write
 windows against lookups, and the safe rule-write order.
 
+Second review
+-------------
+
+A second review of the plan, made by reading the plan and the requirements
+with nothing run, raised three cases, S1 to S3. Each now has a check or a
+run, which was run on the design as it stands. Only S3 called for a change of
+the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The plan lets pin edges face each other across 10 um, and those
+       channels hold cells, but takes care of taps only in gaps without
+       pins. A cell in a channel narrower than 14 um would stand in a well
+       without a tap.
+     - serious
+     - None needed. Rows are cut at every macro, and the tap placement puts
+       a tap at both ends of every row segment, however short, and every
+       25 um along it. The floorplan section states the rule.
+     - ``make check-taps`` and ``check-taps-routed``: every segment that
+       holds a cell holds a tap, and no cell lies over 25 um from one, on
+       both levels of both revisions (checks-07). It fails when the taps of
+       one 8 um segment are fillers (``check-taps-broken``).
+   * - S2
+     - An access that the APB side ends early during a core reset can still
+       be answered by the core just after the reset. If the answer left the
+       synchronizer as the next request rose, the next access would end with
+       the earlier one's response while the core performed it.
+     - serious
+     - None needed at the specified ``pclk`` of 100 MHz. ``apb_pready`` is
+       registered, so the next request rises two ``pclk`` cycles after an
+       early end at the soonest, and the late answer ends within four core
+       cycles of the request's fall. The interface specification now states
+       the limit and defines edge S as the edge where the request rises.
+     - Top ``early_end``: a core reset's release swept in 0.3 ns steps
+       across an access, followed at once by a write and two reads, and
+       accesses cut by APB resets. It passes. ``early_end_fast`` drives
+       ``pclk`` outside the specification and fails from 3.07 ns on, a
+       limit that the specification states.
+   * - S3
+     - A 40-bit counter cleared by two APB writes under traffic keeps a
+       carry into bit 32 that arrives between them, and reads 2^32.
+     - serious
+     - A COUNT_HI write goes into a holding register shared by all
+       counters, and a COUNT_LO write loads all 40 bits in one cycle and
+       clears it. A result counted in that cycle is lost.
+     - Top ``counter_clear`` (a clear across a carry, a clear under
+       traffic, COUNT_HI alone, a COUNT_LO-only clear, a preset near the
+       wrap). It failed on the RTL before the change.
+
 Status
 ------
 
-``make sim`` at commit 21e5848 passes every slice run. Every top run passes
-except ``core_reset``, which returns PAUSED results after a core reset where
-the model expects MISS. Until that run passes, R5 has no passing run, and R4,
-R6 and I2 rest on the slice runs alone.
+``make sim`` passes every slice run and every top run of ``TOP_RUNS``
+(12 runs, the same list that sign-off runs). ``make sim-top-beyond`` runs
+``early_end_fast``, which drives ``pclk`` outside the specification and fails
+from a period of 3.07 ns on, as S2 states. The sign-off runs of every level
+(slice-a-11, slice-b-01, top-a-08, top-b-01) pass their bench, coverage and
+mutant checks.
 
-Two changes made since the reviews have not had a review of their own: the
-floorplan as built (key memories side by side in a 119.7 x 79.9 um slice) and
-the table write slot, cut from four cycles in eight to one.
+Three changes made since the reviews have not had a review of their own: the
+floorplan as built (key memories side by side in a 119.7 x 79.9 um slice),
+the table write slot, cut from four cycles in eight to one, and revision B.

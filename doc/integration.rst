@@ -50,57 +50,67 @@ Hold ``scan_en`` at 0 in functional operation.
 Views
 -----
 
+Both revisions are built from the same netlists. ``make handoff`` gathers
+each revision's views into ``build/handoff/a`` and ``build/handoff/b``, with
+a folder for each level, and adds the pin comparison of B against A. The
+targets below build one revision, A unless ``REV=b`` is given.
+
 =================  ================================================  ======================================
 view               slice                                             top
 =================  ================================================  ======================================
 RTL                ``rtl/``, file list in ``designs/slice.json``     ``rtl/``, file list in
                                                                      ``designs/top.json``
-netlist            ``make synth-slice``, routed netlist with scan    ``make synth-top``, placed netlist
-                   chains from ``make route-slice``                  from ``make place-top``
+netlist            ``make synth-slice``, routed netlist with scan    ``make synth-top``, routed netlist
+                   chains from ``make route-slice``                  with scan chains from ``make route-top``
 constraints        ``constraints/slice_func.sdc``,                   ``constraints/top_func.sdc``,
                    ``constraints/slice_shift.sdc``                   ``constraints/top_shift.sdc``
-LEF abstract       ``make views-slice``, from the routed slice       not written yet
-Liberty SS, FF,    ``make views-slice``, from the routed slice       not written yet
+LEF abstract       ``make views-slice``, from the routed slice       ``make views-top``, from the routed top
+Liberty SS, FF,    ``make views-slice``, from the routed slice       ``make views-top``, from the routed top
 TT
-GDS, SPEF          ``make route-slice``                              not built yet
+GDS, SPEF          ``make route-slice``                              ``make route-top``, with the slices'
+                                                                     GDS merged
+sign-off report    ``make signoff``                                  ``make signoff``
 =================  ================================================  ======================================
 
-The slice's timing views are written from the routed slice, one corner a
-session, on its extracted parasitics and built clock tree, from the flow's
-constraints without their driving cells. Every arc through a macro rests on
-the macros' typical-only Liberty, so they are estimates. Continuous
+The timing views of both levels are written from the routed layout, one
+corner a session, on its extracted parasitics and built clock tree, from the
+flow's constraints without their driving cells. Every arc through a macro
+rests on the macros' typical-only Liberty, so they are estimates. Continuous
 integration writes views of the placed slice, with ideal clocks, into a folder
-of their own (``SLICE_VIEW_STAGE=3_place``). The constraint files take their port reference from the
-sign-off installation's SDC procedure ``at_mean_arrival``. Without it, give
-the port delays ``-clock core_clk`` or ``-clock pclk`` instead.
+of their own (``SLICE_VIEW_STAGE=3_place``). The constraint files take their
+port reference from the sign-off installation's SDC procedure
+``at_mean_arrival``. Without it, give the port delays ``-clock core_clk`` or
+``-clock pclk`` instead.
 
 Pins
 ----
 
 =========  ===============================================  ========  =============================================
-edge       ports                                            layers    position (revision A)
+edge       ports                                            layers    position
 =========  ===============================================  ========  =============================================
 west       ``hdr_valid[n]``, ``hdr_data[128n+127:128n]``    M4, M6    level with slice n's own pins, y 9.0 to
                                                                       70.9 um above the slice's origin at
-                                                                      y = 84.24 n
-east       ``core_clk``                                     M4        y 250.57 um, mid-height
-east       ``core_rst_n``                                   M6        y 250.96 um
-east       ``res_valid``, ``res_data[0]`` to ``[63]``       M6, M4    from y 250.19 um down to 224.53 um,
+                                                                      y = 84.288 n
+east       ``core_clk``                                     M4        y 250.81 um, mid-height
+east       ``core_rst_n``                                   M6        y 251.22 um
+east       ``res_valid``, ``res_data[0]`` to ``[63]``       M6, M4    from y 250.45 um down to 224.85 um,
                                                                       0.4 um step
-south      ``pclk``, ``apb_*``                              M5, M7    x 120.68 to 133.40 um
-north      ``scan_en``, ``scan_in``, ``scan_out``           M5, M7    x 120.68 to 133.40 um, in and out of each
+south      ``pclk``, ``apb_*``                              M5, M7    x 125.0 to 137.7 um
+north      ``scan_en``, ``scan_in``, ``scan_out``           M5, M7    x 125.0 to 137.7 um, in and out of each
                                                                       chain side by side
 =========  ===============================================  ========  =============================================
 
-The outline of revision A is 140.400 x 501.120 um. Signals route up to M7,
-also over the slices, and M8 and M9 carry power. The supply pins are the M9
-straps of the top's mesh. The header nets run pin to pin into the slices with
-no buffer, so the header extractor's drivers see the slice pins directly.
+The outline is 144.720 x 501.660 um in revision A and 138.672 x 501.660 um
+in revision B, which gives up 6.048 um at the east edge. East pins sit on the
+east edge in both revisions, at the same y. West, south and north pins stand
+exactly alike in both (``make check-pins``). Signals route up to M7, also over
+the slices, and M8 and M9 carry power. The supply pins are the M9 straps of
+the top's mesh. Each header net passes one buffer in a column of rows at the
+west edge before it reaches its slice.
 
-Inside, each slice is 119.664 x 79.920 um with 129 pins on the west edge and
-200 on the east edge, all on M4 and M6, none north or south, and its supply
-pins on M6. In the routed slice the last five east pins (``ts_count[1:0]``
-and ``slice_id[2:0]``) still sit in the south-east corner out of their order.
+Inside, each slice is 119.664 x 79.920 um in A and 113.616 x 79.920 um in B,
+with 129 pins on the west edge and 200 on the east edge, all on M4 and M6,
+none north or south, and its supply pins on M6.
 
 Clocks and resets
 -----------------
@@ -108,8 +118,10 @@ Clocks and resets
 ``core_clk`` runs at 900 MHz (1111 ps). The block is timed with 33 ps of
 setup and 8 ps of hold uncertainty, at SS for setup and at SS and FF for
 hold. ``pclk`` runs at up to 100 MHz and is asynchronous to ``core_clk``. In
-scan shift both clocks run at 10 ns. The top's clock tree has not been built,
-so its insertion delay is not known yet.
+scan shift both clocks run at 10 ns. In revision A, ``core_clk`` reaches the
+top's port registers about 392 ps after the pin at SS and 222 ps at FF, and
+sign-off reads 368 ps of insertion (checks-08, top-a-08). Give the pins'
+neighbours a clock that arrives as late.
 
 ``core_rst_n`` is synchronous and active low. It must be low for at least two
 consecutive cycles, and your reset controller must release it in the same

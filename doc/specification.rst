@@ -241,8 +241,14 @@ Slots 6 and 7 are idle. A result outside its slot is dropped and counted in
 DROPS.
 
 ``NUM_COUNTERS`` is 44. The requirements allow 32 to 64, to be chosen once
-synthesis gives area, and 44 brings the top nearest its estimate of 13,000
-cells (see Threshold voltages and cell counts).
+synthesis gives area, and at the first synthesis 44 brought the top nearest
+its estimate of 13,000 cells (see Threshold voltages and cell counts). A
+COUNT_HI write goes into one holding register that all counters share, and a
+COUNT_LO write loads all 40 bits of its counter in one cycle, so a clear
+written while results are counted never keeps a carry into bit 32. Each
+counter then has one load instead of two, and the top synthesizes to 11,031
+cells. 53 counters would now come nearest 13,000. The number is kept at 44,
+because the plan sets it once, after the first synthesis.
 
 APB accesses cross to ``core_clk`` through a four-phase request and
 acknowledge, each through a two-flop ``cls_sync``. The command (address, data,
@@ -254,6 +260,14 @@ flag that clears only once the request is seen low, and while it is set a
 request is acknowledged with an error and not performed. A synchronized copy
 of the core's reset state lets the APB side end an access with PSLVERR during
 a long reset without waiting for the core.
+
+The core may still answer an access that the APB side has ended early in this
+way, up to four core cycles after the request falls, when the reset has just
+ended. Because ``apb_pready`` is registered, the next request rises two
+``pclk`` cycles after the early end at the soonest, and only once the
+synchronized acknowledge is low. At the specified ``pclk`` of 100 MHz the late
+answer has ended by then, so it never ends the next access. With a ``pclk``
+period of about 3 ns or less it can (top run ``early_end_fast``).
 
 Memories
 --------
@@ -480,34 +494,44 @@ Top
 ~~~
 
 The top stacks slice 0 (south) to slice 5 (north), unturned so that their pins
-line up, at a pitch of 84.24 um (79.92 um and a channel of 4.32 um, eight
-rows). East of the column a 4.32 um channel and a 16 um strip hold the top's
-logic. The outline is 119.664 + 4.32 + 16.0 = 139.984 um, rounded up to
-140.400 um, by 6 x 79.92 + 5 x 4.32 = 501.120 um. Rows exist only in the strip,
-so the column and its channels hold no cells. The first plan, with larger
-slices, had about 160 x 567 um.
+line up, at a pitch of 84.288 um (79.92 um and a channel of 4.368 um), a
+multiple of 0.192 um, where the M4 and M6 tracks meet, so that every slice's
+pins lie on the top's tracks. A column of rows 4.32 um wide west of the
+slices holds the buffers of the header ports. East of the column a 4.368 um
+channel and a 16 um strip hold the top's logic. The outline is 4.32 + 119.664
++ 4.368 + 16.0 = 144.352 um, rounded up to 144.720 um, by 6 x 79.92 + 5 x
+4.368 = 501.360 um, rounded up to 501.660 um. Rows exist only in the port
+column and the strip, so the slices and their channels hold no cells. The
+first plan, with larger slices, had about 160 x 567 um.
 
 Each top header pin lies on the west edge level with its slice's own pin and
-on the same layer. The header nets are kept free of buffers, because the only
-rows for one lie in the strip about 120 um away (top-a-01). ``core_clk`` lies
+on the same layer, and passes one buffer in the port column. ``core_clk`` lies
 at mid-height of the east edge with ``core_rst_n`` above it and the results
 below. APB pins lie on the south edge and scan pins on the north edge, on M5
-and M7, between x 120.7 and 133.4 um, which lies inside revision B's outline.
+and M7, between x 125.0 and 137.7 um, which lies inside revision B's outline.
 Signals route up to M7, which also runs over the slices, and M8 and M9 carry
-power.
+power. The tap check passes on the routed top as on the slice.
 
 Revision B
 ~~~~~~~~~~
 
-Revision B uses the same frozen netlist and targets. The slice and the top
-each give up a strip of 5% of the slice width (5.98 um, rounded to whole
-sites) at their east edges. The slice becomes about 113.7 x 79.9 um at about
-52.6% utilization, and the top's strip moves west with the narrower slices,
-to about 134.4 x 501.1 um. West, north and south pins stay exactly as in A.
-East pins keep their order and their y and move with the edge. The
-requirements expected the slice near 55%. With the outline as built the
-figure is 52.6%. Revision B has not been built, and the pin comparison
-script does not exist yet.
+Revision B uses the same netlists, constraints and targets. The slice and the
+top each give up a strip of 5% of the slice's width at their east edges,
+rounded up to the 0.432 um pitch of the outline: 6.048 um. The slice becomes
+113.616 x 79.920 um, and its placement rises from 50.1% to 52.8%. The
+requirements expected about 55%. The macros keep their places, which leaves
+8.3 um free of macros at the slice's east edge. The top follows the narrower
+slices and becomes 138.672 x 501.660 um, its strip moving west with them.
+
+West, north and south pins stand exactly as in A, and east pins keep their
+layer, order and y and move with the edge. The top's APB and scan pins take
+their window from A's slice and B's east edge in both revisions. The pin
+comparison (``make check-pins``) reads both revisions' routed DEF files and
+fails on any other difference. It fails when one west pin of the slice's B is
+moved (``PINS_BREAK=1``).
+
+``make REV=b`` with the layout targets builds revision B, and ``make signoff``
+builds and signs off both revisions.
 
 Power grid and IR drop
 ----------------------
@@ -525,8 +549,13 @@ checks-01 shows it failing without the macro grid).
 Static IR drop is limited to 3% per rail in all. The two levels' drops add, so
 the slice may drop 0.75% and the top 2.25%. Power counts 3 mW for each 256x64,
 2 mW for each 128x64 and 1 mW for each 64x28, 19 mW of macro power a slice and
-114 mW in the classifier. The top is to be fed at bumps no more than 45 um
-apart on each rail. No power or IR analysis has been run yet.
+114 mW in the classifier. The top is fed at bumps in a checkerboard of VDD and
+VSS, with no two bumps of a rail more than 45 um apart, and each bump feeds
+the M9 straps under its 16 um pad (``flow/top/bumps.tcl`` writes them as
+sign-off's power sources, 600 points a rail). Sign-off's static analysis gives
+the slice 0.51% on VDD and 0.58% on VSS in revision A and 0.64% and 0.59% in
+B, within 0.75%. The top's figures stand in the run records (top-a-08 and
+top-b-01) and in the README.
 
 Threshold voltages and cell counts
 ----------------------------------

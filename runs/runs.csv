@@ -30,3 +30,7 @@ top-a-06,"sign-off (failed: parasitics, electrical, ir, drc, structure, gatesim,
 top-a-07,"sign-off (failed: structure, drc)",103.4,0.0,13.4,0.0984,72,2816.9,83.2
 check-flat-spef,flat timing check (failed as intended),,,,,,,
 top-a-07-drc,"DRC on a second draw of 153 windows (seed 2; failed: M4.W.3 inside the slices' memory pins)",,,,,422,,
+slice-a-11,sign-off (passed; same DEF as slice-a-10),88.0,0.0,12.6,,0,1515.4,52.2
+slice-b-01,sign-off (passed),111.1,0.0,10.1,,0,1525.9,55.1
+top-a-08,"sign-off (open: drc M4.W.3, a tool: row)",142.6,0.0,11.6,,72,2617.9,82.9
+top-b-01,"sign-off (open: drc M4.W.3, a tool: row)",145.2,0.0,8.1,,72,2687.2,82.5

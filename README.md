@@ -8,55 +8,65 @@ in one column, and a top (`cls_top`) that merges their results, counts
 actions and holds the APB register interface. A slice takes one header every
 8 cycles: an exact match in a two-way hashed table of 128 rules, then a
 program of up to eight compare-and-branch instructions on the header's
-32-bit fields, run by one of four processing units.
+32-bit fields, run by one of four processing units. Two revisions are built
+from the same netlists: A, and B, which gives up 6.048 um at the east edge of
+both levels.
 
-![Routed slice, 119.7 x 79.9 um](doc/images/slice_routed.png)
+![Routed slice, revision A, 119.7 x 79.9 um](doc/images/slice_routed.png)
 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`),
-made from the RTL of commit `f373f2c`, which is frozen, and the layout
-scripts of commit `de73ced`. Figures that involve the
-SRAMs rest on their typical-only Liberty and are estimates.
+made from the RTL and scripts of commit `af7959e`. Figures that
+involve the SRAMs rest on their typical-only Liberty and are estimates.
 
-| item | target | measured | run |
-|---|---|---|---|
-| core clock, SS, 5% OCV, 33 ps | 900 MHz (1111 ps) | slice setup +88.0 ps, hold +12.6 ps; top setup +132.7 ps, hold +11.2 ps (flow report) | slice-a-10, top-a-06 |
-| placed timing at SS | within 5% of the period | slice +143.1 ps, top +92.0 ps (44 counters) | slice-a-05, top-a-04 |
-| throughput | 112.5 M headers/s a slice, 675 M in all | 112.51 and 675.07 | bench `workload` |
-| latency | 48 cycles at the slice, 50 at the top, spread 0 | 48, 50, 0 | bench `workload` |
-| cells, slice | about 22,000 | 6,592 at synthesis, 7,598 placed | slice-a-10, checks-04 |
-| cells, top's own | about 13,000 | 13,132 at synthesis with 44 counters | top-a-04 |
-| cells, design as placed | about 145,000 and 54 SRAMs | 62,026 and 54 SRAMs | checks-04 |
-| action counters | 32 to 64, top nearest 13,000 | 44 | `make cells` trials |
-| slice outline | 1.5 to 1 at 50% | 119.664 x 79.920 um, 50.1% placed, 52.2% routed | slice-a-05, slice-a-09 |
-| static IR drop | slice 0.75%, top 2.25% | slice 0.51% VDD, 0.58% VSS; top passes sign-off | slice-a-10, top-a-07 |
-| SLVT share | at most 35% of cells | slice 1.1% | slice-a-09 |
-| port register skew | 30 ps in the slice, 40 ps across levels | 10.8 ps; 19.8 ps flat | slice-a-09, top-a-06 |
-| sign-off | SIGNOFF PASS at every level, A and B | slice-a PASS; top-a SIGNOFF FAIL on structure and drc (open items in `signoff/pending`); revision B not built | slice-a-10, top-a-07 |
+| item | target | revision A | revision B | runs |
+|---|---|---|---|---|
+| core clock, SS, 5% OCV, 33 ps | 900 MHz (1111 ps) | slice setup +88.0 ps, hold +12.6 ps; top setup +142.6 ps, hold +11.6 ps | slice +111.1 ps, +10.1 ps; top +145.2 ps, +8.1 ps | slice-a-11, slice-b-01, top-a-08, top-b-01 |
+| flat timing across the levels | both modes at SS and FF, 40 ps port register skew | passes, setup +88.0 ps, hold +12.0 ps, skew 28.4 ps | slacks pass (+111.1 ps, +8.1 ps); skew 43.0 ps fails | checks-08 |
+| throughput | 112.5 M headers/s a slice, 675 M in all | 112.51 and 675.07 | same netlist | bench `workload` |
+| latency | 48 cycles at the slice, 50 at the top, spread 0 | 48, 50, 0 | same netlist | bench `workload` |
+| cells, slice | about 22,000 | 6,592 at synthesis, 7,570 placed | same netlist | slice-a-11, checks-08 |
+| cells, top's own | about 13,000 | 11,025 at synthesis, 14,101 placed | same netlist | top-a-08, checks-08 |
+| cells, design as placed | about 145,000 and 54 SRAMs | 59,521 and 54 SRAMs | | checks-08 |
+| outline | slice 1.5 to 1 at 50%; B 5% narrower | slice 119.664 x 79.920 um (52.2% routed), top 144.720 x 501.660 um | slice 113.616 x 79.920 um (55.1%), top 138.672 x 501.660 um | slice-a-11, slice-b-01 |
+| static IR drop | slice 0.75%, top 2.25%, 3% in all | slice 0.51% VDD, 0.58% VSS; top 1.74%, 1.66% | slice 0.64%, 0.59%; top 1.16%, 0.86% | sign-off runs |
+| SLVT share | at most 35% of cells | slice 1.1%, top 6.7%, design 2.4% | | checks-08 |
+| port register skew | 30 ps in a level | slice 18.5 ps, top 12.9 ps | slice 43.2 ps fails, top 17.1 ps | checks-08 |
+| pins of B against A | west, north, south unchanged, east with the edge | | passes at both levels | checks-07 |
+| sign-off | SIGNOFF PASS at every level, A and B | slice PASS; top OPEN (drc, a `tool:` row) | slice PASS; top OPEN (drc, a `tool:` row) | slice-a-11, slice-b-01, top-a-08, top-b-01 |
 
 ## Status
 
-Revision A of the slice is signed off (SIGNOFF PASS, run slice-a-10).
-Revision A of the top is routed, with its GDS and a full sign-off run
-(top-a-06, which failed on five checks), and a second whole run (top-a-07,
-SIGNOFF FAIL) that fails only on the unread `apb_penable` and on M4 markers
-inside the slices' entry-memory pins, which sign-off counts at the top but
-not at the slice (a 'tool:' row). The top is not signed off, and its open items stand
-in `signoff/pending`. The design is therefore not signed off. Revision B, the
-hand-off views and the pin comparison of B against A are not built yet.
+The design is not signed off. Both revisions of the slice pass sign-off
+(SIGNOFF PASS). Both revisions of the top end SIGNOFF OPEN: every check passes
+but the DRC rule M4.W.3, whose 72 markers are the slice's own M4 supply via
+landings inside the 0.096 um tall supply pins of its entry memories. Sign-off
+leaves these to the memory in the slice's own run and counts them at the top,
+where the memory sits inside `cls_slice`. The item stands in
+`signoff/pending` as a fault of the command ('tool:'), and the project's own
+check `make check-landings` stands in for it: every such landing lies inside
+its pin, in both revisions.
 
-The cell counts stay well below the plan's estimates, because the RTL as
-specified needs about a third of the slice's estimated logic. No logic is
-added to reach a size.
+Revision B misses two of the project's own clock targets. Two port
+registers of B's slice hang on a slow branch of its tree, which gives 43.2 ps
+of port register skew against 30 ps, and the top's tree, balanced to the
+slice's latest register, puts 43.0 ps between the levels' port registers
+against 40 ps. Every slack passes, and sign-off passes both levels of B but
+the DRC item above. The cell count is open too: 59,521 cells as placed
+against about 145,000, because the RTL as specified needs about a third of
+the slice's estimated logic. No logic is added to reach a size. Each of these
+stands in `signoff/pending` with its figure.
 
-The RTL is frozen at commit `f373f2c`. From there on an RTL change needs a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit `f373f2c`. It changed once since, for a case of
+the plan's second review (a 40-bit counter cleared by two writes under
+traffic kept a carry into bit 32): commit `0e39520`. From there on an RTL
+change needs a reason from a report, a review or a failing test.
 
 `signoff` is the project's sign-off and a required tool. Where it cannot
 serve the design, the item stays open in `signoff/pending` with a reason that
-starts with 'tool:', and the project's smallest own check stands in
-(none at present).
+starts with 'tool:', and the project's smallest own check stands in (here
+`make check-landings`).
 
 ## Using the repository
 
@@ -71,15 +81,20 @@ The test command, which continuous integration runs (`.ci/run`), is
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutant checks at both
-levels, takes the slice through synthesis and placement with the floorplan
-and scan check, proves the placed slice equal to the RTL, and runs sign-off's
-early constraint checks on both levels. It takes about 10 minutes on 8
-threads.
+levels, takes the slice through synthesis and placement with the floorplan,
+scan and tap checks, proves the placed slice equal to the RTL, and runs
+sign-off's early constraint checks on both levels. It takes about 10 minutes
+on 8 threads.
 
-Other targets: `make sim` (both benches in the simulator), `make synth`,
-`make place`, `make route-slice views-slice`, `make route-top`, `make check`
-(the project's own checks) and `make help`. `build/` may be a link to a
-folder outside the checkout.
+`make signoff` rebuilds both levels of both revisions from a clean checkout
+to GDS, runs the sign-off command on each, one at a time, then the project's
+own checks, and gathers the hand-off views (`make handoff`: GDS, LEF,
+Liberty at SS, FF and TT, netlist, SPEF, SDC and the sign-off report of each
+level and revision, and the pin comparison). It takes about two and a half
+hours on 8 threads. Other targets: `make sim` (both benches),
+`make synth`, `make route-slice views-slice route-top views-top` with
+`REV=a` or `REV=b`, `make check` (the project's own checks) and `make help`.
+`build/` may be a link to a folder outside the checkout.
 
 | folder | contents |
 |---|---|
