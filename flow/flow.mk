@@ -103,7 +103,7 @@ endef
 define flow_finish
 $(call flow_stage,$(1),$(2),4_cts,3_place,$(3) flow/cts_repair.tcl,do-4_1_cts do-4_cts)
 $(call flow_stage,$(1),$(2),5_1_grt,4_cts,,do-5_1_grt)
-$(call flow_stage,$(1),$(2),5_route,5_1_grt,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+$(call flow_stage,$(1),$(2),5_route,5_1_grt,$(FLOW_ECO_$(1)_$(2)),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 $(call flow_stage,$(1),$(2),6_final,5_route,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
 $(call flow_results,$(1),$(2))/6_final.gds: $(call flow_results,$(1),$(2))/6_final.odb
@@ -171,12 +171,13 @@ $(call slice_views,$(1))/cls_slice.sdc: $(call flow_results,slice,$(1))/$(SLICE_
 	@mkdir -p $$(@D)
 	grep -v '^set_driving_cell' $(call flow_results,slice,$(1))/$(SLICE_VIEW_STAGE).sdc > $$@
 
-$(call slice_views,$(1))/cls_slice.lef $(call slice_views,$(1))/cls_slice_ss.lib &: \
+$(call slice_views,$(1))/cls_slice.lef $(call slice_views,$(1))/cls_slice_ss.lib \
+    $(call slice_views,$(1))/cls_slice_ports.txt &: \
     $(call slice_views,$(1))/cls_slice.sdc flow/views.tcl
 	@echo "flow: slice $(1) views, slow corner"
 	$$(call flow_script,flow/views.tcl,$(call slice_views,$(1))/ss.log,$$(call slice_view_env,$(1)) \
 	  VIEW_LIBS="$(SS_CELL_LIBS) $(MACRO_LIBS)" VIEW_LIB=$(call slice_views,$(1))/cls_slice_ss.lib \
-	  VIEW_LEF=$(call slice_views,$(1))/cls_slice.lef)
+	  VIEW_LEF=$(call slice_views,$(1))/cls_slice.lef VIEW_PORTS=$(call slice_views,$(1))/cls_slice_ports.txt)
 
 # The typical view serves the top's power estimate
 $(call slice_views,$(1))/cls_slice_ff.lib $(call slice_views,$(1))/cls_slice_tt.lib: \
@@ -189,10 +190,18 @@ slice_view_env = VIEW_DB=$(call flow_results,slice,$(1))/$(SLICE_VIEW_STAGE).odb
   VIEW_SDC=$(call slice_views,$(1))/cls_slice.sdc PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
   VIEW_PARASITICS=$(if $(filter 6_final,$(SLICE_VIEW_STAGE)),extraction,placement)
 
+# Revision B's tree left two port registers on a slow branch (checks-08). An ECO after detailed
+# routing moves such registers onto a nearby leaf of the tree. At the top, an ECO trims the clock
+# delay buffers after detailed routing where the levels' port registers drift apart.
+FLOW_ECO_slice_b = flow/slice/eco_clock.tcl
+FLOW_ECO_top_a = flow/top/eco_skew.tcl flow/top/slice_clock.tcl
+FLOW_ECO_top_b = flow/top/eco_skew.tcl flow/top/slice_clock.tcl
+
 # Every stage of a revision
 define slice_revision
 FLOW_VARS_slice_$(1) = SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) \
-  SLICE_OUTLINE=$(abspath $(call slice_outline,$(1))) FLOW_SDC=$(abspath $(SLICE_SDC))
+  SLICE_OUTLINE=$(abspath $(call slice_outline,$(1))) FLOW_SDC=$(abspath $(SLICE_SDC)) \
+  $(if $(FLOW_ECO_slice_$(1)),POST_DETAIL_ROUTE_TCL=$(abspath $(FLOW_ECO_slice_$(1))))
 $(call slice_outline_rule,$(1))
 $(call flow_inputs,slice,$(1),$(SLICE_NETLIST),$(SLICE_SDC),$(call slice_outline,$(1)))
 $(call flow_stages,slice,$(1),$(call slice_outline,$(1)) flow/slice/layer_rc.tcl,flow/scan_stitch.tcl)
@@ -226,7 +235,7 @@ TOP_NETLIST ?= $(BUILD)/top/synth/cls_top.v
 TOP_SDC ?= constraints/top_flow.sdc
 top_outline = $(BUILD)/top/outline-$(1).mk
 TOP_DIR = $(BUILD)/top/$(REV)
-slice_view_files = $(foreach kind,.lef _ss.lib _ff.lib,$(call slice_views,$(1))/cls_slice$(kind))
+slice_view_files = $(foreach kind,.lef _ss.lib _ff.lib _ports.txt,$(call slice_views,$(1))/cls_slice$(kind))
 
 .PHONY: place-top floorplan-top route-top
 
@@ -249,7 +258,7 @@ $(call top_outline,$(1)): $(call slice_views,$(1))/cls_slice.lef $(call slice_ou
 
 $(call flow_inputs,top,$(1),$(TOP_NETLIST),$(TOP_SDC),$(call top_outline,$(1)) $(call slice_view_files,$(1)))
 $(call flow_stages,top,$(1),$(call top_outline,$(1)) flow/top/layer_rc.tcl,flow/scan_stitch.tcl)
-$(call flow_finish,top,$(1),flow/top/cts_pre.tcl flow/top/cts_post.tcl)
+$(call flow_finish,top,$(1),flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/slice_clock.tcl)
 $(call flow_placed,top,$(1),cls_top,$(call slice_views,$(1))/cls_slice_ss.lib)
 
 # Route the top, with the routed slice's GDS merged in six times

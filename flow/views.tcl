@@ -27,3 +27,45 @@ write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] -c
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
+
+# Write where the port registers are clocked against the latest register, for the top's tree.
+# max_clock_tree_path gives only the latest register of all.
+if {[info exists ::env(VIEW_PORTS)]} {
+  report_worst_slack -max
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set port_pins {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[string match scan_* $name] || $name in $clock_ports} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set ends [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set ends [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach end $ends {
+      set pin [get_pins -quiet "[get_full_name [get_cells -of_objects $end]]/CLK"]
+      if {$pin ne ""} {
+        dict set port_pins [get_full_name $pin] [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+  set port_arrivals [lsort -real [dict values $port_pins]]
+  set latest 0.0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  set stream [open $::env(VIEW_PORTS) w]
+  puts $stream [format "port_first %.1f" [expr {$latest - [lindex $port_arrivals 0]}]]
+  puts $stream [format "port_last %.1f" [expr {$latest - [lindex $port_arrivals end]}]]
+  close $stream
+  puts [format "Port registers %d, clocked %.1f to %.1f ps before the latest register at %.1f ps" \
+    [llength $port_arrivals] [expr {$latest - [lindex $port_arrivals 0]}] \
+    [expr {$latest - [lindex $port_arrivals end]}] $latest]
+}

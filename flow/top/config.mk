@@ -54,11 +54,15 @@ export PRE_CTS_TCL = $(FLOW_HOOKS)/top/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_HOOKS)/top/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SLOW_LIB = $(SLICE_VIEWS)/cls_slice_ss.lib
+export SLICE_PORTS = $(SLICE_VIEWS)/cls_slice_ports.txt
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} $(PNR_CTS_OPTIONS)
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
-# Routing and GDS, with the routed slice merged in
+# Routing and GDS, with the routed slice merged in.
+# After detailed routing, the delay buffers ahead of the top's registers are trimmed where the skew
+# between the levels' port registers exceeds 30 ps on the extraction.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_HOOKS)/top/eco_skew.tcl
 export ADDITIONAL_GDS = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY = fake.*

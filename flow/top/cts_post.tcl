@@ -86,54 +86,9 @@ global_connect
 detailed_placement
 puts "Built the slice trunk from [$port_net getName] to [llength $slices] slice clock pins"
 
-# Read the slice's insertion delay at a clock slew from the max_clock_tree_path table of its
-# slow Liberty view
-proc slice_insertion {slew} {
-  set stream [open $::env(SLICE_SLOW_LIB)]
-  set text [read $stream]
-  close $stream
-  if {![regexp {pin\("core_clk"\)(.*?)\n    pin\(} $text -> clock_pin] ||
-      ![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $clock_pin -> template values]} {
-    error "no max_clock_tree_path on core_clk in $::env(SLICE_SLOW_LIB)"
-  }
-  set values [split $values ,]
-  if {$template eq "scalar"} {
-    return [lindex $values 0]
-  }
-  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]*)"\)}]
-  if {![regexp $pattern $text -> index]} {
-    error "no table template $template in $::env(SLICE_SLOW_LIB)"
-  }
-  set index [split $index ,]
-  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
-  lassign [lrange $index [expr {$i - 1}] $i] x0 x1
-  lassign [lrange $values [expr {$i - 1}] $i] y0 y1
-  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
-}
-
-# Find the top's flip-flops on paths to and from the slices' pins, which meet the slices' own
-# port registers
-set register_pins {}
-foreach entry $::slice_clock_pins {
-  foreach pin [get_pins [lindex $entry 0]/*] {
-    set name [get_property $pin lib_pin_name]
-    if {$name eq "core_clk" || [string match scan_* $name] || [string match slice_id* $name]} {
-      continue
-    }
-    if {[get_property $pin direction] eq "input"} {
-      set ends [get_fanin -to $pin -startpoints_only -flat]
-    } else {
-      set ends [get_fanout -from $pin -endpoints_only -flat]
-    }
-    foreach end $ends {
-      set cell [get_cells -quiet -of_objects $end]
-      if {$cell ne "" && [string match SDFH* [get_property $cell ref_name]]} {
-        dict set register_pins [get_full_name $cell]/CLK 1
-      }
-    }
-  }
-}
-set register_pins [get_pins [dict keys $register_pins]]
+# Find the top's port registers and read the slice's insertion delay
+source $::env(FLOW_HOOKS)/top/slice_clock.tcl
+set register_pins [slice_port_registers [lmap entry $::slice_clock_pins {lindex $entry 0}]]
 
 # Measure how late the slices' registers are clocked against the top's port registers, at the
 # slow corner. The latest of each side is compared, since max_clock_tree_path gives the slice's
