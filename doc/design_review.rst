@@ -248,7 +248,7 @@ Status
 (12 runs, the same list that sign-off runs). ``make sim-top-beyond`` runs
 ``early_end_fast``, which drives ``pclk`` outside the specification and fails
 from a period of 3.07 ns on, as S2 states. The sign-off runs of every level
-(slice-a-11, slice-b-01, top-a-08, top-b-01) pass their bench, coverage and
+(slice-a-11, slice-b-02, top-a-09, top-b-02) pass their bench, coverage and
 mutant checks.
 
 Three changes made since the reviews have not had a review of their own: the

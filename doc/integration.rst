@@ -119,8 +119,9 @@ Clocks and resets
 setup and 8 ps of hold uncertainty, at SS for setup and at SS and FF for
 hold. ``pclk`` runs at up to 100 MHz and is asynchronous to ``core_clk``. In
 scan shift both clocks run at 10 ns. In revision A, ``core_clk`` reaches the
-top's port registers about 392 ps after the pin at SS and 222 ps at FF, and
-sign-off reads 368 ps of insertion (checks-08, top-a-08). Give the pins'
+top's port registers 376 to 389 ps after the pin at SS and 217 to 223 ps at
+FF, and sign-off reads 364 ps of insertion (checks-09, top-a-09). In revision B
+sign-off reads 362 ps (top-b-02). Give the pins'
 neighbours a clock that arrives as late.
 
 ``core_rst_n`` is synchronous and active low. It must be low for at least two

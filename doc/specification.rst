@@ -314,8 +314,27 @@ reaches a register only on a clock edge. The targets for the clock tree are
 30 ps of skew at the registers on port paths and about 250 ps of insertion in
 the slice. At the top a trunk in the east strip feeds the six slice clock pins
 early by the slice's insertion delay, so that port registers of the two levels
-meet within 40 ps. ``pclk`` gets a small tree at the APB logic. No clock tree
-has been built yet.
+meet within 40 ps. ``pclk`` gets a small tree at the APB logic.
+
+In the slice, the tree builder gives the register tree, and the macros' clock
+pins are hung on its leaves afterwards. In revision B it left two port
+registers on a slow branch, 43 ps after the earliest. An ECO after detailed
+routing (revision B only) moves every port register clocked over 25 ps after
+the earliest onto the leaf of the nearest early port register that hangs from
+the same root of the tree, never onto a clock gate's leaf (slice-b-02).
+
+At the top, the trunk to the slices is built by hand once the register tree
+stands: a root at the clock port, one branch for each half of the column and a
+leaf beside each slice's clock pin, every slice behind the same six buffers.
+Delay buffers ahead of the register tree or of the trunk then bring the
+slices' latest register level with the top's latest port register, at the
+placement's estimates, in steps of about 25 ps. The slice's views carry where
+its port registers are clocked against its latest register. After detailed
+routing, an ECO times the top on its extraction, measures the skew between
+the two levels' port registers as flat timing does, and where it exceeds
+30 ps swaps the register side's delay buffers one at a time to SLVT, which
+moves no wire, until the skew is within 30 ps or stops falling. It trimmed one
+buffer in revision A and seven in B.
 
 Both resets are synchronous and active low, and no flip-flop has an
 asynchronous reset. ``core_rst_n`` must be low for at least two cycles. The

@@ -34,3 +34,6 @@ slice-a-11,sign-off (passed; same DEF as slice-a-10),88.0,0.0,12.6,,0,1515.4,52.
 slice-b-01,sign-off (passed),111.1,0.0,10.1,,0,1525.9,55.1
 top-a-08,"sign-off (open: drc M4.W.3, a tool: row)",142.6,0.0,11.6,,72,2617.9,82.9
 top-b-01,"sign-off (open: drc M4.W.3, a tool: row)",145.2,0.0,8.1,,72,2687.2,82.5
+slice-b-02,"sign-off after the clock ECO (passed)",111.1,0.0,3.2,,0,1525.9,55.1
+top-b-02,"sign-off after the clock ECOs (open: drc M4.W.3, a tool: row)",115.2,0.0,11.3,,72,2690.1,82.5
+top-a-09,"sign-off after the clock ECO (open: drc M4.W.3, a tool: row)",142.6,0.0,10.6,,72,2617.9,82.9

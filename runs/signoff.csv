@@ -22,13 +22,13 @@ slice-b,core_area_um2,9080.19
 slice-b,die_area_um2,9080.19
 slice-b,excepted_endpoints,0
 slice-b,exceptions,1
-slice-b,hold_slack_ns,0.010094
+slice-b,hold_slack_ns,0.003174
 slice-b,period_ns,1.111
-slice-b,power_mw,56.0175
-slice-b,setup_slack_ns,0.111067
+slice-b,power_mw,56.0198
+slice-b,setup_slack_ns,0.111068
 slice-b,synth_cells,6592
 slice-b,timed_endpoints,12311
-slice-b,wire_length_um,93707.7
+slice-b,wire_length_um,93751.1
 top-a,bench_latency_cycles,50
 top-a,bench_latency_spread_cycles,0
 top-a,bench_mheaders_per_s,675.07
@@ -39,7 +39,7 @@ top-a,core_area_um2,72600.2
 top-a,die_area_um2,72600.2
 top-a,excepted_endpoints,340
 top-a,exceptions,5
-top-a,hold_slack_ns,0.011595
+top-a,hold_slack_ns,0.010641
 top-a,max_delays_ns,1
 top-a,period_ns,1.111
 top-a,power_mw,337.053
@@ -52,16 +52,16 @@ top-b,bench_latency_spread_cycles,0
 top-b,bench_mheaders_per_s,675.07
 top-b,bench_steady_end_ns,43810
 top-b,bench_steady_start_ns,34914
-top-b,cell_area_um2,2687.23
+top-b,cell_area_um2,2690.13
 top-b,core_area_um2,69566.2
 top-b,die_area_um2,69566.2
 top-b,excepted_endpoints,340
 top-b,exceptions,5
-top-b,hold_slack_ns,0.008138
+top-b,hold_slack_ns,0.011347
 top-b,max_delays_ns,1
 top-b,period_ns,1.111
-top-b,power_mw,337.502
-top-b,setup_slack_ns,0.145212
+top-b,power_mw,337.517
+top-b,setup_slack_ns,0.115187
 top-b,synth_cells,11025
 top-b,timed_endpoints,17931
-top-b,wire_length_um,242528
+top-b,wire_length_um,247765

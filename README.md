@@ -17,24 +17,24 @@ both levels.
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`),
-made from the RTL and scripts of commit `af7959e`. Figures that
+made from the RTL and scripts of commit `b17620b`. Figures that
 involve the SRAMs rest on their typical-only Liberty and are estimates.
 
 | item | target | revision A | revision B | runs |
 |---|---|---|---|---|
-| core clock, SS, 5% OCV, 33 ps | 900 MHz (1111 ps) | slice setup +88.0 ps, hold +12.6 ps; top setup +142.6 ps, hold +11.6 ps | slice +111.1 ps, +10.1 ps; top +145.2 ps, +8.1 ps | slice-a-11, slice-b-01, top-a-08, top-b-01 |
-| flat timing across the levels | both modes at SS and FF, 40 ps port register skew | passes, setup +88.0 ps, hold +12.0 ps, skew 28.4 ps | slacks pass (+111.1 ps, +8.1 ps); skew 43.0 ps fails | checks-08 |
+| core clock, SS, 5% OCV, 33 ps | 900 MHz (1111 ps) | slice setup +88.0 ps, hold +12.6 ps; top setup +142.6 ps, hold +10.6 ps | slice +111.1 ps, +3.2 ps; top +115.2 ps, +11.3 ps | slice-a-11, slice-b-02, top-a-09, top-b-02 |
+| flat timing across the levels | both modes at SS and FF, 40 ps port register skew | passes, setup +88.0 ps, hold +11.9 ps, skew 27.3 ps | passes, setup +111.1 ps, hold +3.2 ps, skew 29.6 ps | checks-09 |
 | throughput | 112.5 M headers/s a slice, 675 M in all | 112.51 and 675.07 | same netlist | bench `workload` |
 | latency | 48 cycles at the slice, 50 at the top, spread 0 | 48, 50, 0 | same netlist | bench `workload` |
-| cells, slice | about 22,000 | 6,592 at synthesis, 7,570 placed | same netlist | slice-a-11, checks-08 |
-| cells, top's own | about 13,000 | 11,025 at synthesis, 14,101 placed | same netlist | top-a-08, checks-08 |
-| cells, design as placed | about 145,000 and 54 SRAMs | 59,521 and 54 SRAMs | | checks-08 |
-| outline | slice 1.5 to 1 at 50%; B 5% narrower | slice 119.664 x 79.920 um (52.2% routed), top 144.720 x 501.660 um | slice 113.616 x 79.920 um (55.1%), top 138.672 x 501.660 um | slice-a-11, slice-b-01 |
+| cells, slice | about 22,000 | 6,592 at synthesis, 7,570 placed | same netlist | slice-a-11, checks-09 |
+| cells, top's own | about 13,000 | 11,025 at synthesis, 14,101 placed | same netlist | top-a-09, checks-09 |
+| cells, design as placed | about 145,000 and 54 SRAMs | 59,521 and 54 SRAMs | | checks-09 |
+| outline | slice 1.5 to 1 at 50%; B 5% narrower | slice 119.664 x 79.920 um (52.2% routed), top 144.720 x 501.660 um | slice 113.616 x 79.920 um (55.1%), top 138.672 x 501.660 um | slice-a-11, slice-b-02 |
 | static IR drop | slice 0.75%, top 2.25%, 3% in all | slice 0.51% VDD, 0.58% VSS; top 1.74%, 1.66% | slice 0.64%, 0.59%; top 1.16%, 0.86% | sign-off runs |
-| SLVT share | at most 35% of cells | slice 1.1%, top 6.7%, design 2.4% | | checks-08 |
-| port register skew | 30 ps in a level | slice 18.5 ps, top 12.9 ps | slice 43.2 ps fails, top 17.1 ps | checks-08 |
+| SLVT share | at most 35% of cells | slice 1.1%, top 6.7%, design 2.4% | | checks-09 |
+| port register skew | 30 ps in a level | slice 18.5 ps, top 12.9 ps | slice 18.5 ps, top 20.2 ps | checks-09 |
 | pins of B against A | west, north, south unchanged, east with the edge | | passes at both levels | checks-07 |
-| sign-off | SIGNOFF PASS at every level, A and B | slice PASS; top OPEN (drc, a `tool:` row) | slice PASS; top OPEN (drc, a `tool:` row) | slice-a-11, slice-b-01, top-a-08, top-b-01 |
+| sign-off | SIGNOFF PASS at every level, A and B | slice PASS; top OPEN (drc, a `tool:` row) | slice PASS; top OPEN (drc, a `tool:` row) | slice-a-11, slice-b-02, top-a-09, top-b-02 |
 
 ## Status
 
@@ -48,15 +48,14 @@ where the memory sits inside `cls_slice`. The item stands in
 check `make check-landings` stands in for it: every such landing lies inside
 its pin, in both revisions.
 
-Revision B misses two of the project's own clock targets. Two port
-registers of B's slice hang on a slow branch of its tree, which gives 43.2 ps
-of port register skew against 30 ps, and the top's tree, balanced to the
-slice's latest register, puts 43.0 ps between the levels' port registers
-against 40 ps. Every slack passes, and sign-off passes both levels of B but
-the DRC item above. The cell count is open too: 59,521 cells as placed
-against about 145,000, because the RTL as specified needs about a third of
-the slice's estimated logic. No logic is added to reach a size. Each of these
-stands in `signoff/pending` with its figure.
+Revision B's slice needed a clock ECO after routing, which moved two port
+registers off a slow branch of its tree, and both tops get one that trims the
+delay buffers ahead of the top's registers on the extraction, so that the
+levels' port registers meet within 30 ps (runs slice-b-02, top-a-09,
+top-b-02). The cell count is open: 59,521 cells as placed against about
+145,000, because the RTL as specified needs about a third of the slice's
+estimated logic. No logic is added to reach a size. It stands in
+`signoff/pending` with its figure.
 
 The RTL was frozen at commit `f373f2c`. It changed once since, for a case of
 the plan's second review (a 40-bit counter cleared by two writes under
