@@ -47,3 +47,8 @@ max = 48
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline at RTL freeze: 119.664 x 79.920 um, 1.5 to 1 at 50% utilization; revision B is 5% narrower
+[[goal]]
+figure = "die_area_um2"
+max = 9563.6

@@ -84,3 +84,8 @@ max = 50
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline at RTL freeze: 144.720 x 501.660 um, the slice column and the east strip; revision B is narrower
+[[goal]]
+figure = "die_area_um2"
+max = 72600.3
