@@ -10,8 +10,12 @@ define_core_grid M6
 # their drop was 1.06% of the supply against the 0.75% allowed inside the slice.
 define_pdn_grid -name entries -voltage_domains CORE -macro -cells fakeram7_64x28 \
   -orient {R0 MX MY R180} -halo {0.5 0.5 0.5 0.5}
+# The via rule for this strap width lands on M4 with a 0.216 x 0.096 um shape, whose 96 nm height
+# is an even multiple of M4's 24 nm width, which the M4 width rule forbids once the memory's own
+# pin is not around it (at the top, where the memory lies inside the slice). The straps take the
+# default rule instead, two cuts a crossing, which lands with 24 nm as on the other macros.
 add_pdn_stripe -grid entries -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.3
-add_pdn_connect -grid entries -layers {M4 M5}
+add_pdn_connect -grid entries -layers {M4 M5} -dont_use_vias M5_M4widePWR0p864 -max_columns 2
 add_pdn_connect -grid entries -layers {M5 M6}
 
 # Strap every other macro on M5, down to its M4 supply pins and up to the M6 straps.
