@@ -108,3 +108,59 @@ proc define_core_grid {pin_layer} {
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 }
+
+# Find the cells at the far ends of paths through ports or a hardened block's pins: the path ends
+# that an input port reaches and the path starts that reach an output port. A block's pins are
+# seen from outside (block_pins 1), so that paths leave from its outputs and arrive at its inputs.
+# Ends that are ports are left out. Returns a dict from each cell's name to the terminals that
+# reach it.
+proc port_path_cells {terminals {block_pins 0}} {
+  set cells [dict create]
+  foreach terminal $terminals {
+    if {([get_property $terminal direction] eq "input") != $block_pins} {
+      set ends [get_fanout -from $terminal -endpoints_only -flat]
+    } else {
+      set ends [get_fanin -to $terminal -startpoints_only -flat]
+    }
+    foreach end $ends {
+      if {[get_ports -quiet [get_full_name $end]] ne ""} {
+        continue
+      }
+      set cell [get_cells -quiet -of_objects $end]
+      if {$cell ne ""} {
+        dict lappend cells [get_full_name $cell] [get_full_name $terminal]
+      }
+    }
+  }
+  return $cells
+}
+
+# The level's ports other than the scan ports and the ports named
+proc data_ports {skipped} {
+  set ports {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {![string match scan_* $name] && $name ni $skipped} {
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+
+# The clock pins of the registers on paths through the level's ports, scan and clock ports left out
+proc port_register_pins {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set pins {}
+  foreach cell [dict keys [port_path_cells [data_ports $clock_ports]]] {
+    set pin [get_pins -quiet $cell/CLK]
+    if {$pin ne ""} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}

@@ -1,5 +1,7 @@
 # Abstract and timing view of one corner of a level
 
+source [file join [file dirname [info script]] common.tcl]
+
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
@@ -32,31 +34,11 @@ if {[info exists ::env(VIEW_LEF)]} {
 # max_clock_tree_path gives only the latest register of all.
 if {[info exists ::env(VIEW_PORTS)]} {
   report_worst_slack -max
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
+  set port_arrivals {}
+  foreach pin [port_register_pins] {
+    lappend port_arrivals [get_property $pin arrival_max_rise]
   }
-  set port_pins {}
-  foreach port [concat [all_inputs] [all_outputs]] {
-    set name [get_full_name $port]
-    if {[string match scan_* $name] || $name in $clock_ports} {
-      continue
-    }
-    if {[get_property $port direction] eq "input"} {
-      set ends [get_fanout -from $port -endpoints_only -flat]
-    } else {
-      set ends [get_fanin -to $port -startpoints_only -flat]
-    }
-    foreach end $ends {
-      set pin [get_pins -quiet "[get_full_name [get_cells -of_objects $end]]/CLK"]
-      if {$pin ne ""} {
-        dict set port_pins [get_full_name $pin] [get_property $pin arrival_max_rise]
-      }
-    }
-  }
-  set port_arrivals [lsort -real [dict values $port_pins]]
+  set port_arrivals [lsort -real $port_arrivals]
   set latest 0.0
   foreach pin [get_pins -hierarchical */CLK] {
     set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]

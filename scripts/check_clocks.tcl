@@ -1,5 +1,7 @@
 # Clock skew and insertion check
 
+source [file join [file dirname [info script]] .. flow common.tcl]
+
 # Read the routed level at one corner
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
@@ -28,43 +30,28 @@ proc item {passed text} {
 
 # Find the registers on port paths, by their clock pins
 set port_registers {}
-set block_pins {}
+set blocks {}
 set strays {}
-foreach port [concat [all_inputs] [all_outputs]] {
-  set name [get_full_name $port]
-  if {[string match scan_* $name] || $name eq $clock_name} {
+dict for {inst terminals} [port_path_cells [data_ports [list $clock_name]]] {
+  set cell [get_cells $inst]
+  if {[get_property $cell ref_name] in $::env(CHECK_BLOCKS)} {
+    dict set blocks $inst 1
     continue
   }
-  if {[get_property $port direction] eq "input"} {
-    set ends [get_fanout -from $port -endpoints_only -flat]
-  } else {
-    set ends [get_fanin -to $port -startpoints_only -flat]
+  set clock_pin [get_pins -quiet "$inst/CLK"]
+  if {$clock_pin eq ""} {
+    lappend strays "[lindex $terminals 0] to $inst"
+    continue
   }
-  foreach end $ends {
-    if {[get_ports -quiet [get_full_name $end]] ne ""} {
-      continue
-    }
-    set cell [get_cells -of_objects $end]
-    set inst [get_full_name $cell]
-    if {[get_property $cell ref_name] in $::env(CHECK_BLOCKS)} {
-      dict set block_pins [get_full_name $end] 1
-      continue
-    }
-    set clock_pin [get_pins -quiet "$inst/CLK"]
-    if {$clock_pin eq ""} {
-      lappend strays "$name to $inst"
-      continue
-    }
-    if {$clock_name in [get_full_name [get_property $clock_pin clocks]]} {
-      dict set port_registers $inst $clock_pin
-    }
+  if {$clock_name in [get_full_name [get_property $clock_pin clocks]]} {
+    dict set port_registers $inst $clock_pin
   }
 }
 item [expr {[llength $strays] == 0}] \
   [string trimright "port paths end at flip-flops: [dict size $port_registers] registers,\
   [llength $strays] other ends [join [lrange $strays 0 3] {, }]"]
-if {[dict size $block_pins] > 0} {
-  puts "clocks: [dict size $block_pins] port paths end at hardened blocks, which flat timing covers"
+if {[dict size $blocks] > 0} {
+  puts "clocks: port paths end at [dict size $blocks] hardened blocks, which flat timing covers"
 }
 
 # Bad input: move one port register's clock pin onto the clock port's own net

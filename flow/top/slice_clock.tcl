@@ -1,5 +1,7 @@
 # Clocks of the slices and of the top's registers beside them
 
+source $::env(FLOW_HOOKS)/common.tcl
+
 # Read the slice's insertion delay at a clock slew from the max_clock_tree_path table of its
 # slow Liberty view
 proc slice_insertion {slew} {
@@ -28,25 +30,20 @@ proc slice_insertion {slew} {
 # Find the top's flip-flops on paths to and from the slices' pins, which meet the slices' own
 # port registers
 proc slice_port_registers {slices} {
-  set register_pins {}
+  set pins {}
   foreach slice $slices {
     foreach pin [get_pins $slice/*] {
       set name [get_property $pin lib_pin_name]
-      if {$name eq "core_clk" || [string match scan_* $name] || [string match slice_id* $name]} {
-        continue
-      }
-      if {[get_property $pin direction] eq "input"} {
-        set ends [get_fanin -to $pin -startpoints_only -flat]
-      } else {
-        set ends [get_fanout -from $pin -endpoints_only -flat]
-      }
-      foreach end $ends {
-        set cell [get_cells -quiet -of_objects $end]
-        if {$cell ne "" && [string match SDFH* [get_property $cell ref_name]]} {
-          dict set register_pins [get_full_name $cell]/CLK 1
-        }
+      if {$name ne "core_clk" && ![string match scan_* $name] && ![string match slice_id* $name]} {
+        lappend pins $pin
       }
     }
   }
-  get_pins [dict keys $register_pins]
+  set register_pins {}
+  foreach cell [dict keys [port_path_cells $pins 1]] {
+    if {[string match SDFH* [get_property [get_cells $cell] ref_name]]} {
+      lappend register_pins [get_pins $cell/CLK]
+    }
+  }
+  return $register_pins
 }
