@@ -8,6 +8,16 @@ FLOW_PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 # Free the scan flops from the platform's dont-use list, so that repair may size them
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
+# Stamp each input by its content, so that a stage is redone when an input's content changes and
+# not when only its date does: a stamp is rewritten only when the file's hash differs from it
+STAMPS = $(BUILD)/stamps
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha1,$(1)))
+$(STAMPS)/%.sha1: % FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$; sha1sum $< | cut -d ' ' -f 1 > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+.PHONY: FORCE
+FORCE:
+
 # Find the results of a level ($1) and revision ($2)
 flow_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/$(2)
 
@@ -20,7 +30,7 @@ flow_make = $(if $(PNR_EXE),,$(error PNR_EXE is not set))$(MAKE) --no-print-dire
 
 # Run one stage: level, revision, stage, previous stage, hooks, flow steps
 define flow_stage
-$(call flow_results,$(1),$(2))/$(3).odb: $(call flow_results,$(1),$(2))/$(4).odb $(5)
+$(call flow_results,$(1),$(2))/$(3).odb: $(call flow_results,$(1),$(2))/$(4).odb $(call stamp,$(5))
 	@echo "flow: $(1) $(2), $(3)"
 	@$$(call flow_make,$(1),$(2)) $(6)
 endef
@@ -28,16 +38,16 @@ endef
 # Copy the netlist and write a constraint file that sources the project's own, so that its relative
 # sources resolve: level, revision, netlist, constraints, other inputs of the first step
 define flow_inputs
-$(call flow_results,$(1),$(2))/1_2_yosys.v: $(3)
+$(call flow_results,$(1),$(2))/1_2_yosys.v: $(call stamp,$(3))
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(3) $$@
 
-$(call flow_results,$(1),$(2))/1_2_yosys.sdc: $(4)
+$(call flow_results,$(1),$(2))/1_2_yosys.sdc: $(call stamp,$(4))
 	@mkdir -p $$(@D)
 	echo "source $(abspath $(4))" > $$@
 
 $(call flow_results,$(1),$(2))/1_synth.odb: $(call flow_results,$(1),$(2))/1_2_yosys.v \
-    $(call flow_results,$(1),$(2))/1_2_yosys.sdc $(5)
+    $(call flow_results,$(1),$(2))/1_2_yosys.sdc $(call stamp,$(5))
 	@$$(call flow_make,$(1),$(2)) do-1_synth
 endef
 
@@ -101,7 +111,7 @@ endef
 
 # Chain the clock tree, routing and finishing stages: level, revision, clock tree hooks
 define flow_finish
-$(call flow_stage,$(1),$(2),4_cts,3_place,$(3) flow/cts_repair.tcl,do-4_1_cts do-4_cts)
+$(call flow_stage,$(1),$(2),4_cts,3_place,$(3) flow/cts_repair.tcl flow/scan_stitch.tcl flow/common.tcl,do-4_1_cts do-4_cts)
 $(call flow_stage,$(1),$(2),5_1_grt,4_cts,,do-5_1_grt)
 $(call flow_stage,$(1),$(2),5_route,5_1_grt,$(FLOW_ECO_$(1)_$(2)),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 $(call flow_stage,$(1),$(2),6_final,5_route,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
@@ -173,7 +183,7 @@ $(call slice_views,$(1))/cls_slice.sdc: $(call flow_results,slice,$(1))/$(SLICE_
 
 $(call slice_views,$(1))/cls_slice.lef $(call slice_views,$(1))/cls_slice_ss.lib \
     $(call slice_views,$(1))/cls_slice_ports.txt &: \
-    $(call slice_views,$(1))/cls_slice.sdc flow/views.tcl
+    $(call slice_views,$(1))/cls_slice.sdc $(call stamp,flow/views.tcl flow/common.tcl)
 	@echo "flow: slice $(1) views, slow corner"
 	$$(call flow_script,flow/views.tcl,$(call slice_views,$(1))/ss.log,$$(call slice_view_env,$(1)) \
 	  VIEW_LIBS="$(SS_CELL_LIBS) $(MACRO_LIBS)" VIEW_LIB=$(call slice_views,$(1))/cls_slice_ss.lib \
@@ -181,7 +191,7 @@ $(call slice_views,$(1))/cls_slice.lef $(call slice_views,$(1))/cls_slice_ss.lib
 
 # The typical view serves the top's power estimate
 $(call slice_views,$(1))/cls_slice_ff.lib $(call slice_views,$(1))/cls_slice_tt.lib: \
-    $(call slice_views,$(1))/cls_slice_%.lib: $(call slice_views,$(1))/cls_slice.sdc flow/views.tcl
+    $(call slice_views,$(1))/cls_slice_%.lib: $(call slice_views,$(1))/cls_slice.sdc $(call stamp,flow/views.tcl flow/common.tcl)
 	@echo "flow: slice $(1) views, $$* corner"
 	$$(call flow_script,flow/views.tcl,$(call slice_views,$(1))/$$*.log,$$(call slice_view_env,$(1)) \
 	  VIEW_LIBS="$$($$(shell echo $$* | tr a-z A-Z)_CELL_LIBS) $(MACRO_LIBS)" VIEW_LIB=$$@)
@@ -190,18 +200,15 @@ slice_view_env = VIEW_DB=$(call flow_results,slice,$(1))/$(SLICE_VIEW_STAGE).odb
   VIEW_SDC=$(call slice_views,$(1))/cls_slice.sdc PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
   VIEW_PARASITICS=$(if $(filter 6_final,$(SLICE_VIEW_STAGE)),extraction,placement)
 
-# Revision B's tree left two port registers on a slow branch (checks-08). An ECO after detailed
-# routing moves such registers onto a nearby leaf of the tree. At the top, an ECO trims the clock
-# delay buffers after detailed routing where the levels' port registers drift apart.
-FLOW_ECO_slice_b = flow/slice/eco_clock.tcl
+# At the top, an ECO trims the clock delay buffers after detailed routing where the levels' port
+# registers drift apart.
 FLOW_ECO_top_a = flow/top/eco_skew.tcl flow/top/slice_clock.tcl
 FLOW_ECO_top_b = flow/top/eco_skew.tcl flow/top/slice_clock.tcl
 
 # Every stage of a revision
 define slice_revision
 FLOW_VARS_slice_$(1) = SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) \
-  SLICE_OUTLINE=$(abspath $(call slice_outline,$(1))) FLOW_SDC=$(abspath $(SLICE_SDC)) \
-  $(if $(FLOW_ECO_slice_$(1)),POST_DETAIL_ROUTE_TCL=$(abspath $(FLOW_ECO_slice_$(1))))
+  SLICE_OUTLINE=$(abspath $(call slice_outline,$(1))) FLOW_SDC=$(abspath $(SLICE_SDC))
 $(call slice_outline_rule,$(1))
 $(call flow_inputs,slice,$(1),$(SLICE_NETLIST),$(SLICE_SDC),$(call slice_outline,$(1)))
 $(call flow_stages,slice,$(1),$(call slice_outline,$(1)) flow/slice/layer_rc.tcl,flow/scan_stitch.tcl)
@@ -299,14 +306,14 @@ $(call top_views,$(1))/cls_top.sdc: $(call flow_results,top,$(1))/6_final.odb
 	@mkdir -p $$(@D)
 	grep -v '^set_driving_cell' $(call flow_results,top,$(1))/6_final.sdc > $$@
 
-$(call top_views,$(1))/cls_top.lef $(call top_views,$(1))/cls_top_ss.lib &: $(call top_views,$(1))/cls_top.sdc flow/views.tcl
+$(call top_views,$(1))/cls_top.lef $(call top_views,$(1))/cls_top_ss.lib &: $(call top_views,$(1))/cls_top.sdc $(call stamp,flow/views.tcl flow/common.tcl)
 	@echo "flow: top $(1) views, slow corner"
 	$$(call flow_script,flow/views.tcl,$(call top_views,$(1))/ss.log,$$(call top_view_env,$(1)) \
 	  VIEW_LIBS="$(SS_CELL_LIBS) $(call slice_views,$(1))/cls_slice_ss.lib" \
 	  VIEW_LIB=$(call top_views,$(1))/cls_top_ss.lib VIEW_LEF=$(call top_views,$(1))/cls_top.lef)
 
 $(call top_views,$(1))/cls_top_ff.lib $(call top_views,$(1))/cls_top_tt.lib: \
-    $(call top_views,$(1))/cls_top_%.lib: $(call top_views,$(1))/cls_top.sdc flow/views.tcl
+    $(call top_views,$(1))/cls_top_%.lib: $(call top_views,$(1))/cls_top.sdc $(call stamp,flow/views.tcl flow/common.tcl)
 	@echo "flow: top $(1) views, $$* corner"
 	$$(call flow_script,flow/views.tcl,$(call top_views,$(1))/$$*.log,$$(call top_view_env,$(1)) \
 	  VIEW_LIBS="$$($$(shell echo $$* | tr a-z A-Z)_CELL_LIBS) $(call slice_views,$(1))/cls_slice_$$*.lib" VIEW_LIB=$$@)

@@ -43,6 +43,8 @@ export PRE_CTS_TCL = $(FLOW_HOOKS)/slice/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_HOOKS)/slice/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# Port registers clocked more than this many ps after the earliest move onto an early leaf
+export PORT_CLOCK_SPREAD = 20
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} $(PNR_CTS_OPTIONS)
 export SETUP_SLACK_MARGIN = 20

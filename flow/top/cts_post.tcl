@@ -153,5 +153,9 @@ detailed_placement
 puts [format "Balanced with %d delay buffers: the slices' latest register is clocked %.1f ps after the top's" \
   $added $lateness]
 
+# Stitch the scan chains anew in the order of the tree's branches
+set ::scan_order tree
+source $::env(FLOW_HOOKS)/scan_stitch.tcl
+
 # Time and repair with the port budgets of the built tree
 source $::env(FLOW_HOOKS)/cts_repair.tcl
