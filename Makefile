@@ -44,23 +44,46 @@ ci-early: ci-layout synth-top
 	$(SIGNOFF) run signoff/top.toml -j $(THREADS) --early $(BUILD)/top/synth/cls_top.v \
 	  -D slice_views=$(BUILD)/slice/a/views-3_place --out $(CI_OUT)/top-early
 
-# Every level of both revisions from a clean checkout: layout to GDS, the sign-off command one run at a
-# time, the project's own checks and the hand-off views. It runs outside continuous integration.
+# Every level of both revisions from a clean checkout: the two revisions' layouts side by side, the
+# sign-off command on all four levels side by side, the project's own checks of each revision (all of
+# them, also after a failure) and the hand-off views. It runs outside continuous integration. Each
+# revision's layout and sign-off log goes to $(BUILD)/<step>-<revision>.log.
+SIGNOFF_THREADS ?= 4
 .PHONY: signoff layout-revision signoff-revision
 signoff:
-	$(MAKE) layout-revision REV=a
-	$(MAKE) layout-revision REV=b
-	$(MAKE) signoff-revision REV=a
-	$(MAKE) signoff-revision REV=b
-	$(MAKE) check REV=a
-	$(MAKE) check-flat-timing REV=b check-taps-routed REV=b check-scan-slice REV=b check-scan-top REV=b
-	$(MAKE) handoff
-
-layout-revision: route-slice views-slice route-top views-top signoff/top-$(REV).bumps.toml
-
-# Run the top even when the slice fails, so that every failure of a revision shows in one pass
-signoff-revision:
+	$(MAKE) synth
+	@mkdir -p $(BUILD)
+	$(call side_by_side,layout-revision)
+	$(call side_by_side,signoff-revision)
 	@status=0; \
-	$(SIGNOFF) run signoff/slice.toml -D rev=$(REV) -j $(THREADS) --out $(BUILD)/signoff/slice-$(REV) || status=1; \
-	$(SIGNOFF) run signoff/top.toml -D rev=$(REV) -j $(THREADS) --out $(BUILD)/signoff/top-$(REV) || status=1; \
+	for rev in $(REVISIONS); do $(MAKE) -k check REV=$$rev || status=1; done; \
+	$(MAKE) handoff || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; \
+	else echo "make signoff: a step failed, see above"; fi; exit $$status
+
+# Run a target for each revision side by side, each with its own log
+define side_by_side
+	@status=0; pids=""; \
+	for rev in $(REVISIONS); do \
+	  echo "$(1) $$rev, log in $(BUILD)/$(1)-$$rev.log"; \
+	  $(MAKE) --no-print-directory $(1) REV=$$rev > $(BUILD)/$(1)-$$rev.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for rev in $(REVISIONS); do echo "== $(1) $$rev"; tail -n 6 $(BUILD)/$(1)-$$rev.log; done; \
+	exit $$status
+endef
+
+layout-revision: route-slice place-slice views-slice route-top place-top views-top signoff/top-$(REV).bumps.toml
+
+# Sign off both levels of a revision side by side, and report both verdicts
+SIGNOFF_FLAGS ?=
+signoff-revision:
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	$(SIGNOFF) run signoff/slice.toml -D rev=$(REV) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/slice-$(REV) \
+	  > $(BUILD)/signoff/slice-$(REV).log 2>&1 & slice=$$!; \
+	$(SIGNOFF) run signoff/top.toml -D rev=$(REV) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top-$(REV) \
+	  > $(BUILD)/signoff/top-$(REV).log 2>&1 & top=$$!; \
+	wait $$slice || status=1; wait $$top || status=1; \
+	grep -h '^SIGNOFF' $(BUILD)/signoff/slice-$(REV).log $(BUILD)/signoff/top-$(REV).log; \
 	exit $$status

@@ -191,7 +191,7 @@ check-xprop-top: $(if $(XPROP_BREAK),$(XPROP_BROKEN))
 CELLS_SLICE_DEF ?= $(BUILD)/slice/$(REV)/place/cls_slice.def
 CELLS_TOP_DEF ?= $(BUILD)/top/$(REV)/place/cls_top.def
 CELLS_BREAK ?=
-CELLS_REVISION ?= a
+CELLS_REVISION ?= $(REV)
 CELLS_UTILIZATION_a = 50
 CELLS_UTILIZATION_b = 55
 CELLS_SLICE_BROKEN = $(CHECK_DIR)/cells/broken/cls_slice.def
