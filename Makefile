@@ -48,7 +48,9 @@ ci-early: ci-layout synth-top
 # sign-off command on all four levels side by side, the project's own checks of each revision (all of
 # them, also after a failure) and the hand-off views. It runs outside continuous integration. Each
 # revision's layout and sign-off log goes to $(BUILD)/<step>-<revision>.log.
-SIGNOFF_THREADS ?= 4
+# The top's run is mostly DRC, which takes as many threads as it gets
+SIGNOFF_THREADS_slice ?= 2
+SIGNOFF_THREADS_top ?= 6
 .PHONY: signoff layout-revision signoff-revision
 signoff:
 	$(MAKE) synth
@@ -80,9 +82,9 @@ SIGNOFF_FLAGS ?=
 signoff-revision:
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	$(SIGNOFF) run signoff/slice.toml -D rev=$(REV) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/slice-$(REV) \
+	$(SIGNOFF) run signoff/slice.toml -D rev=$(REV) -j $(SIGNOFF_THREADS_slice) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/slice-$(REV) \
 	  > $(BUILD)/signoff/slice-$(REV).log 2>&1 & slice=$$!; \
-	$(SIGNOFF) run signoff/top.toml -D rev=$(REV) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top-$(REV) \
+	$(SIGNOFF) run signoff/top.toml -D rev=$(REV) -j $(SIGNOFF_THREADS_top) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top-$(REV) \
 	  > $(BUILD)/signoff/top-$(REV).log 2>&1 & top=$$!; \
 	wait $$slice || status=1; wait $$top || status=1; \
 	grep -h '^SIGNOFF' $(BUILD)/signoff/slice-$(REV).log $(BUILD)/signoff/top-$(REV).log; \

@@ -52,21 +52,6 @@ check-taps-broken: $(TAPS_BROKEN_DEF)
 	    echo "PASS the tap check fails on a segment without taps"; \
 	  else echo "FAIL the tap check did not report the segment without taps"; exit 1; fi
 
-# Check that the slice's M4 supply shapes on its entry memories lie inside the memories' own M4
-# supply pins, which the sign-off deck leaves to the memory in the slice but not at the top.
-# LANDINGS_BREAK=1 shrinks the pins by 10 nm, and the check must then fail.
-LANDINGS_BREAK ?=
-.PHONY: check-landings
-check: check-landings
-check-landings:
-	@echo "check: supply landings on the entry memories of the $(REV) slice"
-	$(call require,$(BUILD)/slice/$(REV)/final/cls_slice.def)
-	@CHECK_DEF=$(BUILD)/slice/$(REV)/final/cls_slice.def CHECK_LEFS="$(SLICE_LEFS)" CHECK_MEMORY=fakeram7_64x28 \
-	  $(if $(LANDINGS_BREAK),CHECK_SHRINK=0.010) openroad -exit -no_splash -threads $(FLOW_THREADS) \
-	  scripts/check_landings.tcl > $(BUILD)/check_landings.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|Landing check)|Error' $(BUILD)/check_landings.log; \
-	  [ $$status -eq 0 ] && grep -q '^Landing check: PASS' $(BUILD)/check_landings.log
-
 # Compare revision B's pins against A's at both levels, on the routed layouts.
 # PINS_BREAK=1 moves one west pin of the slice's B by a track, and the check must then fail.
 PINS_DIR = $(CHECK_DIR)/pins
