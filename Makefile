@@ -13,6 +13,7 @@ help:
 	@echo "make check     the project's own checks on the routed design (REV=a or b)"
 	@echo "make signoff   both levels of both revisions to GDS, sign-off, checks and hand-off views"
 	@echo "make handoff   the hand-off views of both revisions, once signed off"
+	@echo "make drc-draws more draws of sign-off's DRC windows on all four levels (DRC_SEEDS)"
 	@echo "make ci        what continuous integration runs"
 
 include tb/tb.mk
@@ -45,23 +46,37 @@ ci-early: ci-layout synth-top
 	  -D slice_views=$(BUILD)/slice/a/views-3_place --out $(CI_OUT)/top-early
 
 # Every level of both revisions from a clean checkout: the two revisions' layouts side by side, the
-# sign-off command on all four levels side by side, the project's own checks of each revision (all of
-# them, also after a failure) and the hand-off views. It runs outside continuous integration. Each
-# revision's layout and sign-off log goes to $(BUILD)/<step>-<revision>.log.
-# The top's run is mostly DRC, which takes as many threads as it gets
-SIGNOFF_THREADS_slice ?= 2
-SIGNOFF_THREADS_top ?= 6
-.PHONY: signoff layout-revision signoff-revision
+# sign-off command on both slices and then on both tops (a top's run needs its slice's passing run of
+# the same GDS), the project's own checks of each revision and the hand-off views.
+# Every step runs even after a failure, so that one pass shows all of them. It runs outside
+# continuous integration. Each revision's layout and sign-off log goes to $(BUILD)/<step>-<revision>.log.
+SIGNOFF_THREADS_slice ?= 7
+SIGNOFF_THREADS_slices ?= 14
+SIGNOFF_THREADS_top ?= 7
+.PHONY: signoff layout-revision signoff-revision signoff-revisions
 signoff:
 	$(MAKE) synth
 	@mkdir -p $(BUILD)
 	$(call side_by_side,layout-revision)
-	$(call side_by_side,signoff-revision)
 	@status=0; \
+	$(MAKE) --no-print-directory signoff-revisions || status=1; \
 	for rev in $(REVISIONS); do $(MAKE) -k check REV=$$rev || status=1; done; \
 	$(MAKE) handoff || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; \
 	else echo "make signoff: a step failed, see above"; fi; exit $$status
+
+# Both slices one after the other, on all the threads, so that their records are written apart; then
+# both tops side by side
+signoff-revisions:
+	@status=0; \
+	for rev in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory signoff-slice REV=$$rev SIGNOFF_THREADS_slice=$(SIGNOFF_THREADS_slices) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory signoff-tops || status=1; exit $$status
+
+.PHONY: signoff-tops
+signoff-tops:
+	$(call side_by_side,signoff-top)
 
 # Run a target for each revision side by side, each with its own log
 define side_by_side
@@ -77,15 +92,36 @@ endef
 
 layout-revision: route-slice place-slice views-slice route-top place-top views-top signoff/top-$(REV).bumps.toml
 
-# Sign off both levels of a revision side by side, and report both verdicts
+# Sign off one level of a revision, with its verdict. The top's run reads the slice's passing run of
+# the same GDS, so the slice goes first.
 SIGNOFF_FLAGS ?=
+.PHONY: signoff-slice signoff-top
+signoff-slice signoff-top: signoff-%:
+	@mkdir -p $(BUILD)/signoff
+	@$(SIGNOFF) run signoff/$*.toml -D rev=$(REV) -j $(SIGNOFF_THREADS_$*) $(SIGNOFF_FLAGS) \
+	  --out $(BUILD)/signoff/$*-$(REV) > $(BUILD)/signoff/$*-$(REV).log 2>&1; status=$$?; \
+	grep -h '^SIGNOFF' $(BUILD)/signoff/$*-$(REV).log; exit $$status
+
 signoff-revision:
+	@status=0; $(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; exit $$status
+
+# More draws of sign-off's DRC windows on every level of both revisions, once the layouts stand: one
+# seed at a time, the four levels of a seed side by side, each in a folder and log of its own
+DRC_SEEDS ?= 2
+DRC_THREADS ?= 4
+.PHONY: drc-draws
+drc-draws:
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	$(SIGNOFF) run signoff/slice.toml -D rev=$(REV) -j $(SIGNOFF_THREADS_slice) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/slice-$(REV) \
-	  > $(BUILD)/signoff/slice-$(REV).log 2>&1 & slice=$$!; \
-	$(SIGNOFF) run signoff/top.toml -D rev=$(REV) -j $(SIGNOFF_THREADS_top) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top-$(REV) \
-	  > $(BUILD)/signoff/top-$(REV).log 2>&1 & top=$$!; \
-	wait $$slice || status=1; wait $$top || status=1; \
-	grep -h '^SIGNOFF' $(BUILD)/signoff/slice-$(REV).log $(BUILD)/signoff/top-$(REV).log; \
-	exit $$status
+	for seed in $(DRC_SEEDS); do \
+	  pids=""; \
+	  for level in slice top; do for rev in $(REVISIONS); do \
+	    out=$(BUILD)/signoff/drc-$$level-$$rev-$$seed; \
+	    echo "drc draw $$seed of $$level-$$rev, log in $$out.log"; \
+	    $(SIGNOFF) run signoff/$$level.toml -D rev=$$rev --only drc --seed $$seed -j $(DRC_THREADS) --out $$out \
+	      > $$out.log 2>&1 & pids="$$pids $$!"; \
+	  done; done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	grep -h -E '^(PASS|FAIL)  drc|^SIGNOFF' $(BUILD)/signoff/drc-*.log; exit $$status
