@@ -212,7 +212,7 @@ the design.
        25 um along it. The floorplan section states the rule.
      - ``make check-taps`` and ``check-taps-routed``: every segment that
        holds a cell holds a tap, and no cell lies over 25 um from one, on
-       both levels of both revisions (checks-07). It fails when the taps of
+       both levels of both revisions (checks-07, again in clean-02). It fails when the taps of
        one 8 um segment are fillers (``check-taps-broken``).
    * - S2
      - An access that the APB side ends early during a core reset can still
@@ -241,6 +241,61 @@ the design.
        traffic, COUNT_HI alone, a COUNT_LO-only clear, a preset near the
        wrap). It failed on the RTL before the change.
 
+Closure findings
+----------------
+
+Reading the run records of the first sign-off of both revisions raised five
+findings, C1 to C5, closed by changes of the layout flow alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The entry memories' 0.216 um M5 straps land on their 0.096 um tall M4
+       supply pins with a via whose M4 shape is 0.216 x 0.096 um. At the
+       top, where the memory lies inside the slice, sign-off's DRC judges
+       that shape alone and fails the M4 width rule (72 markers).
+     - serious
+     - The straps take the default via rule with at most two cuts, whose M4
+       shape is 0.104 x 0.024 um, as on the other macros.
+     - Sign-off DRC of both tops (top-a-10, top-b-03) and more draws on all
+       four levels (drc-01); the slice's drop stays within 0.75%.
+   * - C2
+     - Hold repair put about half of the slice's hold buffers on scan
+       inputs, since neighbours in a chain sat on different branches.
+     - minor
+     - Chains are stitched anew once the tree stands, in the order of its
+       branches, in the same balanced bands.
+     - closure-01: hold buffers at scan inputs fall from 653 to 152 in slice
+       A and from 677 to 127 at top A; setup and hold met in every sign-off
+       run.
+   * - C3
+     - Revision B's port registers were moved by an ECO after routing,
+       timed without wires, and its slice kept +3.2 ps of hold.
+     - minor
+     - Port registers move onto early leaves at the clock tree, before
+       repair, in both revisions; each move timed again and kept only if it
+       helps. The ECO is gone.
+     - make check-clocks (slice port register skew within 30 ps) and the
+       slice's sign-off hold at FF (slice-b-03).
+   * - C4
+     - The search for port registers stood in four scripts.
+     - minor
+     - One procedure in the common layout file.
+     - The views, the top's clock scripts and the clock check, all run in
+       ``make signoff``.
+   * - C5
+     - A sign-off run checks a draw of DRC windows, not all of them.
+     - minor
+     - More draws on all four levels, each with its own seed and folder.
+     - drc-01.
+
 Status
 ------
 
@@ -248,9 +303,15 @@ Status
 (12 runs, the same list that sign-off runs). ``make sim-top-beyond`` runs
 ``early_end_fast``, which drives ``pclk`` outside the specification and fails
 from a period of 3.07 ns on, as S2 states. The sign-off runs of every level
-(slice-a-11, slice-b-02, top-a-09, top-b-02) pass their bench, coverage and
-mutant checks.
+(slice-a-12, slice-b-03, top-a-10, top-b-03, in clean-02) pass their bench,
+coverage and mutant checks.
 
-Three changes made since the reviews have not had a review of their own: the
+The closure left one weakness of its own, listed in ``signoff/pending``: at
+the top of revision A, the result registers behind the output clock gate are
+clocked 34.5 ps after the ungated port registers at SS, over the project's
+30 ps (clean-02).
+
+Four changes made since the reviews have not had a review of their own: the
 floorplan as built (key memories side by side in a 119.7 x 79.9 um slice),
-the table write slot, cut from four cycles in eight to one, and revision B.
+the table write slot, cut from four cycles in eight to one, revision B, and
+the closure's changes to the layout flow (C1 to C3).

@@ -119,10 +119,11 @@ Clocks and resets
 setup and 8 ps of hold uncertainty, at SS for setup and at SS and FF for
 hold. ``pclk`` runs at up to 100 MHz and is asynchronous to ``core_clk``. In
 scan shift both clocks run at 10 ns. In revision A, ``core_clk`` reaches the
-top's port registers 376 to 389 ps after the pin at SS and 217 to 223 ps at
-FF, and sign-off reads 364 ps of insertion (checks-09, top-a-09). In revision B
-sign-off reads 362 ps (top-b-02). Give the pins'
-neighbours a clock that arrives as late.
+top's port registers 374 to 409 ps after the pin at SS and 220 to 239 ps at
+FF, and sign-off reads 368 ps of insertion (clean-02, top-a-10). In revision B
+they are clocked 369 to 383 ps after the pin at SS and 212 to 220 ps at FF,
+and sign-off reads 355 ps (top-b-03). Give the pins' neighbours a clock that
+arrives as late.
 
 ``core_rst_n`` is synchronous and active low. It must be low for at least two
 consecutive cycles, and your reset controller must release it in the same
@@ -198,34 +199,29 @@ The top is fed through its M9 mesh (pitch 21.6 um), at bumps no more than
 per rail in all. The slice takes 0.75% of that and the top's grid 2.25%,
 because the two levels' drops add. The macros count 3 mW for each 256x64,
 2 mW for each 128x64 and 1 mW for each 64x28, which is 19 mW a slice and
-114 mW for the six. The power and IR drop of the whole block have not been
-analyzed yet.
+114 mW for the six. Sign-off puts the block's power at 337 mW at TT, and its
+static drop at 1.75% (VDD) and 1.66% (VSS) for the top's grid in revision A,
+2.44% and 2.32% with the slice's own (top-a-10, slice-a-12), and 1.16% and
+0.86% for the top's grid in B (top-b-03).
 
 Revision B
 ----------
 
 Both revisions ship, from the same frozen netlist and with the same targets.
 In revision B the slice and the top each give up a strip of 5% of the slice
-width at their east edges, 5.98 um rounded to whole sites. The slice becomes
-about 113.7 um wide at about 52.6% utilization, and the top about 134.4 um.
+width at their east edges, 6.048 um in whole sites. The slice is 113.616 um
+wide at 54.5% utilization (slice-b-03), and the top 138.672 um.
 West, north and south pins stay exactly where they are in revision A, which is
 why the APB and scan pins lie west of revision B's east edge in both. East
 pins keep their order and their y positions and move west with the edge, so
 the steering block gains the strip. Each revision has its own views, and the
 pin comparison of B against A must show movement on the east edges only.
 
-Not built yet
--------------
+Hand-off status
+---------------
 
-These parts of the hand-off do not exist yet:
-
-- the top's clock trees, scan chains and routing
-- the top's GDS, SPEF and sign-off reports
-- the top's LEF abstract and Liberty views
-- a placement of the top with 44 counters (the placed top still has 48)
-- revision B and the pin comparison
-- flat timing across the two levels, and the top's power and IR analysis
-
-The slice is routed and passes sign-off (run slice-a-09). Every figure in
-these notes that comes from the top's layout is taken from placement (run
-top-a-03).
+``make signoff`` builds every view in the table above for both revisions from
+an empty build folder, signs off all four levels and runs the project's own
+checks; ``make handoff`` gathers them (run clean-02). The README names the
+verdicts and the open items. Figures in these notes come from the runs they
+name.

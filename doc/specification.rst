@@ -317,11 +317,15 @@ early by the slice's insertion delay, so that port registers of the two levels
 meet within 40 ps. ``pclk`` gets a small tree at the APB logic.
 
 In the slice, the tree builder gives the register tree, and the macros' clock
-pins are hung on its leaves afterwards. In revision B it left two port
-registers on a slow branch, 43 ps after the earliest. An ECO after detailed
-routing (revision B only) moves every port register clocked over 25 ps after
-the earliest onto the leaf of the nearest early port register that hangs from
-the same root of the tree, never onto a clock gate's leaf (slice-b-02).
+pins are hung on its leaves afterwards. Then, in both revisions and ahead of
+timing repair, port registers clocked late move onto early leaves: while the
+latest port register not yet tried is clocked over 20 ps after the earliest,
+at the placement's estimate at SS, it moves onto the leaf of the nearest port
+register that hangs from the same root of the tree (never onto a clock gate's
+leaf) and is clocked no later than the median. Each move is timed again and
+taken back unless the register gains 2 ps and no other port register loses
+over 1 ps, since a leaf slows with each load. Revision A moved none and B
+four (closure-01).
 
 At the top, the trunk to the slices is built by hand once the register tree
 stands: a root at the clock port, one branch for each half of the column and a
@@ -333,8 +337,15 @@ its port registers are clocked against its latest register. After detailed
 routing, an ECO times the top on its extraction, measures the skew between
 the two levels' port registers as flat timing does, and where it exceeds
 30 ps swaps the register side's delay buffers one at a time to SLVT, which
-moves no wire, until the skew is within 30 ps or stops falling. It trimmed one
-buffer in revision A and seven in B.
+moves no wire, until the skew is within 30 ps or stops falling. In clean-02 it
+swapped five buffers to SLVT in revision A and, where the slices were late,
+one to RVT in B.
+
+The top of revision A misses the 30 ps target at its own port registers: the
+tree builder hung the 64 result registers two buffer levels below the output
+clock gate, and they are clocked up to 34.5 ps after the ungated ``core_rst_q``
+at SS (clean-02). No ungated leaf is clocked as late, so the gated branch has
+to be built flatter; the item stands in ``signoff/pending``.
 
 Both resets are synchronous and active low, and no flip-flop has an
 asynchronous reset. ``core_rst_n`` must be low for at least two cycles. The
@@ -359,7 +370,12 @@ mode       use
 
 Every flip-flop is scanned. The layout flow swaps each flip-flop for its scan
 twin at the floorplan and stitches the chains by location after the first
-global placement. There are eight chains a slice and four at the top, chains 0
+global placement. Once the clock tree stands, it stitches them anew in the
+same bands, each in the order of the tree's branches: a band's branches (one
+clock gate and one leaf buffer) are split into an outward and a return half,
+each half runs its gates and their leaves along the band, and a branch's
+flip-flops follow one another by nearest neighbour. Neighbours in a chain then
+mostly share a leaf, and need no hold buffer between them (closure-01). There are eight chains a slice and four at the top, chains 0
 to 2 on ``core_clk`` and chain 3 on ``pclk``, so no chain crosses clocks. At
 the top's pins, chains 8n + 4 to 8n + 11 are slice n's. No chain may end on
 the first stage of a synchronizer. The slice has no synchronizer, and the
@@ -367,7 +383,8 @@ top's chains are not stitched yet, so the RTL of the top still ties its own
 ``scan_out`` to 0.
 
 Slice chain k runs from ``scan_in[k]`` west through one band of the slice's
-height and back east to ``scan_out[k]``, both buffered at the east edge.
+height and back east to ``scan_out[k]``, both buffered at the east edge, in
+the tree's order within the band.
 Chains 2, 5 and 7 hold 272 flip-flops and the others 271. The scan flip-flop
 has only an inverted output, which drives the next scan input, so a chain
 inverts at every stage: the flip-flop at position p (0 at ``scan_in``) holds
@@ -484,7 +501,7 @@ The tap check (``make check-taps``) holds every placed and routed level to
 this: every row segment that holds a cell holds a tap, and no cell lies
 farther than 25 um from a tap of its own segment. The slice's narrowest
 segments holding cells are 8.0 um wide, and its farthest cell lies 24.6 um
-from a tap (checks-07). The check fails when the taps of one segment are
+from a tap (checks-07, again in clean-02). The check fails when the taps of one segment are
 replaced by fillers (``make check-taps-broken``).
 
 The east 14.3 um hold no macro, which leaves room for revision B's strip.
@@ -557,7 +574,12 @@ Power grid and IR drop
 
 The slice has M1 and M2 rails (pitch 0.54 um) and M5 and M6 straps (pitch
 5.4 um), with its supply pins on M6. Each macro gets extra M5 straps (pitch
-2.7 um) that reach down to its M4 supply pins and up to the M6 straps. The
+2.7 um, 0.12 um wide) that reach down to its M4 supply pins and up to the M6
+straps. The entry memories, only 6 um tall, get 0.216 um straps at a pitch of
+1.35 um instead. Their vias to M4 follow the default via rule with at most two
+cuts, so that every M4 shape of the grid is 24 nm tall: the wide rule's
+0.096 um tall M4 shape breaks the M4 width rule wherever the memory's own pin
+is not around it, as at the top. The
 top adds M7 straps (pitch 10.8 um) over the whole outline, which drop onto the
 slices' M6 pins, and an M8 and M9 mesh (pitch 21.6 um) with its supply pins on
 M9. The flow gives M8 and M9 the extraction rules' resistance, because the
@@ -572,9 +594,10 @@ the slice may drop 0.75% and the top 2.25%. Power counts 3 mW for each 256x64,
 VSS, with no two bumps of a rail more than 45 um apart, and each bump feeds
 the M9 straps under its 16 um pad (``flow/top/bumps.tcl`` writes them as
 sign-off's power sources, 600 points a rail). Sign-off's static analysis gives
-the slice 0.51% on VDD and 0.58% on VSS in revision A and 0.64% and 0.59% in
-B, within 0.75%. The top's figures stand in the run records (top-a-08 and
-top-b-01) and in the README.
+the slice 0.69% on VDD and 0.66% on VSS in revision A and 0.64% and 0.54% in
+B, within 0.75% (slice-a-12 and slice-b-03 in clean-02); the worst points are
+the header buffer's macro clock buffers. The top's figures stand in the run
+record clean-02 and in the README.
 
 Threshold voltages and cell counts
 ----------------------------------

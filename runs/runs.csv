@@ -37,3 +37,10 @@ top-b-01,"sign-off (open: drc M4.W.3, a tool: row)",145.2,0.0,8.1,,72,2687.2,82.
 slice-b-02,"sign-off after the clock ECO (passed)",111.1,0.0,3.2,,0,1525.9,55.1
 top-b-02,"sign-off after the clock ECOs (open: drc M4.W.3, a tool: row)",115.2,0.0,11.3,,72,2690.1,82.5
 top-a-09,"sign-off after the clock ECO (open: drc M4.W.3, a tool: row)",142.6,0.0,10.6,,72,2617.9,82.9
+closure-01,"development build: port registers and scan order at the tree, legal entry landings (slices failed only their record check; tops stopped in DRC)",,,,,,,
+clean-01,"make signoff from an empty folder (failed: levels at both tops, slice and top signed off side by side)",,,,,0,,
+slice-a-12,sign-off in clean-02 (passed),114.5,0.0,9.4,,0,1494.1,52.0
+slice-b-03,sign-off in clean-02 (passed),158.5,0.0,11.9,,0,1469.6,54.5
+top-a-10,sign-off in clean-02 (passed),136.5,0.0,11.8,,0,2679.2,83.0
+top-b-03,sign-off in clean-02 (passed),142.9,0.0,12.1,,0,2594.2,82.4
+clean-02,"make signoff from an empty folder (four levels pass; checks fail on cells and the top's port register skew in A)",,,,,0,,

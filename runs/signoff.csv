@@ -2,66 +2,66 @@ name,figure,value
 slice-a,bench_latency_cycles,48
 slice-a,bench_latency_spread_cycles,0
 slice-a,bench_mheaders_per_s,112.511
-slice-a,cell_area_um2,1515.45
+slice-a,cell_area_um2,1494.07
 slice-a,core_area_um2,9563.55
 slice-a,die_area_um2,9563.55
 slice-a,excepted_endpoints,0
 slice-a,exceptions,1
-slice-a,hold_slack_ns,0.012557
+slice-a,hold_slack_ns,0.009353
 slice-a,period_ns,1.111
-slice-a,power_mw,55.9445
-slice-a,setup_slack_ns,0.087963
+slice-a,power_mw,55.9901
+slice-a,setup_slack_ns,0.114467
 slice-a,synth_cells,6592
 slice-a,timed_endpoints,12311
-slice-a,wire_length_um,92900.4
+slice-a,wire_length_um,96102.6
 slice-b,bench_latency_cycles,48
 slice-b,bench_latency_spread_cycles,0
 slice-b,bench_mheaders_per_s,112.511
-slice-b,cell_area_um2,1525.91
+slice-b,cell_area_um2,1469.58
 slice-b,core_area_um2,9080.19
 slice-b,die_area_um2,9080.19
 slice-b,excepted_endpoints,0
 slice-b,exceptions,1
-slice-b,hold_slack_ns,0.003174
+slice-b,hold_slack_ns,0.011932
 slice-b,period_ns,1.111
-slice-b,power_mw,56.0198
-slice-b,setup_slack_ns,0.111068
+slice-b,power_mw,55.9687
+slice-b,setup_slack_ns,0.158481
 slice-b,synth_cells,6592
 slice-b,timed_endpoints,12311
-slice-b,wire_length_um,93751.1
+slice-b,wire_length_um,96539.3
 top-a,bench_latency_cycles,50
 top-a,bench_latency_spread_cycles,0
 top-a,bench_mheaders_per_s,675.07
 top-a,bench_steady_end_ns,43810
 top-a,bench_steady_start_ns,34914
-top-a,cell_area_um2,2617.93
+top-a,cell_area_um2,2679.18
 top-a,core_area_um2,72600.2
 top-a,die_area_um2,72600.2
 top-a,excepted_endpoints,340
 top-a,exceptions,5
-top-a,hold_slack_ns,0.010641
+top-a,hold_slack_ns,0.011786
 top-a,max_delays_ns,1
 top-a,period_ns,1.111
-top-a,power_mw,337.053
-top-a,setup_slack_ns,0.142644
+top-a,power_mw,337.367
+top-a,setup_slack_ns,0.136505
 top-a,synth_cells,11025
 top-a,timed_endpoints,17931
-top-a,wire_length_um,240719
+top-a,wire_length_um,250585
 top-b,bench_latency_cycles,50
 top-b,bench_latency_spread_cycles,0
 top-b,bench_mheaders_per_s,675.07
 top-b,bench_steady_end_ns,43810
 top-b,bench_steady_start_ns,34914
-top-b,cell_area_um2,2690.13
+top-b,cell_area_um2,2594.16
 top-b,core_area_um2,69566.2
 top-b,die_area_um2,69566.2
 top-b,excepted_endpoints,340
 top-b,exceptions,5
-top-b,hold_slack_ns,0.011347
+top-b,hold_slack_ns,0.012091
 top-b,max_delays_ns,1
 top-b,period_ns,1.111
-top-b,power_mw,337.517
-top-b,setup_slack_ns,0.115187
+top-b,power_mw,337.213
+top-b,setup_slack_ns,0.142886
 top-b,synth_cells,11025
 top-b,timed_endpoints,17931
-top-b,wire_length_um,247765
+top-b,wire_length_um,250634
