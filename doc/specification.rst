@@ -375,12 +375,14 @@ same bands, each in the order of the tree's branches: a band's branches (one
 clock gate and one leaf buffer) are split into an outward and a return half,
 each half runs its gates and their leaves along the band, and a branch's
 flip-flops follow one another by nearest neighbour. Neighbours in a chain then
-mostly share a leaf, and need no hold buffer between them (closure-01). There are eight chains a slice and four at the top, chains 0
-to 2 on ``core_clk`` and chain 3 on ``pclk``, so no chain crosses clocks. At
-the top's pins, chains 8n + 4 to 8n + 11 are slice n's. No chain may end on
-the first stage of a synchronizer. The slice has no synchronizer, and the
-top's chains are not stitched yet, so the RTL of the top still ties its own
-``scan_out`` to 0.
+mostly share a leaf, and need no hold buffer between them (closure-01).
+There are eight chains a slice and four at the top, chains 0 to 2 on
+``core_clk`` and chain 3 on ``pclk``, so no chain crosses clocks. At the top's
+pins, chains 8n + 4 to 8n + 11 are slice n's. No chain may end on the first
+stage of a synchronizer; the slice has none, and at the top the flow moves
+such a stage off a chain's end. The RTL of each level ties its own
+``scan_out`` to 0, and the flow replaces each tie with a buffer from the
+chain's last flip-flop when it stitches the chains.
 
 Slice chain k runs from ``scan_in[k]`` west through one band of the slice's
 height and back east to ``scan_out[k]``, both buffered at the east edge, in
