@@ -37,7 +37,7 @@ involve the SRAMs rest on their typical-only Liberty and are estimates.
 | port register skew | 30 ps in a level | slice 14.1 ps; top 34.5 ps (**fails**) | slice 22.0 ps, top 13.3 ps | clean-02 |
 | hold buffers | (none set) | slice 1,821, top 1,866 (2,186 and 1,975 before) | slice 1,458, top 858 (2,184 and 2,496 before) | closure-01 |
 | pins of B against A | west, north, south unchanged, east with the edge | | passes at both levels | clean-02 |
-| DRC | no marker | none in the sign-off draws and the further draws of drc-01 | none | clean-02, drc-01 |
+| DRC | no marker | none; windows covered: slice 64 of 96, top 283 of 765 | none; slice 66 of 96, top 263 of 714 | clean-02, drc-01 |
 | sign-off | SIGNOFF PASS at every level, A and B | slice PASS, top PASS | slice PASS, top PASS | slice-a-12, slice-b-03, top-a-10, top-b-03 |
 
 ## Status
