@@ -13,6 +13,12 @@ EQUIV_CMD = $(EQUIV_EXE) --config
 # The router's own clock tree options: a bound on skew and a slew aim at the sinks, in ps
 PNR_CTS_OPTIONS = -max_skew 30 -max_slew 60
 
+# Stop when a tool is missing
+tools-installed:
+	@for tool in $(SYNTH_EXE) $(or $(PNR_EXE),laypnr) $(SIM_EXE) $(EQUIV_EXE); do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done; echo "tools: synthesis, layout, simulation and equivalence tools installed"
+
 # Platform views
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -54,7 +60,7 @@ synth_env = SYNTH_THREADS=$(THREADS) SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" \
   SYNTH_WIRE_RC=$(PLATFORM_DIR)/setRC.tcl SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
   SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR)
 
-.PHONY: synth synth-slice synth-top eqcheck-slice eqcheck-top cells
+.PHONY: synth synth-slice synth-top equiv-slice equiv-top cells tools-installed
 
 synth: synth-slice synth-top
 synth-slice: $(BUILD)/slice/synth/cls_slice.v
@@ -113,8 +119,8 @@ define equivalence
 	echo "equivalence: $(2) exit $$status (only 0 passes)"; exit $$status
 endef
 
-eqcheck-slice: $(SLICE_EQ_NETLIST)
+equiv-slice: $(SLICE_EQ_NETLIST)
 	$(call equivalence,slice,cls_slice,$(abspath $(SLICE_EQ_NETLIST)),$(abspath $(BUILD)/slice/synth/stages),core_clk,$(SLICE_RTL))
 
-eqcheck-top: $(TOP_EQ_NETLIST)
+equiv-top: $(TOP_EQ_NETLIST)
 	$(call equivalence,top,cls_top,$(abspath $(TOP_EQ_NETLIST)),$(abspath $(BUILD)/top/synth/stages),core_clk pclk,$(TOP_RTL),--blackbox cls_slice)
