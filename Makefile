@@ -36,7 +36,7 @@ ci-function:
 
 # The placed slice's netlist, scan flops included, against the RTL
 ci-equivalence: ci-layout
-	$(MAKE) eqcheck-slice SLICE_EQ_NETLIST=$(BUILD)/slice/a/place/cls_slice.v
+	$(MAKE) equiv-slice SLICE_EQ_NETLIST=$(BUILD)/slice/a/place/cls_slice.v
 
 # Constraints and taps before routing: the placed slice, and the top's netlist on the placed slice's views
 ci-early: ci-layout synth-top
