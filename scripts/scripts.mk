@@ -276,3 +276,16 @@ check-flat-timing:
 	$(call flat_check,shift,SS) \
 	$(call flat_check,shift,FF) \
 	if [ $$status -eq 0 ]; then echo "Flat timing: PASS"; else echo "Flat timing: FAIL"; fi; exit $$status
+
+# Cells, flip-flops and area of each unit as placed and routed, for the specification
+SIZE_DIR = $(BUILD)/size
+.PHONY: size-table
+size-table:
+	$(call require,$(foreach level,slice/$(REV)/place/cls_slice.v slice/$(REV)/final/cls_slice.v \
+	  slice/$(REV)/final/cls_slice.def top/$(REV)/place/cls_top.v top/$(REV)/final/cls_top.v \
+	  top/$(REV)/final/cls_top.def,$(BUILD)/$(level)) $(SLICE_VIEWS)/cls_slice.lef)
+	@$(PYTHON) scripts/size_table.py --liberty $(SS_CELL_LIBS) --macro-liberty $(MACRO_LIBS) \
+	  --lef $(SLICE_LEFS) $(SLICE_VIEWS)/cls_slice.lef --target "make size-table REV=$(REV)" \
+	  --slice $(addprefix $(BUILD)/slice/$(REV)/,place/cls_slice.v final/cls_slice.v final/cls_slice.def) \
+	  --top $(addprefix $(BUILD)/top/$(REV)/,place/cls_top.v final/cls_top.v final/cls_top.def) \
+	  -o doc/size_table.rst
