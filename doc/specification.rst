@@ -601,18 +601,75 @@ B, within 0.75% (slice-a-12 and slice-b-03 in clean-02); the worst points are
 the header buffer's macro clock buffers. The top's figures stand in the run
 record clean-02 and in the README.
 
-Threshold voltages and cell counts
-----------------------------------
+Size and threshold voltages
+---------------------------
 
-LVT is free to use. SLVT is limited to 35% of the cells and is left to repair
-after placement. Synthesis reads the LVT library first, which gives the
-flip-flops, and allows RVT beside it.
+The size of every unit follows from the widths and depths that the function
+needs, as listed below. No unit has a cell budget of its own.
 
-The first synthesis of the slice gave 6,405 cells, about 29% of the estimate
-of 22,000. The first synthesis of the top with 48 counters gave 13,989 cells
-against 13,000 (Tools, section Log excerpts). Trial syntheses of the top with
-other counter numbers (``make synth-top NUM_COUNTERS=N``, then
-``make cells``, on the RTL of commit 43116e2) gave these counts:
+=============================  ==================================================
+unit                           what sets its size
+=============================  ==================================================
+``cls_ingress``                two register stages of the 128-bit beat, the
+                               256-bit masked key, phase and frame counters
+``cls_header_buffer``          four 128x64 banks, 32 headers of 1024 bits
+``cls_hash`` (two)             one XOR tree over the 256-bit key for each of the
+                               6 index bits of a way
+``cls_exact_match``            two ways of 64 keys of 256 bits (a 256x64 key
+                               memory and a 64x28 entry memory each), a 64-bit
+                               row compare and 2 x 64 valid bits
+``cls_program_memory``         one 256x64 memory, 32 programs of eight
+                               instructions
+``cls_crossbar``               one bank read a cycle, a 32-bit field to four
+                               units
+``cls_pu`` (four)              four processing units, each with a 64-bit
+                               instruction, a 32-bit field and a 32-bit compare
+``cls_result``                 one 64-bit result word and its valid
+``cls_slice_config``           two stages of the 64-bit write port, the 256-bit
+                               key mask, miss default, reject action, pause count
+``cls_merge``                  six 64-bit capture registers and the 64-bit output
+``cls_action_counters``        44 counters of 40 bits, each with its own
+                               incrementer and clock gate
+``cls_timestamp``              one 32-bit counter
+``cls_apb_slave``              32-bit APB3 with held command and response
+``cls_config_engine``          register map and the 64-bit slice writes
+=============================  ==================================================
+
+The tables below are generated from the placed and routed netlists of
+revision A (``make size-table``). Logic that synthesis names by number is
+counted with the unit whose registers or memories its outputs reach, so the
+two hash trees, which have no registers, are counted with the unit that
+registers their index. Logic that reaches several units, or only the ports,
+has a row of its own, as does every kind of cell that layout added. The
+placed counts are the cells that the cell check counts (``make check-cells``):
+tap and fill cells are not cells there and are listed apart, and the clock
+tree and hold buffers come after placement.
+
+.. include:: size_table.rst
+
+The requirements' cell counts are estimates: 22,000 cells a slice and 13,000
+at the top, about 145,000 for the classifier with its 54 SRAMs. With every
+unit at its specified size the slice synthesizes to about 6,600 cells (6,592)
+and places about 7,600 (7,570). The plan is therefore corrected to the
+measured size, about 7,600 cells a slice as placed and about 60,000 with the
+54 SRAMs for the classifier. The top keeps its estimate of 13,000.
+``NUM_COUNTERS`` stays 44. No logic is added to reach a size, and no unit is
+cut.
+
+===========  =====================  ===================  ==========  ==========
+level        requirements           corrected plan       placed, A   placed, B
+===========  =====================  ===================  ==========  ==========
+slice        22,000                 7,600                7,570       7,579
+top's own    13,000                 13,000               14,116      14,250
+classifier   145,000 and 54 SRAMs   60,000 and 54 SRAMs  59,536      59,724
+===========  =====================  ===================  ==========  ==========
+
+The cell check holds each placed count within 10% of the corrected plan, and
+fails when the cells of one unit are removed from the slice.
+
+Trial syntheses of the top set ``NUM_COUNTERS``. With ``make synth-top
+NUM_COUNTERS=N``, then ``make cells``, on the RTL of commit 43116e2, they gave
+these counts, and 44 counters came nearest 13,000:
 
 ============  ======  ======  ======  ======  ======  ======
 counters      32      42      43      44      48      64
@@ -620,24 +677,13 @@ counters      32      42      43      44      48      64
 cells         10,380  12,703  12,839  13,126  14,073  17,796
 ============  ======  ======  ======  ======  ======  ======
 
-44 counters come nearest 13,000. The counts at commit 21e5848 (``make
-synth``, then ``make cells``) are these:
-
-======================  ======  ========  ==========  =====  =====  ======
-netlist                 cells   area um2  flip-flops  LVT    RVT    SLVT
-======================  ======  ========  ==========  =====  =====  ======
-slice, synthesized      6,592   1,082.0   2,171       40.9%  59.1%  0%
-top, synthesized        13,126  1,845.2   2,883       34.9%  65.1%  0%
-slice, slice-a-05       7,331   1,304.5   2,171       7.6%   90.8%  1.6%
-top, top-a-03           16,438  2,413.7   3,047       14.1%  78.9%  7.0%
-======================  ======  ========  ==========  =====  =====  ======
-
-The placed counts exclude the tap cells (2,429 in the slice and 3,712 in the
-top). The placed top (top-a-03) still has 48 counters, since it was placed
-before ``NUM_COUNTERS`` was set to 44. In the placed slice most scan
+LVT is free to use. SLVT is limited to 35% of the cells and is left to repair
+after placement. Synthesis reads the LVT library first, which gives the
+flip-flops, and allows RVT beside it. In the placed slice most scan
 flip-flops are RVT, so LVT is no longer the flip-flops' threshold voltage as
-first planned. The slice's outline is computed from its netlist, so it will
-change slightly when the slice is placed again from the current netlist.
+first planned. As placed, SLVT takes 1.1% of the slice's cells, 6.6% of the
+top's and 2.4% of the classifier's in revision A, and 0.5%, 6.9% and 2.0% in
+revision B.
 
 Verification
 ------------
