@@ -157,12 +157,12 @@ def main():
     slice_estimate, top_estimate, total_estimate = arguments.estimates
     for name, figures, estimate in (("slice", slice_figures, slice_estimate), ("top", top_figures, top_estimate)):
         item(near(figures["cells"], estimate),
-             f"{name} cells: {figures['cells']}, {figures['cells'] / estimate:.2f} of the estimate of {estimate} "
+             f"{name} cells: {figures['cells']}, {figures['cells'] / estimate:.2f} of the plan's {estimate} "
              f"(within {arguments.tolerance:.0f}%), {figures['physical']} taps and fillers besides")
     item(top_figures["blocks"] == arguments.slices, f"slices placed in the top: {top_figures['blocks']} "
                                                     f"({arguments.slices})")
     total = top_figures["cells"] + arguments.slices * slice_figures["cells"]
-    item(near(total, total_estimate), f"design cells: {total}, {total / total_estimate:.2f} of about "
+    item(near(total, total_estimate), f"design cells: {total}, {total / total_estimate:.2f} of the plan's "
                                       f"{total_estimate} (within {arguments.tolerance:.0f}%)")
     srams = top_figures["macros"] + arguments.slices * slice_figures["macros"]
     item(srams == arguments.srams, f"design SRAMs: {srams} ({arguments.srams})")

@@ -170,26 +170,35 @@ check-xprop-top: $(if $(XPROP_BREAK),$(XPROP_BROKEN))
 	$(call xprop_check,top,xprop_top_tb,$(call xprop_rtl,$(TOP_SIM_RTL)) $(MACRO_SIM_MODELS))
 
 # Cell counts, SLVT share and slice utilization as placed
-# The estimates are the plan's, and "about" is taken as within 25%.
-# CELLS_BREAK=slvt counts a copy of the slice with every RVT cell swapped for its SLVT twin, and the
-# check must then fail.
+# The counts are held within 10% of the corrected plan: 7,600 cells a slice, the top's own estimate of
+# 13,000 and 60,000 for the design.
+# CELLS_BREAK=slvt counts a copy of the slice with every RVT cell swapped for its SLVT twin, and
+# CELLS_BREAK=unit a copy without the cells of u_exact_match. The check must then fail.
 CELLS_SLICE_DEF ?= $(BUILD)/slice/$(REV)/place/cls_slice.def
+CELLS_SLICE_NETLIST ?= $(BUILD)/slice/$(REV)/place/cls_slice.v
 CELLS_TOP_DEF ?= $(BUILD)/top/$(REV)/place/cls_top.def
 CELLS_BREAK ?=
+CELLS_BREAK_UNIT ?= u_exact_match
 CELLS_REVISION ?= $(REV)
 CELLS_UTILIZATION_a = 50
 CELLS_UTILIZATION_b = 55
 CELLS_SLICE_BROKEN = $(CHECK_DIR)/cells/broken/cls_slice.def
+CELLS_SLICE_COUNTED = $(if $(CELLS_BREAK),$(CELLS_SLICE_BROKEN),$(CELLS_SLICE_DEF))
 
 check-cells:
-	$(call require,$(CELLS_SLICE_DEF) $(CELLS_TOP_DEF) $(SLICE_VIEWS)/cls_slice.lef)
-	$(if $(CELLS_BREAK),@mkdir -p $(dir $(CELLS_SLICE_BROKEN)) && \
-	  sed 's/\(_ASAP7_75t\)_R /\1_SL /' $(CELLS_SLICE_DEF) > $(CELLS_SLICE_BROKEN) && \
+	$(call require,$(CELLS_SLICE_DEF) $(CELLS_TOP_DEF) $(SLICE_VIEWS)/cls_slice.lef \
+	  $(if $(filter unit,$(CELLS_BREAK)),$(CELLS_SLICE_NETLIST)))
+	$(if $(filter-out slvt unit,$(CELLS_BREAK)),@echo "FAIL CELLS_BREAK takes slvt or unit"; exit 1)
+	$(if $(CELLS_BREAK),@mkdir -p $(dir $(CELLS_SLICE_BROKEN)))
+	$(if $(filter slvt,$(CELLS_BREAK)),@sed 's/\(_ASAP7_75t\)_R /\1_SL /' $(CELLS_SLICE_DEF) > $(CELLS_SLICE_BROKEN) && \
 	  ! cmp -s $(CELLS_SLICE_DEF) $(CELLS_SLICE_BROKEN))
-	@echo "check: cells of $(CELLS_SLICE_$(if $(CELLS_BREAK),BROKEN,DEF)) and $(CELLS_TOP_DEF)"
+	$(if $(filter unit,$(CELLS_BREAK)),@$(PYTHON) scripts/break_unit.py --liberty $(SS_CELL_LIBS) \
+	  --macro-liberty $(MACRO_LIBS) --netlist $(CELLS_SLICE_NETLIST) --unit $(CELLS_BREAK_UNIT) \
+	  $(CELLS_SLICE_DEF) $(CELLS_SLICE_BROKEN))
+	@echo "check: cells of $(CELLS_SLICE_COUNTED) and $(CELLS_TOP_DEF)"
 	@$(PYTHON) scripts/check_cells.py --liberty $(SS_CELL_LIBS) --macro-liberty $(MACRO_LIBS) \
-	  --lef $(SLICE_LEFS) $(SLICE_VIEWS)/cls_slice.lef --slice $(CELLS_SLICE_$(if $(CELLS_BREAK),BROKEN,DEF)) \
-	  --top $(CELLS_TOP_DEF) --estimates 22000 13000 145000 --tolerance 25 --srams 54 --slvt-max 35 \
+	  --lef $(SLICE_LEFS) $(SLICE_VIEWS)/cls_slice.lef --slice $(CELLS_SLICE_COUNTED) \
+	  --top $(CELLS_TOP_DEF) --estimates 7600 13000 60000 --tolerance 10 --srams 54 --slvt-max 35 \
 	  --utilization $(CELLS_UTILIZATION_$(CELLS_REVISION)) 5
 
 # Clock skew at port registers and insertion delay, from the routed database

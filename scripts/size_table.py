@@ -33,6 +33,18 @@ PORTS = "logic feeding ports only"
 TRANSPARENT = {None, "repair buffers", "hold buffers"}
 
 
+def read_libraries(liberty, macro_liberty):
+    """Cell areas, SRAM names and pin directions of the Liberty files."""
+    areas = read_areas(liberty)
+    macros = set(read_areas(macro_liberty))
+    cells = {}
+    for path in liberty + macro_liberty:
+        read_liberty(path, cells)
+    directions = {name: {pin: values.get("direction") for pin, values in cell.pins.items()}
+                  for name, cell in cells.items()}
+    return areas, macros, directions
+
+
 def read_netlist(path):
     """Master and pin connections of every instance of a flat netlist."""
     instances = {}
@@ -197,13 +209,7 @@ def main():
 
     # Read the libraries
     try:
-        areas = read_areas(arguments.liberty)
-        macros = set(read_areas(arguments.macro_liberty))
-        cells = {}
-        for path in arguments.liberty + arguments.macro_liberty:
-            read_liberty(path, cells)
-        directions = {name: {pin: values.get("direction") for pin, values in cell.pins.items()}
-                      for name, cell in cells.items()}
+        areas, macros, directions = read_libraries(arguments.liberty, arguments.macro_liberty)
         lef, sites = read_lef(arguments.lef)
 
         # Count both levels as placed and as routed
