@@ -660,6 +660,67 @@ In that run every slice run passes. Every top run passes except
 ``core_reset``, which fails. After a core reset the top returns PAUSED
 results where the model expects MISS.
 
+Mutants left alive
+~~~~~~~~~~~~~~~~~~
+
+The sign-off mutants check, with its default seed, leaves one mutant alive in
+the slice and five in the top, the same five in both revisions. None of them
+changes a result, a register or any other data at a port under inputs that
+keep to the interface specification, so no test of the specified behavior can
+catch them. The table gives the unit, the change and the reason.
+
+=====  ======================  =========================  ===============================================
+level  unit                    change                     why no port shows it
+=====  ======================  =========================  ===============================================
+slice  ``cls_slice_config``    key mask word 1 is         The word is then loaded at the falling edge of
+                               clocked on the inverted    the write cycle, half a cycle early, with the
+                               clock                      same data. Only a header that starts in that
+                                                          cycle could see the new mask early. Its paused
+                                                          flag is taken in the same cycle, and a mask
+                                                          write is performed only while the slice is
+                                                          drained, so that header is PAUSED and runs no
+                                                          lookup.
+top    ``cls_apb_slave``       the command registers      APB3 holds the address, data and direction
+                               load at every ``pclk``     steady from the setup phase until
+                               edge, not only when a      ``apb_pready``, and the core domain captures
+                               request is raised          the command before it acknowledges, so it
+                                                          captures the same values. The core domain
+                                                          captures after the request has fallen only
+                                                          when the request was held through a core
+                                                          reset, and it then refuses the access, which
+                                                          has no effect.
+top    ``cls_regfile_128x64``  header buffer bank 2 of    A bank word is then written at the falling
+                               slice 0 is written on the  edge of its write cycle, half a cycle early,
+                               inverted clock             with the same enable, address and data. Only
+                                                          a read of the same address in that cycle
+                                                          could see it early, and reads and writes
+                                                          never meet on one address (see Where requests
+                                                          meet in the interface specification).
+top    ``cls_pu``              bit 1 of the age counter   From a start the counter then reads 2, 1, 0,
+                               of unit 0 in slice 0 is    3 and repeats, where the RTL reads 0, 1, 2, 3.
+                               inverted at its output     The age is only compared with 3, which both
+                                                          reach in the same cycles, so the mutant is
+                                                          equivalent to the RTL. The check's proof does
+                                                          not finish on the top.
+top    ``cls_slice_config``    ``cfg_ready`` of slice 5   The slice then performs the write again while
+                               falls in the cycle after   it still sees ``cfg_valid`` high, with the
+                               it rises, not when         same address and data, which leaves every
+                               ``cfg_valid`` falls        table and register as one write would. Key
+                                                          and entry writes are not repeated, because
+                                                          the next phase 7 comes after ``cfg_valid``
+                                                          has fallen. The only change at a port is that
+                                                          a CFG_CMD access ends a few core cycles
+                                                          earlier, inside the bound that the interface
+                                                          specification sets.
+top    ``cls_program_memory``  the program memory of      The memory then also reads address 0 in
+                               slice 5 is enabled in      cycles without a fetch. Its output is loaded
+                               every cycle                into the instruction register and the
+                                                          crossbar's bank select only in the cycle after
+                                                          a fetch, when it holds the fetched word in
+                                                          both cases, and the bank read enables follow
+                                                          the units' read requests.
+=====  ======================  =========================  ===============================================
+
 Not built yet
 -------------
 
