@@ -667,7 +667,12 @@ The sign-off mutants check, with its default seed, leaves one mutant alive in
 the slice and five in the top, the same five in both revisions. None of them
 changes a result, a register or any other data at a port under inputs that
 keep to the interface specification, so no test of the specified behavior can
-catch them. The table gives the unit, the change and the reason.
+catch them. With each change written by hand into a copy of the RTL, in every
+instance of the module, every run of the top's bench still passes and prints
+the same lines as on the RTL. The one exception is the ``cfg_ready`` change,
+whose CFG_CMD accesses end sooner, so the later steps of a run start earlier.
+The slice's bench behaves in the same way under the key mask change. The
+table gives the unit, the change and the reason.
 
 =====  ======================  =========================  ===============================================
 level  unit                    change                     why no port shows it
