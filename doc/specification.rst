@@ -246,8 +246,8 @@ its estimate of 13,000 cells (see Threshold voltages and cell counts). A
 COUNT_HI write goes into one holding register that all counters share, and a
 COUNT_LO write loads all 40 bits of its counter in one cycle, so a clear
 written while results are counted never keeps a carry into bit 32. Each
-counter then has one load instead of two, and the top synthesizes to 11,031
-cells. 53 counters would now come nearest 13,000. The number is kept at 44,
+counter then has one load instead of two, and the top synthesizes to 11,025
+cells (clean-02). 53 counters would now come nearest 13,000. The number is kept at 44,
 because the plan sets it once, after the first synthesis.
 
 APB accesses cross to ``core_clk`` through a four-phase request and
@@ -330,6 +330,23 @@ four (closure-01).
 At the top, the trunk to the slices is built by hand once the register tree
 stands: a root at the clock port, one branch for each half of the column and a
 leaf beside each slice's clock pin, every slice behind the same six buffers.
+
+The tree builder hangs a gated branch one or two buffer levels below its
+gate, so registers behind a gate can be clocked up to about 35 ps after
+ungated registers beside them. In clean-02 this put revision A's top at
+34.5 ps of port register skew at SS, against 30 ps: the 64 ``res_data``
+registers behind the output clock gate were clocked after the ungated
+``core_rst_q``, and no ungated leaf was clocked as late. The next step
+therefore delays early port registers at the top (``flow/top/cts_post.tcl``).
+Two sets are taken, the top's own port registers on ``core_clk`` and its
+registers that meet the slices' pins. In each set, the registers on one clock
+net that are clocked more than 15 ps before the set's latest register are
+grouped by place, within 20 um of one another. Each group gets a delay buffer
+of its own beside it, sized by the number of registers in the group. A buffer
+that clocks one of its registers more than 10 ps after the set's latest is
+swapped for a faster one, and is taken back when the fastest is still too
+slow.
+
 Delay buffers ahead of the register tree or of the trunk then bring the
 slices' latest register level with the top's latest port register, at the
 placement's estimates, in steps of about 25 ps. The slice's views carry where
@@ -339,13 +356,9 @@ the two levels' port registers as flat timing does, and where it exceeds
 30 ps swaps the register side's delay buffers one at a time to SLVT, which
 moves no wire, until the skew is within 30 ps or stops falling. In clean-02 it
 swapped five buffers to SLVT in revision A and, where the slices were late,
-one to RVT in B.
-
-The top of revision A misses the 30 ps target at its own port registers: the
-tree builder hung the 64 result registers two buffer levels below the output
-clock gate, and they are clocked up to 34.5 ps after the ungated ``core_rst_q``
-at SS (clean-02). No ungated leaf is clocked as late, so the gated branch has
-to be built flatter; the item stands in ``signoff/pending``.
+one to RVT in B. The project's clock check (``make check-clocks-top``) holds
+the top's port registers to 30 ps at SS and FF, and flat timing holds the two
+levels' port registers to 40 ps.
 
 Both resets are synchronous and active low, and no flip-flop has an
 asynchronous reset. ``core_rst_n`` must be low for at least two cycles. The
@@ -444,9 +457,12 @@ The crossings are bounded by ``set_max_delay -ignore_clock_latency`` between
 the two clocks' registers, with hold removed, because the held command and
 response words never change while they are captured.
 
-Flat timing across the hierarchy (the slices' netlists and parasitics inside
-the top) is the project's own check and must agree with both levels'
-sign-off. It has not been run.
+Flat timing across the hierarchy (``make check-flat-timing``) reads the
+top's and the slices' routed netlists and sign-off parasitics in place of the
+slice's timing view, in both modes at SS and FF. Its worst slacks must agree
+with both levels' sign-off, and the two levels' port registers must meet
+within 40 ps. In clean-02 it passes in both revisions, with the port
+registers 39.6 ps apart in A and 36.7 ps in B at SS.
 
 Floorplan
 ---------
@@ -456,12 +472,13 @@ Slice
 
 The outline is computed from the synthesized netlist. Every flip-flop is
 counted at the area of its scan twin, 10% is added for the clock tree and hold
-buffers, and the macros are added as drawn. For the netlist of slice-a-05
-that is 1,228.6 um2 of cells and 3,405.9 um2 of macros, so at 50% utilization
-the core is (1.10 x 1,228.6 + 3,405.9) / 0.50 = 9,514.7 um2. At 1.5 to 1 that
-is 119.5 x 79.6 um, which is rounded up to whole sites (0.432 um) and row
-pairs (0.54 um) to 119.664 x 79.920 um. The first plan assumed 22,000 cells
-and 136 x 90.5 um.
+buffers, and the macros are added as drawn. For the netlist of clean-02
+that is 1,240.2 um2 of cells and 3,405.9 um2 of macros, so at 50% utilization
+the core is (1.10 x 1,240.2 + 3,405.9) / 0.50 = 9,540.2 um2. At 1.5 to 1 that
+is 119.6 x 79.8 um, which is rounded up to whole sites (0.432 um) and row
+pairs (0.54 um) to 119.664 x 79.920 um, 9,563.6 um2. The sign-off limits
+hold each level's outline as a goal on die area. The first plan assumed
+22,000 cells and 136 x 90.5 um.
 
 .. image:: images/slice_placed.png
    :alt: placed slice, west edge on the left
@@ -503,30 +520,28 @@ The tap check (``make check-taps``) holds every placed and routed level to
 this: every row segment that holds a cell holds a tap, and no cell lies
 farther than 25 um from a tap of its own segment. The slice's narrowest
 segments holding cells are 8.0 um wide, and its farthest cell lies 24.6 um
-from a tap (checks-07, again in clean-02). The check fails when the taps of one segment are
-replaced by fillers (``make check-taps-broken``).
+from a tap (checks-07, again in clean-02). The check fails when the taps of
+one segment are replaced by fillers (``make check-taps-broken``).
 
 The east 14.3 um hold no macro, which leaves room for revision B's strip.
 
 The header pins lie on the west edge between the entry memories, from y 9.0
 to 70.9 um, alternating M4 and M6. The east pins alternate M4 and M6 at a
-0.4 um step, with ``core_clk`` at mid-height (y 39.95 um). Below it are
+0.36 um step, with ``core_clk`` at mid-height (y 39.95 um). Below it are
 ``core_rst_n``, the results, ``cfg_ready``, the status outputs, ``ts_count``
-and ``slice_id``, and above it ``ctl_pause``, the configuration inputs and the
-scan ports. The south run needs 41.2 um and only 39.6 um are available, so in
-slice-a-05 the last five pins (``ts_count[1:0]`` and ``slice_id[2:0]``) were
-pushed into the south-east corner out of their order. The pin step or the run
-must be changed before the slice's views are handed over. Signals route on M2
-to M6.
+and ``slice_id``, 104 pins that need 37.4 um of the 39.96 um half height, and
+above it ``ctl_pause``, the configuration inputs and the scan ports. Every
+pin keeps its order. Signals route on M2 to M6.
 
 The floorplan check (``make check-floorplan``) holds the placed slice to these
 rules: utilization 45% to 55%, aspect 1.4 to 1.6, macro orientations, edges
 and channels, the program memory facing bank 2, the free east strip, pin
 sides and layers, the clock pin's position, routing and grid layers, scan
 flip-flops and clock gates, and the distance from each loop macro's read-data
-pin to its farthest register. On slice-a-05 every item passes. The placement
-is at 50.0%, and the farthest loop register lies 88.3 um from the program
-memory's read data, within the 100 um budget.
+pin to its farthest register. In clean-02 every item passes in both
+revisions. The placement is at 50.1% in A and 52.8% in B, and in B the
+farthest loop register lies 88.3 um from the program memory's read data,
+within the 100 um budget.
 
 Top
 ~~~
@@ -548,7 +563,8 @@ at mid-height of the east edge with ``core_rst_n`` above it and the results
 below. APB pins lie on the south edge and scan pins on the north edge, on M5
 and M7, between x 125.0 and 137.7 um, which lies inside revision B's outline.
 Signals route up to M7, which also runs over the slices, and M8 and M9 carry
-power. The tap check passes on the routed top as on the slice.
+power. The tap check passes on the routed top of both revisions, as on the
+slice (clean-02).
 
 Revision B
 ~~~~~~~~~~
@@ -556,8 +572,8 @@ Revision B
 Revision B uses the same netlists, constraints and targets. The slice and the
 top each give up a strip of 5% of the slice's width at their east edges,
 rounded up to the 0.432 um pitch of the outline: 6.048 um. The slice becomes
-113.616 x 79.920 um, and its placement rises from 50.1% to 52.8%. The
-requirements expected about 55%. The macros keep their places, which leaves
+113.616 x 79.920 um, and its placement rises from 50.1% to 52.8%
+(clean-02). The requirements expected about 55%. The macros keep their places, which leaves
 8.3 um free of macros at the slice's east edge. The top follows the narrower
 slices and becomes 138.672 x 501.660 um, its strip moving west with them.
 
@@ -565,8 +581,9 @@ West, north and south pins stand exactly as in A, and east pins keep their
 layer, order and y and move with the edge. The top's APB and scan pins take
 their window from A's slice and B's east edge in both revisions. The pin
 comparison (``make check-pins``) reads both revisions' routed DEF files and
-fails on any other difference. It fails when one west pin of the slice's B is
-moved (``PINS_BREAK=1``).
+fails on any other difference. In clean-02 it passes at both levels, with
+every east pin moved west by 6.048 um and every other pin in place. It fails
+when one west pin of the slice's B is moved (``PINS_BREAK=1``).
 
 ``make REV=b`` with the layout targets builds revision B, and ``make signoff``
 builds and signs off both revisions.
@@ -579,12 +596,13 @@ The slice has M1 and M2 rails (pitch 0.54 um) and M5 and M6 straps (pitch
 2.7 um, 0.12 um wide) that reach down to its M4 supply pins and up to the M6
 straps. The entry memories, only 6 um tall, get 0.216 um straps at a pitch of
 1.35 um instead. Their vias to M4 follow the default via rule with at most two
-cuts, so that every M4 shape of the grid is 24 nm tall: the wide rule's
+cuts, so that every M4 shape of the grid is 24 nm tall. The wide rule's
 0.096 um tall M4 shape breaks the M4 width rule wherever the memory's own pin
-is not around it, as at the top. The
-top adds M7 straps (pitch 10.8 um) over the whole outline, which drop onto the
-slices' M6 pins, and an M8 and M9 mesh (pitch 21.6 um) with its supply pins on
-M9. The flow gives M8 and M9 the extraction rules' resistance, because the
+is not around it, as at the top (closure-01).
+
+The top adds M7 straps (pitch 10.8 um) over the whole outline, which drop onto
+the slices' M6 pins, and an M8 and M9 mesh (pitch 21.6 um) with its supply
+pins on M9. The flow gives M8 and M9 the extraction rules' resistance, because the
 platform gives them none and the grid analysis stops without it. The flow
 checks the grid's connectivity after it is built (check-grid-open in
 checks-01 shows it failing without the macro grid).
@@ -597,9 +615,12 @@ VSS, with no two bumps of a rail more than 45 um apart, and each bump feeds
 the M9 straps under its 16 um pad (``flow/top/bumps.tcl`` writes them as
 sign-off's power sources, 600 points a rail). Sign-off's static analysis gives
 the slice 0.69% on VDD and 0.66% on VSS in revision A and 0.64% and 0.54% in
-B, within 0.75% (slice-a-12 and slice-b-03 in clean-02); the worst points are
-the header buffer's macro clock buffers. The top's figures stand in the run
-record clean-02 and in the README.
+B, within 0.75% (slice-a-12 and slice-b-03 in clean-02). The worst points
+are the header buffer's macro clock buffers. The top's own grid drops 1.75%
+and 1.66% in A and 1.16% and 0.86% in B, within 2.25% (top-a-10 and
+top-b-03). With the slice's drop added, revision A reaches 2.44% and 2.32%
+against 3%. The drop rests on power from the macros' typical-only views, so
+it is an estimate.
 
 Threshold voltages and cell counts
 ----------------------------------
@@ -660,11 +681,16 @@ In that run every slice run passes. Every top run passes except
 ``core_reset``, which fails. After a core reset the top returns PAUSED
 results where the model expects MISS.
 
-Not built yet
--------------
+Build status
+------------
 
-The slice has its clock tree, scan chains, routing, GDS, extraction, power
-and IR analysis, and passes sign-off. The top has none of these yet, and flat
-timing, revision B and the pin comparison have not been run. The top's
-figures use ideal clocks and placement parasitics, and every path through a
-macro rests on its typical-only view, so the slacks in runs/ are estimates.
+``make signoff`` builds both levels of both revisions from a clean checkout,
+signs them off and runs the project's own checks. In clean-02 all four levels
+pass sign-off (slice-a-12, slice-b-03, top-a-10 and top-b-03). Two of the
+project's checks fail there and stand in ``signoff/pending``. The cell count
+fails because the RTL as specified needs about a third of the estimated logic
+(see Threshold voltages and cell counts), and no logic is added to reach a
+size. Revision A's top port register skew was 34.5 ps against 30 ps, which
+the top's port register delays were added for (see Clocks and resets). Every
+timing, power and drop figure that passes through a macro rests on its
+typical-only view and is an estimate.
