@@ -50,37 +50,85 @@ Hold ``scan_en`` at 0 in functional operation.
 Views
 -----
 
-Both revisions are built from the same netlists. ``make handoff`` gathers
-each revision's views into ``build/handoff/a`` and ``build/handoff/b``, with
-a folder for each level, and adds the pin comparison of B against A. The
-targets below build one revision, A unless ``REV=b`` is given.
+Each revision has its own views of both levels, built from the same netlists.
+``make signoff`` builds them all from a clean checkout, and ``make handoff``
+gathers them into ``build/handoff/a`` and ``build/handoff/b``, a folder for
+each level, with the two pin comparisons beside them. The layout targets
+build one revision, A unless ``REV=b`` is given. Nothing built is committed.
 
-=================  ================================================  ======================================
-view               slice                                             top
-=================  ================================================  ======================================
-RTL                ``rtl/``, file list in ``designs/slice.json``     ``rtl/``, file list in
-                                                                     ``designs/top.json``
-netlist            ``make synth-slice``, routed netlist with scan    ``make synth-top``, routed netlist
-                   chains from ``make route-slice``                  with scan chains from ``make route-top``
-constraints        ``constraints/slice_func.sdc``,                   ``constraints/top_func.sdc``,
-                   ``constraints/slice_shift.sdc``                   ``constraints/top_shift.sdc``
-LEF abstract       ``make views-slice``, from the routed slice       ``make views-top``, from the routed top
-Liberty SS, FF,    ``make views-slice``, from the routed slice       ``make views-top``, from the routed top
-TT
-GDS, SPEF          ``make route-slice``                              ``make route-top``, with the slices'
-                                                                     GDS merged
-sign-off report    ``make signoff``                                  ``make signoff``
-=================  ================================================  ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
 
-The timing views of both levels are written from the routed layout, one
-corner a session, on its extracted parasitics and built clock tree, from the
-flow's constraints without their driving cells. Every arc through a macro
-rests on the macros' typical-only Liberty, so they are estimates. Continuous
-integration writes views of the placed slice, with ideal clocks, into a folder
-of their own (``SLICE_VIEW_STAGE=3_place``). The constraint files take their
-port reference from the sign-off installation's SDC procedure
-``at_mean_arrival``. Without it, give the port delays ``-clock core_clk`` or
-``-clock pclk`` instead.
+   * - view
+     - made by
+     - checked against
+   * - LEF abstract
+     - ``make views-slice``, ``make views-top``, from the routed layout
+     - The slice's abstract is placed six times in the top, whose sign-off
+       judges it with the slice's GDS (drc, lvs and levels checks). No later
+       step reads the top's abstract.
+   * - Liberty at SS, FF and TT
+     - ``make views-slice``, ``make views-top``, one corner a session, on the
+       routed layout's extraction and built clock tree
+     - The slice's views are checked by flat timing
+       (``make check-flat-timing``, ``scripts/flat_timing.tcl``), which times
+       the top with the slices' routed netlists and sign-off parasitics in
+       place of the view, in both modes at SS and FF, and must agree with the
+       top's sign-off, which reads the view. The TT view serves only the
+       top's power. No check compares the top's views with its sign-off.
+   * - GDS
+     - ``make route-slice``, ``make route-top``, the top with the slice's GDS
+       merged six times
+     - Sign-off's drc and lvs checks of each level. Sign-off's DRC checks a
+       draw of windows, and ``make drc-draws`` checks further draws.
+   * - netlist
+     - ``make route-slice``, ``make route-top``, routed, with scan chains
+     - Sign-off's equiv check against the synthesized netlist and its gatesim
+       check, and the scan shift through every chain
+       (``make check-scan-slice``, ``make check-scan-top``).
+   * - SPEF
+     - ``make route-slice``, ``make route-top``, the flow's extraction
+     - Read by the clock checks (``make check-clocks``,
+       ``make check-clocks-top``). Sign-off extracts its own at each corner,
+       and flat timing reads those.
+   * - SDC by mode
+     - ``constraints/``, copied by ``make handoff``
+     - Sign-off's sdc, constrained and exceptions checks in both modes at
+       every corner. Flat timing reads the top's two modes.
+   * - sign-off report
+     - ``make signoff``, one run a level and revision
+     - It is the verdict of its level.
+   * - pins of B against A
+     - ``make check-pins``, run by ``make handoff``
+     - Revision A's routed layout, at both levels. The comparison fails on
+       any movement but that of the east pins with the edge.
+
+The timing views are written from the flow's constraints of the routed
+layout with their ``set_driving_cell`` lines taken out, so that a view
+carries no driver of the slow library. Each level's folder also holds that
+constraint file.
+
+``make handoff`` copies the mode constraints ``slice_func.sdc``,
+``slice_shift.sdc``, ``top_func.sdc`` and ``top_shift.sdc`` together with
+``slice.sdc``, ``top.sdc`` and ``common.sdc``, which they source by relative
+path, so keep the seven files in one folder. They take their port reference
+from the sign-off installation's SDC procedure ``at_mean_arrival``. Without
+it, give the port delays ``-clock core_clk`` or ``-clock pclk`` instead.
+``common.sdc`` drives every input with ``BUFx4_ASAP7_75t_R``. Replace it with
+your own drivers.
+
+The macros' Liberty is typical only, and the slice's constraints derate it
+by 10% at every corner. Every figure that passes through a macro is
+therefore an estimate: the arcs through a macro in every timing view of both
+levels, the sign-off and flat slacks of paths that start or end at a macro
+(the worst flat hold of clean-02 is a key memory input in both revisions),
+and the power and static IR drop, since the macros carry nearly all of the
+power.
+
+Continuous integration writes views of the placed slice, with ideal clocks,
+into a folder of their own (``SLICE_VIEW_STAGE=3_place``). They are never
+handed over.
 
 Pins
 ----
@@ -220,8 +268,10 @@ pin comparison of B against A must show movement on the east edges only.
 Hand-off status
 ---------------
 
-``make signoff`` builds every view in the table above for both revisions from
-an empty build folder, signs off all four levels and runs the project's own
-checks; ``make handoff`` gathers them (run clean-02). The README names the
-verdicts and the open items. Figures in these notes come from the runs they
-name.
+The views are handed over from one ``make signoff`` on an empty build
+folder. In clean-02 all four levels pass sign-off (slice-a-12, slice-b-03,
+top-a-10 and top-b-03), the pin comparison passes at both levels, and two of
+the project's checks fail: the cell count, and the port register skew of
+revision A's top (34.5 ps against 30 ps). Both stand in ``signoff/pending``,
+and the README names the verdicts. Figures in these notes come from the runs
+they name.
