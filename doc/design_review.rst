@@ -12,9 +12,15 @@ two documents. Those findings are I1 to I7. Every fix is now in the
 specification, the interface specification or the RTL. No requirement was
 eased.
 
-The tests named below are runs of the slice bench (``tb/cls_slice_tb.sv``)
-and the top bench (``tb/cls_top_tb.sv``), started by ``make sim``, and the
-layout runs in ``runs/``. Every bench run also checks the RTL's assertions.
+A bench run is named below as it stands in the benches' run lists (slice
+``reset`` is ``test=reset`` of the slice bench). ``make sim`` runs both
+lists on the RTL, and every sign-off run runs them again, in its bench check
+on the RTL and its gatesim check on the netlists. Every bench run also checks
+the RTL's assertions. The release build, run release-01, is ``make signoff``
+with sign-off's ``--release``. Its sign-off runs are slice-a-13, slice-b-04,
+top-a-11 and top-b-04, and it runs every project check on both revisions.
+Figures below come from the runs they name, the build before the release
+(clean-02) where nothing older is named.
 
 Findings
 --------
@@ -59,9 +65,10 @@ Findings
      - serious
      - Gates of groups under reset open while the reset is active.
      - Slice ``reset`` (key mask back to all ones), top ``core_reset``
-       (counters and CTRL read in the first access after reset). The short
-       four-state check (``make check-xprop``) finds no control output unknown
-       after reset at either level (checks-03).
+       (counters and CTRL read in the first access after reset), and
+       ``make check-xprop`` in release-01, which must find no control output
+       unknown after reset at either level. It passed in checks-03 and
+       clean-02.
    * - R5
      - A core reset of 3 cycles between two ``pclk`` edges is never seen
        on the APB side, so a counter write is performed again after the
@@ -85,41 +92,45 @@ Findings
      - moderate
      - Content recounted, hold buffers included. The outline follows the
        first synthesis.
-     - ``make cells`` and the outline from the netlist, floorplan check at
-       50.0% (slice-a-05). Revision B is open.
+     - ``make check-floorplan`` (utilization 45% to 55%) and the
+       utilization item of ``make check-cells`` (50% in A and 55% in B,
+       within 5 points), both revisions in release-01. In clean-02 the slice
+       is placed at 50.1% in A and 52.8% in B.
    * - R8
      - No point lies within 40 um of both bank 0's and bank 3's read data,
        and the program memory did not face bank 3.
      - moderate
      - A 100 um wire budget from each loop macro pin to its register, read
        data facing the crossbar, program memory facing bank 2.
-     - Floorplan check, loop reach at most 88.3 um, and placed loop paths
-       (slice-a-03, slice-a-05), and the routed slice's sign-off timing
-       (slice-a-09, setup +88.0 ps).
+     - The loop reach items of ``make check-floorplan`` in release-01 (at
+       most 88.3 um in clean-02), and sign-off's slack check of slice-a-13
+       and slice-b-04 (setup +114.5 ps in slice-a-12 and +158.5 ps in
+       slice-b-03).
    * - R9
      - Port budgets of 328 ps inside and 750 ps outside use the whole
        cycle, so a path meeting both misses flat timing by up to 65 ps.
      - moderate
      - 300 ps inside, 710 ps outside, 525 ps on ``hdr_``.
-     - Flat timing (``make check-flat-timing``) on the routed top with the
-       slices' sign-off parasitics: 19.8 ps between the levels' port
-       registers at SS and hold +3.3 ps at FF (top-a-05, top-a-06). It has
-       not run on the sign-off parasitics of a finished top run.
+     - ``make check-flat-timing`` in release-01, both revisions, against
+       both levels' sign-off and 40 ps between the levels' port registers.
+       In clean-02 they are 39.6 ps apart in A and 36.7 ps in B at SS.
    * - R10
      - The top's share was set from the average power density, but 174 mW
        falls on the slices, about 2.1% of drop against a 2.0% share.
      - moderate
      - Slice 0.75%, top 2.25%, bumps at most 45 um apart on each rail.
-     - Slice: sign-off's ir check, 0.51% on VDD and 0.58% on VSS
-       (slice-a-09). The top passes its 2.25% share in sign-off's ir check
-       (top-a-07) with bumps on each rail and a 5.4 um M8 and M9 mesh.
+     - Sign-off's ir check of slice-a-13, slice-b-04, top-a-11 and
+       top-b-04, the top fed at its bumps. A level within its share keeps
+       the sum within 3%. In clean-02 the sum is at most 2.44% (revision A,
+       VDD).
    * - I1
      - The hash example "1 followed by 63 zeros" is 2^252 and gives 3 and
        52. The indices 24 and 28 belong to 2^255.
      - moderate
      - The row now reads "8 followed by 63 zero digits".
-     - Every slice run first checks the model's hashes against the table,
-       and every lookup compares the RTL with the model.
+     - Every slice run (``make sim-slice``) first checks the model's hashes
+       against the table, and every lookup compares the RTL with the
+       model.
    * - I2
      - A one-cycle core reset leaves the top stale in cycle 0, since the
        top registers it once and the slices twice (a write replayed, a
@@ -210,10 +221,11 @@ the design.
      - None needed. Rows are cut at every macro, and the tap placement puts
        a tap at both ends of every row segment, however short, and every
        25 um along it. The floorplan section states the rule.
-     - ``make check-taps`` and ``check-taps-routed``: every segment that
-       holds a cell holds a tap, and no cell lies over 25 um from one, on
-       both levels of both revisions (checks-07, again in clean-02). It fails when the taps of
-       one 8 um segment are fillers (``check-taps-broken``).
+     - ``make check-taps`` and ``make check-taps-routed`` in release-01:
+       every segment that holds a cell holds a tap, and no cell lies over
+       25 um from one, on both levels of both revisions (farthest cell
+       24.6 um in checks-07 and clean-02). ``make check-taps-broken`` must
+       see the check fail when the taps of one 8 um segment are fillers.
    * - S2
      - An access that the APB side ends early during a core reset can still
        be answered by the core just after the reset. If the answer left the
@@ -227,9 +239,9 @@ the design.
        the limit and defines edge S as the edge where the request rises.
      - Top ``early_end``: a core reset's release swept in 0.3 ns steps
        across an access, followed at once by a write and two reads, and
-       accesses cut by APB resets. It passes. ``early_end_fast`` drives
-       ``pclk`` outside the specification and fails from 3.07 ns on, a
-       limit that the specification states.
+       accesses cut by APB resets. It passes. ``make sim-top-beyond`` runs
+       ``early_end_fast``, which drives ``pclk`` outside the specification
+       and fails from 3.07 ns on, a limit that the specification states.
    * - S3
      - A 40-bit counter cleared by two APB writes under traffic keeps a
        carry into bit 32 that arrives between them, and reads 2^32.
@@ -237,9 +249,9 @@ the design.
      - A COUNT_HI write goes into a holding register shared by all
        counters, and a COUNT_LO write loads all 40 bits in one cycle and
        clears it. A result counted in that cycle is lost.
-     - Top ``counter_clear`` (a clear across a carry, a clear under
-       traffic, COUNT_HI alone, a COUNT_LO-only clear, a preset near the
-       wrap). It failed on the RTL before the change.
+     - Top ``counters`` (a clear across a carry, a clear under traffic,
+       COUNT_HI alone, a COUNT_LO-only clear, a preset near the wrap). It
+       failed on the RTL before the change.
 
 Closure findings
 ----------------
@@ -264,17 +276,21 @@ findings, C1 to C5, closed by changes of the layout flow alone.
      - serious
      - The straps take the default via rule with at most two cuts, whose M4
        shape is 0.104 x 0.024 um, as on the other macros.
-     - Sign-off DRC of both tops (top-a-10, top-b-03) and more draws on all
-       four levels (drc-01); the slice's drop stays within 0.75%.
+     - Sign-off's drc check of top-a-11 and top-b-04 (no marker in top-a-10
+       and top-b-03), further draws with ``make drc-draws`` (drc-01, no
+       marker), and sign-off's ir check of slice-a-13 and slice-b-04 (0.69%
+       and 0.66% in slice-a-12, against 0.75%).
    * - C2
      - Hold repair put about half of the slice's hold buffers on scan
        inputs, since neighbours in a chain sat on different branches.
      - minor
      - Chains are stitched anew once the tree stands, in the order of its
        branches, in the same balanced bands.
-     - closure-01: hold buffers at scan inputs fall from 653 to 152 in slice
-       A and from 677 to 127 at top A; setup and hold met in every sign-off
-       run.
+     - Sign-off's slack check of the four runs of release-01 (hold at FF
+       +9.4 to +12.1 ps in clean-02), and ``make check-scan-slice`` and
+       ``make check-scan-top``, which shift through the chains in their new
+       order. Hold buffers at scan inputs fell from 653 to 152 in slice A and
+       from 677 to 127 at top A (closure-01).
    * - C3
      - Revision B's port registers were moved by an ECO after routing,
        timed without wires, and its slice kept +3.2 ps of hold.
@@ -282,36 +298,44 @@ findings, C1 to C5, closed by changes of the layout flow alone.
      - Port registers move onto early leaves at the clock tree, before
        repair, in both revisions; each move timed again and kept only if it
        helps. The ECO is gone.
-     - make check-clocks (slice port register skew within 30 ps) and the
-       slice's sign-off hold at FF (slice-b-03).
+     - ``make check-clocks`` in release-01, slice port register skew within
+       30 ps at SS and FF (14.1 ps in A and 22.0 ps in B at SS in clean-02),
+       and sign-off's hold at FF in slice-b-04 (+11.9 ps in slice-b-03).
    * - C4
      - The search for port registers stood in four scripts.
      - minor
      - One procedure in the common layout file.
-     - The views, the top's clock scripts and the clock check, all run in
-       ``make signoff``.
+     - ``make views-slice``, ``make route-top`` (the top's clock tree),
+       ``make check-clocks`` and ``make check-clocks-top``, all run by
+       ``make signoff`` in release-01.
    * - C5
      - A sign-off run checks a draw of DRC windows, not all of them.
      - minor
      - More draws on all four levels, each with its own seed and folder.
-     - drc-01.
+     - ``make drc-draws`` beside the draw of each sign-off run of
+       release-01. In drc-01 the draws found no marker and covered 64 and 66
+       of the slices' 96 windows and 283 of 765 and 263 of 714 of the
+       tops'.
 
 Status
 ------
 
-``make sim`` passes every slice run and every top run of ``TOP_RUNS``
-(12 runs, the same list that sign-off runs). ``make sim-top-beyond`` runs
+The sign-off runs of clean-02 (slice-a-12, slice-b-03, top-a-10 and
+top-b-03) pass every slice run and all 12 top runs in their bench and gatesim
+checks, and their coverage and mutant checks. ``make sim-top-beyond`` runs
 ``early_end_fast``, which drives ``pclk`` outside the specification and fails
-from a period of 3.07 ns on, as S2 states. The sign-off runs of every level
-(slice-a-12, slice-b-03, top-a-10, top-b-03, in clean-02) pass their bench,
-coverage and mutant checks.
+from a period of 3.07 ns on, as S2 states.
 
-The closure left one weakness of its own, listed in ``signoff/pending``: at
-the top of revision A, the result registers behind the output clock gate are
-clocked 34.5 ps after the ungated port registers at SS, over the project's
-30 ps (clean-02).
+The closure left one weakness of its own, listed in ``signoff/pending``. At
+the top of revision A, the result registers behind the output clock gate
+were clocked 34.5 ps after the ungated port registers at SS, over the
+project's 30 ps (clean-02). The top's clock tree now gives early groups of
+port registers a delay buffer of their own before the slice trunk is
+balanced (specification, section Clocks and resets). ``make check-clocks-top``
+in release-01 covers it, in both revisions.
 
-Four changes made since the reviews have not had a review of their own: the
+Five changes made since the reviews have not had a review of their own: the
 floorplan as built (key memories side by side in a 119.7 x 79.9 um slice),
-the table write slot, cut from four cycles in eight to one, revision B, and
-the closure's changes to the layout flow (C1 to C3).
+the table write slot, cut from four cycles in eight to one, revision B, the
+closure's changes to the layout flow (C1 to C3), and the top's delay buffers
+for early port register groups.

@@ -690,7 +690,7 @@ pass sign-off (slice-a-12, slice-b-03, top-a-10 and top-b-03). Two of the
 project's checks fail there and stand in ``signoff/pending``. The cell count
 fails because the RTL as specified needs about a third of the estimated logic
 (see Threshold voltages and cell counts), and no logic is added to reach a
-size. Revision A's top port register skew was 34.5 ps against 30 ps, which
-the top's port register delays were added for (see Clocks and resets). Every
+size. The other is revision A's top port register skew, which the top's
+port register delays were added for (see Clocks and resets). Every
 timing, power and drop figure that passes through a macro rests on its
 typical-only view and is an estimate.
