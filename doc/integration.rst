@@ -62,7 +62,7 @@ build one revision, A unless ``REV=b`` is given. Nothing built is committed.
 
    * - view
      - made by
-     - checked against
+     - checked by
    * - LEF abstract
      - ``make views-slice``, ``make views-top``, from the routed layout
      - The slice's abstract is placed six times in the top, whose sign-off
@@ -101,8 +101,10 @@ build one revision, A unless ``REV=b`` is given. Nothing built is committed.
      - It is the verdict of its level.
    * - pins of B against A
      - ``make check-pins``, run by ``make handoff``
-     - Revision A's routed layout, at both levels. The comparison fails on
-       any movement but that of the east pins with the edge.
+     - Its own comparison of both revisions' routed layouts, at both
+       levels. It fails on any movement but that of the east pins with the
+       edge. In clean-02 every east pin moved 6.048 um west and no other pin
+       moved.
 
 The timing views are written from the flow's constraints of the routed
 layout with their ``set_driving_cell`` lines taken out, so that a view
