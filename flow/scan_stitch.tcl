@@ -13,7 +13,7 @@ if {![info exists ::scan_order]} {
 
 # Trace a clock pin back through clock gates and buffers to its port
 proc clock_source {iterm} {
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 32} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock"

@@ -90,6 +90,170 @@ puts "Built the slice trunk from [$port_net getName] to [llength $slices] slice 
 source $::env(FLOW_HOOKS)/top/slice_clock.tcl
 set register_pins [slice_port_registers [lmap entry $::slice_clock_pins {lindex $entry 0}]]
 
+# Delay the top's port registers that are clocked well before the rest of their set: its own port
+# registers on core_clk, and its registers that meet the slices' pins. The tree builder hangs a
+# gated branch one or two buffer levels below its gate, so registers behind a gate can be clocked
+# up to 35 ps after ungated ones beside them. Each early group on one clock net, within 20 um,
+# gets a buffer beside it; one that clocks a register over 3 ps after the set's latest is made
+# faster or taken back.
+set port_sets [dict create]
+foreach pin [port_register_pins] {
+  if {"core_clk" in [get_full_name [get_property $pin clocks]]} {
+    dict lappend port_sets ports $pin
+  }
+}
+dict set port_sets slices $register_pins
+proc port_set_arrivals {pins} {
+  lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+proc port_set_spread {port_sets} {
+  set text {}
+  dict for {name pins} $port_sets {
+    set arrivals [port_set_arrivals $pins]
+    lappend text [format "%s %d at %.1f to %.1f ps" $name [llength $pins] [lindex $arrivals 0] \
+      [lindex $arrivals end]]
+  }
+  join $text ", "
+}
+set port_margin 15.0
+set port_overshoot 3.0
+set port_reach 20.0
+set port_delays 0
+set port_taken_back 0
+set port_kept [dict create]
+set port_groups {}
+# Delay buffers from the slowest to the fastest, for groups of up to 4 registers, up to 12 and more
+set port_ladders {
+  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+  {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+  {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+}
+estimate_parasitics -placement
+puts "Port registers before the delays: [port_set_spread $port_sets]"
+set port_targets [dict create]
+dict for {name pins} $port_sets {
+  dict set port_targets $name [lindex [port_set_arrivals $pins] end]
+}
+for {set round 0} {$round < 2} {incr round} {
+  # Each early register's clock pin by its net, with the earliest target of the sets it lies in
+  set early [dict create]
+  dict for {name pins} $port_sets {
+    set target [dict get $port_targets $name]
+    foreach pin $pins {
+      if {[get_property $pin arrival_max_rise] < $target - $port_margin} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[dict exists $port_kept $iterm]} {
+          continue
+        }
+        set limit $target
+        if {[dict exists $early [$iterm getNet] $iterm]} {
+          set limit [expr {min($limit, [lindex [dict get $early [$iterm getNet] $iterm] 0])}]
+        }
+        dict set early [$iterm getNet] $iterm [list $limit $pin]
+      }
+    }
+  }
+  if {[dict size $early] == 0} {
+    break
+  }
+  # Split each net's early registers into clusters of nearby ones, by their place from south to north
+  set clusters {}
+  dict for {net iterms} $early {
+    set placed {}
+    dict for {iterm limits} $iterms {
+      lassign [$iterm getAvgXY] found ix iy
+      lappend placed [list $iterm [expr {$ix / 1000.0}] [expr {$iy / 1000.0}]]
+    }
+    set cluster [dict create]
+    set first {}
+    foreach entry [lsort -real -index 2 $placed] {
+      lassign $entry iterm x y
+      if {$first ne "" && (abs($x - [lindex $first 0]) > $port_reach || $y - [lindex $first 1] > $port_reach)} {
+        lappend clusters $net $cluster
+        set cluster [dict create]
+        set first {}
+      }
+      if {$first eq ""} {
+        set first [list $x $y]
+      }
+      dict set cluster $iterm [dict get $iterms $iterm]
+    }
+    lappend clusters $net $cluster
+  }
+
+  set pending {}
+  foreach {net iterms} $clusters {
+    set count [dict size $iterms]
+    set ladder [lindex $port_ladders [expr {$count <= 4 ? 0 : $count <= 12 ? 1 : 2}]]
+    set x 0.0
+    set y 0.0
+    foreach iterm [dict keys $iterms] {
+      lassign [$iterm getAvgXY] found ix iy
+      set x [expr {$x + $ix / 1000.0 / $count}]
+      set y [expr {$y + $iy / 1000.0 / $count}]
+    }
+    set delayed_net [clock_buffer port_register_delay_$port_delays [lindex $ladder 0] $net $x $y]
+    foreach iterm [dict keys $iterms] {
+      $iterm disconnect
+      $iterm connect $delayed_net
+    }
+    lappend pending [list $net $delayed_net $iterms $ladder 0]
+    incr port_delays
+  }
+
+  # Time every delay buffer again after each change; one that clocks a register too late becomes
+  # the next, faster master of its ladder, and is taken back after the last
+  set port_groups [concat $port_groups $pending]
+  set changed 1
+  while {$changed} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set changed 0
+    set kept {}
+    foreach entry $port_groups {
+      lassign $entry net delayed_net iterms ladder step
+      set late ""
+      dict for {iterm limits} $iterms {
+        lassign $limits limit pin
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival > $limit + $port_overshoot} {
+          set late [format "%s at %.1f ps, later than %.1f ps" [get_full_name $pin] $arrival \
+            [expr {$limit + $port_overshoot}]]
+        }
+      }
+      if {$late eq ""} {
+        lappend kept $entry
+        continue
+      }
+      set changed 1
+      set inst [[$delayed_net getFirstOutput] getInst]
+      puts "Port register delay [$inst getName] ([lindex $ladder $step], [dict size $iterms] registers)\
+        clocks $late"
+      incr step
+      if {$step < [llength $ladder]} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $step]]
+        lappend kept [list $net $delayed_net $iterms $ladder $step]
+        continue
+      }
+      foreach iterm [dict keys $iterms] {
+        $iterm disconnect
+        $iterm connect $net
+        dict set port_kept $iterm 1
+      }
+      set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $inst]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $delayed_net
+      incr port_taken_back
+    }
+    set port_groups $kept
+  }
+  estimate_parasitics -placement
+  puts "Port registers after delay round [expr {$round + 1}]: [port_set_spread $port_sets]"
+}
+puts "Delayed early port registers with [expr {$port_delays - $port_taken_back}] buffers,\
+  $port_taken_back more taken back as too slow"
+
 # Measure how late the slices' registers are clocked against the top's port registers, at the
 # slow corner. The latest of each side is compared, since max_clock_tree_path gives the slice's
 # latest register, and its port registers lie about 10 ps before that.
