@@ -326,7 +326,8 @@ $(foreach rev,$(REVISIONS),$(eval $(call top_view_rules,$(rev))))
 views-top: $(foreach corner,ss ff tt,$(call top_views,$(REV))/cls_top_$(corner).lib) $(call top_views,$(REV))/cls_top.lef
 
 # Gather the hand-off views of both levels of a revision: GDS, abstract, timing views at the slow, fast
-# and typical corners, netlist, parasitics, constraints and the sign-off report.
+# and typical corners, netlist, parasitics, the flow's and each mode's constraints and the sign-off
+# report.
 HANDOFF = $(BUILD)/handoff
 handoff_files = $(BUILD)/$(1)/$(3)/final/$(2).gds $(2).lef $(2)_ss.lib $(2)_ff.lib $(2)_tt.lib \
   $(BUILD)/$(1)/$(3)/final/$(2).v $(BUILD)/$(1)/$(3)/final/$(2).spef $(2).sdc
@@ -345,6 +346,8 @@ handoff-$(1): $(call slice_view_files,$(1)) $(call slice_views,$(1))/cls_slice_t
 	cp $(call top_views,$(1))/cls_top.lef $(foreach corner,ss ff tt,$(call top_views,$(1))/cls_top_$(corner).lib) \
 	  $(call top_views,$(1))/cls_top.sdc $(HANDOFF)/$(1)/top/
 	cp $(BUILD)/signoff/top-$(1)/report.json $(HANDOFF)/$(1)/top/signoff_report.json
+	cp $(addprefix constraints/,common.sdc slice.sdc slice_func.sdc slice_shift.sdc) $(HANDOFF)/$(1)/slice/
+	cp $(addprefix constraints/,common.sdc top.sdc top_func.sdc top_shift.sdc) $(HANDOFF)/$(1)/top/
 	@echo "flow: hand-off views of revision $(1) in $(HANDOFF)/$(1)"
 endef
 $(foreach rev,$(REVISIONS),$(eval $(call handoff_revision,$(rev))))
