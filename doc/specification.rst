@@ -242,7 +242,7 @@ DROPS.
 
 ``NUM_COUNTERS`` is 44. The requirements allow 32 to 64, to be chosen once
 synthesis gives area, and at the first synthesis 44 brought the top nearest
-its estimate of 13,000 cells (see Threshold voltages and cell counts). A
+its estimate of 13,000 cells (see Size and threshold voltages). A
 COUNT_HI write goes into one holding register that all counters share, and a
 COUNT_LO write loads all 40 bits of its counter in one cycle, so a clear
 written while results are counted never keeps a carry into bit 32. Each
@@ -713,8 +713,8 @@ Each level has its own self-checking testbench with a reference model. The
 slice's bench drives the slice's pins as the top would, and the top's bench
 drives the top's pins as the header extractor, the APB requester and the
 steering block would. The workload runs measure the throughput over whole
-8-cycle frames and the longest and shortest latency. With ``make sim`` at
-commit 21e5848 they gave these figures:
+8-cycle frames and the longest and shortest latency. ``make sim`` on the RTL
+of the release build (unchanged since commit e65827a) gives these figures:
 
 =======  =====================  ===============  ================
 level    throughput (M/s)       latency cycles   latency spread
@@ -723,9 +723,9 @@ slice    112.511                48               0
 top      675.07                 50               0
 =======  =====================  ===============  ================
 
-In that run every slice run passes. Every top run passes except
-``core_reset``, which fails. After a core reset the top returns PAUSED
-results where the model expects MISS.
+Every run of both benches passes: the slice's eight runs and the top's
+twelve, ``core_reset`` among them. The sign-off bench check runs the same
+lists at both levels.
 
 Mutants left alive
 ~~~~~~~~~~~~~~~~~~
@@ -801,7 +801,7 @@ signs them off and runs the project's own checks. In clean-02 all four levels
 pass sign-off (slice-a-12, slice-b-03, top-a-10 and top-b-03). Two of the
 project's checks fail there and stand in ``signoff/pending``. The cell count
 fails because the RTL as specified needs about a third of the estimated logic
-(see Threshold voltages and cell counts), and no logic is added to reach a
+(see Size and threshold voltages), and no logic is added to reach a
 size. The other is revision A's top port register skew, which the top's
 port register delays were added for (see Clocks and resets). Every
 timing, power and drop figure that passes through a macro rests on its
