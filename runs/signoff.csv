@@ -34,34 +34,34 @@ top-a,bench_latency_spread_cycles,0
 top-a,bench_mheaders_per_s,675.07
 top-a,bench_steady_end_ns,43810
 top-a,bench_steady_start_ns,34914
-top-a,cell_area_um2,2679.18
+top-a,cell_area_um2,2599.56
 top-a,core_area_um2,72600.2
 top-a,die_area_um2,72600.2
 top-a,excepted_endpoints,340
 top-a,exceptions,5
-top-a,hold_slack_ns,0.011786
+top-a,hold_slack_ns,0.012468
 top-a,max_delays_ns,1
 top-a,period_ns,1.111
-top-a,power_mw,337.367
-top-a,setup_slack_ns,0.136505
+top-a,power_mw,337.379
+top-a,setup_slack_ns,0.132698
 top-a,synth_cells,11025
 top-a,timed_endpoints,17931
-top-a,wire_length_um,250585
+top-a,wire_length_um,249909
 top-b,bench_latency_cycles,50
 top-b,bench_latency_spread_cycles,0
 top-b,bench_mheaders_per_s,675.07
 top-b,bench_steady_end_ns,43810
 top-b,bench_steady_start_ns,34914
-top-b,cell_area_um2,2594.16
+top-b,cell_area_um2,2603.64
 top-b,core_area_um2,69566.2
 top-b,die_area_um2,69566.2
 top-b,excepted_endpoints,340
 top-b,exceptions,5
-top-b,hold_slack_ns,0.012091
+top-b,hold_slack_ns,0.012495
 top-b,max_delays_ns,1
 top-b,period_ns,1.111
-top-b,power_mw,337.213
-top-b,setup_slack_ns,0.142886
+top-b,power_mw,337.241
+top-b,setup_slack_ns,0.156771
 top-b,synth_cells,11025
 top-b,timed_endpoints,17931
-top-b,wire_length_um,250634
+top-b,wire_length_um,250980
