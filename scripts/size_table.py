@@ -19,7 +19,7 @@ TIE = re.compile(r"^TIE(HI|LO)")
 
 # Cells that layout added, by instance name
 LAYOUT_KINDS = (
-    ("clock tree", re.compile(r"^(clkbuf_|slice_clock_|register_clock_delay_)")),
+    ("clock tree", re.compile(r"^(clkbuf_|slice_clock_|register_clock_delay_|port_register_delay_)")),
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("repair buffers", re.compile(r"^(rebuffer|load_slew|remap|max_length|split|wire)\d+$")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
