@@ -19,8 +19,8 @@ on the RTL and its gatesim check on the netlists. Every bench run also checks
 the RTL's assertions. The release build, run release-01, is ``make signoff``
 with sign-off's ``--release``. Its sign-off runs are slice-a-13, slice-b-04,
 top-a-11 and top-b-04, and it runs every project check on both revisions.
-Figures below come from the runs they name, the build before the release
-(clean-02) where nothing older is named.
+Figures below come from the runs they name, release-01 where nothing else is
+named.
 
 Findings
 --------
@@ -67,8 +67,8 @@ Findings
      - Slice ``reset`` (key mask back to all ones), top ``core_reset``
        (counters and CTRL read in the first access after reset), and
        ``make check-xprop`` in release-01, which must find no control output
-       unknown after reset at either level. It passed in checks-03 and
-       clean-02.
+       unknown after reset at either level. It passed in checks-03,
+       clean-02 and release-01.
    * - R5
      - A core reset of 3 cycles between two ``pclk`` edges is never seen
        on the APB side, so a counter write is performed again after the
@@ -94,8 +94,8 @@ Findings
        first synthesis.
      - ``make check-floorplan`` (utilization 45% to 55%) and the
        utilization item of ``make check-cells`` (50% in A and 55% in B,
-       within 5 points), both revisions in release-01. In clean-02 the slice
-       is placed at 50.1% in A and 52.8% in B.
+       within 5 points), both revisions in release-01, where the slice is
+       placed at 50.1% in A and 52.8% in B.
    * - R8
      - No point lies within 40 um of both bank 0's and bank 3's read data,
        and the program memory did not face bank 3.
@@ -103,9 +103,8 @@ Findings
      - A 100 um wire budget from each loop macro pin to its register, read
        data facing the crossbar, program memory facing bank 2.
      - The loop reach items of ``make check-floorplan`` in release-01 (at
-       most 88.3 um in clean-02), and sign-off's slack check of slice-a-13
-       and slice-b-04 (setup +114.5 ps in slice-a-12 and +158.5 ps in
-       slice-b-03).
+       most 88.3 um), and sign-off's slack check of slice-a-13 and
+       slice-b-04 (setup +114.5 ps and +158.5 ps).
    * - R9
      - Port budgets of 328 ps inside and 750 ps outside use the whole
        cycle, so a path meeting both misses flat timing by up to 65 ps.
@@ -113,7 +112,8 @@ Findings
      - 300 ps inside, 710 ps outside, 525 ps on ``hdr_``.
      - ``make check-flat-timing`` in release-01, both revisions, against
        both levels' sign-off and 40 ps between the levels' port registers.
-       In clean-02 they are 39.6 ps apart in A and 36.7 ps in B at SS.
+       In release-01 they are 28.1 ps apart in A and 35.6 ps in B at SS
+       (39.6 and 36.7 ps in clean-02).
    * - R10
      - The top's share was set from the average power density, but 174 mW
        falls on the slices, about 2.1% of drop against a 2.0% share.
@@ -121,8 +121,8 @@ Findings
      - Slice 0.75%, top 2.25%, bumps at most 45 um apart on each rail.
      - Sign-off's ir check of slice-a-13, slice-b-04, top-a-11 and
        top-b-04, the top fed at its bumps. A level within its share keeps
-       the sum within 3%. In clean-02 the sum is at most 2.44% (revision A,
-       VDD).
+       the sum within 3%. In release-01 the sum is at most 2.44%
+       (revision A, VDD).
    * - I1
      - The hash example "1 followed by 63 zeros" is 2^252 and gives 3 and
        52. The indices 24 and 28 belong to 2^255.
@@ -224,7 +224,7 @@ the design.
      - ``make check-taps`` and ``make check-taps-routed`` in release-01:
        every segment that holds a cell holds a tap, and no cell lies over
        25 um from one, on both levels of both revisions (farthest cell
-       24.6 um in checks-07 and clean-02). ``make check-taps-broken`` must
+       24.6 um in checks-07 and release-01). ``make check-taps-broken`` must
        see the check fail when the taps of one 8 um segment are fillers.
    * - S2
      - An access that the APB side ends early during a core reset can still
@@ -276,10 +276,10 @@ findings, C1 to C5, closed by changes of the layout flow alone.
      - serious
      - The straps take the default via rule with at most two cuts, whose M4
        shape is 0.104 x 0.024 um, as on the other macros.
-     - Sign-off's drc check of top-a-11 and top-b-04 (no marker in top-a-10
-       and top-b-03), further draws with ``make drc-draws`` (drc-01, no
-       marker), and sign-off's ir check of slice-a-13 and slice-b-04 (0.69%
-       and 0.66% in slice-a-12, against 0.75%).
+     - Sign-off's drc check of top-a-11 and top-b-04 (no marker, as in
+       top-a-10 and top-b-03), further draws with ``make drc-draws`` (drc-01,
+       no marker), and sign-off's ir check of slice-a-13 and slice-b-04
+       (0.69% and 0.66%, against 0.75%).
    * - C2
      - Hold repair put about half of the slice's hold buffers on scan
        inputs, since neighbours in a chain sat on different branches.
@@ -287,7 +287,7 @@ findings, C1 to C5, closed by changes of the layout flow alone.
      - Chains are stitched anew once the tree stands, in the order of its
        branches, in the same balanced bands.
      - Sign-off's slack check of the four runs of release-01 (hold at FF
-       +9.4 to +12.1 ps in clean-02), and ``make check-scan-slice`` and
+       +9.4 to +12.5 ps), and ``make check-scan-slice`` and
        ``make check-scan-top``, which shift through the chains in their new
        order. Hold buffers at scan inputs fell from 653 to 152 in slice A and
        from 677 to 127 at top A (closure-01).
@@ -299,8 +299,8 @@ findings, C1 to C5, closed by changes of the layout flow alone.
        repair, in both revisions; each move timed again and kept only if it
        helps. The ECO is gone.
      - ``make check-clocks`` in release-01, slice port register skew within
-       30 ps at SS and FF (14.1 ps in A and 22.0 ps in B at SS in clean-02),
-       and sign-off's hold at FF in slice-b-04 (+11.9 ps in slice-b-03).
+       30 ps at SS and FF (14.1 ps in A and 22.0 ps in B at SS), and
+       sign-off's hold at FF in slice-b-04 (+11.9 ps, +3.2 ps before).
    * - C4
      - The search for port registers stood in four scripts.
      - minor
@@ -312,27 +312,29 @@ findings, C1 to C5, closed by changes of the layout flow alone.
      - A sign-off run checks a draw of DRC windows, not all of them.
      - minor
      - More draws on all four levels, each with its own seed and folder.
-     - ``make drc-draws`` beside the draw of each sign-off run of
-       release-01. In drc-01 the draws found no marker and covered 64 and 66
-       of the slices' 96 windows and 283 of 765 and 263 of 714 of the
-       tops'.
+     - ``make drc-draws``. In drc-01 the draws found no marker and covered
+       64 and 66 of the slices' 96 windows and 283 of 765 and 263 of 714 of
+       the tops'. The slices of release-01 are those layouts, byte for byte.
+       Its tops differ in their clock tree and routing, and only the draw of
+       top-a-11 and top-b-04 (153 of 765 and 143 of 714 windows) covers
+       them.
 
 Status
 ------
 
-The sign-off runs of clean-02 (slice-a-12, slice-b-03, top-a-10 and
-top-b-03) pass every slice run and all 12 top runs in their bench and gatesim
-checks, and their coverage and mutant checks. ``make sim-top-beyond`` runs
-``early_end_fast``, which drives ``pclk`` outside the specification and fails
-from a period of 3.07 ns on, as S2 states.
+The release sign-off runs of release-01 (slice-a-13, slice-b-04, top-a-11
+and top-b-04) pass every slice run and all 12 top runs in their bench and
+gatesim checks, and their coverage and mutant checks. ``make sim-top-beyond``
+runs ``early_end_fast``, which drives ``pclk`` outside the specification and
+fails from a period of 3.07 ns on, as S2 states.
 
-The closure left one weakness of its own, listed in ``signoff/pending``. At
-the top of revision A, the result registers behind the output clock gate
-were clocked 34.5 ps after the ungated port registers at SS, over the
-project's 30 ps (clean-02). The top's clock tree now gives early groups of
-port registers a delay buffer of their own before the slice trunk is
-balanced (specification, section Clocks and resets). ``make check-clocks-top``
-in release-01 covers it, in both revisions.
+The closure's one weakness of its own is closed. At the top of revision A,
+the result registers behind the output clock gate were clocked 34.5 ps after
+the ungated port registers at SS, over the project's 30 ps (clean-02). The
+top's clock tree now gives early groups of port registers a delay buffer of
+their own before the slice trunk is balanced (specification, section Clocks
+and resets), and ``make check-clocks-top`` reads 11.1 ps in A and 13.1 ps in
+B (release-01).
 
 Five changes made since the reviews have not had a review of their own: the
 floorplan as built (key memories side by side in a 119.7 x 79.9 um slice),

@@ -103,8 +103,8 @@ build one revision, A unless ``REV=b`` is given. Nothing built is committed.
      - ``make check-pins``, run by ``make handoff``
      - Its own comparison of both revisions' routed layouts, at both
        levels. It fails on any movement but that of the east pins with the
-       edge. In clean-02 every east pin moved 6.048 um west and no other pin
-       moved.
+       edge. In release-01 every east pin moved 6.048 um west and no other
+       pin moved.
 
 The timing views are written from the flow's constraints of the routed
 layout with their ``set_driving_cell`` lines taken out, so that a view
@@ -124,7 +124,7 @@ The macros' Liberty is typical only, and the slice's constraints derate it
 by 10% at every corner. Every figure that passes through a macro is
 therefore an estimate: the arcs through a macro in every timing view of both
 levels, the sign-off and flat slacks of paths that start or end at a macro
-(the worst flat hold of clean-02 is a key memory input in both revisions),
+(the worst flat hold of release-01 is a key memory input in both revisions),
 and the power and static IR drop, since the macros carry nearly all of the
 power.
 
@@ -169,10 +169,10 @@ Clocks and resets
 setup and 8 ps of hold uncertainty, at SS for setup and at SS and FF for
 hold. ``pclk`` runs at up to 100 MHz and is asynchronous to ``core_clk``. In
 scan shift both clocks run at 10 ns. In revision A, ``core_clk`` reaches the
-top's port registers 374 to 409 ps after the pin at SS and 220 to 239 ps at
-FF, and sign-off reads 368 ps of insertion (clean-02, top-a-10). In revision B
-they are clocked 369 to 383 ps after the pin at SS and 212 to 220 ps at FF,
-and sign-off reads 355 ps (top-b-03). Give the pins' neighbours a clock that
+top's port registers 389 to 400 ps after the pin at SS and 221 to 227 ps at
+FF, and sign-off reads 364 ps of insertion (release-01, top-a-11). In
+revision B they are clocked 369 to 382 ps after the pin at SS and 212 to
+219 ps at FF, and sign-off reads 353 ps (top-b-04). Give the pins' neighbours a clock that
 arrives as late.
 
 ``core_rst_n`` is synchronous and active low. It must be low for at least two
@@ -251,8 +251,8 @@ because the two levels' drops add. The macros count 3 mW for each 256x64,
 2 mW for each 128x64 and 1 mW for each 64x28, which is 19 mW a slice and
 114 mW for the six. Sign-off puts the block's power at 337 mW at TT, and its
 static drop at 1.75% (VDD) and 1.66% (VSS) for the top's grid in revision A,
-2.44% and 2.32% with the slice's own (top-a-10, slice-a-12), and 1.16% and
-0.86% for the top's grid in B (top-b-03).
+2.44% and 2.32% with the slice's own (top-a-11, slice-a-13), and 1.16% and
+0.86% for the top's grid in B (top-b-04).
 
 Revision B
 ----------
@@ -260,7 +260,7 @@ Revision B
 Both revisions ship, from the same frozen netlist and with the same targets.
 In revision B the slice and the top each give up a strip of 5% of the slice
 width at their east edges, 6.048 um in whole sites. The slice is 113.616 um
-wide at 54.5% utilization (slice-b-03), and the top 138.672 um.
+wide at 54.5% utilization (slice-b-04), and the top 138.672 um.
 West, north and south pins stay exactly where they are in revision A, which is
 why the APB and scan pins lie west of revision B's east edge in both. East
 pins keep their order and their y positions and move west with the edge, so
@@ -270,10 +270,9 @@ pin comparison of B against A must show movement on the east edges only.
 Hand-off status
 ---------------
 
-The views are handed over from one ``make signoff`` on an empty build
-folder. In clean-02 all four levels pass sign-off (slice-a-12, slice-b-03,
-top-a-10 and top-b-03), the pin comparison passes at both levels, and two of
-the project's checks fail: the cell count, and the port register skew of
-revision A's top (34.5 ps against 30 ps). Both stand in ``signoff/pending``,
-and the README names the verdicts. Figures in these notes come from the runs
-they name.
+The views are handed over from the release build, release-01: one
+``make signoff`` on an empty build folder for the layouts and checks, and the
+release sign-off runs slice-a-13, slice-b-04, top-a-11 and top-b-04, all
+SIGNOFF PASS. Every project check passes in both revisions, the pin
+comparison among them, and ``signoff/pending`` is empty. Figures in these
+notes come from the runs they name.

@@ -247,8 +247,8 @@ COUNT_HI write goes into one holding register that all counters share, and a
 COUNT_LO write loads all 40 bits of its counter in one cycle, so a clear
 written while results are counted never keeps a carry into bit 32. Each
 counter then has one load instead of two, and the top synthesizes to 11,025
-cells (clean-02). 53 counters would now come nearest 13,000. The number is kept at 44,
-because the plan sets it once, after the first synthesis.
+cells (release-01). 53 counters would now come nearest 13,000. The number is
+kept at 44, because the plan sets it once, after the first synthesis.
 
 APB accesses cross to ``core_clk`` through a four-phase request and
 acknowledge, each through a two-flop ``cls_sync``. The command (address, data,
@@ -343,9 +343,11 @@ registers that meet the slices' pins. In each set, the registers on one clock
 net that are clocked more than 15 ps before the set's latest register are
 grouped by place, within 20 um of one another. Each group gets a delay buffer
 of its own beside it, sized by the number of registers in the group. A buffer
-that clocks one of its registers more than 10 ps after the set's latest is
+that clocks one of its registers more than 3 ps after the set's latest is
 swapped for a faster one, and is taken back when the fastest is still too
-slow.
+slow. Every buffer is timed again after each change. In release-01 this added
+26 buffers in revision A and 6 in B, and the top's port register skew at SS
+fell to 11.1 ps in A and 13.1 ps in B.
 
 Delay buffers ahead of the register tree or of the trunk then bring the
 slices' latest register level with the top's latest port register, at the
@@ -354,9 +356,9 @@ its port registers are clocked against its latest register. After detailed
 routing, an ECO times the top on its extraction, measures the skew between
 the two levels' port registers as flat timing does, and where it exceeds
 30 ps swaps the register side's delay buffers one at a time to SLVT, which
-moves no wire, until the skew is within 30 ps or stops falling. In clean-02 it
-swapped five buffers to SLVT in revision A and, where the slices were late,
-one to RVT in B. The project's clock check (``make check-clocks-top``) holds
+moves no wire, until the skew is within 30 ps or stops falling. In release-01
+revision A needed no swap (25.2 ps on the extraction), and in B, where the
+slices were late, one buffer went to RVT (32.7 to 24.2 ps). The project's clock check (``make check-clocks-top``) holds
 the top's port registers to 30 ps at SS and FF, and flat timing holds the two
 levels' port registers to 40 ps.
 
@@ -461,8 +463,9 @@ Flat timing across the hierarchy (``make check-flat-timing``) reads the
 top's and the slices' routed netlists and sign-off parasitics in place of the
 slice's timing view, in both modes at SS and FF. Its worst slacks must agree
 with both levels' sign-off, and the two levels' port registers must meet
-within 40 ps. In clean-02 it passes in both revisions, with the port
-registers 39.6 ps apart in A and 36.7 ps in B at SS.
+within 40 ps. In release-01 it passes in both revisions, with the port
+registers 28.1 ps apart in A and 35.6 ps in B at SS (39.6 and 36.7 ps in
+clean-02, before the top's port register delays).
 
 Floorplan
 ---------
@@ -472,7 +475,7 @@ Slice
 
 The outline is computed from the synthesized netlist. Every flip-flop is
 counted at the area of its scan twin, 10% is added for the clock tree and hold
-buffers, and the macros are added as drawn. For the netlist of clean-02
+buffers, and the macros are added as drawn. For the netlist of release-01
 that is 1,240.2 um2 of cells and 3,405.9 um2 of macros, so at 50% utilization
 the core is (1.10 x 1,240.2 + 3,405.9) / 0.50 = 9,540.2 um2. At 1.5 to 1 that
 is 119.6 x 79.8 um, which is rounded up to whole sites (0.432 um) and row
@@ -520,7 +523,7 @@ The tap check (``make check-taps``) holds every placed and routed level to
 this: every row segment that holds a cell holds a tap, and no cell lies
 farther than 25 um from a tap of its own segment. The slice's narrowest
 segments holding cells are 8.0 um wide, and its farthest cell lies 24.6 um
-from a tap (checks-07, again in clean-02). The check fails when the taps of
+from a tap (checks-07, again in release-01). The check fails when the taps of
 one segment are replaced by fillers (``make check-taps-broken``).
 
 The east 14.3 um hold no macro, which leaves room for revision B's strip.
@@ -538,7 +541,7 @@ rules: utilization 45% to 55%, aspect 1.4 to 1.6, macro orientations, edges
 and channels, the program memory facing bank 2, the free east strip, pin
 sides and layers, the clock pin's position, routing and grid layers, scan
 flip-flops and clock gates, and the distance from each loop macro's read-data
-pin to its farthest register. In clean-02 every item passes in both
+pin to its farthest register. In release-01 every item passes in both
 revisions. The placement is at 50.1% in A and 52.8% in B, and in B the
 farthest loop register lies 88.3 um from the program memory's read data,
 within the 100 um budget.
@@ -564,7 +567,7 @@ below. APB pins lie on the south edge and scan pins on the north edge, on M5
 and M7, between x 125.0 and 137.7 um, which lies inside revision B's outline.
 Signals route up to M7, which also runs over the slices, and M8 and M9 carry
 power. The tap check passes on the routed top of both revisions, as on the
-slice (clean-02).
+slice (release-01).
 
 Revision B
 ~~~~~~~~~~
@@ -573,7 +576,8 @@ Revision B uses the same netlists, constraints and targets. The slice and the
 top each give up a strip of 5% of the slice's width at their east edges,
 rounded up to the 0.432 um pitch of the outline: 6.048 um. The slice becomes
 113.616 x 79.920 um, and its placement rises from 50.1% to 52.8%
-(clean-02). The requirements expected about 55%. The macros keep their places, which leaves
+(release-01). The requirements expected about 55%. The macros keep their
+places, which leaves
 8.3 um free of macros at the slice's east edge. The top follows the narrower
 slices and becomes 138.672 x 501.660 um, its strip moving west with them.
 
@@ -581,7 +585,7 @@ West, north and south pins stand exactly as in A, and east pins keep their
 layer, order and y and move with the edge. The top's APB and scan pins take
 their window from A's slice and B's east edge in both revisions. The pin
 comparison (``make check-pins``) reads both revisions' routed DEF files and
-fails on any other difference. In clean-02 it passes at both levels, with
+fails on any other difference. In release-01 it passes at both levels, with
 every east pin moved west by 6.048 um and every other pin in place. It fails
 when one west pin of the slice's B is moved (``PINS_BREAK=1``).
 
@@ -615,10 +619,10 @@ VSS, with no two bumps of a rail more than 45 um apart, and each bump feeds
 the M9 straps under its 16 um pad (``flow/top/bumps.tcl`` writes them as
 sign-off's power sources, 600 points a rail). Sign-off's static analysis gives
 the slice 0.69% on VDD and 0.66% on VSS in revision A and 0.64% and 0.54% in
-B, within 0.75% (slice-a-12 and slice-b-03 in clean-02). The worst points
+B, within 0.75% (slice-a-13 and slice-b-04 in release-01). The worst points
 are the header buffer's macro clock buffers. The top's own grid drops 1.75%
-and 1.66% in A and 1.16% and 0.86% in B, within 2.25% (top-a-10 and
-top-b-03). With the slice's drop added, revision A reaches 2.44% and 2.32%
+and 1.66% in A and 1.16% and 0.86% in B, within 2.25% (top-a-11 and
+top-b-04). With the slice's drop added, revision A reaches 2.44% and 2.32%
 against 3%. The drop rests on power from the macros' typical-only views, so
 it is an estimate.
 
@@ -797,12 +801,9 @@ Build status
 ------------
 
 ``make signoff`` builds both levels of both revisions from a clean checkout,
-signs them off and runs the project's own checks. In clean-02 all four levels
-pass sign-off (slice-a-12, slice-b-03, top-a-10 and top-b-03). Two of the
-project's checks fail there and stand in ``signoff/pending``. The cell count
-fails because the RTL as specified needs about a third of the estimated logic
-(see Size and threshold voltages), and no logic is added to reach a
-size. The other is revision A's top port register skew, which the top's
-port register delays were added for (see Clocks and resets). Every
-timing, power and drop figure that passes through a macro rests on its
-typical-only view and is an estimate.
+signs them off and runs the project's own checks. In the release build
+(release-01) all four levels pass sign-off with the release bars
+(slice-a-13, slice-b-04, top-a-11 and top-b-04), every project check passes
+in both revisions, and ``signoff/pending`` is empty. Every timing, power and
+drop figure that passes through a macro rests on its typical-only view and
+is an estimate.

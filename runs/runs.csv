@@ -45,3 +45,8 @@ top-a-10,sign-off in clean-02 (passed),136.5,0.0,11.8,,0,2679.2,83.0
 top-b-03,sign-off in clean-02 (passed),142.9,0.0,12.1,,0,2594.2,82.4
 clean-02,"make signoff from an empty folder (four levels pass; checks fail on cells and the top's port register skew in A)",,,,,0,,
 drc-01,"further DRC draws on all four levels (slices seeds 2 to 5, tops 2 and 3): no marker; 64 and 66 of 96, 283 of 765 and 263 of 714 windows covered",,,,,0,,
+slice-a-13,release sign-off in release-01 (passed),114.5,0.0,9.4,,0,1494.1,52.0
+slice-b-04,release sign-off in release-01 (passed),158.5,0.0,11.9,,0,1469.6,54.5
+top-a-11,release sign-off in release-01 with the port register delays (passed),132.7,0.0,12.5,,0,2599.6,82.9
+top-b-04,release sign-off in release-01 with the port register delays (passed),156.8,0.0,12.5,,0,2603.6,82.4
+release-01,"the release build: layouts and checks of make signoff from an empty folder, then release sign-off runs (four levels pass, every project check passes)",,,,,0,,
