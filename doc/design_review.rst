@@ -315,9 +315,10 @@ findings, C1 to C5, closed by changes of the layout flow alone.
      - ``make drc-draws``. In drc-01 the draws found no marker and covered
        64 and 66 of the slices' 96 windows and 283 of 765 and 263 of 714 of
        the tops'. The slices of release-01 are those layouts, byte for byte.
-       Its tops differ in their clock tree and routing, and only the draw of
-       top-a-11 and top-b-04 (153 of 765 and 143 of 714 windows) covers
-       them.
+       Its tops differ in their clock tree and routing. The draws of
+       top-a-11 and top-b-04 and one more with ``make drc-draws`` in
+       release-01 found no marker and covered 221 of 765 and 212 of 714
+       windows.
 
 Status
 ------

@@ -127,13 +127,49 @@ inputs of this build:
     FAIL port register skew: 392.9 ps over 66 registers (30 ps), 341.1 ps by earliest arrival, ...
     Clock check: FAIL, 2 items failed
 
+Repeat as a new user
+--------------------
+
+A plain ``make signoff`` from another fresh clone of ``8f811bd``, with an
+empty build folder and an empty ``HOME``, ended ``make signoff: every step
+passed`` after 74 min 36 s. Its four sign-off runs passed without the
+release bars (``SIGNOFF PASS`` for slice-a, slice-b, top-a and top-b, their
+record checks comparing with ``runs/signoff.csv``), and every figure of their
+reports equals the release runs' but the RTL simulation's run time. Its
+project checks gave the same lines as above.
+
+Further DRC draws
+-----------------
+
+``make drc-draws DRC_SEEDS=2 DRC_THREADS=4`` on this build, at low
+priority beside the repeat above, drew sign-off's drc group once more on all
+four levels. No draw found a marker:
+
+::
+
+    PASS  drc          3 of 3 items passed, 4101 s     (top-a, seed 2)
+    PASS  drc          3 of 3 items passed, 3990 s     (top-b, seed 2)
+
+``scripts/drc_windows.py`` counted the windows covered by the sign-off run's
+draw and this one:
+
+=========  ================  ================  ==========
+level      sign-off draw     seed 2 adds       covered
+=========  ================  ================  ==========
+slice A    36                15                51 of 96
+slice B    36                19                55 of 96
+top A      153               68                221 of 765
+top B      143               69                212 of 714
+=========  ================  ================  ==========
+
+The slices' layouts are those of clean-02, so drc-01's draws of seeds 2 to 5
+(64 and 66 of 96 windows) hold for them too. drc-01's top draws were made on
+clean-02's tops, whose clock tree and routing differ, and do not count here.
+
 Not checked
 -----------
 
-The tops' DRC ran on the default draw only (153 of 765 and 143 of 714
-windows). The further draws of drc-01 were made on clean-02's tops, whose
-routing differs from this build's, so they do not count for these layouts.
-The slices' layouts are unchanged, and drc-01's draws (64 and 66 of 96
-windows) still hold for them. The mutants check leaves the survivors that the
+About 540 of each top's windows and 30 of each slice's were never drawn on
+these layouts. The mutants check leaves the survivors that the
 specification's verification section explains, one in each slice and five in
 each top.

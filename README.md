@@ -16,65 +16,107 @@ both levels.
 
 ## Targets and results
 
-Figures are from the runs named in the last column (records in `runs/`).
-The sign-off runs and checks come from one `make signoff` from an empty build
-folder (run clean-02) on commit `50cb671`, whose design, constraint, flow and
-sign-off files are those of the commit that carries this README. Figures that
-involve the SRAMs rest on their typical-only Liberty and are estimates.
+Figures come from the release build, run release-01 (record in
+`runs/release-01.rst`), on commit `8f811bd`: the layouts and project checks
+of one `make signoff` from an empty build folder, and the release sign-off
+runs slice-a-13, slice-b-04, top-a-11 and top-b-04 (`signoff run --release`).
+Commit `8f811bd` holds the design, constraint, flow and sign-off files of
+`d3d3f60`, on which the slices' runs ran, and adds the tops' recorded figures
+in `runs/signoff.csv`.
+Figures that involve the SRAMs rest on their typical-only Liberty and are
+estimates.
 
 | item | target | revision A | revision B | runs |
 |---|---|---|---|---|
-| core clock, SS, 5% OCV, 33 ps | 900 MHz (1111 ps) | slice setup +114.5 ps, hold +9.4 ps; top setup +136.5 ps, hold +11.8 ps | slice +158.5 ps, +11.9 ps; top +142.9 ps, +12.1 ps | slice-a-12, slice-b-03, top-a-10, top-b-03 |
-| flat timing across the levels | both modes at SS and FF, 40 ps between the levels' port registers | passes, setup +136.5 ps, hold +9.4 ps, 39.6 ps between the levels | passes, setup +142.9 ps, hold +11.9 ps, 36.7 ps | clean-02 |
-| throughput | 112.5 M headers/s a slice, 675 M in all | 112.51 and 675.07 | same netlist | bench `workload` |
+| core clock, SS, 5% OCV, 33 ps | 900 MHz (1111 ps) | slice setup +114.5 ps, hold +9.4 ps; top setup +132.7 ps, hold +12.5 ps | slice +158.5 ps, +11.9 ps; top +156.8 ps, +12.5 ps | slice-a-13, slice-b-04, top-a-11, top-b-04 |
+| flat timing across the levels | both modes at SS and FF, 40 ps between the levels' port registers | passes, setup +132.7 ps, hold +9.4 ps; 28.1 ps (SS) and 31.4 ps (FF) between the levels | passes, setup +156.0 ps, hold +11.9 ps; 35.6 and 24.4 ps | release-01 |
+| throughput | 112.5 M headers/s a slice, 675 M in all | 112.51 and 675.07 | same netlist | bench `workload` in every sign-off run |
 | latency | 48 cycles at the slice, 50 at the top, spread 0 | 48, 50, 0 | same netlist | bench `workload` |
-| cells, slice | about 22,000 | 6,592 at synthesis, 7,570 placed (**fails**) | 7,579 placed | clean-02 |
-| cells, top's own | about 13,000 | 11,025 at synthesis, 14,116 placed | 14,250 placed | clean-02 |
-| cells, design as placed | about 145,000 and 54 SRAMs | 59,536 and 54 SRAMs (**fails**) | 59,724 and 54 SRAMs | clean-02 |
-| outline (goals on die area) | slice at most 9,563.6 um2, top at most 72,600.3 um2 | slice 119.664 x 79.920 um (52.0% routed), top 144.720 x 501.660 um | slice 113.616 x 79.920 um (54.5%), top 138.672 x 501.660 um | slice-a-12, slice-b-03 |
-| static IR drop | slice 0.75%, top 2.25%, 3% in all | slice 0.69% VDD, 0.66% VSS; top 1.75%, 1.66% | slice 0.64%, 0.54%; top 1.16%, 0.86% | sign-off runs |
-| SLVT share | at most 35% of cells | slice 1.1%, top 6.6%, design 2.4% | slice 0.5%, top 6.9%, design 2.0% | clean-02 |
-| port register skew | 30 ps in a level | slice 14.1 ps; top 34.5 ps (**fails**) | slice 22.0 ps, top 13.3 ps | clean-02 |
-| hold buffers | (none set) | slice 1,821, top 1,866 (2,186 and 1,975 before) | slice 1,458, top 858 (2,184 and 2,496 before) | closure-01 |
-| pins of B against A | west, north, south unchanged, east with the edge | | passes at both levels | clean-02 |
-| DRC | no marker | none; windows covered: slice 64 of 96, top 283 of 765 | none; slice 66 of 96, top 263 of 714 | clean-02, drc-01 |
-| sign-off | SIGNOFF PASS at every level, A and B | slice PASS, top PASS | slice PASS, top PASS | slice-a-12, slice-b-03, top-a-10, top-b-03 |
+| cells, slice | about 22,000 estimated; plan corrected to about 7,600 as placed | 6,592 at synthesis, 7,570 placed | 7,579 placed | release-01 |
+| cells, top's own | about 13,000 estimated, kept in the plan | 11,025 at synthesis, 14,116 placed | 14,250 placed | release-01 |
+| cells, design as placed | about 145,000 and 54 SRAMs estimated; plan corrected to about 60,000 and 54 SRAMs | 59,536 and 54 SRAMs | 59,724 and 54 SRAMs | release-01 |
+| outline (goals on die area) | slice at most 9,563.6 um2, top at most 72,600.3 um2 | slice 119.664 x 79.920 um (52.0% routed), top 144.720 x 501.660 um | slice 113.616 x 79.920 um (54.5%), top 138.672 x 501.660 um | slice-a-13, slice-b-04 |
+| static IR drop | slice 0.75%, top 2.25%, 3% in all | slice 0.69% VDD, 0.66% VSS; top 1.75%, 1.66% | slice 0.64%, 0.54%; top 1.16%, 0.86% | the four sign-off runs |
+| power at TT | (none set) | slice 55.99 mW, classifier 337.38 mW | slice 55.97 mW, classifier 337.24 mW | the four sign-off runs |
+| SLVT share | at most 35% of cells | slice 1.1%, top 6.6%, design 2.4% | slice 0.5%, top 6.9%, design 2.0% | release-01 |
+| port register skew | 30 ps in a level, SS and FF | slice 14.1 and 16.0 ps; top 11.1 and 6.6 ps | slice 22.0 and 17.0 ps; top 13.1 and 7.8 ps | release-01 |
+| scan | every flip-flop on a chain, chains shift | 8 slice chains, 52 at the top, all shift | same | release-01 |
+| pins of B against A | west, north, south unchanged, east with the edge | | passes at both levels | release-01 |
+| DRC | no marker | none; windows covered: slice 64 of 96 (drc-01, same layout), top 221 of 765 | none; slice 66 of 96, top 212 of 714 | the four sign-off runs, drc-01, release-01's draws |
+| mutants caught | (sign-off's bar) | slice 96.7%, top 90.0%; survivors explained in the specification | same | the four sign-off runs |
+| sign-off | SIGNOFF PASS at every level, A and B, with the release bars | slice PASS, top PASS | slice PASS, top PASS | slice-a-13, slice-b-04, top-a-11, top-b-04 |
 
-## Status
+## Release 1.0
 
-All four levels pass sign-off (SIGNOFF PASS for slice-a, slice-b, top-a and
-top-b, from one `make signoff` on an empty build folder, run clean-02). The
-design is still not signed off as a whole, because two of the project's own
-checks fail on that build and stand in `signoff/pending`:
+Release 1.0 is built from commit `8f811bd`. Its design, constraint, flow and
+sign-off files are those of the commit that carries this README, which adds
+only records, documents and the size table's generator. The RTL was frozen at
+commit `f373f2c` and changed once since, for a case of the plan's second
+review (a 40-bit counter cleared by two writes under traffic kept a carry into
+bit 32), in commit `0e39520`.
 
-- The top's port register skew in revision A is 34.5 ps at SS against 30 ps.
-  The 64 result registers behind the output clock gate hang two buffer
-  levels below the gate and are clocked about 30 ps after the ungated
-  registers; no ungated leaf is clocked as late, so moving registers between
-  leaves cannot close it, and the gated branch needs to be built another way.
-  Flat timing between the levels passes, at 39.6 ps against 40 ps.
-- The cell count: 59,536 cells as placed against about 145,000, because the
-  RTL as specified needs about a third of the slice's estimated logic. No
-  logic is added to reach a size.
+Closed:
 
-The top's DRC failure of the earlier runs (the M4 width rule at the entry
-memories' supply vias) is fixed in the slice's grid: the vias now land with
-24 nm of M4, and both tops pass DRC (clean-02). Port registers are placed on
-early leaves when the slice's tree is built, in both revisions, and the scan
-chains are stitched again in the tree's order, which removed most hold
-buffers on scan paths (closure-01). The top keeps one ECO after routing: it
-swaps the delay buffers ahead of its registers to SLVT while the skew between
-the levels' port registers exceeds 30 ps on the extraction.
+- All four levels pass sign-off with `--release` (slice-a-13, slice-b-04,
+  top-a-11, top-b-04), and every project check passes in both revisions:
+  flat timing on the sign-off parasitics, taps, scan shift through all 52
+  chains, four-state, SLVT, utilization, cells, clock skew and the pin
+  comparison (release-01).
+- The top's DRC failure of the earlier runs (the M4 width rule at the entry
+  memories' supply vias) is fixed in the slice's grid, and the scan chains
+  are stitched in the tree's order (closure-01).
+- The top's port register skew in revision A, 34.5 ps in clean-02, is now
+  11.1 ps: groups of port registers that the tree clocks early get a delay
+  buffer of their own before the slice trunk is balanced. The skew between
+  the levels fell from 39.6 to 28.1 ps in A (35.6 ps in B).
+- The cell counts of the requirements were estimates. With every unit at its
+  specified size the plan is corrected to the measured size, about 7,600
+  cells a slice as placed and about 60,000 with 54 SRAMs for the classifier,
+  and `make check-cells` holds the counts within 10% of it. No logic is added
+  and no unit cut; `NUM_COUNTERS` stays 44 (specification, section Size and
+  threshold voltages).
+- Hand-off views of both levels and both revisions (`make handoff`, see
+  [doc/integration.rst](doc/integration.rst)): LEF, Liberty at SS, FF and TT,
+  GDS, netlist, SPEF, SDC by mode, the sign-off report and the pin
+  comparison of B against A.
 
-The RTL was frozen at commit `f373f2c`. It changed once since, for a case of
-the plan's second review (a 40-bit counter cleared by two writes under
-traffic kept a carry into bit 32): commit `0e39520`. From there on an RTL
-change needs a reason from a report, a review or a failing test.
+Open: `signoff/pending` is empty, so no check fails and no item is waived.
+`signoff` is the project's sign-off and a required tool; where it cannot
+serve the design, the item would stay open in `signoff/pending` with a reason
+that starts with 'tool:', and no such row is open. These weaknesses are known
+and written down, none of them failing a check:
 
-`signoff` is the project's sign-off and a required tool. Where it cannot
-serve the design, the item stays open in `signoff/pending` with a reason that
-starts with 'tool:', and the project's smallest own check stands in. No such
-row is open now.
+- DRC has seen 221 of top A's 765 windows and 212 of top B's 714, in the
+  sign-off runs' draws and one more with `make drc-draws` (release-01), and
+  64 and 66 of the slices' 96 (drc-01, on the same slice layouts).
+- Skew between the levels is 35.6 ps in revision B at SS against 40 ps; B's
+  port register delays moved it little, since three groups were taken back
+  as too slow.
+- Slice A's drop is 0.69% against 0.75%, and its hold at FF +9.4 ps, a key
+  memory input.
+- Three of B's slice port registers (`sts_error`, `cfg_addr_q1[2]`,
+  `cfg_ready`) sit 34 to 50 um from any early leaf and are not moved, and the
+  moves and the top's port register delays are timed on the placement's
+  estimate.
+- The mutants check leaves one survivor a slice and five at the top; the
+  specification's verification section gives, for each, why no legal input
+  shows it at a port.
+- Every figure through an SRAM rests on its typical-only view.
+
+To rebuild it, check out the commit into a fresh folder, give it an empty
+build folder (`build/` may be a link to a folder outside the checkout) and run
+
+    make signoff
+
+It synthesizes both levels, builds both revisions' layouts side by side,
+signs off both slices and then both tops, runs every project check of each
+revision and gathers the hand-off views. It took 75 minutes on the 15 cores of
+the build machine, from a fresh clone of `8f811bd` with an empty build folder
+and an empty `HOME`, and gave the figures above, every one of sign-off's
+figures equal to release-01's (`runs/release-01.rst`). The release bars
+are applied with `make signoff-revisions SIGNOFF_FLAGS=--release` once
+`runs/signoff.csv` holds the build's figures, since a release run cannot
+record them (`SIGNOFF_FLAGS=--record`, in a run of its own).
 
 ## Using the repository
 
@@ -94,21 +136,13 @@ scan and tap checks, proves the placed slice equal to the RTL, and runs
 sign-off's early constraint checks on both levels. It takes 10 to 15 minutes
 on 8 threads.
 
-`make signoff` rebuilds both levels of both revisions from a clean checkout
-to GDS, the revisions side by side, runs the sign-off command on both slices
-and then on both tops (a top's run reads its slice's passing run), runs every
-project check of each revision (`make -k check`) and gathers the hand-off
-views (`make handoff`: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC
-and the sign-off report of each level and revision, and the pin comparison).
-It took about an hour and a half on the 15 cores of the build machine (clean-02);
-`SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`.
 `make drc-draws DRC_SEEDS="2 3"` runs further draws of sign-off's DRC windows
 on all four levels, and `scripts/drc_windows.py` counts the windows that a
-set of runs covered. Other targets: `make sim` (both benches), `make synth`,
+set of runs covered. `make size-table` writes the size of each unit into the
+specification. Other targets: `make sim` (both benches), `make synth`,
 `make route-slice views-slice route-top views-top` with `REV=a` or `REV=b`,
-`make check` (the project's own checks) and `make help`. `build/` may be a
-link to a folder outside the checkout; a layout stage is redone when the
-content of one of its inputs changes.
+`make check` (the project's own checks), `make handoff` and `make help`. A
+layout stage is redone when the content of one of its inputs changes.
 
 | folder | contents |
 |---|---|
