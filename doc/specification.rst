@@ -661,7 +661,7 @@ unit                           what sets its size
 =============================  ==================================================
 
 The tables below are generated from the placed and routed netlists of
-revision A (``make size-table``). Logic that synthesis names by number is
+revision A in release-01 (``make size-table``). Logic that synthesis names by number is
 counted with the unit whose registers or memories its outputs reach, so the
 two hash trees, which have no registers, are counted with the unit that
 registers their index. Logic that reaches several units, or only the ports,
@@ -689,8 +689,9 @@ top's own    13,000                 13,000               14,116      14,250
 classifier   145,000 and 54 SRAMs   60,000 and 54 SRAMs  59,536      59,724
 ===========  =====================  ===================  ==========  ==========
 
-The cell check holds each placed count within 10% of the corrected plan, and
-fails when the cells of one unit are removed from the slice.
+The placed counts are those of release-01. The cell check holds each placed
+count within 10% of the corrected plan, and fails when the cells of one unit
+are removed from the slice.
 
 Trial syntheses of the top set ``NUM_COUNTERS``. With ``make synth-top
 NUM_COUNTERS=N``, then ``make cells``, on the RTL of commit 43116e2, they gave
