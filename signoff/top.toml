@@ -61,6 +61,7 @@ reason = "the slave starts an access at the end of its setup phase and raises ap
 # The slice, hardened once and placed six times
 [[macro]]
 name = "cls_slice"
+report = "build/signoff/slice-$rev/report.json"
 lef = "$slice_views/cls_slice.lef"
 gds = "build/slice/$rev/final/cls_slice.gds"
 lib = { slow = "$slice_views/cls_slice_ss.lib", typical = "$slice_views/cls_slice_tt.lib", fast = "$slice_views/cls_slice_ff.lib" }
