@@ -82,17 +82,20 @@ $(BUILD)/$(1)/$(2)/final/$(3).def $(BUILD)/$(1)/$(2)/final/$(3).gds $(BUILD)/$(1
 $(BUILD)/$(1)/$(2)/final/timing.rpt: $(BUILD)/$(1)/$(2)/final/$(3).odb flow/report_routed.tcl $(wildcard constraints/*.sdc)
 	$$(call routed_timing,$(1),$$<,$$@,func,slow,$(SS_CELL_LIBS) $(MACRO_LIBS) $(4))
 	$$(call routed_timing,$(1),$$<,$$@,func,fast,$(FF_CELL_LIBS) $(MACRO_LIBS) $(5))
+	$$(call routed_timing,$(1),$$<,$$@,func1000,slow,$(SS_CELL_LIBS) $(MACRO_LIBS) $(4),1000)
+	$$(call routed_timing,$(1),$$<,$$@,func1000,fast,$(FF_CELL_LIBS) $(MACRO_LIBS) $(5),1000)
 	$$(call routed_timing,$(1),$$<,$$@,shift,slow,$(SS_CELL_LIBS) $(MACRO_LIBS) $(4))
 	$$(call routed_timing,$(1),$$<,$$@,shift,fast,$(FF_CELL_LIBS) $(MACRO_LIBS) $(5))
-	@cat $$@.func-slow $$@.func-fast $$@.shift-slow $$@.shift-fast > $$@
+	@cat $$(foreach mode,func func1000 shift,$$@.$$(mode)-slow $$@.$$(mode)-fast) > $$@
 	@cat $$@
 endef
 
-# Report routed timing of one mode and corner: level, database, report, mode, corner, libraries
+# Report routed timing of one mode and corner: level, database, report, mode, corner, libraries, and
+# the grade for a mode of grade 1000, whose constraints are named after it
 define routed_timing
 	@echo "flow: $(1) routed timing, $(4) mode, $(5) corner"
 	$(call flow_script,flow/report_routed.tcl,$(3).$(4)-$(5).log,REPORT_DB=$(2) \
-	  REPORT_SDC=constraints/$(1)_$(4).sdc REPORT=$(3).$(4)-$(5) REPORT_MODE=$(4) REPORT_CORNER=$(5) \
+	  REPORT_SDC=constraints/$(1)$(7)_$(4:1000=).sdc REPORT=$(3).$(4)-$(5) REPORT_MODE=$(4) REPORT_CORNER=$(5) \
 	  PLATFORM_DIR=$(FLOW_PLATFORM_DIR) REPORT_LIBS="$(6)")
 endef
 
@@ -326,8 +329,8 @@ $(foreach rev,$(REVISIONS),$(eval $(call top_view_rules,$(rev))))
 views-top: $(foreach corner,ss ff tt,$(call top_views,$(REV))/cls_top_$(corner).lib) $(call top_views,$(REV))/cls_top.lef
 
 # Gather the hand-off views of both levels of a revision: GDS, abstract, timing views at the slow, fast
-# and typical corners, netlist, parasitics, the flow's and each mode's constraints and the sign-off
-# report.
+# and typical corners, netlist, parasitics, the flow's constraints, each mode's constraints at both
+# grades and the sign-off reports of both grades. The views serve both grades.
 HANDOFF = $(BUILD)/handoff
 handoff_files = $(BUILD)/$(1)/$(3)/final/$(2).gds $(2).lef $(2)_ss.lib $(2)_ff.lib $(2)_tt.lib \
   $(BUILD)/$(1)/$(3)/final/$(2).v $(BUILD)/$(1)/$(3)/final/$(2).spef $(2).sdc
@@ -336,18 +339,21 @@ define handoff_revision
 handoff-$(1): $(call slice_view_files,$(1)) $(call slice_views,$(1))/cls_slice_tt.lib \
     $(foreach corner,ss ff tt,$(call top_views,$(1))/cls_top_$(corner).lib) $(call top_views,$(1))/cls_top.lef \
     $(BUILD)/slice/$(1)/final/cls_slice.gds $(BUILD)/top/$(1)/final/cls_top.gds
-	$(call require,$(BUILD)/signoff/slice-$(1)/report.json $(BUILD)/signoff/top-$(1)/report.json)
+	$(call require,$(foreach level,slice slice1000 top top1000,$(BUILD)/signoff/$(level)-$(1)/report.json))
 	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)/slice $(HANDOFF)/$(1)/top
 	cp $(addprefix $(BUILD)/slice/$(1)/final/cls_slice.,gds v spef) $(HANDOFF)/$(1)/slice/
 	cp $(call slice_views,$(1))/cls_slice.lef $(foreach corner,ss ff tt,$(call slice_views,$(1))/cls_slice_$(corner).lib) \
 	  $(call slice_views,$(1))/cls_slice.sdc $(HANDOFF)/$(1)/slice/
 	cp $(BUILD)/signoff/slice-$(1)/report.json $(HANDOFF)/$(1)/slice/signoff_report.json
+	cp $(BUILD)/signoff/slice1000-$(1)/report.json $(HANDOFF)/$(1)/slice/signoff_report_1000.json
 	cp $(addprefix $(BUILD)/top/$(1)/final/cls_top.,gds v spef) $(HANDOFF)/$(1)/top/
 	cp $(call top_views,$(1))/cls_top.lef $(foreach corner,ss ff tt,$(call top_views,$(1))/cls_top_$(corner).lib) \
 	  $(call top_views,$(1))/cls_top.sdc $(HANDOFF)/$(1)/top/
 	cp $(BUILD)/signoff/top-$(1)/report.json $(HANDOFF)/$(1)/top/signoff_report.json
-	cp $(addprefix constraints/,common.sdc slice.sdc slice_func.sdc slice_shift.sdc) $(HANDOFF)/$(1)/slice/
-	cp $(addprefix constraints/,common.sdc top.sdc top_func.sdc top_shift.sdc) $(HANDOFF)/$(1)/top/
+	cp $(BUILD)/signoff/top1000-$(1)/report.json $(HANDOFF)/$(1)/top/signoff_report_1000.json
+	cp $(addprefix constraints/,common.sdc slice.sdc slice_func.sdc slice1000_func.sdc slice_shift.sdc) \
+	  $(HANDOFF)/$(1)/slice/
+	cp $(addprefix constraints/,common.sdc top.sdc top_func.sdc top1000_func.sdc top_shift.sdc) $(HANDOFF)/$(1)/top/
 	@echo "flow: hand-off views of revision $(1) in $(HANDOFF)/$(1)"
 endef
 $(foreach rev,$(REVISIONS),$(eval $(call handoff_revision,$(rev))))

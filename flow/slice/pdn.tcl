@@ -5,6 +5,14 @@ source $::env(FLOW_HOOKS)/common.tcl
 # Add rails, straps and supply pins on M6
 define_core_grid M6
 
+# Add a second set of M5 straps halfway between the core's.
+# At 1000 MHz the macro clock buffers beside the header banks, 3 um of M1 and M2 rail from the
+# nearest strap, dropped 0.77% of the supply against the 0.75% allowed inside the slice. The
+# straps land on the rails by the same via stacks as the first set.
+lassign [dict get $::core_straps M5] width spacing pitch offset
+add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch \
+  -offset [expr {$offset + $pitch / 2}]
+
 # Strap the entry memories on wide M5 at half the pitch.
 # They are only 6 um tall, so no core strap crosses their middle, and on the common macro grid
 # their drop was 1.06% of the supply against the 0.75% allowed inside the slice.
