@@ -251,40 +251,49 @@ check-clocks-top:
 
 # Flat timing across the hierarchy: the top's and the six slices' routed netlists and parasitics as
 # sign-off wrote them, each mode at the slow and fast corner, against both levels' sign-off slacks
-# and 40 ps of skew between the levels' port registers.
+# and 40 ps of skew between the levels' port registers. FLAT_GRADE=1000 times the functional mode at
+# grade 1000, on that grade's sign-off runs; shift mode is the same at both grades.
 # FLAT_BREAK=spef leaves out one slice's parasitics, and the check must then fail.
-.PHONY: check-flat-timing
-FLAT_TOP_DIR ?= $(BUILD)/signoff/top-$(REV)
-FLAT_SLICE_DIR ?= $(BUILD)/signoff/slice-$(REV)
+.PHONY: check-flat-timing check-flat-timing-1000
+FLAT_GRADE ?=
+FLAT_TOP_DIR ?= $(BUILD)/signoff/top$(FLAT_GRADE)-$(REV)
+FLAT_SLICE_DIR ?= $(BUILD)/signoff/slice$(FLAT_GRADE)-$(REV)
+FLAT_DIR = $(CHECK_DIR)/flat$(FLAT_GRADE)
 FLAT_SKEW_PS = 40
 FLAT_BREAK ?=
 FLAT_LIBS_SS = $(SS_CELL_LIBS) $(MACRO_LIBS)
 FLAT_LIBS_FF = $(FF_CELL_LIBS) $(MACRO_LIBS)
-check: check-flat-timing
+check: check-flat-timing check-flat-timing-1000
 
 # Usage: $(call flat_check,mode,corner), in a recipe line that starts with status=0
 define flat_check
-  echo "check: flat timing, $(1) mode, $(2) corner, log in $(CHECK_DIR)/flat/$(1)_$(2).log"; \
-  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_SDC=constraints/top_$(1).sdc \
+  echo "check: flat timing, $(1) mode, $(2) corner, log in $(FLAT_DIR)/$(1)_$(2).log"; \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
+    FLAT_SDC=constraints/top$(if $(filter func,$(1)),$(FLAT_GRADE))_$(1).sdc \
     FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/layout/final.v FLAT_SLICE_NETLIST=$(FLAT_SLICE_DIR)/layout/final.v \
     FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/parasitics/$(2).spef FLAT_SLICE_SPEF=$(FLAT_SLICE_DIR)/parasitics/$(2).spef \
     FLAT_TOP_REPORT=$(FLAT_TOP_DIR)/report.json FLAT_SLICE_REPORT=$(FLAT_SLICE_DIR)/report.json \
     FLAT_SKIP=$(if $(FLAT_BREAK),u_slice_3) FLAT_SKEW_PS=$(FLAT_SKEW_PS) \
     sta -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
-    > $(CHECK_DIR)/flat/$(1)_$(2).log 2>&1 || status=1; \
-  grep -E '^(flat:|PASS|FAIL|Flat timing)|Error' $(CHECK_DIR)/flat/$(1)_$(2).log;
+    > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || status=1; \
+  grep -E '^(flat:|PASS|FAIL|Flat timing)|Error' $(FLAT_DIR)/$(1)_$(2).log;
 endef
 
 check-flat-timing:
 	$(call require,$(addprefix $(FLAT_TOP_DIR)/,report.json layout/final.v parasitics/SS.spef parasitics/FF.spef) \
 	  $(addprefix $(FLAT_SLICE_DIR)/,report.json layout/final.v parasitics/SS.spef parasitics/FF.spef))
-	@mkdir -p $(CHECK_DIR)/flat
+	@mkdir -p $(FLAT_DIR)
+	@echo "check: flat timing of grade $(or $(FLAT_GRADE),900) on $(FLAT_TOP_DIR) and $(FLAT_SLICE_DIR)"
 	@status=0; \
 	$(call flat_check,func,SS) \
 	$(call flat_check,func,FF) \
 	$(call flat_check,shift,SS) \
 	$(call flat_check,shift,FF) \
-	if [ $$status -eq 0 ]; then echo "Flat timing: PASS"; else echo "Flat timing: FAIL"; fi; exit $$status
+	if [ $$status -eq 0 ]; then echo "Flat timing, grade $(or $(FLAT_GRADE),900): PASS"; \
+	else echo "Flat timing, grade $(or $(FLAT_GRADE),900): FAIL"; fi; exit $$status
+
+check-flat-timing-1000:
+	@$(MAKE) --no-print-directory check-flat-timing FLAT_GRADE=1000
 
 # Cells, flip-flops and area of each unit as placed and routed, for the specification
 SIZE_DIR = $(BUILD)/size
