@@ -36,13 +36,14 @@ $(call flow_results,$(1),$(2))/$(3).odb: $(call flow_results,$(1),$(2))/$(4).odb
 endef
 
 # Copy the netlist and write a constraint file that sources the project's own, so that its relative
-# sources resolve: level, revision, netlist, constraints, other inputs of the first step
+# sources resolve: level, revision, netlist, constraints, other inputs of the first step. The files
+# that the constraints source are inputs too.
 define flow_inputs
 $(call flow_results,$(1),$(2))/1_2_yosys.v: $(call stamp,$(3))
 	@mkdir -p $$(@D)
 	cp $(3) $$@
 
-$(call flow_results,$(1),$(2))/1_2_yosys.sdc: $(call stamp,$(4))
+$(call flow_results,$(1),$(2))/1_2_yosys.sdc: $(call stamp,$(4) constraints/$(1).sdc constraints/common.sdc)
 	@mkdir -p $$(@D)
 	echo "source $(abspath $(4))" > $$@
 

@@ -58,7 +58,9 @@ export SLICE_PORTS = $(SLICE_VIEWS)/cls_slice_ports.txt
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} $(PNR_CTS_OPTIONS)
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 15
+# Sign-off read the top's hold at FF about 5 ps below the repair's margin, and the top keeps at least
+# 12.5 ps there
+export HOLD_SLACK_MARGIN = 20
 
 # Routing and GDS, with the routed slice merged in.
 # After detailed routing, the delay buffers ahead of the top's registers are trimmed where the skew
