@@ -8,19 +8,22 @@ limits, errors and mode changes, and budgets), worked concrete cases through
 the plan, and reported only faults it could show. Their findings are R1 to
 R10. Later, the interface specification and the slice pipeline were reviewed
 by a reviewer who had no part in them, given only the requirements and those
-two documents. Those findings are I1 to I7. Every fix is now in the
-specification, the interface specification or the RTL. No requirement was
-eased.
+two documents. Those findings are I1 to I7. The plan for the second speed
+grade was reviewed in the same way, and its findings are G1 to G4. Every fix
+is now in the specification, the interface specification, the RTL or the
+layout flow. No requirement was eased.
 
 A bench run is named below as it stands in the benches' run lists (slice
 ``reset`` is ``test=reset`` of the slice bench). ``make sim`` runs both
 lists on the RTL, and every sign-off run runs them again, in its bench check
 on the RTL and its gatesim check on the netlists. Every bench run also checks
-the RTL's assertions. The release build, run release-01, is ``make signoff``
-with sign-off's ``--release``. Its sign-off runs are slice-a-13, slice-b-04,
-top-a-11 and top-b-04, and it runs every project check on both revisions.
-Figures below come from the runs they name, release-01 where nothing else is
-named.
+the RTL's assertions. The release build of release 1.1, run release-02, is
+``make signoff`` with sign-off's ``--release``. Its sign-off runs are
+slice-a-14, slice-b-05, top-a-12 and top-b-05 at grade 900 and slice1000-a-01,
+slice1000-b-01, top1000-a-01 and top1000-b-01 at grade 1000, and it runs every
+project check on both revisions. Figures below come from the runs they name.
+A figure marked (release-01) comes from the release build of release 1.0,
+whose sign-off runs were slice-a-13, slice-b-04, top-a-11 and top-b-04.
 
 Findings
 --------
@@ -66,9 +69,9 @@ Findings
      - Gates of groups under reset open while the reset is active.
      - Slice ``reset`` (key mask back to all ones), top ``core_reset``
        (counters and CTRL read in the first access after reset), and
-       ``make check-xprop`` in release-01, which must find no control output
-       unknown after reset at either level. It passed in checks-03,
-       clean-02 and release-01.
+       ``make check-xprop``, which must find no control output unknown after
+       reset at either level. It passed in checks-03 and clean-02, and in the
+       release build (release-01).
    * - R5
      - A core reset of 3 cycles between two ``pclk`` edges is never seen
        on the APB side, so a counter write is performed again after the
@@ -94,35 +97,38 @@ Findings
        first synthesis.
      - ``make check-floorplan`` (utilization 45% to 55%) and the
        utilization item of ``make check-cells`` (50% in A and 55% in B,
-       within 5 points), both revisions in release-01, where the slice is
-       placed at 50.1% in A and 52.8% in B.
+       within 5 points), both revisions. The slice is placed at 50.1% in A
+       and 52.8% in B (release-01).
    * - R8
      - No point lies within 40 um of both bank 0's and bank 3's read data,
        and the program memory did not face bank 3.
      - moderate
      - A 100 um wire budget from each loop macro pin to its register, read
        data facing the crossbar, program memory facing bank 2.
-     - The loop reach items of ``make check-floorplan`` in release-01 (at
-       most 88.3 um), and sign-off's slack check of slice-a-13 and
-       slice-b-04 (setup +114.5 ps and +158.5 ps).
+     - The loop reach items of ``make check-floorplan``, at most 88.3 um
+       (release-01), and sign-off's slack check of slice-a-14 and
+       slice-b-05 (setup +141.7 ps and +155.6 ps) and of slice1000-a-01 and
+       slice1000-b-01 (+92.2 ps and +91.2 ps).
    * - R9
      - Port budgets of 328 ps inside and 750 ps outside use the whole
        cycle, so a path meeting both misses flat timing by up to 65 ps.
      - moderate
-     - 300 ps inside, 710 ps outside, 525 ps on ``hdr_``.
-     - ``make check-flat-timing`` in release-01, both revisions, against
-       both levels' sign-off and 40 ps between the levels' port registers.
-       In release-01 they are 28.1 ps apart in A and 35.6 ps in B at SS
-       (39.6 and 36.7 ps in clean-02).
+     - 300 ps inside, 710 ps outside (602 ps at grade 1000, G2), 525 ps on
+       ``hdr_``.
+     - ``make check-flat-timing`` and ``make check-flat-timing-1000``, both
+       revisions, against both levels' sign-off and 40 ps between the levels'
+       port registers. They are 28.1 ps apart in A and 35.6 ps in B at SS
+       (release-01), and were 39.6 and 36.7 ps apart in clean-02.
    * - R10
      - The top's share was set from the average power density, but 174 mW
        falls on the slices, about 2.1% of drop against a 2.0% share.
      - moderate
      - Slice 0.75%, top 2.25%, bumps at most 45 um apart on each rail.
-     - Sign-off's ir check of slice-a-13, slice-b-04, top-a-11 and
-       top-b-04, the top fed at its bumps. A level within its share keeps
-       the sum within 3%. In release-01 the sum is at most 2.44%
-       (revision A, VDD).
+     - Sign-off's ir check of the eight runs of release-02, the top fed at
+       its bumps. A level within its share keeps the sum within 3%. The sum
+       is at most 2.26% at grade 900 (top-a-12 and slice-a-14) and 2.50% at
+       grade 1000 (top1000-a-01 and slice1000-a-01), both in revision A on
+       VDD.
    * - I1
      - The hash example "1 followed by 63 zeros" is 2^252 and gives 3 and
        52. The indices 24 and 28 belong to 2^255.
@@ -221,10 +227,10 @@ the design.
      - None needed. Rows are cut at every macro, and the tap placement puts
        a tap at both ends of every row segment, however short, and every
        25 um along it. The floorplan section states the rule.
-     - ``make check-taps`` and ``make check-taps-routed`` in release-01:
-       every segment that holds a cell holds a tap, and no cell lies over
-       25 um from one, on both levels of both revisions (farthest cell
-       24.6 um in checks-07 and release-01). ``make check-taps-broken`` must
+     - ``make check-taps`` and ``make check-taps-routed``: every segment
+       that holds a cell holds a tap, and no cell lies over 25 um from one,
+       on both levels of both revisions. The farthest cell lies 24.6 um from
+       a tap, as in checks-07 (release-01). ``make check-taps-broken`` must
        see the check fail when the taps of one 8 um segment are fillers.
    * - S2
      - An access that the APB side ends early during a core reset can still
@@ -276,18 +282,19 @@ findings, C1 to C5, closed by changes of the layout flow alone.
      - serious
      - The straps take the default via rule with at most two cuts, whose M4
        shape is 0.104 x 0.024 um, as on the other macros.
-     - Sign-off's drc check of top-a-11 and top-b-04 (no marker, as in
-       top-a-10 and top-b-03), further draws with ``make drc-draws`` (drc-01,
-       no marker), and sign-off's ir check of slice-a-13 and slice-b-04
-       (0.69% and 0.66%, against 0.75%).
+     - Sign-off's drc check of the tops, with no marker in top-a-10 and
+       top-b-03 and again in top-a-11 and top-b-04 (release-01). Further
+       draws with ``make drc-draws`` (drc-01, no marker). Sign-off's ir
+       check of the slices, 0.57% and 0.54% at grade 1000 against 0.75%
+       (slice1000-a-01, slice1000-b-01).
    * - C2
      - Hold repair put about half of the slice's hold buffers on scan
        inputs, since neighbours in a chain sat on different branches.
      - minor
      - Chains are stitched anew once the tree stands, in the order of its
        branches, in the same balanced bands.
-     - Sign-off's slack check of the four runs of release-01 (hold at FF
-       +9.4 to +12.5 ps), and ``make check-scan-slice`` and
+     - Sign-off's slack check of the eight runs of release-02 (hold at FF
+       +10.0 to +17.1 ps), and ``make check-scan-slice`` and
        ``make check-scan-top``, which shift through the chains in their new
        order. Hold buffers at scan inputs fell from 653 to 152 in slice A and
        from 677 to 127 at top A (closure-01).
@@ -298,36 +305,121 @@ findings, C1 to C5, closed by changes of the layout flow alone.
      - Port registers move onto early leaves at the clock tree, before
        repair, in both revisions; each move timed again and kept only if it
        helps. The ECO is gone.
-     - ``make check-clocks`` in release-01, slice port register skew within
-       30 ps at SS and FF (14.1 ps in A and 22.0 ps in B at SS), and
-       sign-off's hold at FF in slice-b-04 (+11.9 ps, +3.2 ps before).
+     - ``make check-clocks``, slice port register skew within 30 ps at SS
+       and FF, 14.1 ps in A and 22.0 ps in B at SS (release-01), and
+       sign-off's hold at FF in slice-b-05 and slice1000-b-01 (+10.0 ps at
+       both grades, +3.2 ps before the change).
    * - C4
      - The search for port registers stood in four scripts.
      - minor
      - One procedure in the common layout file.
      - ``make views-slice``, ``make route-top`` (the top's clock tree),
        ``make check-clocks`` and ``make check-clocks-top``, all run by
-       ``make signoff`` in release-01.
+       ``make signoff`` (release-01).
    * - C5
      - A sign-off run checks a draw of DRC windows, not all of them.
      - minor
      - More draws on all four levels, each with its own seed and folder.
      - ``make drc-draws``. In drc-01 the draws found no marker and covered
        64 and 66 of the slices' 96 windows and 283 of 765 and 263 of 714 of
-       the tops'. The slices of release-01 are those layouts, byte for byte.
-       Its tops differ in their clock tree and routing. The draws of
-       top-a-11 and top-b-04 and one more with ``make drc-draws`` in
-       release-01 found no marker and covered 221 of 765 and 212 of 714
-       windows.
+       the tops'. The slices of release-01 were those layouts, byte for
+       byte, and its tops differed in their clock tree and routing. The
+       draws of top-a-11 and top-b-04 and one more with ``make drc-draws``
+       found no marker and covered 221 of 765 and 212 of 714 windows
+       (release-01). The layouts of release-02 are new. Its slice runs draw
+       36 of the 96 windows of each revision and find no marker.
+
+Speed grade 1000
+----------------
+
+The plan for the second speed grade, ``core_clk`` at 1000 ps on the same
+layouts as grade 900, was reviewed by one reviewer who had no part in it,
+given the requirements, the plan and the released project's records. The
+reviewer recomputed the grade's budgets at 1000 ps and found the crossing
+bound, scan shift, hold, the scaling of power and drop, throughput and latency
+correct, and raised four faults, G1 to G4. The plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan named the macro-output cycles S + 1 and S + 2 as binding and
+       scaled the 100 um loop-wire bound to about 86 um. Those cycles had
+       about +585 ps at 1111 ps (slice-a-05) and about +474 ps at 1000 ps,
+       and the released floorplans reach 88.3 um from the program memory, so
+       the scaled bound would fail them on paths with 470 ps of slack.
+     - serious
+     - The 100 um bound stays. S + 1 and S + 2 are judged by their slack in
+       the sign-off at 1000 ps.
+     - ``make check-floorplan``, which keeps the 100 um bound, in continuous
+       integration's layout step (revision A) and in ``make check`` on both
+       revisions. Setup at SS in slice1000-a-01 and slice1000-b-01. Their
+       worst paths are ``core_rst_n`` to ``rst_q1`` (+92.2 ps and +91.2 ps)
+       and then compare cycles S + 3 (from +102.7 ps and +95.5 ps). No path
+       from a macro output is among the five worst of either run.
+   * - G2
+     - ``core_rst_n`` cannot take the east data ports' split. Outside the
+       slice it needs 445 + 200 + 65 = 710 ps at both grades, which leaves
+       257 ps inside at 1000 ps. With the data ports' 602 ps outside, the
+       slice would accept 365 ps inside, and the top's reset path would take
+       445 + 200 + 365 = 1010 ps of 967 ps, -43 ps at the top and about
+       -108 ps flat.
+     - serious
+     - ``core_rst_n`` keeps 710 ps outside in both slice configurations, and
+       its first register is reached within 257 ps.
+     - Setup at SS of ``core_rst_n`` paths in top1000-a-01 and
+       top1000-b-01. The worst, to the ``core_rst_n`` pin of ``u_slice_0``
+       through the slice's timing view, has +114.9 ps and +152.5 ps. In the
+       slices the path to ``rst_q1`` is the worst at grade 1000,
+       +92.2 ps in slice1000-a-01 and +91.2 ps in slice1000-b-01. Flat
+       timing at 1000 ps in both revisions
+       (``make check-flat-timing-1000``).
+   * - G3
+     - A rule that repair at 1000 ps adds no hold buffers would block the
+       only hold fix of a slice that is placed again for the grade, since
+       hold need follows chain order and gated branches, which move with
+       placement. Slice A had +9.4 ps at FF.
+     - minor
+     - Rule dropped. Hold repair runs as in release 1.0, both grades judge
+       hold at FF on the one layout, and hold buffers are counted before and
+       after.
+     - Hold at FF in all eight runs: +10.5 ps in slice-a-14 and
+       slice1000-a-01, +10.0 ps in slice-b-05 and slice1000-b-01, +15.9 ps in
+       top-a-12 and top1000-a-01, and +17.1 ps in top-b-05 and top1000-b-01.
+       The hold buffer count is in the run record grade1000-02.
+   * - G4
+     - The grade's configurations would measure throughput and power at
+       1.111 ns, the design files' period. The bench reports 112.51 M
+       headers/s against 125, and the power check fails with the workload
+       11% off the constraints' 1.000 ns. A top1000 that read the slices'
+       runs at 900 MHz would count 55.99 mW a slice and report about 1.75%
+       of drop instead of 1.94%.
+     - minor
+     - Design files for the grade at 1.0 ns, and top1000 takes its slices'
+       power and views from the slice1000 runs of the same revision.
+     - The bench's throughput and the power and ir checks of slice1000 and
+       top1000 in both revisions. The benches measure 125.0 M headers/s in
+       slice1000-a-01 and slice1000-b-01 and 750.0 M in top1000-a-01 and
+       top1000-b-01. Power is 62.05 and 62.07 mW a slice and 374.1 mW at
+       both tops. The slices drop 0.57% and 0.54% (VDD, VSS) in both
+       revisions, and the tops 1.93% and 1.84% in A and 1.29% and 0.95% in
+       B.
 
 Status
 ------
 
-The release sign-off runs of release-01 (slice-a-13, slice-b-04, top-a-11
-and top-b-04) pass every slice run and all 12 top runs in their bench and
-gatesim checks, and their coverage and mutant checks. ``make sim-top-beyond``
-runs ``early_end_fast``, which drives ``pclk`` outside the specification and
-fails from a period of 3.07 ns on, as S2 states.
+The sign-off runs of release-02 pass every slice run and all 12 top runs in
+their bench checks at both grades. The four slice runs also pass their
+gatesim, coverage and mutants checks. The four top runs did not run those
+checks, which passed in top-a-11 and top-b-04 (release-01).
+``make sim-top-beyond`` runs ``early_end_fast``, which drives ``pclk`` outside
+the specification and fails from a period of 3.07 ns on, as S2 states.
 
 The closure's one weakness of its own is closed. At the top of revision A,
 the result registers behind the output clock gate were clocked 34.5 ps after

@@ -47,13 +47,41 @@ its index, so you never instantiate a slice yourself.
 
 Hold ``scan_en`` at 0 in functional operation.
 
+Speed grades
+------------
+
+The classifier is built for two speed grades, grade 900 (``core_clk`` at
+900 MHz) and grade 1000 (1000 MHz). Every part is tested at speed. A part that
+passes at 1000 MHz is sold as grade 1000, and one that passes only at 900 MHz
+as grade 900. The RTL, the views and the layout are the same for both grades,
+so you integrate one block and constrain it for the grade of your part.
+
+=============================  ==============================  ==============================
+item                           grade 900                       grade 1000
+=============================  ==============================  ==============================
+``core_clk`` in ``func``       900 MHz (1111 ps)               1000 MHz (1000 ps)
+top's functional SDC           ``top_func.sdc``                ``top1000_func.sdc``
+slice's functional SDC         ``slice_func.sdc``              ``slice1000_func.sdc``
+scan shift SDC                 ``top_shift.sdc``,              ``top_shift.sdc``,
+                               ``slice_shift.sdc``             ``slice_shift.sdc``
+sign-off report                ``signoff_report.json``         ``signoff_report_1000.json``
+throughput                     675 M headers/s                 750 M headers/s
+macro power, 256x64, 128x64    3, 2 and 1 mW                   3.333, 2.222 and 1.111 mW
+and 64x28
+=============================  ==============================  ==============================
+
+The throughput and the macros' power scale with the clock. The latency (50
+cycles at the top) and every port budget in ps are the same at both grades.
+
 Views
 -----
 
 Each revision has its own views of both levels, built from the same netlists.
-``make signoff`` builds them all from a clean checkout, and ``make handoff``
-gathers them into ``build/handoff/a`` and ``build/handoff/b``, a folder for
-each level, with the two pin comparisons beside them. The layout targets
+One set of views serves both grades. ``make signoff`` builds them all from a
+clean checkout, and ``make handoff`` gathers them into ``build/handoff/a`` and
+``build/handoff/b``, a folder for each level, with the two pin comparisons
+beside them. Each level's folder holds the mode constraints and the sign-off
+report of both grades beside the one set of Liberty views. The layout targets
 build one revision, A unless ``REV=b`` is given. Nothing built is committed.
 
 .. list-table::
@@ -72,11 +100,12 @@ build one revision, A unless ``REV=b`` is given. Nothing built is committed.
      - ``make views-slice``, ``make views-top``, one corner a session, on the
        routed layout's extraction and built clock tree
      - The slice's views are checked by flat timing
-       (``make check-flat-timing``, ``scripts/flat_timing.tcl``), which times
-       the top with the slices' routed netlists and sign-off parasitics in
-       place of the view, in both modes at SS and FF, and must agree with the
-       top's sign-off, which reads the view. The TT view serves only the
-       top's power. No check compares the top's views with its sign-off.
+       (``make check-flat-timing`` and ``make check-flat-timing-1000``,
+       ``scripts/flat_timing.tcl``), which times the top with the slices'
+       routed netlists and sign-off parasitics in place of the view, in both
+       modes at SS and FF and at both grades, and must agree with the top's
+       sign-off of each grade, which reads the view. The TT view serves only
+       the top's power. No check compares the top's views with its sign-off.
    * - GDS
      - ``make route-slice``, ``make route-top``, the top with the slice's GDS
        merged six times
@@ -95,38 +124,43 @@ build one revision, A unless ``REV=b`` is given. Nothing built is committed.
    * - SDC by mode
      - ``constraints/``, copied by ``make handoff``
      - Sign-off's sdc, constrained and exceptions checks in both modes at
-       every corner. Flat timing reads the top's two modes.
+       every corner and at both grades. Flat timing reads the top's
+       functional mode of each grade and its shift mode.
    * - sign-off report
-     - ``make signoff``, one run a level and revision
-     - It is the verdict of its level.
+     - ``make signoff``, one run a level, revision and grade, copied as
+       ``signoff_report.json`` (grade 900) and ``signoff_report_1000.json``
+       (grade 1000)
+     - It is the verdict of its level at its grade.
    * - pins of B against A
      - ``make check-pins``, run by ``make handoff``
      - Its own comparison of both revisions' routed layouts, at both
        levels. It fails on any movement but that of the east pins with the
-       edge. In release-01 every east pin moved 6.048 um west and no other
-       pin moved.
+       edge. Every east pin moved 6.048 um west and no other pin moved
+       (release-01).
 
 The timing views are written from the flow's constraints of the routed
-layout with their ``set_driving_cell`` lines taken out, so that a view
-carries no driver of the slow library. Each level's folder also holds that
-constraint file.
+layout, which time the functional mode at 1000 ps, with their
+``set_driving_cell`` lines taken out, so that a view carries no driver of the
+slow library. Each level's folder also holds that constraint file.
 
-``make handoff`` copies the mode constraints ``slice_func.sdc``,
-``slice_shift.sdc``, ``top_func.sdc`` and ``top_shift.sdc`` together with
-``slice.sdc``, ``top.sdc`` and ``common.sdc``, which they source by relative
-path, so keep the seven files in one folder. They take their port reference
-from the sign-off installation's SDC procedure ``at_mean_arrival``. Without
-it, give the port delays ``-clock core_clk`` or ``-clock pclk`` instead.
-``common.sdc`` drives every input with ``BUFx4_ASAP7_75t_R``. Replace it with
-your own drivers.
+``make handoff`` copies each level's mode constraints, ``slice_func.sdc``,
+``slice1000_func.sdc`` and ``slice_shift.sdc`` to the slice's folder and
+``top_func.sdc``, ``top1000_func.sdc`` and ``top_shift.sdc`` to the top's,
+together with ``slice.sdc`` or ``top.sdc`` and ``common.sdc``, which they
+source by relative path. Keep each level's five files in one folder. Use the
+functional file of your part's grade and the shift file at both grades. They
+take their port reference from the sign-off installation's SDC procedure
+``at_mean_arrival``. Without it, give the port delays ``-clock core_clk`` or
+``-clock pclk`` instead. ``common.sdc`` drives every input with
+``BUFx4_ASAP7_75t_R``. Replace it with your own drivers.
 
 The macros' Liberty is typical only, and the slice's constraints derate it
 by 10% at every corner. Every figure that passes through a macro is
 therefore an estimate: the arcs through a macro in every timing view of both
-levels, the sign-off and flat slacks of paths that start or end at a macro
-(the worst flat hold of release-01 is a key memory input in both revisions),
+levels, the sign-off and flat slacks of paths that start or end at a macro,
 and the power and static IR drop, since the macros carry nearly all of the
-power.
+power. The worst flat hold is a key memory input in both revisions
+(release-01).
 
 Continuous integration writes views of the placed slice, with ideal clocks,
 into a folder of their own (``SLICE_VIEW_STAGE=3_place``). They are never
@@ -165,23 +199,24 @@ none north or south, and its supply pins on M6.
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 900 MHz (1111 ps). The block is timed with 33 ps of
-setup and 8 ps of hold uncertainty, at SS for setup and at SS and FF for
+``core_clk`` runs at 900 MHz (1111 ps) in a part of grade 900 and at 1000 MHz
+(1000 ps) in a part of grade 1000. The block is timed with 33 ps of setup and
+8 ps of hold uncertainty at both grades, at SS for setup and at SS and FF for
 hold. ``pclk`` runs at up to 100 MHz and is asynchronous to ``core_clk``. In
 scan shift both clocks run at 10 ns. In revision A, ``core_clk`` reaches the
-top's port registers 389 to 400 ps after the pin at SS and 221 to 227 ps at
-FF, and sign-off reads 364 ps of insertion (release-01, top-a-11). In
-revision B they are clocked 369 to 382 ps after the pin at SS and 212 to
-219 ps at FF, and sign-off reads 353 ps (top-b-04). Give the pins' neighbours a clock that
-arrives as late.
+top's port registers 389 to 400 ps after the pin at SS and 221 to 227 ps at FF
+(release-01), and sign-off reads 364 ps of insertion (top-a-12). In revision B
+they are clocked 369 to 382 ps after the pin at SS and 212 to 219 ps at FF
+(release-01), and sign-off reads 382 ps (top-b-05). Give the pins' neighbours
+a clock that arrives as late.
 
 ``core_rst_n`` is synchronous and active low. It must be low for at least two
 consecutive cycles, and your reset controller must release it in the same
 cycle as the header extractor's reset. That shared release defines cycle 0,
 from which the extractor counts its phases. The top gives ``core_rst_n`` the
-headers' input budget of 445 ps. ``apb_presetn`` is synchronous to ``pclk``
-and resets only the APB side. Each reset may be asserted alone, and the
-interface specification (section Resets) states what each does.
+headers' input budget of 445 ps at both grades. ``apb_presetn`` is synchronous
+to ``pclk`` and resets only the APB side. Each reset may be asserted alone,
+and the interface specification (section Resets) states what each does.
 
 Header extractor
 ----------------
@@ -247,12 +282,24 @@ Power and IR drop
 The top is fed through its M9 mesh (pitch 21.6 um), at bumps no more than
 45 um apart on each rail. The classifier's static IR drop is limited to 3%
 per rail in all. The slice takes 0.75% of that and the top's grid 2.25%,
-because the two levels' drops add. The macros count 3 mW for each 256x64,
-2 mW for each 128x64 and 1 mW for each 64x28, which is 19 mW a slice and
-114 mW for the six. Sign-off puts the block's power at 337 mW at TT, and its
-static drop at 1.75% (VDD) and 1.66% (VSS) for the top's grid in revision A,
-2.44% and 2.32% with the slice's own (top-a-11, slice-a-13), and 1.16% and
-0.86% for the top's grid in B (top-b-04).
+because the two levels' drops add. At grade 900 the macros count 3 mW for
+each 256x64, 2 mW for each 128x64 and 1 mW for each 64x28, which is 19 mW a
+slice and 114 mW for the six. At grade 1000 they count 3.333, 2.222 and
+1.111 mW, since their power scales with the clock.
+
+=============================  ===================  ===================
+figure, revision A             grade 900            grade 1000
+=============================  ===================  ===================
+power at TT                    337.3 mW             374.1 mW
+top's grid, VDD and VSS        1.74%, 1.66%         1.93%, 1.84%
+with the slice's own           2.26%, 2.15%         2.50%, 2.38%
+runs                           top-a-12,            top1000-a-01,
+                               slice-a-14           slice1000-a-01
+=============================  ===================  ===================
+
+In revision B the top's grid drops 1.16% and 0.86% at grade 900 (top-b-05)
+and 1.29% and 0.95% at grade 1000 (top1000-b-01), and the block draws
+337.2 mW and 374.1 mW.
 
 Revision B
 ----------
@@ -260,7 +307,7 @@ Revision B
 Both revisions ship, from the same frozen netlist and with the same targets.
 In revision B the slice and the top each give up a strip of 5% of the slice
 width at their east edges, 6.048 um in whole sites. The slice is 113.616 um
-wide at 54.5% utilization (slice-b-04), and the top 138.672 um.
+wide at 54.4% utilization (slice-b-05), and the top 138.672 um.
 West, north and south pins stay exactly where they are in revision A, which is
 why the APB and scan pins lie west of revision B's east edge in both. East
 pins keep their order and their y positions and move west with the edge, so
@@ -270,9 +317,13 @@ pin comparison of B against A must show movement on the east edges only.
 Hand-off status
 ---------------
 
-The views are handed over from the release build, release-01: one
-``make signoff`` on an empty build folder for the layouts and checks, and the
-release sign-off runs slice-a-13, slice-b-04, top-a-11 and top-b-04, all
-SIGNOFF PASS. Every project check passes in both revisions, the pin
-comparison among them, and ``signoff/pending`` is empty. Figures in these
-notes come from the runs they name.
+The views of release 1.1 are handed over from its release build,
+release-02. Its sign-off runs are slice-a-14, slice-b-05, top-a-12 and
+top-b-05 at grade 900 and slice1000-a-01, slice1000-b-01, top1000-a-01 and
+top1000-b-01 at grade 1000, on one layout of each level and revision. The
+four slice runs pass sign-off (SIGNOFF PASS). The four top runs pass every
+check that they ran, but did not run their coverage, mutants, gatesim and drc
+checks, so the tops are not yet signed off at either grade. In release-01
+every project check passed in both revisions, the pin comparison among them,
+and ``signoff/pending`` was empty (release-01). Figures in these notes come
+from the runs they name.

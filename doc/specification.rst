@@ -6,8 +6,11 @@ adapter and returns a 64-bit result (rule ID, action and arrival timestamp) a
 fixed 50 cycles after the header's first beat. It consists of six identical
 lookup slices (``cls_slice``), hardened once and placed six times, and a top
 (``cls_top``) that merges their results, counts actions and holds the APB
-registers. It is built in ASAP7 for 900 MHz (1111 ps) at the slow corner (SS,
-0.63 V, 100 C), and hold is also checked at the fast corner (FF).
+registers. It is built in ASAP7 for two speed grades, grade 900 (``core_clk``
+at 900 MHz, 1111 ps) and grade 1000 (1000 MHz, 1000 ps), timed at the slow
+corner (SS, 0.63 V, 100 C), and hold is also checked at the fast corner (FF).
+One layout of each level and revision serves both grades and is judged by
+the sign-off of each, so a part can be binned at either.
 
 What is seen at the ports and in the registers is specified in the interface
 specification (Classifier interface). This document describes how the design
@@ -41,10 +44,12 @@ slice's result in a register beside it, and merges the six streams into one
 output register, so a result leaves the top 50 cycles after its first beat.
 The steering block east of the classifier relies on that fixed latency.
 
-Each slice takes one header every 8 cycles, 112.5 M headers/s at 900 MHz.
-Since all six slices share one merge with six of every eight cycles in use,
-the classifier takes 675 M headers/s. The benches measure both figures (see
-Verification).
+Each slice takes one header every 8 cycles, 112.5 M headers/s at grade 900
+and 125 M headers/s at grade 1000. Since all six slices share one merge with
+six of every eight cycles in use, the classifier takes 675 M headers/s at
+grade 900 and 750 M headers/s at grade 1000. The latencies are counted in
+cycles and are the same at both grades. The benches measure these figures at
+each grade's clock (see Verification).
 
 Slice
 -----
@@ -179,9 +184,18 @@ registers sit behind clock gates.
 
 Cycles S + 1 and S + 2 start at a macro output, 218 ps at typical and 240 ps
 with the 10% derate of a typical-only view. That leaves about 790 ps for logic
-and wire, so no loop wire from a macro pin to its register may be longer than
-100 um. The floorplan check measures this on the placed slice (see
+and wire at grade 900, so no loop wire from a macro pin to its register may be
+longer than 100 um. The floorplan check measures this on the placed slice (see
 Floorplan).
+
+The bound stays at 100 um at grade 1000, where the cycle is 111 ps shorter.
+These two cycles are far from binding, and sign-off at grade 1000 judges them
+by their slack instead of a shorter bound (see Design review, section Speed
+grade 1000). The loop's tightest cycle at grade 1000 is the compare cycle
+S + 3. In slice1000-a-01 its worst path runs from ``u_pu_2.value[7]`` to
+``u_pu_2.status[1]`` with +102.7 ps at SS, and in slice1000-b-01 from
+``u_pu_2.value[1]`` to ``u_pu_2.status[1]`` with +95.5 ps. No path from a
+macro output is among the five worst paths of either run.
 
 Tables, writes and pause
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,12 +311,14 @@ Clocks and resets
 =============  ==========  =====================================  ==============
 clock          port        period                                 levels
 =============  ==========  =====================================  ==============
-``core_clk``   core_clk    1111 ps in ``func``, 10 ns in          both
-                           ``shift``
+``core_clk``   core_clk    1111 ps in ``func`` at grade 900,      both
+                           1000 ps at grade 1000, 10 ns in
+                           ``shift`` at both
 ``pclk``       pclk        10 ns, asynchronous to ``core_clk``    top
 =============  ==========  =====================================  ==============
 
-Setup uncertainty is 33 ps and hold uncertainty 8 ps in every mode.
+Setup uncertainty is 33 ps and hold uncertainty 8 ps in every mode, and
+cells and nets take 5% of on-chip variation, at both grades.
 
 ``core_clk`` enters each slice at the middle of its east edge, and the top at
 the middle of its east edge. The macros' clock pins hang on the register tree.
@@ -345,9 +361,9 @@ grouped by place, within 20 um of one another. Each group gets a delay buffer
 of its own beside it, sized by the number of registers in the group. A buffer
 that clocks one of its registers more than 3 ps after the set's latest is
 swapped for a faster one, and is taken back when the fastest is still too
-slow. Every buffer is timed again after each change. In release-01 this added
-26 buffers in revision A and 6 in B, and the top's port register skew at SS
-fell to 11.1 ps in A and 13.1 ps in B.
+slow. Every buffer is timed again after each change. This added 26 buffers
+in revision A and 6 in B, and the top's port register skew at SS fell to
+11.1 ps in A and 13.1 ps in B (release-01).
 
 Delay buffers ahead of the register tree or of the trunk then bring the
 slices' latest register level with the top's latest port register, at the
@@ -356,11 +372,12 @@ its port registers are clocked against its latest register. After detailed
 routing, an ECO times the top on its extraction, measures the skew between
 the two levels' port registers as flat timing does, and where it exceeds
 30 ps swaps the register side's delay buffers one at a time to SLVT, which
-moves no wire, until the skew is within 30 ps or stops falling. In release-01
-revision A needed no swap (25.2 ps on the extraction), and in B, where the
-slices were late, one buffer went to RVT (32.7 to 24.2 ps). The project's clock check (``make check-clocks-top``) holds
-the top's port registers to 30 ps at SS and FF, and flat timing holds the two
-levels' port registers to 40 ps.
+moves no wire, until the skew is within 30 ps or stops falling. Revision A
+needed no swap (25.2 ps on the extraction), and in B, where the slices were
+late, one buffer went to RVT, from 32.7 to 24.2 ps (release-01). The
+project's clock check (``make check-clocks-top``) holds the top's port
+registers to 30 ps at SS and FF, and flat timing holds the two levels' port
+registers to 40 ps.
 
 Both resets are synchronous and active low, and no flip-flop has an
 asynchronous reset. ``core_rst_n`` must be low for at least two cycles. The
@@ -375,13 +392,32 @@ Modes and scan
 =========  =====================================================================
 mode       use
 =========  =====================================================================
-``func``   both clocks at speed, ``scan_en`` held at 0 by case analysis
-``shift``  both clocks at 10 ns, ``scan_en`` a timed input, so that shift and
-           capture are both checked at 100 MHz
-``flow``   the layout flow's constraints, ``func`` timing in which ``scan_en``
-           is given the whole cycle for its tree and, at the top, its setup is
-           left to ``shift``
+``func``   both clocks at speed, ``core_clk`` at the grade's period,
+           ``scan_en`` held at 0 by case analysis
+``shift``  both clocks at 10 ns at both grades, ``scan_en`` a timed input, so
+           that shift and capture are both checked at 100 MHz
+``flow``   the layout flow's constraints, ``func`` timing at 1000 ps, the
+           tighter grade, in which ``scan_en`` is given the whole cycle for its
+           tree and, at the top, its setup is left to ``shift``
 =========  =====================================================================
+
+Each mode has a file of its own in ``constraints/``, which sets the period
+(and, in the slice, the east budget) and sources the level's constraints
+(``slice.sdc``, ``top.sdc``):
+
+=====================  ========================  ========================
+mode                   slice                     top
+=====================  ========================  ========================
+``func``, grade 900    ``slice_func.sdc``        ``top_func.sdc``
+``func``, grade 1000   ``slice1000_func.sdc``    ``top1000_func.sdc``
+``shift``, both        ``slice_shift.sdc``       ``top_shift.sdc``
+``flow``               ``slice_flow.sdc``        ``top_flow.sdc``
+=====================  ========================  ========================
+
+The layout flow times both levels at 1000 ps at SS, so the one layout of each
+level and revision also holds grade 900. Hold does not depend on the period.
+Repair after the clock tree fixes it at both corners as in release 1.0, and
+sign-off judges it at FF at both grades.
 
 Every flip-flop is scanned. The layout flow swaps each flip-flop for its scan
 twin at the floorplan and stitches the chains by location after the first
@@ -412,60 +448,76 @@ beside the routed netlist.
 Timing budgets
 --------------
 
-A cycle of 1111 ps less 33 ps of setup uncertainty leaves 1078 ps, from which
-the 5% late derate on cells and nets is taken. Macros take a 10% derate
-because their views are typical only. Every port is registered on both sides
-of each boundary, with no logic between a port and its register. Port budgets
-count from the mean clock arrival at the level's registers, so they stay
-valid once a clock tree is built.
+A cycle less 33 ps of setup uncertainty leaves 1078 ps at grade 900 (1111 ps)
+and 967 ps at grade 1000 (1000 ps), from which the 5% late derate on cells
+and nets is taken. Macros take a 10% derate because their views are typical
+only. Every port is registered on both sides of each boundary, with no logic
+between a port and its register. Port budgets count from the mean clock
+arrival at the level's registers, so they stay valid once a clock tree is
+built. The top's own port budgets are set in ps by its neighbours and do not
+scale with the clock, so they are the same at both grades.
 
-The slice's east ports are split between the levels. Outside the slice, the
-top gets 710 ps for its wire from a slice pin to the strip and its register.
-The longest such net, to slice 5, runs about 430 um and has 282.7 ps of slack
-at placement (top-a-03, an estimate). Inside, the slice keeps about 300 ps for
-its port register and its wire to the east edge. The remaining 65 ps cover
-40 ps of clock skew between the levels and 25 ps of derate on the unshared
-clock branches, so a path that meets both budgets also meets flat timing.
+The slice's east data ports are split between the levels. Outside the slice,
+the top gets 710 ps at grade 900 and 602 ps at grade 1000 for its wire from a
+slice pin to the strip and its register. At grade 900 the longest such net, to
+slice 5, runs about 430 um and had 282.7 ps of slack at placement (top-a-03,
+an estimate). Inside, the slice keeps about 300 ps for its port register and
+its wire to the east edge at both grades. The remaining 65 ps cover 40 ps of
+clock skew between the levels and 25 ps of derate on the unshared clock
+branches, so a path that meets both budgets also meets flat timing. At grade
+900 the split takes 710 + 300 + 65 = 1075 ps of the 1078 ps, and at grade 1000
+it takes 602 + 300 + 40 + 25 = 967 ps, the whole of it. The mode file gives
+the slice's constraints this share as ``$east_budget``.
 
 The header ports abut. The header extractor's 445 ps at the top's pin, 15 ps
 for the abutting wire, 40 ps of skew and 25 ps of derate give the slice's
-``hdr_`` input delay of 525 ps. The slice's ``core_rst_n`` gets the top's
-445 ps, 200 ps for the buffered net of about 300 um to the six slices, and the
-same 65 ps, 710 ps in all.
+``hdr_`` input delay of 525 ps at both grades. That leaves 553 ps inside the
+slice at grade 900 and 442 ps at grade 1000.
 
-===============================  ====================  ==================================
-boundary                         budget                source
-===============================  ====================  ==================================
-top ``hdr_`` in                  445 ps                requirements
-top ``res_`` out                 500 ps                requirements
-top APB in and out, ``pclk``     5.0 ns                requirements
-top ``core_rst_n`` in            445 ps                released with the headers
-top scan ports, ``shift``        2.5 ns of 10 ns       own
-top scan ports, ``func``         100 ps                own, no data moves, leaves the
-                                                       cycle to the north wires
-slice ``hdr_`` in                525 ps                derived above
-slice ``cfg_``, ``ctl_``,        710 ps                derived above
+``core_rst_n`` does not take the data ports' split. The slice's reset gets the
+top's 445 ps, 200 ps for the buffered net of about 300 um to the six slices,
+and the same 65 ps, 710 ps in all. None of these scales with the clock, so the
+reset keeps 710 ps outside the slice at both grades. Its first register in
+the slice (``rst_q1``) must then be reached within 368 ps at grade 900 and
+within 257 ps at grade 1000.
+
+===============================  ====================  ====================  ==================================
+boundary                         grade 900             grade 1000            source
+===============================  ====================  ====================  ==================================
+top ``hdr_`` in                  445 ps                445 ps                requirements
+top ``res_`` out                 500 ps                500 ps                requirements
+top APB in and out, ``pclk``     5.0 ns                5.0 ns                requirements
+top ``core_rst_n`` in            445 ps                445 ps                released with the headers
+top scan ports, ``shift``        2.5 ns of 10 ns       2.5 ns of 10 ns       own
+top scan ports, ``func``         100 ps                100 ps                own, no data moves, leaves the
+                                                                             cycle to the north wires
+slice ``hdr_`` in                525 ps                525 ps                derived above
+slice ``cfg_``, ``ctl_``,        710 ps                602 ps                derived above
 ``ts_``, ``slice_id`` in
-slice ``res_``, ``cfg_ready``,   710 ps                derived above
+slice ``res_``, ``cfg_ready``,   710 ps                602 ps                derived above
 ``sts_`` out
-slice ``core_rst_n`` in          710 ps                derived above
-slice scan ports                 710 ps in ``func``,   own
-                                 2.5 ns in ``shift``
-``pclk`` to ``core_clk``         1.0 ns max delay,     held words and synchronizers
-crossings, both ways             no hold
-===============================  ====================  ==================================
+slice ``core_rst_n`` in          710 ps                710 ps                derived above
+slice scan ports                 710 ps in ``func``,   602 ps in ``func``,   own
+                                 2.5 ns in ``shift``   2.5 ns in ``shift``
+``pclk`` to ``core_clk``         1.0 ns max delay,     1.0 ns max delay,     held words and synchronizers
+crossings, both ways             no hold               no hold
+===============================  ====================  ====================  ==================================
 
 The crossings are bounded by ``set_max_delay -ignore_clock_latency`` between
 the two clocks' registers, with hold removed, because the held command and
-response words never change while they are captured.
+response words never change while they are captured. The bound of 1.0 ns is
+the same at both grades, and at grade 1000 it is exactly one core period.
 
 Flat timing across the hierarchy (``make check-flat-timing``) reads the
 top's and the slices' routed netlists and sign-off parasitics in place of the
-slice's timing view, in both modes at SS and FF. Its worst slacks must agree
-with both levels' sign-off, and the two levels' port registers must meet
-within 40 ps. In release-01 it passes in both revisions, with the port
-registers 28.1 ps apart in A and 35.6 ps in B at SS (39.6 and 36.7 ps in
-clean-02, before the top's port register delays).
+slice's timing view, in both modes at SS and FF.
+``make check-flat-timing-1000`` times the functional mode at grade 1000 in
+the same way, on that grade's sign-off runs, since the shift mode is the same
+at both grades. The worst slacks must agree with both levels' sign-off, and
+the two levels' port registers must meet within 40 ps. At grade 900 it passes
+in both revisions, with the port registers 28.1 ps apart in A and 35.6 ps in
+B at SS (release-01). Before the top's port register delays they were 39.6 and
+36.7 ps apart (clean-02).
 
 Floorplan
 ---------
@@ -523,7 +575,7 @@ The tap check (``make check-taps``) holds every placed and routed level to
 this: every row segment that holds a cell holds a tap, and no cell lies
 farther than 25 um from a tap of its own segment. The slice's narrowest
 segments holding cells are 8.0 um wide, and its farthest cell lies 24.6 um
-from a tap (checks-07, again in release-01). The check fails when the taps of
+from a tap, as in checks-07 (release-01). The check fails when the taps of
 one segment are replaced by fillers (``make check-taps-broken``).
 
 The east 14.3 um hold no macro, which leaves room for revision B's strip.
@@ -541,10 +593,10 @@ rules: utilization 45% to 55%, aspect 1.4 to 1.6, macro orientations, edges
 and channels, the program memory facing bank 2, the free east strip, pin
 sides and layers, the clock pin's position, routing and grid layers, scan
 flip-flops and clock gates, and the distance from each loop macro's read-data
-pin to its farthest register. In release-01 every item passes in both
-revisions. The placement is at 50.1% in A and 52.8% in B, and in B the
+pin to its farthest register. Every item passes in both revisions
+(release-01). The placement is at 50.1% in A and 52.8% in B, and in B the
 farthest loop register lies 88.3 um from the program memory's read data,
-within the 100 um budget.
+within the 100 um budget (release-01). The bound is the same at both grades.
 
 Top
 ~~~
@@ -585,8 +637,8 @@ West, north and south pins stand exactly as in A, and east pins keep their
 layer, order and y and move with the edge. The top's APB and scan pins take
 their window from A's slice and B's east edge in both revisions. The pin
 comparison (``make check-pins``) reads both revisions' routed DEF files and
-fails on any other difference. In release-01 it passes at both levels, with
-every east pin moved west by 6.048 um and every other pin in place. It fails
+fails on any other difference. It passes at both levels, with every east pin
+moved west by 6.048 um and every other pin in place (release-01). It fails
 when one west pin of the slice's B is moved (``PINS_BREAK=1``).
 
 ``make REV=b`` with the layout targets builds revision B, and ``make signoff``
@@ -596,13 +648,20 @@ Power grid and IR drop
 ----------------------
 
 The slice has M1 and M2 rails (pitch 0.54 um) and M5 and M6 straps (pitch
-5.4 um), with its supply pins on M6. Each macro gets extra M5 straps (pitch
-2.7 um, 0.12 um wide) that reach down to its M4 supply pins and up to the M6
-straps. The entry memories, only 6 um tall, get 0.216 um straps at a pitch of
-1.35 um instead. Their vias to M4 follow the default via rule with at most two
-cuts, so that every M4 shape of the grid is 24 nm tall. The wide rule's
-0.096 um tall M4 shape breaks the M4 width rule wherever the memory's own pin
-is not around it, as at the top (closure-01).
+5.4 um), with its supply pins on M6. A second set of M5 core straps lies
+halfway between the first, so the core straps on M5 stand every 2.7 um. It
+lands on the rails through the same via stacks as the first set
+(``flow/slice/pdn.tcl``). The second set was added for grade 1000, since every
+current grows with the clock. The layout of slice A in release-01, judged at
+grade 1000, dropped 0.765% on VDD against the slice's 0.75%, at the macro
+clock buffers of the header banks, which lay 3 um of M1 and M2 rail from the
+nearest strap. Each macro gets extra M5 straps (pitch 2.7 um, 0.12 um wide)
+that reach down to its M4 supply pins and up to the M6 straps. The entry
+memories, only 6 um tall, get 0.216 um straps at a pitch of 1.35 um instead.
+Their vias to M4 follow the default via rule with at most two cuts, so that
+every M4 shape of the grid is 24 nm tall. The wide rule's 0.096 um tall M4
+shape breaks the M4 width rule wherever the memory's own pin is not around it,
+as at the top (closure-01).
 
 The top adds M7 straps (pitch 10.8 um) over the whole outline, which drop onto
 the slices' M6 pins, and an M8 and M9 mesh (pitch 21.6 um) with its supply
@@ -611,20 +670,39 @@ platform gives them none and the grid analysis stops without it. The flow
 checks the grid's connectivity after it is built (check-grid-open in
 checks-01 shows it failing without the macro grid).
 
-Static IR drop is limited to 3% per rail in all. The two levels' drops add, so
-the slice may drop 0.75% and the top 2.25%. Power counts 3 mW for each 256x64,
-2 mW for each 128x64 and 1 mW for each 64x28, 19 mW of macro power a slice and
-114 mW in the classifier. The top is fed at bumps in a checkerboard of VDD and
-VSS, with no two bumps of a rail more than 45 um apart, and each bump feeds
-the M9 straps under its 16 um pad (``flow/top/bumps.tcl`` writes them as
-sign-off's power sources, 600 points a rail). Sign-off's static analysis gives
-the slice 0.69% on VDD and 0.66% on VSS in revision A and 0.64% and 0.54% in
-B, within 0.75% (slice-a-13 and slice-b-04 in release-01). The worst points
-are the header buffer's macro clock buffers. The top's own grid drops 1.75%
-and 1.66% in A and 1.16% and 0.86% in B, within 2.25% (top-a-11 and
-top-b-04). With the slice's drop added, revision A reaches 2.44% and 2.32%
-against 3%. The drop rests on power from the macros' typical-only views, so
-it is an estimate.
+Static IR drop is limited to 3% per rail in all, at both grades. The two
+levels' drops add, so the slice may drop 0.75% and the top 2.25%. At grade 900
+power counts 3 mW for each 256x64, 2 mW for each 128x64 and 1 mW for each
+64x28, 19 mW of macro power a slice and 114 mW in the classifier. At grade
+1000 these scale with the clock to 3.333, 2.222 and 1.111 mW, about 21.1 mW a
+slice and 126.7 mW in the classifier, and each top takes its slices' power
+from the slice run of its own grade. The top is fed at bumps in a checkerboard
+of VDD and VSS, with no two bumps of a rail more than 45 um apart, and each
+bump feeds the M9 straps under its 16 um pad (``flow/top/bumps.tcl`` writes
+them as sign-off's power sources, 600 points a rail). Sign-off's static
+analysis gives these drops, VDD first:
+
+=====  ==============  ==================  ==============  ==================  =======
+level  grade 900, A    run                 grade 900, B    run                 limit
+=====  ==============  ==================  ==============  ==================  =======
+slice  0.51%, 0.48%    slice-a-14          0.51%, 0.48%    slice-b-05          0.75%
+top    1.74%, 1.66%    top-a-12            1.16%, 0.86%    top-b-05            2.25%
+sum    2.26%, 2.15%                        1.67%, 1.34%                        3%
+=====  ==============  ==================  ==============  ==================  =======
+
+=====  ==============  ==================  ==============  ==================  =======
+level  grade 1000, A   run                 grade 1000, B   run                 limit
+=====  ==============  ==================  ==============  ==================  =======
+slice  0.57%, 0.54%    slice1000-a-01      0.57%, 0.54%    slice1000-b-01      0.75%
+top    1.93%, 1.84%    top1000-a-01        1.29%, 0.95%    top1000-b-01        2.25%
+sum    2.50%, 2.38%                        1.85%, 1.49%                        3%
+=====  ==============  ==================  ==============  ==================  =======
+
+With the second set of straps the slice's worst points are the entry
+memories (``u_exact_match.u_entry_0`` on VDD and ``u_entry_1`` on VSS), and
+the header banks' clock buffers are no longer the worst. The top's worst
+points lie over ``u_slice_2`` (VDD) and ``u_slice_3`` (VSS). The drop rests on
+power from the macros' typical-only views, so it is an estimate.
 
 Size and threshold voltages
 ---------------------------
@@ -660,15 +738,15 @@ unit                           what sets its size
 ``cls_config_engine``          register map and the 64-bit slice writes
 =============================  ==================================================
 
-The tables below are generated from the placed and routed netlists of
-revision A in release-01 (``make size-table``). Logic that synthesis names by number is
-counted with the unit whose registers or memories its outputs reach, so the
-two hash trees, which have no registers, are counted with the unit that
+The tables below are generated by ``make size-table`` from the placed and
+routed netlists of revision A (release-01). Logic that synthesis names by
+number is counted with the unit whose registers or memories its outputs reach,
+so the two hash trees, which have no registers, are counted with the unit that
 registers their index. Logic that reaches several units, or only the ports,
-has a row of its own, as does every kind of cell that layout added. The
-placed counts are the cells that the cell check counts (``make check-cells``):
-tap and fill cells are not cells there and are listed apart, and the clock
-tree and hold buffers come after placement.
+has a row of its own, as does every kind of cell that layout added. The placed
+counts are the cells that the cell check counts (``make check-cells``): tap
+and fill cells are not cells there and are listed apart, and the clock tree
+and hold buffers come after placement.
 
 .. include:: size_table.rst
 
@@ -689,9 +767,9 @@ top's own    13,000                 13,000               14,116      14,250
 classifier   145,000 and 54 SRAMs   60,000 and 54 SRAMs  59,536      59,724
 ===========  =====================  ===================  ==========  ==========
 
-The placed counts are those of release-01. The cell check holds each placed
-count within 10% of the corrected plan, and fails when the cells of one unit
-are removed from the slice.
+The placed counts come from the cell check (release-01). The cell check holds
+each placed count within 10% of the corrected plan, and fails when the cells
+of one unit are removed from the slice.
 
 Trial syntheses of the top set ``NUM_COUNTERS``. With ``make synth-top
 NUM_COUNTERS=N``, then ``make cells``, on the RTL of commit 43116e2, they gave
@@ -709,7 +787,7 @@ flip-flops, and allows RVT beside it. In the placed slice most scan
 flip-flops are RVT, so LVT is no longer the flip-flops' threshold voltage as
 first planned. As placed, SLVT takes 1.1% of the slice's cells, 6.6% of the
 top's and 2.4% of the classifier's in revision A, and 0.5%, 6.9% and 2.0% in
-revision B.
+revision B (release-01).
 
 Verification
 ------------
@@ -719,18 +797,23 @@ slice's bench drives the slice's pins as the top would, and the top's bench
 drives the top's pins as the header extractor, the APB requester and the
 steering block would. The workload runs measure the throughput over whole
 8-cycle frames and the longest and shortest latency. ``make sim`` on the RTL
-of the release build (unchanged since commit e65827a) gives these figures:
+of the release build (unchanged since commit e65827a) gives the figures of
+grade 900. Sign-off's bench check of grade 1000 runs the benches at 1.0 ns,
+the period of that grade's design files, and gives the figures of grade 1000
+(slice1000-a-01 and top1000-a-01, the same in revision B):
 
-=======  =====================  ===============  ================
-level    throughput (M/s)       latency cycles   latency spread
-=======  =====================  ===============  ================
-slice    112.511                48               0
-top      675.07                 50               0
-=======  =====================  ===============  ================
+=======  =====  =====================  ===============  ================
+level    grade  throughput (M/s)       latency cycles   latency spread
+=======  =====  =====================  ===============  ================
+slice    900    112.511                48               0
+slice    1000   125.0                  48               0
+top      900    675.07                 50               0
+top      1000   750.0                  50               0
+=======  =====  =====================  ===============  ================
 
 Every run of both benches passes: the slice's eight runs and the top's
 twelve, ``core_reset`` among them. The sign-off bench check runs the same
-lists at both levels.
+lists at both levels and both grades.
 
 Mutants left alive
 ~~~~~~~~~~~~~~~~~~
@@ -802,9 +885,27 @@ Build status
 ------------
 
 ``make signoff`` builds both levels of both revisions from a clean checkout,
-signs them off and runs the project's own checks. In the release build
-(release-01) all four levels pass sign-off with the release bars
-(slice-a-13, slice-b-04, top-a-11 and top-b-04), every project check passes
-in both revisions, and ``signoff/pending`` is empty. Every timing, power and
-drop figure that passes through a macro rests on its typical-only view and
-is an estimate.
+signs each layout off at both grades and runs the project's own checks. The
+release build of release 1.1 is release-02. Its sign-off runs give these
+figures:
+
+===============  ==========  ==========  ==========  ==========  ============
+run              grade       setup, SS   hold, FF    power, TT   verdict
+===============  ==========  ==========  ==========  ==========  ============
+slice-a-14       900         +141.7 ps   +10.5 ps    55.93 mW    PASS
+slice-b-05       900         +155.6 ps   +10.0 ps    55.95 mW    PASS
+slice1000-a-01   1000        +92.2 ps    +10.5 ps    62.05 mW    PASS
+slice1000-b-01   1000        +91.2 ps    +10.0 ps    62.07 mW    PASS
+top-a-12         900         +213.0 ps   +15.9 ps    337.3 mW    PARTIAL
+top-b-05         900         +195.8 ps   +17.1 ps    337.2 mW    PARTIAL
+top1000-a-01     1000        +102.0 ps   +15.9 ps    374.1 mW    PARTIAL
+top1000-b-01     1000        +84.8 ps    +17.1 ps    374.1 mW    PARTIAL
+===============  ==========  ==========  ==========  ==========  ============
+
+Every check that ran passes in all eight runs. The four tops' runs did not
+run their coverage, mutants, gatesim and drc checks, so they are not signed
+off. In release-01 all four levels passed sign-off with the release bars
+(slice-a-13, slice-b-04, top-a-11 and top-b-04), every project check passed
+in both revisions, and ``signoff/pending`` was empty (release-01). Every
+timing, power and drop figure that passes through a macro rests on its
+typical-only view and is an estimate.
