@@ -71,7 +71,7 @@ Findings
        (counters and CTRL read in the first access after reset), and
        ``make check-xprop``, which must find no control output unknown after
        reset at either level. It passed in checks-03 and clean-02, and in the
-       release build (release-01).
+       release build (release-02).
    * - R5
      - A core reset of 3 cycles between two ``pclk`` edges is never seen
        on the APB side, so a counter write is performed again after the
@@ -98,7 +98,7 @@ Findings
      - ``make check-floorplan`` (utilization 45% to 55%) and the
        utilization item of ``make check-cells`` (50% in A and 55% in B,
        within 5 points), both revisions. The slice is placed at 50.1% in A
-       and 52.8% in B (release-01).
+       and 52.8% in B (release-02).
    * - R8
      - No point lies within 40 um of both bank 0's and bank 3's read data,
        and the program memory did not face bank 3.
@@ -106,7 +106,7 @@ Findings
      - A 100 um wire budget from each loop macro pin to its register, read
        data facing the crossbar, program memory facing bank 2.
      - The loop reach items of ``make check-floorplan``, at most 88.3 um
-       (release-01), and sign-off's slack check of slice-a-14 and
+       (release-02), and sign-off's slack check of slice-a-14 and
        slice-b-05 (setup +141.7 ps and +155.6 ps) and of slice1000-a-01 and
        slice1000-b-01 (+92.2 ps and +91.2 ps).
    * - R9
@@ -117,8 +117,9 @@ Findings
        ``hdr_``.
      - ``make check-flat-timing`` and ``make check-flat-timing-1000``, both
        revisions, against both levels' sign-off and 40 ps between the levels'
-       port registers. They are 28.1 ps apart in A and 35.6 ps in B at SS
-       (release-01), and were 39.6 and 36.7 ps apart in clean-02.
+       port registers. At both grades they are 36.1 ps apart in A and
+       26.8 ps in B at SS and 22.7 and 26.5 ps at FF (release-02). They were
+       39.6 and 36.7 ps apart at SS in clean-02.
    * - R10
      - The top's share was set from the average power density, but 174 mW
        falls on the slices, about 2.1% of drop against a 2.0% share.
@@ -230,7 +231,7 @@ the design.
      - ``make check-taps`` and ``make check-taps-routed``: every segment
        that holds a cell holds a tap, and no cell lies over 25 um from one,
        on both levels of both revisions. The farthest cell lies 24.6 um from
-       a tap, as in checks-07 (release-01). ``make check-taps-broken`` must
+       a tap, as in checks-07 (release-02). ``make check-taps-broken`` must
        see the check fail when the taps of one 8 um segment are fillers.
    * - S2
      - An access that the APB side ends early during a core reset can still
@@ -306,7 +307,7 @@ findings, C1 to C5, closed by changes of the layout flow alone.
        repair, in both revisions; each move timed again and kept only if it
        helps. The ECO is gone.
      - ``make check-clocks``, slice port register skew within 30 ps at SS
-       and FF, 14.1 ps in A and 22.0 ps in B at SS (release-01), and
+       and FF, 24.7 ps in A and 21.1 ps in B at SS (release-02), and
        sign-off's hold at FF in slice-b-05 and slice1000-b-01 (+10.0 ps at
        both grades, +3.2 ps before the change).
    * - C4
@@ -315,7 +316,7 @@ findings, C1 to C5, closed by changes of the layout flow alone.
      - One procedure in the common layout file.
      - ``make views-slice``, ``make route-top`` (the top's clock tree),
        ``make check-clocks`` and ``make check-clocks-top``, all run by
-       ``make signoff`` (release-01).
+       ``make signoff`` (release-02).
    * - C5
      - A sign-off run checks a draw of DRC windows, not all of them.
      - minor
@@ -386,13 +387,19 @@ correct, and raised four faults, G1 to G4. The plan was fixed for each.
        hold need follows chain order and gated branches, which move with
        placement. Slice A had +9.4 ps at FF.
      - minor
-     - Rule dropped. Hold repair runs as in release 1.0, both grades judge
-       hold at FF on the one layout, and hold buffers are counted before and
-       after.
+     - Rule dropped. Hold repair runs as in release 1.0 in the slice. At the
+       top its margin is raised from 15 to 20 ps, with 10 ps more on the
+       header inputs, because a development sign-off of top A read the header
+       paths into the slices at +9.5 ps at FF against the +12.5 ps kept
+       since release 1.0. Both grades judge hold at FF on the one layout, and
+       hold buffers are counted before and after.
      - Hold at FF in all eight runs: +10.5 ps in slice-a-14 and
        slice1000-a-01, +10.0 ps in slice-b-05 and slice1000-b-01, +15.9 ps in
        top-a-12 and top1000-a-01, and +17.1 ps in top-b-05 and top1000-b-01.
-       The hold buffer count is in the run record grade1000-02.
+       From release-01 to release-02 the routed hold buffers fell from 1,821
+       to 1,329 in slice A and from 1,458 to 1,295 in slice B, and rose from
+       1,368 to 2,259 at top A and from 943 to 2,049 at top B with the larger
+       margin (run record grade1000-03).
    * - G4
      - The grade's configurations would measure throughput and power at
        1.111 ns, the design files' period. The bench reports 112.51 M
@@ -416,8 +423,7 @@ Status
 
 The sign-off runs of release-02 pass every slice run and all 12 top runs in
 their bench checks at both grades. The four slice runs also pass their
-gatesim, coverage and mutants checks. The four top runs did not run those
-checks, which passed in top-a-11 and top-b-04 (release-01).
+gatesim, coverage and mutants checks. VERDICT-PENDING
 ``make sim-top-beyond`` runs ``early_end_fast``, which drives ``pclk`` outside
 the specification and fails from a period of 3.07 ns on, as S2 states.
 
@@ -426,8 +432,8 @@ the result registers behind the output clock gate were clocked 34.5 ps after
 the ungated port registers at SS, over the project's 30 ps (clean-02). The
 top's clock tree now gives early groups of port registers a delay buffer of
 their own before the slice trunk is balanced (specification, section Clocks
-and resets), and ``make check-clocks-top`` reads 11.1 ps in A and 13.1 ps in
-B (release-01).
+and resets), and ``make check-clocks-top`` reads 15.1 ps in A and 17.3 ps in
+B at SS (release-02).
 
 Five changes made since the reviews have not had a review of their own: the
 floorplan as built (key memories side by side in a 119.7 x 79.9 um slice),

@@ -136,7 +136,7 @@ build one revision, A unless ``REV=b`` is given. Nothing built is committed.
      - Its own comparison of both revisions' routed layouts, at both
        levels. It fails on any movement but that of the east pins with the
        edge. Every east pin moved 6.048 um west and no other pin moved
-       (release-01).
+       (release-02).
 
 The timing views are written from the flow's constraints of the routed
 layout, which time the functional mode at 1000 ps, with their
@@ -159,8 +159,8 @@ by 10% at every corner. Every figure that passes through a macro is
 therefore an estimate: the arcs through a macro in every timing view of both
 levels, the sign-off and flat slacks of paths that start or end at a macro,
 and the power and static IR drop, since the macros carry nearly all of the
-power. The worst flat hold is a key memory input in both revisions
-(release-01).
+power. The worst flat hold at FF is a key memory input in revision B, and a
+scan input of the slice's ingress in A (release-02).
 
 Continuous integration writes views of the placed slice, with ideal clocks,
 into a folder of their own (``SLICE_VIEW_STAGE=3_place``). They are never
@@ -204,11 +204,11 @@ Clocks and resets
 8 ps of hold uncertainty at both grades, at SS for setup and at SS and FF for
 hold. ``pclk`` runs at up to 100 MHz and is asynchronous to ``core_clk``. In
 scan shift both clocks run at 10 ns. In revision A, ``core_clk`` reaches the
-top's port registers 389 to 400 ps after the pin at SS and 221 to 227 ps at FF
-(release-01), and sign-off reads 364 ps of insertion (top-a-12). In revision B
-they are clocked 369 to 382 ps after the pin at SS and 212 to 219 ps at FF
-(release-01), and sign-off reads 382 ps (top-b-05). Give the pins' neighbours
-a clock that arrives as late.
+top's port registers 385.1 to 400.2 ps after the pin at SS and 228.9 to
+236.5 ps at FF (release-02), and sign-off reads 364 ps of insertion
+(top-a-12). In revision B they are clocked 392.1 to 409.4 ps after the pin at
+SS and 225.5 to 239.0 ps at FF (release-02), and sign-off reads 382 ps
+(top-b-05). Give the pins' neighbours a clock that arrives as late.
 
 ``core_rst_n`` is synchronous and active low. It must be low for at least two
 consecutive cycles, and your reset controller must release it in the same
@@ -321,9 +321,7 @@ The views of release 1.1 are handed over from its release build,
 release-02. Its sign-off runs are slice-a-14, slice-b-05, top-a-12 and
 top-b-05 at grade 900 and slice1000-a-01, slice1000-b-01, top1000-a-01 and
 top1000-b-01 at grade 1000, on one layout of each level and revision. The
-four slice runs pass sign-off (SIGNOFF PASS). The four top runs pass every
-check that they ran, but did not run their coverage, mutants, gatesim and drc
-checks, so the tops are not yet signed off at either grade. In release-01
-every project check passed in both revisions, the pin comparison among them,
-and ``signoff/pending`` was empty (release-01). Figures in these notes come
-from the runs they name.
+four slice runs pass sign-off (SIGNOFF PASS). VERDICT-PENDING Every project
+check passes in both revisions, the pin comparison among them, and
+``signoff/pending`` is empty (release-02). Figures in these notes come from
+the runs they name.

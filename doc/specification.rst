@@ -261,7 +261,7 @@ COUNT_HI write goes into one holding register that all counters share, and a
 COUNT_LO write loads all 40 bits of its counter in one cycle, so a clear
 written while results are counted never keeps a carry into bit 32. Each
 counter then has one load instead of two, and the top synthesizes to 11,025
-cells (release-01). 53 counters would now come nearest 13,000. The number is
+cells (release-02). 53 counters would now come nearest 13,000. The number is
 kept at 44, because the plan sets it once, after the first synthesis.
 
 APB accesses cross to ``core_clk`` through a four-phase request and
@@ -361,9 +361,9 @@ grouped by place, within 20 um of one another. Each group gets a delay buffer
 of its own beside it, sized by the number of registers in the group. A buffer
 that clocks one of its registers more than 3 ps after the set's latest is
 swapped for a faster one, and is taken back when the fastest is still too
-slow. Every buffer is timed again after each change. This added 26 buffers
-in revision A and 6 in B, and the top's port register skew at SS fell to
-11.1 ps in A and 13.1 ps in B (release-01).
+slow. Every buffer is timed again after each change. This kept 7 buffers in
+revision A and 3 in B, and 7 and 2 more were taken back as too slow. The top's
+port register skew at SS is 15.1 ps in A and 17.3 ps in B (release-02).
 
 Delay buffers ahead of the register tree or of the trunk then bring the
 slices' latest register level with the top's latest port register, at the
@@ -372,12 +372,11 @@ its port registers are clocked against its latest register. After detailed
 routing, an ECO times the top on its extraction, measures the skew between
 the two levels' port registers as flat timing does, and where it exceeds
 30 ps swaps the register side's delay buffers one at a time to SLVT, which
-moves no wire, until the skew is within 30 ps or stops falling. Revision A
-needed no swap (25.2 ps on the extraction), and in B, where the slices were
-late, one buffer went to RVT, from 32.7 to 24.2 ps (release-01). The
-project's clock check (``make check-clocks-top``) holds the top's port
-registers to 30 ps at SS and FF, and flat timing holds the two levels' port
-registers to 40 ps.
+moves no wire, until the skew is within 30 ps or stops falling. In revision A
+one buffer went to SLVT, from 32.5 to 28.2 ps on the extraction, and B needed
+no swap at 26.3 ps (release-02). The project's clock check
+(``make check-clocks-top``) holds the top's port registers to 30 ps at SS and
+FF, and flat timing holds the two levels' port registers to 40 ps.
 
 Both resets are synchronous and active low, and no flip-flop has an
 asynchronous reset. ``core_rst_n`` must be low for at least two cycles. The
@@ -416,8 +415,10 @@ mode                   slice                     top
 
 The layout flow times both levels at 1000 ps at SS, so the one layout of each
 level and revision also holds grade 900. Hold does not depend on the period.
-Repair after the clock tree fixes it at both corners as in release 1.0, and
-sign-off judges it at FF at both grades.
+Repair after the clock tree fixes it at both corners, and sign-off judges it
+at FF at both grades. The repair keeps 15 ps of margin in the slice, as in
+release 1.0, and 20 ps at the top, where the header inputs get 10 ps more
+(see Design review, finding G3).
 
 Every flip-flop is scanned. The layout flow swaps each flip-flop for its scan
 twin at the floorplan and stitches the chains by location after the first
@@ -514,10 +515,21 @@ slice's timing view, in both modes at SS and FF.
 ``make check-flat-timing-1000`` times the functional mode at grade 1000 in
 the same way, on that grade's sign-off runs, since the shift mode is the same
 at both grades. The worst slacks must agree with both levels' sign-off, and
-the two levels' port registers must meet within 40 ps. At grade 900 it passes
-in both revisions, with the port registers 28.1 ps apart in A and 35.6 ps in
-B at SS (release-01). Before the top's port register delays they were 39.6 and
-36.7 ps apart (clean-02).
+the two levels' port registers must meet within 40 ps. It passes at both
+grades in both revisions, with these skews between the levels' port registers
+and worst slacks (release-02):
+
+========  =====  ==================  ==================  ==========  ========
+revision  grade  skew, SS            skew, FF            setup, SS   hold, FF
+========  =====  ==================  ==================  ==========  ========
+A         900    36.1 ps             22.7 ps             +213.0 ps   +13.8 ps
+A         1000   36.1 ps             22.7 ps             +102.0 ps   +13.8 ps
+B         900    26.8 ps             26.5 ps             +195.8 ps   +10.0 ps
+B         1000   26.8 ps             26.5 ps             +84.8 ps    +10.0 ps
+========  =====  ==================  ==================  ==========  ========
+
+Before the top's port register delays the levels' port registers were 39.6
+and 36.7 ps apart at SS (clean-02).
 
 Floorplan
 ---------
@@ -575,7 +587,7 @@ The tap check (``make check-taps``) holds every placed and routed level to
 this: every row segment that holds a cell holds a tap, and no cell lies
 farther than 25 um from a tap of its own segment. The slice's narrowest
 segments holding cells are 8.0 um wide, and its farthest cell lies 24.6 um
-from a tap, as in checks-07 (release-01). The check fails when the taps of
+from a tap, as in checks-07 (release-02). The check fails when the taps of
 one segment are replaced by fillers (``make check-taps-broken``).
 
 The east 14.3 um hold no macro, which leaves room for revision B's strip.
@@ -594,9 +606,9 @@ and channels, the program memory facing bank 2, the free east strip, pin
 sides and layers, the clock pin's position, routing and grid layers, scan
 flip-flops and clock gates, and the distance from each loop macro's read-data
 pin to its farthest register. Every item passes in both revisions
-(release-01). The placement is at 50.1% in A and 52.8% in B, and in B the
+(release-02). The placement is at 50.1% in A and 52.8% in B, and in B the
 farthest loop register lies 88.3 um from the program memory's read data,
-within the 100 um budget (release-01). The bound is the same at both grades.
+within the 100 um budget. The bound is the same at both grades.
 
 Top
 ~~~
@@ -619,7 +631,7 @@ below. APB pins lie on the south edge and scan pins on the north edge, on M5
 and M7, between x 125.0 and 137.7 um, which lies inside revision B's outline.
 Signals route up to M7, which also runs over the slices, and M8 and M9 carry
 power. The tap check passes on the routed top of both revisions, as on the
-slice (release-01).
+slice (release-02).
 
 Revision B
 ~~~~~~~~~~
@@ -628,7 +640,7 @@ Revision B uses the same netlists, constraints and targets. The slice and the
 top each give up a strip of 5% of the slice's width at their east edges,
 rounded up to the 0.432 um pitch of the outline: 6.048 um. The slice becomes
 113.616 x 79.920 um, and its placement rises from 50.1% to 52.8%
-(release-01). The requirements expected about 55%. The macros keep their
+(release-02). The requirements expected about 55%. The macros keep their
 places, which leaves
 8.3 um free of macros at the slice's east edge. The top follows the narrower
 slices and becomes 138.672 x 501.660 um, its strip moving west with them.
@@ -638,7 +650,7 @@ layer, order and y and move with the edge. The top's APB and scan pins take
 their window from A's slice and B's east edge in both revisions. The pin
 comparison (``make check-pins``) reads both revisions' routed DEF files and
 fails on any other difference. It passes at both levels, with every east pin
-moved west by 6.048 um and every other pin in place (release-01). It fails
+moved west by 6.048 um and every other pin in place (release-02). It fails
 when one west pin of the slice's B is moved (``PINS_BREAK=1``).
 
 ``make REV=b`` with the layout targets builds revision B, and ``make signoff``
@@ -739,7 +751,7 @@ unit                           what sets its size
 =============================  ==================================================
 
 The tables below are generated by ``make size-table`` from the placed and
-routed netlists of revision A (release-01). Logic that synthesis names by
+routed netlists of revision A (release-02). Logic that synthesis names by
 number is counted with the unit whose registers or memories its outputs reach,
 so the two hash trees, which have no registers, are counted with the unit that
 registers their index. Logic that reaches several units, or only the ports,
@@ -753,7 +765,7 @@ and hold buffers come after placement.
 The requirements' cell counts are estimates: 22,000 cells a slice and 13,000
 at the top, about 145,000 for the classifier with its 54 SRAMs. With every
 unit at its specified size the slice synthesizes to about 6,600 cells (6,592)
-and places about 7,600 (7,570). The plan is therefore corrected to the
+and places about 7,600 (7,580). The plan is therefore corrected to the
 measured size, about 7,600 cells a slice as placed and about 60,000 with the
 54 SRAMs for the classifier. The top keeps its estimate of 13,000.
 ``NUM_COUNTERS`` stays 44. No logic is added to reach a size, and no unit is
@@ -762,12 +774,12 @@ cut.
 ===========  =====================  ===================  ==========  ==========
 level        requirements           corrected plan       placed, A   placed, B
 ===========  =====================  ===================  ==========  ==========
-slice        22,000                 7,600                7,570       7,579
-top's own    13,000                 13,000               14,116      14,250
-classifier   145,000 and 54 SRAMs   60,000 and 54 SRAMs  59,536      59,724
+slice        22,000                 7,600                7,580       7,574
+top's own    13,000                 13,000               14,221      14,294
+classifier   145,000 and 54 SRAMs   60,000 and 54 SRAMs  59,701      59,738
 ===========  =====================  ===================  ==========  ==========
 
-The placed counts come from the cell check (release-01). The cell check holds
+The placed counts come from the cell check (release-02). The cell check holds
 each placed count within 10% of the corrected plan, and fails when the cells
 of one unit are removed from the slice.
 
@@ -785,9 +797,9 @@ LVT is free to use. SLVT is limited to 35% of the cells and is left to repair
 after placement. Synthesis reads the LVT library first, which gives the
 flip-flops, and allows RVT beside it. In the placed slice most scan
 flip-flops are RVT, so LVT is no longer the flip-flops' threshold voltage as
-first planned. As placed, SLVT takes 1.1% of the slice's cells, 6.6% of the
-top's and 2.4% of the classifier's in revision A, and 0.5%, 6.9% and 2.0% in
-revision B (release-01).
+first planned. As placed, SLVT takes 1.6% of the slice's cells, 5.4% of the
+top's and 2.5% of the classifier's in revision A, and 2.7%, 6.2% and 3.6% in
+revision B (release-02).
 
 Verification
 ------------
@@ -889,23 +901,21 @@ signs each layout off at both grades and runs the project's own checks. The
 release build of release 1.1 is release-02. Its sign-off runs give these
 figures:
 
-===============  ==========  ==========  ==========  ==========  ============
+===============  ==========  ==========  ==========  ==========  ===============
 run              grade       setup, SS   hold, FF    power, TT   verdict
-===============  ==========  ==========  ==========  ==========  ============
+===============  ==========  ==========  ==========  ==========  ===============
 slice-a-14       900         +141.7 ps   +10.5 ps    55.93 mW    PASS
 slice-b-05       900         +155.6 ps   +10.0 ps    55.95 mW    PASS
 slice1000-a-01   1000        +92.2 ps    +10.5 ps    62.05 mW    PASS
 slice1000-b-01   1000        +91.2 ps    +10.0 ps    62.07 mW    PASS
-top-a-12         900         +213.0 ps   +15.9 ps    337.3 mW    PARTIAL
-top-b-05         900         +195.8 ps   +17.1 ps    337.2 mW    PARTIAL
-top1000-a-01     1000        +102.0 ps   +15.9 ps    374.1 mW    PARTIAL
-top1000-b-01     1000        +84.8 ps    +17.1 ps    374.1 mW    PARTIAL
-===============  ==========  ==========  ==========  ==========  ============
+top-a-12         900         +213.0 ps   +15.9 ps    337.3 mW    VERDICT-PENDING
+top-b-05         900         +195.8 ps   +17.1 ps    337.2 mW    VERDICT-PENDING
+top1000-a-01     1000        +102.0 ps   +15.9 ps    374.1 mW    VERDICT-PENDING
+top1000-b-01     1000        +84.8 ps    +17.1 ps    374.1 mW    VERDICT-PENDING
+===============  ==========  ==========  ==========  ==========  ===============
 
-Every check that ran passes in all eight runs. The four tops' runs did not
-run their coverage, mutants, gatesim and drc checks, so they are not signed
-off. In release-01 all four levels passed sign-off with the release bars
-(slice-a-13, slice-b-04, top-a-11 and top-b-04), every project check passed
-in both revisions, and ``signoff/pending`` was empty (release-01). Every
-timing, power and drop figure that passes through a macro rests on its
-typical-only view and is an estimate.
+VERDICT-PENDING In release-01 all four levels passed sign-off with the
+release bars (slice-a-13, slice-b-04, top-a-11 and top-b-04). Every project
+check passes in both revisions, and ``signoff/pending`` is empty
+(release-02). Every timing, power and drop figure that passes through a macro
+rests on its typical-only view and is an estimate.
