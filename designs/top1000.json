@@ -65,9 +65,7 @@
       "+test=core_reset +pclk_ns=10.07",
       "+test=early_end +pclk_ns=10.37",
       "+test=apb_reset +pclk_ns=9.93",
-      "+test=pause",
       "+test=pause +pclk_ns=9.95",
-      "+test=rules",
       "+test=rules +pclk_ns=9.95",
       "+test=framing",
       "+test=random +seed=1",
