@@ -20,7 +20,7 @@ on the RTL and its gatesim check on the netlists. Every bench run also checks
 the RTL's assertions. The release build of release 1.1, run release-02, is
 ``make signoff`` with sign-off's ``--release``. Its sign-off runs are
 slice-a-14, slice-b-05, top-a-12 and top-b-05 at grade 900 and slice1000-a-01,
-slice1000-b-01, top1000-a-01 and top1000-b-01 at grade 1000, and it runs every
+slice1000-b-01, top1000-a-02 and top1000-b-02 at grade 1000, and it runs every
 project check on both revisions. Figures below come from the runs they name.
 A figure marked (release-01) comes from the release build of release 1.0,
 whose sign-off runs were slice-a-13, slice-b-04, top-a-11 and top-b-04.
@@ -128,7 +128,7 @@ Findings
      - Sign-off's ir check of the eight runs of release-02, the top fed at
        its bumps. A level within its share keeps the sum within 3%. The sum
        is at most 2.26% at grade 900 (top-a-12 and slice-a-14) and 2.50% at
-       grade 1000 (top1000-a-01 and slice1000-a-01), both in revision A on
+       grade 1000 (top1000-a-02 and slice1000-a-01), both in revision A on
        VDD.
    * - I1
      - The hash example "1 followed by 63 zeros" is 2^252 and gives 3 and
@@ -284,7 +284,8 @@ findings, C1 to C5, closed by changes of the layout flow alone.
      - The straps take the default via rule with at most two cuts, whose M4
        shape is 0.104 x 0.024 um, as on the other macros.
      - Sign-off's drc check of the tops, with no marker in top-a-10 and
-       top-b-03 and again in top-a-11 and top-b-04 (release-01). Further
+       top-b-03, in top-a-11 and top-b-04 (release-01), and in top-a-12,
+       top-b-05, top1000-a-02 and top1000-b-02 (release-02). Further
        draws with ``make drc-draws`` (drc-01, no marker). Sign-off's ir
        check of the slices, 0.57% and 0.54% at grade 1000 against 0.75%
        (slice1000-a-01, slice1000-b-01).
@@ -327,8 +328,12 @@ findings, C1 to C5, closed by changes of the layout flow alone.
        byte, and its tops differed in their clock tree and routing. The
        draws of top-a-11 and top-b-04 and one more with ``make drc-draws``
        found no marker and covered 221 of 765 and 212 of 714 windows
-       (release-01). The layouts of release-02 are new. Its slice runs draw
-       36 of the 96 windows of each revision and find no marker.
+       (release-01). The layouts of release-02 are new. Its runs find no
+       marker and cover 36 of each slice's 96 windows, 153 of top A's 765
+       and 143 of top B's 714. The runs of both grades draw the same windows
+       of a GDS (``scripts/drc_windows.py``). A further draw
+       with ``make drc-draws`` (seed 2) took the slices to 51 and 54 of 96
+       windows, with no marker. Its tops' draws were stopped unfinished.
 
 Speed grade 1000
 ----------------
@@ -374,8 +379,8 @@ correct, and raised four faults, G1 to G4. The plan was fixed for each.
      - serious
      - ``core_rst_n`` keeps 710 ps outside in both slice configurations, and
        its first register is reached within 257 ps.
-     - Setup at SS of ``core_rst_n`` paths in top1000-a-01 and
-       top1000-b-01. The worst, to the ``core_rst_n`` pin of ``u_slice_0``
+     - Setup at SS of ``core_rst_n`` paths in top1000-a-02 and
+       top1000-b-02. The worst, to the ``core_rst_n`` pin of ``u_slice_0``
        through the slice's timing view, has +114.9 ps and +152.5 ps. In the
        slices the path to ``rst_q1`` is the worst at grade 1000,
        +92.2 ps in slice1000-a-01 and +91.2 ps in slice1000-b-01. Flat
@@ -395,7 +400,7 @@ correct, and raised four faults, G1 to G4. The plan was fixed for each.
        hold buffers are counted before and after.
      - Hold at FF in all eight runs: +10.5 ps in slice-a-14 and
        slice1000-a-01, +10.0 ps in slice-b-05 and slice1000-b-01, +15.9 ps in
-       top-a-12 and top1000-a-01, and +17.1 ps in top-b-05 and top1000-b-01.
+       top-a-12 and top1000-a-02, and +17.1 ps in top-b-05 and top1000-b-02.
        From release-01 to release-02 the routed hold buffers fell from 1,821
        to 1,329 in slice A and from 1,458 to 1,295 in slice B, and rose from
        1,368 to 2,259 at top A and from 943 to 2,049 at top B with the larger
@@ -412,8 +417,8 @@ correct, and raised four faults, G1 to G4. The plan was fixed for each.
        power and views from the slice1000 runs of the same revision.
      - The bench's throughput and the power and ir checks of slice1000 and
        top1000 in both revisions. The benches measure 125.0 M headers/s in
-       slice1000-a-01 and slice1000-b-01 and 750.0 M in top1000-a-01 and
-       top1000-b-01. Power is 62.05 and 62.07 mW a slice and 374.1 mW at
+       slice1000-a-01 and slice1000-b-01 and 750.0 M in top1000-a-02 and
+       top1000-b-02. Power is 62.05 and 62.07 mW a slice and 374.1 mW at
        both tops. The slices drop 0.57% and 0.54% (VDD, VSS) in both
        revisions, and the tops 1.93% and 1.84% in A and 1.29% and 0.95% in
        B.
@@ -421,9 +426,11 @@ correct, and raised four faults, G1 to G4. The plan was fixed for each.
 Status
 ------
 
-The sign-off runs of release-02 pass every slice run and all 12 top runs in
-their bench checks at both grades. The four slice runs also pass their
-gatesim, coverage and mutants checks. VERDICT-PENDING
+All eight sign-off runs of release-02 pass with the release bars, the four
+slices and the four tops at both grades. At grade 1000 the top's bench runs
+its pause and rules tests with ``pclk`` at 9.95 ns, since at 10 ns two
+mutants survived there that the same tests catch at grade 900 (see the
+specification, section Verification).
 ``make sim-top-beyond`` runs ``early_end_fast``, which drives ``pclk`` outside
 the specification and fails from a period of 3.07 ns on, as S2 states.
 

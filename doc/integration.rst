@@ -293,12 +293,12 @@ figure, revision A             grade 900            grade 1000
 power at TT                    337.3 mW             374.1 mW
 top's grid, VDD and VSS        1.74%, 1.66%         1.93%, 1.84%
 with the slice's own           2.26%, 2.15%         2.50%, 2.38%
-runs                           top-a-12,            top1000-a-01,
+runs                           top-a-12,            top1000-a-02,
                                slice-a-14           slice1000-a-01
 =============================  ===================  ===================
 
 In revision B the top's grid drops 1.16% and 0.86% at grade 900 (top-b-05)
-and 1.29% and 0.95% at grade 1000 (top1000-b-01), and the block draws
+and 1.29% and 0.95% at grade 1000 (top1000-b-02), and the block draws
 337.2 mW and 374.1 mW.
 
 Revision B
@@ -319,9 +319,9 @@ Hand-off status
 
 The views of release 1.1 are handed over from its release build,
 release-02. Its sign-off runs are slice-a-14, slice-b-05, top-a-12 and
-top-b-05 at grade 900 and slice1000-a-01, slice1000-b-01, top1000-a-01 and
-top1000-b-01 at grade 1000, on one layout of each level and revision. The
-four slice runs pass sign-off (SIGNOFF PASS). VERDICT-PENDING Every project
+top-b-05 at grade 900 and slice1000-a-01, slice1000-b-01, top1000-a-02 and
+top1000-b-02 at grade 1000, on one layout of each level and revision. The
+eight runs pass sign-off with the release bars (SIGNOFF PASS). Every project
 check passes in both revisions, the pin comparison among them, and
 ``signoff/pending`` is empty (release-02). Figures in these notes come from
 the runs they name.

@@ -50,3 +50,17 @@ slice-b-04,release sign-off in release-01 (passed),158.5,0.0,11.9,,0,1469.6,54.5
 top-a-11,release sign-off in release-01 with the port register delays (passed),132.7,0.0,12.5,,0,2599.6,82.9
 top-b-04,release sign-off in release-01 with the port register delays (passed),156.8,0.0,12.5,,0,2603.6,82.4
 release-01,"the release build: layouts and checks of make signoff from an empty folder, then release sign-off runs (four levels pass, every project check passes)",,,,,0,,
+grade1000-01,"release-01's layouts judged at grade 1000 (timing, drop, power; slice A's drop fails at 0.765%)",21.7,0.0,9.4,,,,
+grade1000-02,"the flow at 1000 ps on release 1.0's grid (routed; slice A's drop fails at 0.770% on VSS)",67.5,0.0,11.9,,,,
+grade1000-03,"development build: second M5 straps in the slice and the top's hold margin (eight runs with --record; tops without coverage, mutants, gatesim and DRC)",84.8,0.0,10.0,,0,,
+slice-a-14,release sign-off in release-02 at grade 900 (passed),141.7,0.0,10.5,,0,1462.3,51.6
+slice-b-05,release sign-off in release-02 at grade 900 (passed),155.6,0.0,10.0,,0,1464.3,54.4
+slice1000-a-01,release sign-off in release-02 at grade 1000 (passed),92.2,0.0,10.5,,0,1462.3,51.6
+slice1000-b-01,release sign-off in release-02 at grade 1000 (passed),91.2,0.0,10.0,,0,1464.3,54.4
+top-a-12,release sign-off in release-02 at grade 900 (passed),213.0,0.0,15.9,,0,2598.4,82.9
+top-b-05,release sign-off in release-02 at grade 900 (passed),195.8,0.0,17.1,,0,2664.7,82.5
+top1000-a-01,"release sign-off in release-02 at grade 1000 on cb5674a (passed; two mutants survive that grade 900 catches)",102.0,0.0,15.9,,0,2598.4,82.9
+top1000-b-01,"release sign-off in release-02 at grade 1000 on cb5674a (passed; two mutants survive that grade 900 catches)",84.8,0.0,17.1,,0,2664.7,82.5
+top1000-a-02,"release sign-off in release-02 at grade 1000 on abd3019, pause and rules with pclk at 9.95 ns (passed)",102.0,0.0,15.9,,0,2598.4,82.9
+top1000-b-02,"release sign-off in release-02 at grade 1000 on abd3019, pause and rules with pclk at 9.95 ns (passed)",84.8,0.0,17.1,,0,2664.7,82.5
+release-02,"the release build of release 1.1: make signoff --release from an empty folder (eight levels pass, every project check passes at both grades)",,,,,0,,
