@@ -157,8 +157,9 @@ The test command, which continuous integration runs (`.ci/run`), is
 It runs sign-off's lock, design, bench, coverage and mutant checks at both
 levels, the lock and the benches at grade 1000's clock, takes the slice through synthesis and placement with the floorplan,
 scan and tap checks, proves the placed slice equal to the RTL, and runs
-sign-off's early constraint checks on both levels at both grades. It takes 10 to 15 minutes
-on 8 threads.
+sign-off's early constraint checks on both levels at both grades. It took 13 minutes on 8 threads
+on a clean clone of `bc71921` with an empty `HOME` (19 minutes on `cf5dd00`,
+while the release build shared the machine).
 
 `make drc-draws DRC_SEEDS="2 3"` runs further draws of sign-off's DRC windows
 on all four layouts, and `scripts/drc_windows.py` counts the windows that a
