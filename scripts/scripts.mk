@@ -295,6 +295,32 @@ check-flat-timing:
 check-flat-timing-1000:
 	@$(MAKE) --no-print-directory check-flat-timing FLAT_GRADE=1000
 
+# Hold buffers of the routed layouts by class, with the skew, requirement and buffer delay of the
+# hold paths through each class at the fast corner
+.PHONY: hold-classes hold-classes-slice hold-classes-top
+hold-classes: hold-classes-slice hold-classes-top
+
+# Usage: $(call hold_classes,level,LEFs,fast libraries,slow libraries)
+define hold_classes
+	$(call require,$(addprefix $(BUILD)/$(1)/$(REV)/final/cls_$(1).,def spef) $(filter $(BUILD)/%,$(2) $(3) $(4)))
+	@mkdir -p $(CHECK_DIR)
+	@echo "check: hold buffers of $(1) $(REV) by class, log in $(CHECK_DIR)/hold-classes-$(1)-$(REV).log"
+	@CHECK_LEVEL=$(1) CHECK_REVISION=$(REV) CHECK_LEFS="$(2)" CHECK_FAST_LIBS="$(3)" CHECK_SLOW_LIBS="$(4)" \
+	  CHECK_DEF=$(BUILD)/$(1)/$(REV)/final/cls_$(1).def CHECK_SPEF=$(BUILD)/$(1)/$(REV)/final/cls_$(1).spef \
+	  CHECK_SDC=constraints/$(1)_func.sdc CHECK_REPORT=$(CHECK_DIR)/hold-classes-$(1)-$(REV).txt \
+	  $(PNR_EXE) -exit -threads $(CHECK_THREADS) scripts/hold_classes.tcl \
+	  > $(CHECK_DIR)/hold-classes-$(1)-$(REV).log 2>&1; status=$$?; \
+	  grep -E '^(hold classes:|FAIL|Hold classes)|Error' $(CHECK_DIR)/hold-classes-$(1)-$(REV).log; \
+	  [ $$status -eq 0 ] && cat $(CHECK_DIR)/hold-classes-$(1)-$(REV).txt
+endef
+
+hold-classes-slice:
+	$(call hold_classes,slice,$(SLICE_LEFS),$(FF_CELL_LIBS) $(MACRO_LIBS),$(SS_CELL_LIBS) $(MACRO_LIBS))
+
+hold-classes-top:
+	$(call hold_classes,top,$(SLICE_LEFS) $(SLICE_VIEWS)/cls_slice.lef,$(FF_CELL_LIBS) $(MACRO_LIBS) \
+	  $(SLICE_VIEWS)/cls_slice_ff.lib,$(SS_CELL_LIBS) $(MACRO_LIBS) $(SLICE_VIEWS)/cls_slice_ss.lib)
+
 # Cells, flip-flops and area of each unit as placed and routed, for the specification
 SIZE_DIR = $(BUILD)/size
 .PHONY: size-table
