@@ -321,6 +321,15 @@ hold-classes-top:
 	$(call hold_classes,top,$(SLICE_LEFS) $(SLICE_VIEWS)/cls_slice.lef,$(FF_CELL_LIBS) $(MACRO_LIBS) \
 	  $(SLICE_VIEWS)/cls_slice_ff.lib,$(SS_CELL_LIBS) $(MACRO_LIBS) $(SLICE_VIEWS)/cls_slice_ss.lib)
 
+# The flow's routed worst slacks beside sign-off's, for each level, revision and grade
+CORRELATION_NAMES = $(foreach level,$(SLICE_LEVELS) $(TOP_LEVELS),$(addprefix $(level)-,$(REVISIONS)))
+.PHONY: correlation
+correlation:
+	$(call require,$(foreach level,slice top,$(foreach rev,$(REVISIONS),$(BUILD)/$(level)/$(rev)/final/timing.rpt)) \
+	  $(foreach name,$(CORRELATION_NAMES),$(BUILD)/signoff/$(name)/report.json))
+	@mkdir -p $(CHECK_DIR)
+	@tclsh scripts/correlation.tcl $(BUILD) $(CHECK_DIR)/correlation.txt && cat $(CHECK_DIR)/correlation.txt
+
 # Cells, flip-flops and area of each unit as placed and routed, for the specification
 SIZE_DIR = $(BUILD)/size
 .PHONY: size-table
