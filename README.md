@@ -164,7 +164,10 @@ while the release build shared the machine).
 `make drc-draws DRC_SEEDS="2 3"` runs further draws of sign-off's DRC windows
 on all four layouts, and `scripts/drc_windows.py` counts the windows that a
 set of runs covered. `make size-table` writes the size of each unit into the
-specification. Other targets: `make sim` (both benches), `make synth`,
+specification. `make hold-classes REV=a` counts the routed hold buffers of both
+levels by class, with the skew and hold requirement behind each class, and
+`make correlation` sets the flow's routed worst slacks beside sign-off's. Both
+write into `build/checks/`. Other targets: `make sim` (both benches), `make synth`,
 `make route-slice views-slice route-top views-top` with `REV=a` or `REV=b`,
 `make check` (the project's own checks, with flat timing at both grades),
 `make handoff` and `make help`. A
