@@ -331,10 +331,17 @@ views-top: $(foreach corner,ss ff tt,$(call top_views,$(REV))/cls_top_$(corner).
 
 # Gather the hand-off views of both levels of a revision: GDS, abstract, timing views at the slow, fast
 # and typical corners, netlist, parasitics, the flow's constraints, each mode's constraints at both
-# grades and the sign-off reports of both grades. The views serve both grades.
+# grades and every corner, and the sign-off reports of both grades. The views serve both grades.
 HANDOFF = $(BUILD)/handoff
 handoff_files = $(BUILD)/$(1)/$(3)/final/$(2).gds $(2).lef $(2)_ss.lib $(2)_ff.lib $(2)_tt.lib \
   $(BUILD)/$(1)/$(3)/final/$(2).v $(BUILD)/$(1)/$(3)/final/$(2).spef $(2).sdc
+
+# Write a level's mode constraints for each corner: level, revision.
+# The copies name the reference pins that sign-off resolved for the port budgets at that corner, in
+# place of the sign-off installation's procedure, which a customer's timer lacks.
+handoff_sdc = $(PYTHON) scripts/handoff_sdc.py write --body constraints/$(1).sdc \
+  --modes $(addprefix constraints/$(1),_func.sdc 1000_func.sdc _shift.sdc) \
+  --runs $(BUILD)/signoff/$(1)-$(2) $(BUILD)/signoff/$(1)1000-$(2) --out $(HANDOFF)/$(2)/$(1)
 define handoff_revision
 .PHONY: handoff-$(1)
 handoff-$(1): $(call slice_view_files,$(1)) $(call slice_views,$(1))/cls_slice_tt.lib \
@@ -352,9 +359,10 @@ handoff-$(1): $(call slice_view_files,$(1)) $(call slice_views,$(1))/cls_slice_t
 	  $(call top_views,$(1))/cls_top.sdc $(HANDOFF)/$(1)/top/
 	cp $(BUILD)/signoff/top-$(1)/report.json $(HANDOFF)/$(1)/top/signoff_report.json
 	cp $(BUILD)/signoff/top1000-$(1)/report.json $(HANDOFF)/$(1)/top/signoff_report_1000.json
-	cp $(addprefix constraints/,common.sdc slice.sdc slice_func.sdc slice1000_func.sdc slice_shift.sdc) \
-	  $(HANDOFF)/$(1)/slice/
-	cp $(addprefix constraints/,common.sdc top.sdc top_func.sdc top1000_func.sdc top_shift.sdc) $(HANDOFF)/$(1)/top/
+	cp constraints/common.sdc $(HANDOFF)/$(1)/slice/
+	$(call handoff_sdc,slice,$(1))
+	cp constraints/common.sdc $(HANDOFF)/$(1)/top/
+	$(call handoff_sdc,top,$(1))
 	@echo "flow: hand-off views of revision $(1) in $(HANDOFF)/$(1)"
 endef
 $(foreach rev,$(REVISIONS),$(eval $(call handoff_revision,$(rev))))
