@@ -10,7 +10,7 @@ help:
 	@echo "make sim       run both testbenches on the RTL"
 	@echo "make synth     synthesize the slice and the top"
 	@echo "make place     floorplan and place the slice and the top"
-	@echo "make check     the project's own checks on the routed design (REV=a or b)"
+	@echo "make check     the project's own checks on the routed design and its hand-off (REV=a or b)"
 	@echo "make signoff   both levels of both revisions to GDS, sign-off at both grades, checks and hand-off views"
 	@echo "make handoff   the hand-off views of both revisions, once signed off"
 	@echo "make drc-draws more draws of sign-off's DRC windows on all four levels (DRC_SEEDS)"
@@ -55,8 +55,9 @@ ci-early: ci-layout synth-top
 
 # Every level of both revisions from a clean checkout: the two revisions' layouts side by side, the
 # sign-off command at both grades on the slices and then on the tops (a top's run needs its slice's
-# passing run of the same GDS and grade), the project's own checks of each revision and the hand-off
-# views. One layout of each level and revision serves both grades.
+# passing run of the same GDS and grade), the hand-off views and the project's own checks of each
+# revision, which read the hand-off's constraints. One layout of each level and revision serves both
+# grades.
 # Every step runs even after a failure, so that one pass shows all of them. It runs outside
 # continuous integration. Each revision's layout and sign-off log goes to $(BUILD)/<step>-<revision>.log.
 SIGNOFF_THREADS_slice ?= 7
@@ -73,8 +74,8 @@ signoff:
 	$(call side_by_side,layout-revision)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-revisions || status=1; \
-	for rev in $(REVISIONS); do $(MAKE) -k check REV=$$rev || status=1; done; \
 	$(MAKE) handoff || status=1; \
+	for rev in $(REVISIONS); do $(MAKE) -k check REV=$$rev || status=1; done; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; \
 	else echo "make signoff: a step failed, see above"; fi; exit $$status
 

@@ -2,14 +2,17 @@
 """Hand-off constraints with resolved port references"""
 
 import argparse
+import os
 import pathlib
 import re
+import subprocess
 import sys
 
 CORNERS = ("SS", "FF", "TT")
 INSTALLATION = re.compile(r"/opt/signoff|at_mean_arrival")
 DELAY = re.compile(r"(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{([^}]*)\}\] (-min|-max) "
                    r"-add_delay -reference_pin \[get_pins \{([^}]*)\}\] \[get_ports \{([^}]*)\}\]")
+MISSING = re.compile(r"^Error|^Warning.*(not found|no .* match)", re.I)
 
 
 class Failure(Exception):
@@ -117,6 +120,90 @@ def write(arguments):
     return 0
 
 
+def describe(path):
+    """Name a sign-off record by run, mode and corner."""
+    return " ".join(path.parts[-5:-4] + path.parts[-3:-1])
+
+
+def check_copy(arguments, copy, references, corner, work):
+    """Read one mode copy in the timer and hold its port delays to sign-off's; return the failures."""
+    log = work / f"{copy.stem}.log"
+    written = work / f"{copy.stem}.written.sdc"
+    written.unlink(missing_ok=True)
+    print(f"handoff-sdc: {copy.name} in the timer, log in {log}")
+    environment = dict(os.environ, CHECK_LIBS=" ".join(arguments.liberty[corner]), CHECK_NETLIST=arguments.netlist,
+                       CHECK_DESIGN=arguments.design, CHECK_SPEF=arguments.spef, CHECK_SDC=str(copy),
+                       CHECK_WRITTEN=str(written))
+    with open(log, "w") as output:
+        status = subprocess.run([arguments.sta, "-no_splash", "-threads", "1", "-exit", arguments.script],
+                                stdout=output, stderr=subprocess.STDOUT, env=environment).returncode
+
+    # Find errors and missing objects
+    failures = [f"{copy.name}: {line.strip()}" for line in open(log) if MISSING.search(line)]
+    if status != 0:
+        failures.append(f"{copy.name}: the timer exited with {status}")
+    if failures:
+        return failures
+
+    # Compare each port delay with sign-off's
+    delays = read_delays(written)
+    for reference in references:
+        expected = read_delays(reference)
+        differing = sorted(key for key in expected.keys() | delays.keys() if expected.get(key) != delays.get(key))
+        for key in differing[:5]:
+            failures.append(f"{copy.name}: {' '.join(key)} is {' at '.join(delays.get(key, ('absent',)))}, "
+                            f"sign-off's {' at '.join(expected.get(key, ('absent',)))}")
+        if differing:
+            failures.append(f"{copy.name}: {len(differing)} port delays differ from {describe(reference)}")
+        else:
+            pins = " ".join(sorted({pin for value, pin in delays.values()}))
+            print(f"PASS {copy.name}: {len(delays)} port delays as in {describe(reference)}, reference {pins}")
+    return failures
+
+
+def check(arguments):
+    folder = pathlib.Path(arguments.folder)
+    runs = [pathlib.Path(run) for run in arguments.runs]
+    work = pathlib.Path(arguments.out)
+    work.mkdir(parents=True, exist_ok=True)
+    arguments.liberty = {group[0]: group[1:] for group in arguments.liberty}
+    failures = []
+
+    def fail(texts):
+        for text in texts:
+            print(f"FAIL {text}")
+        failures.extend(texts)
+
+    # Find copies that still name the installation
+    for copy in sorted(folder.glob("*.sdc")):
+        for number, line in enumerate(copy.read_text().splitlines(), 1):
+            if INSTALLATION.search(line):
+                fail([f"{copy.name} line {number} names the sign-off installation: {line.strip()}"])
+
+    # Pair each mode copy with its runs.
+    # A grade's own copy serves its runs, and the level's copy serves a grade that has none, as in shift mode.
+    level = runs[0].name.rsplit("-", 1)[0]
+    pairs = {}
+    for timing in timing_folders(runs):
+        grade = timing.parent.parent.name.rsplit("-", 1)[0]
+        for corner in CORNERS:
+            own = folder / f"{grade}_{timing.name}_{corner.lower()}.sdc"
+            copy = own if own.is_file() else folder / f"{level}_{timing.name}_{corner.lower()}.sdc"
+            pairs.setdefault((copy, corner), []).append(timing / corner / "effective.sdc")
+
+    # Read each mode copy in the timer
+    for (copy, corner), references in sorted(pairs.items()):
+        if not copy.is_file():
+            fail([f"missing {copy}"])
+            continue
+        try:
+            fail(check_copy(arguments, copy, references, corner, work))
+        except Failure as error:
+            fail([str(error)])
+    print(f"Hand-off SDC check of {folder}: {'FAIL' if failures else 'PASS'}, {len(pairs)} mode copies read")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -125,9 +212,20 @@ def main():
     writer.add_argument("--modes", nargs="+", required=True, help="mode files that source the body")
     writer.add_argument("--runs", nargs="+", required=True, help="sign-off run folders of the level, one a grade")
     writer.add_argument("--out", required=True)
+    checker = commands.add_parser("check", help="read the copies in a plain timer and compare with sign-off")
+    checker.add_argument("--folder", required=True, help="the level's hand-off folder")
+    checker.add_argument("--runs", nargs="+", required=True, help="sign-off run folders, grade 900 first")
+    checker.add_argument("--design", required=True)
+    checker.add_argument("--netlist", required=True)
+    checker.add_argument("--spef", required=True)
+    checker.add_argument("--liberty", nargs="+", action="append", required=True, metavar="CORNER FILE",
+                         help="a corner and its Liberty files, once for each corner")
+    checker.add_argument("--sta", default="sta")
+    checker.add_argument("--script", default=str(pathlib.Path(__file__).with_name("check_handoff_sdc.tcl")))
+    checker.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:
-        return write(arguments)
+        return write(arguments) if arguments.command == "write" else check(arguments)
     except Failure as error:
         print(f"FAIL {error}")
         return 1

@@ -295,6 +295,45 @@ check-flat-timing:
 check-flat-timing-1000:
 	@$(MAKE) --no-print-directory check-flat-timing FLAT_GRADE=1000
 
+# Hand-off constraints in a plain timer, without the sign-off installation: every mode copy of both
+# levels at each corner is read with the hand-off's netlist, Liberty views and parasitics, and must find
+# every object and give each port the delay, clock and reference pin of sign-off's own record.
+# HANDOFF_SDC_BREAK=1 reads a copy of the slice's folder whose SS budgets source the installation
+# again, and the check must then fail.
+.PHONY: check-handoff-sdc
+check: check-handoff-sdc
+HANDOFF_SDC_DIR ?= $(HANDOFF)/$(REV)
+HANDOFF_SDC_OUT = $(CHECK_DIR)/handoff-sdc/$(REV)
+HANDOFF_SDC_BREAK ?=
+HANDOFF_SDC_BROKEN = $(HANDOFF_SDC_OUT)/broken/slice
+
+# Usage: $(call handoff_sdc_check,level,design,folder,extra Liberty name without its corner), in a
+# recipe line that starts with status=0
+define handoff_sdc_check
+  echo "check: hand-off constraints in $(3)"; \
+  $(PYTHON) scripts/handoff_sdc.py check --folder $(3) --design $(2) \
+    --runs $(BUILD)/signoff/$(1)-$(REV) $(BUILD)/signoff/$(1)1000-$(REV) \
+    --netlist $(HANDOFF_SDC_DIR)/$(1)/$(2).v --spef $(HANDOFF_SDC_DIR)/$(1)/$(2).spef \
+    --liberty SS $(SS_CELL_LIBS) $(MACRO_LIBS) $(4:%=%_ss.lib) \
+    --liberty FF $(FF_CELL_LIBS) $(MACRO_LIBS) $(4:%=%_ff.lib) \
+    --liberty TT $(TT_CELL_LIBS) $(MACRO_LIBS) $(4:%=%_tt.lib) \
+    --out $(HANDOFF_SDC_OUT)/$(1) || status=1;
+endef
+
+check-handoff-sdc:
+	$(call require,$(foreach level,slice/cls_slice top/cls_top,$(addprefix $(HANDOFF_SDC_DIR)/$(level),.v .spef)) \
+	  $(foreach corner,ss ff tt,$(HANDOFF_SDC_DIR)/slice/cls_slice_$(corner).lib))
+	$(if $(HANDOFF_SDC_BREAK),@rm -rf $(HANDOFF_SDC_BROKEN) && mkdir -p $(HANDOFF_SDC_BROKEN) && \
+	  cp $(HANDOFF_SDC_DIR)/slice/*.sdc $(HANDOFF_SDC_BROKEN)/ && \
+	  sed -i '/^set outside \[list /i source /opt/signoff/sdc.tcl' $(HANDOFF_SDC_BROKEN)/slice_ss.sdc && \
+	  grep -q '^source /opt/signoff' $(HANDOFF_SDC_BROKEN)/slice_ss.sdc && \
+	  echo "check: $(HANDOFF_SDC_BROKEN)/slice_ss.sdc sources the sign-off installation again")
+	@status=0; \
+	$(call handoff_sdc_check,slice,cls_slice,$(if $(HANDOFF_SDC_BREAK),$(HANDOFF_SDC_BROKEN),$(HANDOFF_SDC_DIR)/slice)) \
+	$(call handoff_sdc_check,top,cls_top,$(HANDOFF_SDC_DIR)/top,$(HANDOFF_SDC_DIR)/slice/cls_slice) \
+	if [ $$status -eq 0 ]; then echo "Hand-off SDC, revision $(REV): PASS"; \
+	else echo "Hand-off SDC, revision $(REV): FAIL"; fi; exit $$status
+
 # Cells, flip-flops and area of each unit as placed and routed, for the specification
 SIZE_DIR = $(BUILD)/size
 .PHONY: size-table
