@@ -60,18 +60,20 @@ so you integrate one block and constrain it for the grade of your part.
 item                           grade 900                       grade 1000
 =============================  ==============================  ==============================
 ``core_clk`` in ``func``       900 MHz (1111 ps)               1000 MHz (1000 ps)
-top's functional SDC           ``top_func.sdc``                ``top1000_func.sdc``
-slice's functional SDC         ``slice_func.sdc``              ``slice1000_func.sdc``
-scan shift SDC                 ``top_shift.sdc``,              ``top_shift.sdc``,
-                               ``slice_shift.sdc``             ``slice_shift.sdc``
+top's functional SDC           ``top_func_ss.sdc``             ``top1000_func_ss.sdc``
+slice's functional SDC         ``slice_func_ss.sdc``           ``slice1000_func_ss.sdc``
+scan shift SDC                 ``top_shift_ss.sdc``,           ``top_shift_ss.sdc``,
+                               ``slice_shift_ss.sdc``          ``slice_shift_ss.sdc``
 sign-off report                ``signoff_report.json``         ``signoff_report_1000.json``
 throughput                     675 M headers/s                 750 M headers/s
 macro power, 256x64, 128x64    3, 2 and 1 mW                   3.333, 2.222 and 1.111 mW
 and 64x28
 =============================  ==============================  ==============================
 
-The throughput and the macros' power scale with the clock. The latency (50
-cycles at the top) and every port budget in ps are the same at both grades.
+The SDC files are named for the SS corner here. Each has an FF and a TT twin
+(see Hand-off constraints). The throughput and the macros' power scale with
+the clock. The latency (50 cycles at the top) and every port budget in ps are
+the same at both grades.
 
 Views
 -----
@@ -121,11 +123,14 @@ build one revision, A unless ``REV=b`` is given. Nothing built is committed.
      - Read by the clock checks (``make check-clocks``,
        ``make check-clocks-top``). Sign-off extracts its own at each corner,
        and flat timing reads those.
-   * - SDC by mode
-     - ``constraints/``, copied by ``make handoff``
-     - Sign-off's sdc, constrained and exceptions checks in both modes at
-       every corner and at both grades. Flat timing reads the top's
-       functional mode of each grade and its shift mode.
+   * - SDC by mode and corner
+     - ``constraints/``, written for each corner by ``make handoff``
+       (``scripts/handoff_sdc.py``)
+     - Sign-off's sdc, constrained and exceptions checks read the project's
+       constraints in both modes at every corner and at both grades, and
+       flat timing reads the top's functional mode of each grade and its
+       shift mode. ``make check-handoff-sdc`` reads every hand-off copy in a
+       plain timer and compares it with sign-off.
    * - sign-off report
      - ``make signoff``, one run a level, revision and grade, copied as
        ``signoff_report.json`` (grade 900) and ``signoff_report_1000.json``
@@ -143,17 +148,6 @@ layout, which time the functional mode at 1000 ps, with their
 ``set_driving_cell`` lines taken out, so that a view carries no driver of the
 slow library. Each level's folder also holds that constraint file.
 
-``make handoff`` copies each level's mode constraints, ``slice_func.sdc``,
-``slice1000_func.sdc`` and ``slice_shift.sdc`` to the slice's folder and
-``top_func.sdc``, ``top1000_func.sdc`` and ``top_shift.sdc`` to the top's,
-together with ``slice.sdc`` or ``top.sdc`` and ``common.sdc``, which they
-source by relative path. Keep each level's five files in one folder. Use the
-functional file of your part's grade and the shift file at both grades. They
-take their port reference from the sign-off installation's SDC procedure
-``at_mean_arrival``. Without it, give the port delays ``-clock core_clk`` or
-``-clock pclk`` instead. ``common.sdc`` drives every input with
-``BUFx4_ASAP7_75t_R``. Replace it with your own drivers.
-
 The macros' Liberty is typical only, and the slice's constraints derate it
 by 10% at every corner. Every figure that passes through a macro is
 therefore an estimate: the arcs through a macro in every timing view of both
@@ -165,6 +159,58 @@ scan input of the slice's ingress in A (release-02).
 Continuous integration writes views of the placed slice, with ideal clocks,
 into a folder of their own (``SLICE_VIEW_STAGE=3_place``). They are never
 handed over.
+
+Hand-off constraints
+--------------------
+
+The project's constraints in ``constraints/`` count every port budget from
+the clock's arrival at one register inside the level, the register whose
+clock arrival is the mean of its clock's registers. Sign-off finds that
+register at each corner with a procedure of its own installation, which your
+timer does not have. ``make handoff`` therefore writes each level's
+constraints once for each corner, with the register's clock pin that sign-off
+found written in as ``-clock core_clk -reference_pin [get_pins {...}]``
+(``-clock pclk`` for the top's ports on ``pclk``). The pins come from the constraints
+that sign-off's timing checks record for each mode and corner
+(``timing/<mode>/<corner>/effective.sdc``), in the level's runs of both grades
+for the revision. ``scripts/handoff_sdc.py`` writes the copies, replacing only
+the two lines that load and call the procedure, and stops if the modes or
+grades give different pins at one corner. The project's own constraints are
+unchanged and still take the mean arrival.
+
+The reference pins differ between the SS, FF and TT corners and between the
+revisions. They are the same in both modes and at both grades (release-02).
+Each level's folder therefore holds three sets of files, one for each corner:
+
+==================================================  ===========  =====
+mode file, slice and top                            mode         grade
+==================================================  ===========  =====
+``slice_func_ss.sdc``, ``top_func_ss.sdc``          functional   900
+``slice1000_func_ss.sdc``, ``top1000_func_ss.sdc``  functional   1000
+``slice_shift_ss.sdc``, ``top_shift_ss.sdc``        scan shift   both
+==================================================  ===========  =====
+
+Each mode file sources ``slice_ss.sdc`` or ``top_ss.sdc``, which holds the
+budgets and sources ``common.sdc``, all by relative path, so keep each
+level's files in one folder. ``common.sdc`` drives every input with
+``BUFx4_ASAP7_75t_R``, which you replace with your own drivers. The ``_ff``
+and ``_tt`` files are alike. Read a mode file with the Liberty views of its
+own corner (``cls_slice_ss.lib`` and ``cls_top_ss.lib`` with the ``_ss``
+files). Sign-off judges setup at SS and hold at SS and FF, and TT serves only
+power. The reference pin moves the budgets only when the clock is
+propagated, so time the block with ``set_propagated_clock``, as sign-off
+does.
+
+``make check-handoff-sdc`` (part of ``make check``) reads each mode file of
+both levels at each corner in a plain OpenSTA session (``sta``), with the
+hand-off's netlist, Liberty views and SPEF. It fails on any error or missing
+object, on a file that still names the sign-off installation, and on any port
+whose delay, clock or reference pin differs from sign-off's record of the
+same mode, corner and grade. ``HANDOFF_SDC_DIR`` points it at another
+hand-off folder. ``HANDOFF_SDC_BREAK=1`` checks a copy of the slice's folder
+in which ``slice_ss.sdc`` loads the installation again, and the check must
+then fail. Both revisions pass, with 656 port delays in every slice file and
+2,064 in every top file (release-02).
 
 Pins
 ----

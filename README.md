@@ -134,8 +134,8 @@ build folder (`build/` may be a link to a folder outside the checkout) and run
 
 It synthesizes both levels, builds both revisions' layouts side by side, signs
 off the slices at both grades one after the other and then the four tops side
-by side, runs every project check of each revision and gathers the hand-off
-views. It took 2 hours 33 minutes on the 15 cores of the build machine, from a fresh
+by side, gathers the hand-off views and runs every project check of each
+revision. It took 2 hours 33 minutes on the 15 cores of the build machine, from a fresh
 clone of `cb5674a` with an empty build folder and an empty `HOME`, with the
 release bars (release-02). The release bars are applied with
 `make signoff SIGNOFF_FLAGS=--release` once `runs/signoff.csv` holds the
@@ -166,7 +166,8 @@ on all four layouts, and `scripts/drc_windows.py` counts the windows that a
 set of runs covered. `make size-table` writes the size of each unit into the
 specification. Other targets: `make sim` (both benches), `make synth`,
 `make route-slice views-slice route-top views-top` with `REV=a` or `REV=b`,
-`make check` (the project's own checks, with flat timing at both grades),
+`make check` (the project's own checks, with flat timing at both grades and
+the hand-off constraints in a plain timer),
 `make handoff` and `make help`. A
 layout stage is redone when the content of one of its inputs changes.
 
