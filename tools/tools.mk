@@ -10,8 +10,14 @@ SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl
 SIM_CMD = $(SIM_EXE) sim
 EQUIV_CMD = $(EQUIV_EXE) --config
 
-# The router's own clock tree options: a bound on skew and a slew aim at the sinks, in ps
-PNR_CTS_OPTIONS = -max_skew 30 -max_slew 60
+# The router's own clock tree options: a bound on skew and a slew aim at the sinks, in ps.
+# A bound of 15 ps at the top brings its port registers within 7 ps; in the slice it cost over 300
+# hold buffers, so the slice keeps 30 ps (recovery-03, recovery-04).
+PNR_CTS_OPTIONS_slice = -max_skew 30 -max_slew 60
+PNR_CTS_OPTIONS_top = -max_skew 15 -max_slew 60
+
+# The router's own routed timing repair, the flow's last repair before the fillers
+PNR_ECO_TCL = tools/eco_timing.tcl
 
 # Stop when a tool is missing
 tools-installed:
