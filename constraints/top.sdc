@@ -37,14 +37,6 @@ set apb_outside [at_mean_arrival pclk]
 set_input_delay {*}$core_outside -max 445 [get_ports hdr_*]
 set_input_delay {*}$core_outside -min 0 [get_ports hdr_*]
 
-# Give the layout flow's hold repair 10 ps more on the headers.
-# Their hold counts from the mean arrival of the top's registers to the slices' clock trunk,
-# two trees whose routed delays differ from the placement's estimate, and sign-off read
-# these paths 4 to 6 ps below the flow's routed figure.
-if {$scan_mode eq "flow"} {
-    set_input_delay {*}$core_outside -min -10 [get_ports hdr_*]
-}
-
 # Core reset
 # The reset controller releases core_rst_n in the same cycle as the header extractor's,
 # so the reset gets the headers' budget.

@@ -26,7 +26,9 @@ flow_make = $(if $(PNR_EXE),,$(error PNR_EXE is not set))$(MAKE) --no-print-dire
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(2) \
   WORK_HOME=$(abspath $(BUILD))/$(1)/flow FLOW_ROOT=$(CURDIR) NUM_CORES=$(FLOW_THREADS) \
   OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1 \
-  PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' REVISION=$(2) $(FLOW_VARS_$(1)_$(2))
+  PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS_$(1))' PRE_FILLCELL_TCL=$(CURDIR)/flow/eco.tcl \
+  ECO_REPAIR_TCL=$(abspath $(PNR_ECO_TCL)) REVISION=$(2) \
+  $(FLOW_VARS_$(1)_$(2))
 
 # Run one stage: level, revision, stage, previous stage, hooks, flow steps
 define flow_stage
@@ -116,8 +118,10 @@ endef
 # Chain the clock tree, routing and finishing stages: level, revision, clock tree hooks
 define flow_finish
 $(call flow_stage,$(1),$(2),4_cts,3_place,$(3) flow/cts_repair.tcl flow/scan_stitch.tcl flow/common.tcl,do-4_1_cts do-4_cts)
-$(call flow_stage,$(1),$(2),5_1_grt,4_cts,,do-5_1_grt)
-$(call flow_stage,$(1),$(2),5_route,5_1_grt,$(FLOW_ECO_$(1)_$(2)),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+$(call flow_stage,$(1),$(2),5_1_grt,4_cts,flow/grt_repair.tcl,do-5_1_grt)
+$(call flow_stage,$(1),$(2),5_2_route,5_1_grt,$(FLOW_ROUTE_HOOKS_$(1)_$(2)),do-5_2_route)
+$(call flow_stage,$(1),$(2),5_route,5_2_route,flow/eco.tcl $(PNR_ECO_TCL) $(FLOW_ECO_$(1)_$(2)),\
+  do-5_3_fillcell do-5_route do-5_route.sdc)
 $(call flow_stage,$(1),$(2),6_final,5_route,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
 $(call flow_results,$(1),$(2))/6_final.gds: $(call flow_results,$(1),$(2))/6_final.odb
@@ -204,10 +208,12 @@ slice_view_env = VIEW_DB=$(call flow_results,slice,$(1))/$(SLICE_VIEW_STAGE).odb
   VIEW_SDC=$(call slice_views,$(1))/cls_slice.sdc PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
   VIEW_PARASITICS=$(if $(filter 6_final,$(SLICE_VIEW_STAGE)),extraction,placement)
 
-# At the top, an ECO trims the clock delay buffers after detailed routing where the levels' port
-# registers drift apart.
-FLOW_ECO_top_a = flow/top/eco_skew.tcl flow/top/slice_clock.tcl
-FLOW_ECO_top_b = flow/top/eco_skew.tcl flow/top/slice_clock.tcl
+# After detailed routing, an ECO at the top trims the clock delay buffers where the levels' port
+# registers drift apart. On the routed extraction, ahead of the routed repair, one on both levels
+# narrows the window of the level's port registers by the flavours of their clock buffers.
+FLOW_ROUTE_HOOKS_top_a = flow/top/eco_skew.tcl flow/top/slice_clock.tcl
+FLOW_ROUTE_HOOKS_top_b = flow/top/eco_skew.tcl flow/top/slice_clock.tcl
+$(foreach level,slice top,$(foreach rev,a b,$(eval FLOW_ECO_$(level)_$(rev) = flow/eco_clock.tcl flow/common.tcl)))
 
 # Every stage of a revision
 define slice_revision
@@ -216,7 +222,7 @@ FLOW_VARS_slice_$(1) = SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) \
 $(call slice_outline_rule,$(1))
 $(call flow_inputs,slice,$(1),$(SLICE_NETLIST),$(SLICE_SDC),$(call slice_outline,$(1)))
 $(call flow_stages,slice,$(1),$(call slice_outline,$(1)) flow/slice/layer_rc.tcl,flow/scan_stitch.tcl)
-$(call flow_finish,slice,$(1),flow/slice/cts_pre.tcl flow/slice/cts_post.tcl)
+$(call flow_finish,slice,$(1),flow/slice/cts_pre.tcl flow/slice/cts_post.tcl flow/slice/port_clocks.tcl)
 $(call flow_placed,slice,$(1),cls_slice)
 $(call flow_routed,slice,$(1),cls_slice)
 $(call slice_view_rules,$(1))

@@ -44,11 +44,20 @@ export POST_CTS_TCL = $(FLOW_HOOKS)/slice/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # Port registers clocked more than this many ps after the earliest move onto an early leaf
-export PORT_CLOCK_SPREAD = 20
+export PORT_CLOCK_SPREAD = 12
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} $(PNR_CTS_OPTIONS)
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 15
+export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+# Hold margin: the 9.4 ps that the slice keeps at FF in sign-off, and 2 ps for the routed extraction's
+# agreement with sign-off's, rounded up (specification, Hold margin). The routed repair holds it on
+# the extraction. The repair after the tree, on the placement's estimate, aims at half of it, since
+# padding there to the full margin left paths over it once routed (recovery-04, recovery-06).
+export HOLD_SLACK_MARGIN = 6
+export ECO_HOLD_MARGIN = 12
 
 # Routing
+# On the routed extraction, ahead of the routed repair, the clock buffers at both ends of the port
+# registers' window change flavour while that narrows the window.
+export ECO_CLOCK_TCL = $(FLOW_HOOKS)/eco_clock.tcl
 export GDS_ALLOW_EMPTY = fake.*

@@ -93,7 +93,8 @@ detailed_placement
 # over PORT_CLOCK_SPREAD ps after the earliest, on the placement's estimate at the slow corner, it
 # moves onto the leaf net of the nearest port register that hangs from the same root of the tree and
 # is clocked no later than the median. Each move is timed again and taken back unless the register
-# gains at least 2 ps and no other port register loses over 1 ps, since a leaf slows with each load.
+# gains at least 2 ps and no other port register ends over 1 ps later than it was or than the
+# window's end, whichever is later, since a leaf slows with each load.
 # Timing repair follows, so the moves' effect on hold is repaired with the rest.
 source $::env(FLOW_HOOKS)/common.tcl
 set ::clock_tree_built 1
@@ -101,52 +102,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc port_arrivals {pins} {
-  set arrivals {}
-  foreach pin $pins {
-    lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
-  }
-  lsort -real -index 0 $arrivals
-}
-
-# Follow a clock net up through the tree's buffers to the net they all hang from: the clock port's
-# net, or a clock gate's output
-proc clock_root {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return [$net getName]
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
-# Find the leaf net that a late port register moves to, or "" where none hangs from its root
-proc early_leaf {iterm arrivals} {
-  set block [ord::get_db_block]
-  set median [lindex $arrivals [expr {[llength $arrivals] / 2}] 0]
-  set root [clock_root [$iterm getNet]]
-  lassign [$iterm getAvgXY] found x y
-  set nearest ""
-  set shortest 1e12
-  foreach candidate $arrivals {
-    lassign $candidate candidate_arrival candidate_name
-    if {$candidate_arrival > $median} {
-      break
-    }
-    set candidate_iterm [$block findITerm $candidate_name]
-    if {[$candidate_iterm getNet] eq [$iterm getNet] || [clock_root [$candidate_iterm getNet]] ne $root} {
-      continue
-    }
-    lassign [$candidate_iterm getAvgXY] found candidate_x candidate_y
-    set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
-    if {$distance < $shortest} {
-      set shortest $distance
-      set nearest [$candidate_iterm getNet]
-    }
-  }
-  list $nearest [expr {$shortest / 1000.0}]
-}
+source $::env(FLOW_HOOKS)/slice/port_clocks.tcl
 
 set port_pins [port_register_pins]
 set arrivals [port_arrivals $port_pins]
@@ -180,20 +136,21 @@ while {1} {
   set after [port_arrivals $port_pins]
   set gain 0.0
   set loss 0.0
+  set window [expr {[lindex $arrivals 0 0] + $::env(PORT_CLOCK_SPREAD)}]
   foreach before $arrivals {
     lassign $before old_arrival pin
     set new_arrival [get_property [get_pins $pin] arrival_max_rise]
     if {$pin eq $name} {
       set gain [expr {$old_arrival - $new_arrival}]
     } else {
-      set loss [expr {max($loss, $new_arrival - $old_arrival)}]
+      set loss [expr {max($loss, $new_arrival - max($old_arrival, $window))}]
     }
   }
   if {$gain < 2.0 || $loss > 1.0} {
     $iterm disconnect
     $iterm connect $old_net
     estimate_parasitics -placement
-    puts [format "Port registers: %s to %s gains %.1f ps and slows another by %.1f ps, taken back" $name \
+    puts [format "Port registers: %s to %s gains %.1f ps and pushes another %.1f ps late, taken back" $name \
       [$net getName] $gain $loss]
     continue
   }

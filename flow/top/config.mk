@@ -58,13 +58,18 @@ export SLICE_PORTS = $(SLICE_VIEWS)/cls_slice_ports.txt
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} $(PNR_CTS_OPTIONS)
 export SETUP_SLACK_MARGIN = 20
-# Sign-off read the top's hold at FF about 5 ps below the repair's margin, and the top keeps at least
-# 12.5 ps there
-export HOLD_SLACK_MARGIN = 20
+export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+# Hold margin: the 12.5 ps that the top keeps at FF in sign-off, and 2 ps for the routed extraction's
+# agreement with sign-off's, rounded up (specification, Hold margin). The routed repair holds it.
+export HOLD_SLACK_MARGIN = 15
+export ECO_HOLD_MARGIN = 15
 
 # Routing and GDS, with the routed slice merged in.
 # After detailed routing, the delay buffers ahead of the top's registers are trimmed where the skew
-# between the levels' port registers exceeds 30 ps on the extraction.
+# between the levels' port registers exceeds 20 ps on the extraction.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_HOOKS)/top/eco_skew.tcl
+# On the routed extraction, ahead of the routed repair, the clock buffers at both ends of the top's
+# port registers' window change flavour while that narrows the window.
+export ECO_CLOCK_TCL = $(FLOW_HOOKS)/eco_clock.tcl
 export ADDITIONAL_GDS = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY = fake.*

@@ -115,7 +115,7 @@ proc port_set_spread {port_sets} {
   }
   join $text ", "
 }
-set port_margin 15.0
+set port_margin 10.0
 set port_overshoot 3.0
 set port_reach 20.0
 set port_delays 0
@@ -254,24 +254,30 @@ for {set round 0} {$round < 2} {incr round} {
 puts "Delayed early port registers with [expr {$port_delays - $port_taken_back}] buffers,\
   $port_taken_back more taken back as too slow"
 
-# Measure how late the slices' registers are clocked against the top's port registers, at the
-# slow corner. The latest of each side is compared, since max_clock_tree_path gives the slice's
-# latest register, and its port registers lie about 10 ps before that.
-proc slice_lateness {register_pins} {
+# Measure how late the slices' port registers are clocked against the top's registers that meet them,
+# at the slow corner, middle against middle. The slice's port registers lie within the window of its
+# timing view before its latest register, whose clock max_clock_tree_path gives.
+lassign [slice_port_window] port_first port_last
+proc slice_lateness {register_pins port_first port_last} {
   estimate_parasitics -placement
-  set register_late 0.0
+  set register_first 1e9
+  set register_last 0.0
   foreach pin $register_pins {
-    set register_late [expr {max($register_late, [get_property $pin arrival_max_rise])}]
+    set arrival [get_property $pin arrival_max_rise]
+    set register_first [expr {min($register_first, $arrival)}]
+    set register_last [expr {max($register_last, $arrival)}]
   }
-  set slice_late 0.0
+  set slice_first 1e9
+  set slice_last 0.0
   foreach entry $::slice_clock_pins {
     set pin [get_pins [lindex $entry 0]/core_clk]
-    set slice_late [expr {max($slice_late, [get_property $pin arrival_max_rise] + \
-      [slice_insertion [get_property $pin slew_max_rise]])}]
+    set latest [expr {[get_property $pin arrival_max_rise] + [slice_insertion [get_property $pin slew_max_rise]]}]
+    set slice_first [expr {min($slice_first, $latest - $port_first)}]
+    set slice_last [expr {max($slice_last, $latest - $port_last)}]
   }
-  puts [format "Latest slice register at %.1f ps, latest of %d top port registers at %.1f ps" $slice_late \
-    [llength $register_pins] $register_late]
-  expr {$slice_late - $register_late}
+  puts [format "Slice port registers at %.1f to %.1f ps, the top's %d registers beside them at %.1f to %.1f ps" \
+    $slice_first $slice_last [llength $register_pins] $register_first $register_last]
+  expr {($slice_first + $slice_last - $register_first - $register_last) / 2}
 }
 
 # Delay the earlier side, one buffer at a time, until the next buffer would overshoot.
@@ -279,7 +285,7 @@ proc slice_lateness {register_pins} {
 # ahead of the trunk's root.
 set delay_master BUFx4_ASAP7_75t_L
 set register_net $port_net
-set lateness [slice_lateness $register_pins]
+set lateness [slice_lateness $register_pins $port_first $port_last]
 set step 20.0
 for {set added 0} {abs($lateness) > $step / 2} {incr added} {
   if {$added == 16} {
@@ -304,8 +310,25 @@ for {set added 0} {abs($lateness) > $step / 2} {incr added} {
     $iterm connect $delayed_net
   }
   set previous $lateness
-  set lateness [slice_lateness $register_pins]
+  set lateness [slice_lateness $register_pins $port_first $port_last]
   set step [expr {max(abs($previous - $lateness), 1.0)}]
+  set last_delay [[$delayed_net getFirstOutput] getInst]
+}
+
+# Trim the last delay buffer: a buffer moves the sides about 25 ps apart, so the one of these masters,
+# of one footprint or smaller, that leaves the sides nearest each other is kept
+if {$added > 0} {
+  set best [list [expr {abs($lateness)}] [[$last_delay getMaster] getName]]
+  foreach master {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL} {
+    $last_delay swapMaster [[ord::get_db] findMaster $master]
+    set trimmed [slice_lateness $register_pins $port_first $port_last]
+    if {abs($trimmed) < [lindex $best 0]} {
+      set best [list [expr {abs($trimmed)}] $master]
+    }
+  }
+  $last_delay swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  set lateness [slice_lateness $register_pins $port_first $port_last]
+  puts [format "Trimmed %s to %s" [$last_delay getName] [lindex $best 1]]
 }
 
 # Keep the trunk and its delay buffers from repair and resizing
@@ -314,7 +337,7 @@ foreach inst $::trunk_cells {
 }
 global_connect
 detailed_placement
-puts [format "Balanced with %d delay buffers: the slices' latest register is clocked %.1f ps after the top's" \
+puts [format "Balanced with %d delay buffers: the slices' port registers are clocked %.1f ps after the top's" \
   $added $lateness]
 
 # Stitch the scan chains anew in the order of the tree's branches

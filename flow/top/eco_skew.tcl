@@ -6,14 +6,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 
-# Read how far before the slice's latest register its port registers are clocked
-set stream [open $::env(SLICE_PORTS)]
-set text [read $stream]
-close $stream
-if {![regexp {port_first ([-0-9.]+)} $text -> ::port_first] ||
-    ![regexp {port_last ([-0-9.]+)} $text -> ::port_last]} {
-  error "no port register window in $::env(SLICE_PORTS)"
-}
+lassign [slice_port_window] ::port_first ::port_last
 
 # Collect the slices and the top's port registers beside them
 set block [ord::get_db_block]
@@ -50,8 +43,8 @@ proc level_skew {} {
   list [expr {max($registers_late, $slices_late)}] [expr {$registers_late > $slices_late}]
 }
 
-# Leave the tree as built when the skew keeps a quarter of the 40 ps limit in hand
-set limit 30.0
+# Leave the tree as built when the skew keeps half of the 40 ps limit in hand
+set limit 20.0
 lassign [level_skew] skew registers_late
 if {$skew <= $limit} {
   puts "ECO: the skew between the levels is within $limit ps"

@@ -27,6 +27,17 @@ proc slice_insertion {slew} {
   expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
 }
 
+# Read how long before the slice's latest register its first and last port registers are clocked
+proc slice_port_window {} {
+  set stream [open $::env(SLICE_PORTS)]
+  set text [read $stream]
+  close $stream
+  if {![regexp {port_first ([-0-9.]+)} $text -> first] || ![regexp {port_last ([-0-9.]+)} $text -> last]} {
+    error "no port register window in $::env(SLICE_PORTS)"
+  }
+  list $first $last
+}
+
 # Find the top's flip-flops on paths to and from the slices' pins, which meet the slices' own
 # port registers
 proc slice_port_registers {slices} {
