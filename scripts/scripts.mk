@@ -369,15 +369,19 @@ check-handoff-sdc:
 	if [ $$status -eq 0 ]; then echo "Hand-off SDC, revision $(REV): PASS"; \
 	else echo "Hand-off SDC, revision $(REV): FAIL"; fi; exit $$status
 
-# Cells, flip-flops and area of each unit as placed and routed, for the specification
+# Cells, flip-flops and area of each unit as placed and routed, for the specification, and the routed
+# hold buffers by class of both revisions against release 1.1's (after make hold-classes REV=a and REV=b)
 SIZE_DIR = $(BUILD)/size
 .PHONY: size-table
 size-table:
 	$(call require,$(foreach level,slice/$(REV)/place/cls_slice.v slice/$(REV)/final/cls_slice.v \
 	  slice/$(REV)/final/cls_slice.def top/$(REV)/place/cls_top.v top/$(REV)/final/cls_top.v \
-	  top/$(REV)/final/cls_top.def,$(BUILD)/$(level)) $(SLICE_VIEWS)/cls_slice.lef)
+	  top/$(REV)/final/cls_top.def,$(BUILD)/$(level)) $(SLICE_VIEWS)/cls_slice.lef \
+	  $(foreach level,slice top,$(foreach rev,a b,$(CHECK_DIR)/hold-classes-$(level)-$(rev).txt)))
 	@$(PYTHON) scripts/size_table.py --liberty $(SS_CELL_LIBS) --macro-liberty $(MACRO_LIBS) \
 	  --lef $(SLICE_LEFS) $(SLICE_VIEWS)/cls_slice.lef --target "make size-table REV=$(REV)" \
 	  --slice $(addprefix $(BUILD)/slice/$(REV)/,place/cls_slice.v final/cls_slice.v final/cls_slice.def) \
 	  --top $(addprefix $(BUILD)/top/$(REV)/,place/cls_top.v final/cls_top.v final/cls_top.def) \
+	  --hold-classes $(foreach level,slice top,$(foreach rev,a b,$(CHECK_DIR)/hold-classes-$(level)-$(rev).txt)) \
+	  --hold-before doc/hold_classes_release_1_1.csv --hold-release 1.1 --hold-now 1.2 \
 	  -o doc/size_table.rst

@@ -193,6 +193,64 @@ def level_table(placed, routed, taps_placed, physical_routed):
     return rows, {"placed": cells_placed, "routed": cells_routed, "macros": total["macros"]}
 
 
+HOLD_CLASS_ROW = re.compile(r"^(\S.*?)\s{2,}(\d+)\s+\d+\s+\d+\s")
+HOLD_LAYOUTS = ("slice A", "slice B", "top A", "top B")
+
+
+def read_hold_classes(path):
+    """Buffers by class from a report of make hold-classes, the total last."""
+    counts = {}
+    in_table = False
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("class "):
+                in_table = True
+                continue
+            if not in_table or not line.strip():
+                continue
+            if line.startswith("total"):
+                counts["total"] = int(line.split()[1])
+                break
+            found = HOLD_CLASS_ROW.match(line)
+            if not found:
+                raise ValueError(f"{path}: unparsed line in the class table: {line.rstrip()}")
+            counts[found.group(1)] = int(found.group(2))
+    if "total" not in counts:
+        raise ValueError(f"{path}: no class table with a total")
+    if sum(value for name, value in counts.items() if name != "total") != counts["total"]:
+        raise ValueError(f"{path}: the classes do not add up to the total")
+    return counts
+
+
+def read_hold_before(path):
+    """Buffers by class and layout of the earlier release: rows of class, then one count a layout."""
+    counts = {layout: {} for layout in HOLD_LAYOUTS}
+    with open(path) as stream:
+        lines = [line.strip() for line in stream if line.strip() and not line.startswith("#")]
+    header = lines[0].split(",")
+    if header[1:] != list(HOLD_LAYOUTS):
+        raise ValueError(f"{path}: the columns must be class, {', '.join(HOLD_LAYOUTS)}")
+    for line in lines[1:]:
+        fields = line.split(",")
+        for layout, value in zip(HOLD_LAYOUTS, fields[1:]):
+            counts[layout][fields[0]] = int(value)
+    return counts
+
+
+def hold_table(before, after):
+    """Rows of hold buffers by class, each layout before and after."""
+    classes = []
+    for counts in list(before.values()) + list(after.values()):
+        classes += [name for name in counts if name not in classes and name != "total"]
+    rows = []
+    for name in classes + ["total"]:
+        row = [name]
+        for layout in HOLD_LAYOUTS:
+            row += [f"{before[layout].get(name, 0):,}", f"{after[layout].get(name, 0):,}"]
+        rows.append(row)
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--liberty", nargs="+", required=True, help="cell Liberty files")
@@ -203,6 +261,11 @@ def main():
     parser.add_argument("--top", nargs=3, required=True, metavar=("PLACED", "ROUTED", "DEF"))
     parser.add_argument("--block", default="cls_slice", help="the slice's master name in the top")
     parser.add_argument("--slices", type=int, default=6)
+    parser.add_argument("--hold-classes", nargs=4, metavar=("SLICE_A", "SLICE_B", "TOP_A", "TOP_B"),
+                        help="reports of make hold-classes of both levels and revisions")
+    parser.add_argument("--hold-before", help="the earlier release's hold buffers by class, as CSV")
+    parser.add_argument("--hold-release", default="before", help="the earlier release's name")
+    parser.add_argument("--hold-now", default="now", help="this build's name")
     parser.add_argument("--target", default="make size-table")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
@@ -219,6 +282,12 @@ def main():
             taps = sum(1 for master in read_netlist(placed).values()
                        if lef.get(master["master"], {}).get("class") == "CORE WELLTAP")
             levels[name] = level_table(*rows, taps, physical(layout, lef, sites))
+        hold = None
+        if arguments.hold_classes:
+            if not arguments.hold_before:
+                raise ValueError("--hold-classes needs --hold-before")
+            after = {layout: read_hold_classes(path) for layout, path in zip(HOLD_LAYOUTS, arguments.hold_classes)}
+            hold = hold_table(read_hold_before(arguments.hold_before), after)
     except (OSError, ValueError) as error:
         print(f"FAIL size table could not be written: {error}")
         return 1
@@ -236,6 +305,11 @@ def main():
              design["macros"]]]
     lines += [".. table:: Cells of the classifier", ""]
     lines += ["   " + line for line in rst_table(["design", "cells placed", "cells routed", "SRAMs"], rows)]
+    if hold:
+        columns = ["class"] + [f"{layout}, {when}" for layout in HOLD_LAYOUTS
+                               for when in (arguments.hold_release, arguments.hold_now)]
+        lines += ["", ".. table:: Routed hold buffers by class, both revisions", ""]
+        lines += ["   " + line for line in rst_table(columns, hold)]
     with open(arguments.output, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print(f"size: slice {slice_total['placed']} cells placed, top {top_total['placed']}, design {design['placed']} "
