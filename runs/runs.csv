@@ -64,3 +64,10 @@ top1000-b-01,"release sign-off in release-02 at grade 1000 on cb5674a (passed; t
 top1000-a-02,"release sign-off in release-02 at grade 1000 on abd3019, pause and rules with pclk at 9.95 ns (passed)",102.0,0.0,15.9,,0,2598.4,82.9
 top1000-b-02,"release sign-off in release-02 at grade 1000 on abd3019, pause and rules with pclk at 9.95 ns (passed)",84.8,0.0,17.1,,0,2664.7,82.5
 release-02,"the release build of release 1.1: make signoff --release from an empty folder (eight levels pass, every project check passes at both grades)",,,,,0,,
+recovery-01,"diagnosis on release 1.1's layouts: hold buffers by class and the flow against sign-off (no layout)",,,,,,,
+recovery-02,"development build of both levels and revisions: routed repair stage, margins 12 and 15 ps, top trunk centred (hold buffers slice 1,215 and 1,307, top 2,043 and 1,739)",,,,,,,
+recovery-03,"development build, 15 ps skew bound on both trees, no repair on the global routes (slice A 1,608 buffers; slice B stopped by a routed short; top A 1,303)",,,,,,,
+recovery-04,"three variants of slice A: skew bound and hold margin after the tree (v1 kept: 30 ps bound, 1,256 buffers)",98.5,,14.2,,,,
+recovery-05,"slice port registers moved on the routed extraction (failed: slice B 68.6 ps of port skew), then flavour swaps of their clock buffers (kept)",98.5,,14.2,,,,
+recovery-06,"development build with the routed clock swaps and repair (hold buffers slice 1,255 and 1,305, top 946 and 1,089; top B port skew 18.9 ps)",,,,,,,
+recovery-07,"development build of the release 1.2 flow (hold buffers slice 1,036 and 1,077, top 706 and 277; every clock target met in the flow)",,,,,,,
