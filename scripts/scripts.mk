@@ -369,6 +369,37 @@ check-handoff-sdc:
 	if [ $$status -eq 0 ]; then echo "Hand-off SDC, revision $(REV): PASS"; \
 	else echo "Hand-off SDC, revision $(REV): FAIL"; fi; exit $$status
 
+# The flow's routed hold slack of each endpoint near the worst against sign-off's, at FF in the functional
+# mode, by kind of endpoint (registers, ports, block pins), and the hold margin that the level's bar and
+# the worst disagreement give (specification, Hold margin)
+HOLD_BAR_slice = 9.4
+HOLD_BAR_top = 12.5
+.PHONY: hold-agreement hold-agreement-slice hold-agreement-top
+hold-agreement: hold-agreement-slice hold-agreement-top
+
+# Usage: $(call hold_agreement,level,fast libraries)
+define hold_agreement
+	$(call require,$(addprefix $(BUILD)/$(1)/$(REV)/final/cls_$(1).,odb spef) \
+	  $(BUILD)/signoff/$(1)-$(REV)/timing/func/FF/sta.tsv $(filter $(BUILD)/%,$(2)))
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_LIBS="$(2)" CHECK_DB=$(BUILD)/$(1)/$(REV)/final/cls_$(1).odb \
+	  CHECK_SPEF=$(BUILD)/$(1)/$(REV)/final/cls_$(1).spef CHECK_SDC=constraints/$(1)_func.sdc CHECK_SLACK_LIMIT=30 \
+	  CHECK_REPORT=$(CHECK_DIR)/hold-endpoints-$(1)-$(REV).tsv \
+	  $(PNR_EXE) -exit -threads $(CHECK_THREADS) scripts/hold_endpoints.tcl \
+	  > $(CHECK_DIR)/hold-endpoints-$(1)-$(REV).log 2>&1; status=$$?; \
+	  grep -E '^hold endpoints:|Error' $(CHECK_DIR)/hold-endpoints-$(1)-$(REV).log; [ $$status -eq 0 ]
+	@$(PYTHON) scripts/hold_agreement.py --name $(1)-$(REV) --bar $(HOLD_BAR_$(1)) \
+	  --flow $(CHECK_DIR)/hold-endpoints-$(1)-$(REV).tsv --signoff $(BUILD)/signoff/$(1)-$(REV)/timing/func/FF/sta.tsv \
+	  > $(CHECK_DIR)/hold-agreement-$(1)-$(REV).txt; status=$$?; cat $(CHECK_DIR)/hold-agreement-$(1)-$(REV).txt; \
+	  exit $$status
+endef
+
+hold-agreement-slice:
+	$(call hold_agreement,slice,$(FF_CELL_LIBS) $(MACRO_LIBS))
+
+hold-agreement-top:
+	$(call hold_agreement,top,$(FF_CELL_LIBS) $(MACRO_LIBS) $(SLICE_VIEWS)/cls_slice_ff.lib)
+
 # Cells, flip-flops and area of each unit as placed and routed, for the specification, and the routed
 # hold buffers by class of both revisions against release 1.1's (after make hold-classes REV=a and REV=b)
 SIZE_DIR = $(BUILD)/size
