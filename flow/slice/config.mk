@@ -49,12 +49,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} $(PNR_CTS_OPTIONS)
 export SETUP_SLACK_MARGIN = 20
 export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
-# Hold margin: the 9.4 ps that the slice keeps at FF in sign-off, and 2 ps for the routed extraction's
-# agreement with sign-off's, rounded up (specification, Hold margin). The routed repair holds it on
-# the extraction. The repair after the tree, on the placement's estimate, aims at half of it, since
-# padding there to the full margin left paths over it once routed (recovery-04, recovery-06).
+# Hold margin: the 9.4 ps that the slice keeps at FF in sign-off, and the 4.9 ps by which the flow's
+# routed hold read kinder than sign-off's at worst (on SRAM inputs; registers within 1.8 ps), rounded
+# up (specification, Hold margin; recovery-08). The routed repair holds it on the extraction. The
+# repair after the tree, on the placement's estimate, aims lower, since padding there to the routed
+# margin left paths over it once routed (recovery-04, recovery-06).
 export HOLD_SLACK_MARGIN = 6
-export ECO_HOLD_MARGIN = 12
+export ECO_HOLD_MARGIN = 15
 
 # Routing
 # On the routed extraction, ahead of the routed repair, the clock buffers at both ends of the port
