@@ -2,132 +2,132 @@ name,figure,value
 slice-a,bench_latency_cycles,48
 slice-a,bench_latency_spread_cycles,0
 slice-a,bench_mheaders_per_s,112.511
-slice-a,cell_area_um2,1462.29
+slice-a,cell_area_um2,1436.17
 slice-a,core_area_um2,9563.55
 slice-a,die_area_um2,9563.55
 slice-a,excepted_endpoints,0
 slice-a,exceptions,1
-slice-a,hold_slack_ns,0.010504
+slice-a,hold_slack_ns,0.011607
 slice-a,period_ns,1.111
-slice-a,power_mw,55.931
-slice-a,setup_slack_ns,0.141702
+slice-a,power_mw,55.9026
+slice-a,setup_slack_ns,0.156438
 slice-a,synth_cells,6592
 slice-a,timed_endpoints,12311
-slice-a,wire_length_um,96334.1
+slice-a,wire_length_um,98008.8
 slice-b,bench_latency_cycles,48
 slice-b,bench_latency_spread_cycles,0
 slice-b,bench_mheaders_per_s,112.511
-slice-b,cell_area_um2,1464.3
+slice-b,cell_area_um2,1427.56
 slice-b,core_area_um2,9080.19
 slice-b,die_area_um2,9080.19
 slice-b,excepted_endpoints,0
 slice-b,exceptions,1
-slice-b,hold_slack_ns,0.009971
+slice-b,hold_slack_ns,0.01156
 slice-b,period_ns,1.111
-slice-b,power_mw,55.9497
-slice-b,setup_slack_ns,0.155601
+slice-b,power_mw,55.9023
+slice-b,setup_slack_ns,0.13295
 slice-b,synth_cells,6592
 slice-b,timed_endpoints,12311
-slice-b,wire_length_um,96372.5
+slice-b,wire_length_um,96902.8
 slice1000-a,bench_latency_cycles,48
 slice1000-a,bench_latency_spread_cycles,0
 slice1000-a,bench_mheaders_per_s,125
-slice1000-a,cell_area_um2,1462.29
+slice1000-a,cell_area_um2,1436.17
 slice1000-a,core_area_um2,9563.55
 slice1000-a,die_area_um2,9563.55
 slice1000-a,excepted_endpoints,0
 slice1000-a,exceptions,1
-slice1000-a,hold_slack_ns,0.010504
+slice1000-a,hold_slack_ns,0.011607
 slice1000-a,period_ns,1
-slice1000-a,power_mw,62.0462
-slice1000-a,setup_slack_ns,0.092157
+slice1000-a,power_mw,62.0145
+slice1000-a,setup_slack_ns,0.072528
 slice1000-a,synth_cells,6592
 slice1000-a,timed_endpoints,12311
-slice1000-a,wire_length_um,96334.1
+slice1000-a,wire_length_um,98008.8
 slice1000-b,bench_latency_cycles,48
 slice1000-b,bench_latency_spread_cycles,0
 slice1000-b,bench_mheaders_per_s,125
-slice1000-b,cell_area_um2,1464.3
+slice1000-b,cell_area_um2,1427.56
 slice1000-b,core_area_um2,9080.19
 slice1000-b,die_area_um2,9080.19
 slice1000-b,excepted_endpoints,0
 slice1000-b,exceptions,1
-slice1000-b,hold_slack_ns,0.009971
+slice1000-b,hold_slack_ns,0.01156
 slice1000-b,period_ns,1
-slice1000-b,power_mw,62.0669
-slice1000-b,setup_slack_ns,0.09115
+slice1000-b,power_mw,62.0142
+slice1000-b,setup_slack_ns,0.073668
 slice1000-b,synth_cells,6592
 slice1000-b,timed_endpoints,12311
-slice1000-b,wire_length_um,96372.5
+slice1000-b,wire_length_um,96902.8
 top-a,bench_latency_cycles,50
 top-a,bench_latency_spread_cycles,0
 top-a,bench_mheaders_per_s,675.07
 top-a,bench_steady_end_ns,43810
 top-a,bench_steady_start_ns,34914
-top-a,cell_area_um2,2598.39
+top-a,cell_area_um2,2536.96
 top-a,core_area_um2,72600.2
 top-a,die_area_um2,72600.2
 top-a,excepted_endpoints,340
 top-a,exceptions,5
-top-a,hold_slack_ns,0.015897
+top-a,hold_slack_ns,0.014465
 top-a,max_delays_ns,1
 top-a,period_ns,1.111
-top-a,power_mw,337.272
-top-a,setup_slack_ns,0.213034
+top-a,power_mw,337.156
+top-a,setup_slack_ns,0.21074
 top-a,synth_cells,11025
 top-a,timed_endpoints,17931
-top-a,wire_length_um,255971
+top-a,wire_length_um,258895
 top-b,bench_latency_cycles,50
 top-b,bench_latency_spread_cycles,0
 top-b,bench_mheaders_per_s,675.07
 top-b,bench_steady_end_ns,43810
 top-b,bench_steady_start_ns,34914
-top-b,cell_area_um2,2664.73
+top-b,cell_area_um2,2559.68
 top-b,core_area_um2,69566.2
 top-b,die_area_um2,69566.2
 top-b,excepted_endpoints,340
 top-b,exceptions,5
-top-b,hold_slack_ns,0.017078
+top-b,hold_slack_ns,0.014393
 top-b,max_delays_ns,1
 top-b,period_ns,1.111
-top-b,power_mw,337.221
-top-b,setup_slack_ns,0.195776
+top-b,power_mw,337.079
+top-b,setup_slack_ns,0.201047
 top-b,synth_cells,11025
 top-b,timed_endpoints,17931
-top-b,wire_length_um,256851
+top-b,wire_length_um,260253
 top1000-a,bench_latency_cycles,50
 top1000-a,bench_latency_spread_cycles,0
 top1000-a,bench_mheaders_per_s,750
 top1000-a,bench_steady_end_ns,42821.5
 top1000-a,bench_steady_start_ns,34821.5
-top1000-a,cell_area_um2,2598.39
+top1000-a,cell_area_um2,2536.96
 top1000-a,core_area_um2,72600.2
 top1000-a,die_area_um2,72600.2
 top1000-a,excepted_endpoints,340
 top1000-a,exceptions,5
-top1000-a,hold_slack_ns,0.015897
+top1000-a,hold_slack_ns,0.014465
 top1000-a,max_delays_ns,1
 top1000-a,period_ns,1
-top1000-a,power_mw,374.139
-top1000-a,setup_slack_ns,0.102034
+top1000-a,power_mw,374.009
+top1000-a,setup_slack_ns,0.09974
 top1000-a,synth_cells,11025
 top1000-a,timed_endpoints,17931
-top1000-a,wire_length_um,255971
+top1000-a,wire_length_um,258895
 top1000-b,bench_latency_cycles,50
 top1000-b,bench_latency_spread_cycles,0
 top1000-b,bench_mheaders_per_s,750
 top1000-b,bench_steady_end_ns,42821.5
 top1000-b,bench_steady_start_ns,34821.5
-top1000-b,cell_area_um2,2664.73
+top1000-b,cell_area_um2,2559.68
 top1000-b,core_area_um2,69566.2
 top1000-b,die_area_um2,69566.2
 top1000-b,excepted_endpoints,340
 top1000-b,exceptions,5
-top1000-b,hold_slack_ns,0.017078
+top1000-b,hold_slack_ns,0.014393
 top1000-b,max_delays_ns,1
 top1000-b,period_ns,1
-top1000-b,power_mw,374.082
-top1000-b,setup_slack_ns,0.084776
+top1000-b,power_mw,373.923
+top1000-b,setup_slack_ns,0.090047
 top1000-b,synth_cells,11025
 top1000-b,timed_endpoints,17931
-top1000-b,wire_length_um,256851
+top1000-b,wire_length_um,260253
