@@ -53,6 +53,7 @@ the margin at FF.
 
 After these runs, a picture target found the slice's ``config.mk`` changed
 since its stages were stamped (the hold margin's comment, edited during the
-layout runs), and started the layouts again; they were built again in full on
-the same folder, and every GDS came out byte for byte as before (release-03
-gives the checksums).
+layout runs), and started the layouts again (slice A from the clock tree on,
+the others from the floorplan or placement); every GDS of the four layouts
+came out byte for byte as before (``md5sum -c`` on the checksums taken after
+these runs).
