@@ -55,6 +55,10 @@ export POST_CTS_TCL = $(FLOW_HOOKS)/top/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SLOW_LIB = $(SLICE_VIEWS)/cls_slice_ss.lib
 export SLICE_PORTS = $(SLICE_VIEWS)/cls_slice_ports.txt
+# How far ahead of the top's registers the tree clocks the slices' port registers, by the router's
+# reading at placement: what flat timing on sign-off's extraction reads them later (specification,
+# section Clocks and resets)
+export SLICE_CLOCK_LEAD = 12
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} $(PNR_CTS_OPTIONS)
 export SETUP_SLACK_MARGIN = 20

@@ -280,6 +280,15 @@ proc slice_lateness {register_pins port_first port_last} {
   expr {($slice_first + $slice_last - $register_first - $register_last) / 2}
 }
 
+# The slices' port registers are aimed SLICE_CLOCK_LEAD ps ahead of the top's registers, since the
+# router's extraction and the slice's timing view read their clock that much earlier than flat timing
+# on sign-off's extraction does (specification, section Clocks and resets). Aim is the lateness less
+# the lead: zero when the sides stand as aimed.
+set lead $::env(SLICE_CLOCK_LEAD)
+proc aim {lateness} {
+  expr {$lateness + $::env(SLICE_CLOCK_LEAD)}
+}
+
 # Delay the earlier side, one buffer at a time, until the next buffer would overshoot.
 # Buffers on the register side go between the port and the tree's root, those on the slice side
 # ahead of the trunk's root.
@@ -287,12 +296,13 @@ set delay_master BUFx4_ASAP7_75t_L
 set register_net $port_net
 set lateness [slice_lateness $register_pins $port_first $port_last]
 set step 20.0
-for {set added 0} {abs($lateness) > $step / 2} {incr added} {
+for {set added 0} {abs([aim $lateness]) > $step / 2} {incr added} {
   if {$added == 16} {
-    error [format "the slices are still %.1f ps late after 16 delay buffers" $lateness]
+    error [format "the slices are still %.1f ps late, against an aim of %.1f ps early, after 16 delay buffers" \
+      $lateness $lead]
   }
   set root_input [[$block findInst slice_clock_root_buffer] findITerm A]
-  if {$lateness > 0} {
+  if {[aim $lateness] > 0} {
     set loads {}
     foreach iterm [$register_net getITerms] {
       if {[$iterm isInputSignal] && $iterm ne $root_input} {
@@ -318,12 +328,12 @@ for {set added 0} {abs($lateness) > $step / 2} {incr added} {
 # Trim the last delay buffer: a buffer moves the sides about 25 ps apart, so the one of these masters,
 # of one footprint or smaller, that leaves the sides nearest each other is kept
 if {$added > 0} {
-  set best [list [expr {abs($lateness)}] [[$last_delay getMaster] getName]]
+  set best [list [expr {abs([aim $lateness])}] [[$last_delay getMaster] getName]]
   foreach master {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL} {
     $last_delay swapMaster [[ord::get_db] findMaster $master]
     set trimmed [slice_lateness $register_pins $port_first $port_last]
-    if {abs($trimmed) < [lindex $best 0]} {
-      set best [list [expr {abs($trimmed)}] $master]
+    if {abs([aim $trimmed]) < [lindex $best 0]} {
+      set best [list [expr {abs([aim $trimmed])}] $master]
     }
   }
   $last_delay swapMaster [[ord::get_db] findMaster [lindex $best 1]]
@@ -337,8 +347,8 @@ foreach inst $::trunk_cells {
 }
 global_connect
 detailed_placement
-puts [format "Balanced with %d delay buffers: the slices' port registers are clocked %.1f ps after the top's" \
-  $added $lateness]
+puts [format "Balanced with %d delay buffers: the slices' port registers are clocked %.1f ps after the top's,\
+  aimed at %.1f ps before" $added $lateness $lead]
 
 # Stitch the scan chains anew in the order of the tree's branches
 set ::scan_order tree

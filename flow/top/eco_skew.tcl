@@ -19,7 +19,9 @@ foreach inst [$block getInsts] {
 set ::register_pins [slice_port_registers $::slice_insts]
 
 # Measure the skew between the levels' port registers at the slow corner, as flat timing judges it:
-# the larger distance from one side's earliest to the other side's latest
+# the larger distance from one side's earliest to the other side's latest. The slices' side is read
+# SLICE_CLOCK_LEAD ps later than the router's extraction and the slice's view give, as flat timing on
+# sign-off's extraction reads it (the lead that the tree aims at).
 proc level_skew {} {
   set register_first 1e9
   set register_last 0.0
@@ -33,8 +35,8 @@ proc level_skew {} {
   foreach slice $::slice_insts {
     set pin [get_pins $slice/core_clk]
     set latest [expr {[get_property $pin arrival_max_rise] + [slice_insertion [get_property $pin slew_max_rise]]}]
-    set slice_first [expr {min($slice_first, $latest - $::port_first)}]
-    set slice_last [expr {max($slice_last, $latest - $::port_last)}]
+    set slice_first [expr {min($slice_first, $latest - $::port_first + $::env(SLICE_CLOCK_LEAD))}]
+    set slice_last [expr {max($slice_last, $latest - $::port_last + $::env(SLICE_CLOCK_LEAD))}]
   }
   set registers_late [expr {$register_last - $slice_first}]
   set slices_late [expr {$slice_last - $register_first}]
