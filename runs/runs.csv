@@ -71,3 +71,7 @@ recovery-04,"three variants of slice A: skew bound and hold margin after the tre
 recovery-05,"slice port registers moved on the routed extraction (failed: slice B 68.6 ps of port skew), then flavour swaps of their clock buffers (kept)",98.5,,14.2,,,,
 recovery-06,"development build with the routed clock swaps and repair (hold buffers slice 1,255 and 1,305, top 946 and 1,089; top B port skew 18.9 ps)",,,,,,,
 recovery-07,"development build of the release 1.2 flow (hold buffers slice 1,036 and 1,077, top 706 and 277; every clock target met in the flow)",,,,,,,
+recovery-08,"development sign-off of recovery-07's layouts (every level passes, but hold at FF +8.8 ps in both slices and +11.5 ps at top A under the bars; margins derived again from the agreement by endpoint)",154.5,,8.8,,,,
+recovery-09,"development build and full sign-off of the release 1.2 flow on 877d6e8 (all eight names pass and are recorded; hold at FF +11.6, +11.6, +14.5 and +14.4 ps)",156.4,,11.6,,0,1436.2,
+recovery-10,"first release build of release 1.2 on 3c1e284 (eight levels pass with the release bars, every project check passes; flat skew between the levels 29.3 ps at SS in A against the 28.1 ps target)",,,,,0,,
+recovery-11,"three development variants of the top with the slices clocked ahead of the top's registers (kept: 12 ps lead read by the skew ECO too; flat skew 23.6 and 20.7 ps at SS, hold buffers 400 and 477)",,,,,,,

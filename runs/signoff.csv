@@ -64,70 +64,70 @@ top-a,bench_latency_spread_cycles,0
 top-a,bench_mheaders_per_s,675.07
 top-a,bench_steady_end_ns,43810
 top-a,bench_steady_start_ns,34914
-top-a,cell_area_um2,2536.96
+top-a,cell_area_um2,2569.16
 top-a,core_area_um2,72600.2
 top-a,die_area_um2,72600.2
 top-a,excepted_endpoints,340
 top-a,exceptions,5
-top-a,hold_slack_ns,0.014465
+top-a,hold_slack_ns,0.014595
 top-a,max_delays_ns,1
 top-a,period_ns,1.111
-top-a,power_mw,337.156
-top-a,setup_slack_ns,0.21074
+top-a,power_mw,336.932
+top-a,setup_slack_ns,0.205056
 top-a,synth_cells,11025
 top-a,timed_endpoints,17931
-top-a,wire_length_um,258895
+top-a,wire_length_um,254523
 top-b,bench_latency_cycles,50
 top-b,bench_latency_spread_cycles,0
 top-b,bench_mheaders_per_s,675.07
 top-b,bench_steady_end_ns,43810
 top-b,bench_steady_start_ns,34914
-top-b,cell_area_um2,2559.68
+top-b,cell_area_um2,2558.02
 top-b,core_area_um2,69566.2
 top-b,die_area_um2,69566.2
 top-b,excepted_endpoints,340
 top-b,exceptions,5
-top-b,hold_slack_ns,0.014393
+top-b,hold_slack_ns,0.016369
 top-b,max_delays_ns,1
 top-b,period_ns,1.111
-top-b,power_mw,337.079
-top-b,setup_slack_ns,0.201047
+top-b,power_mw,336.979
+top-b,setup_slack_ns,0.167744
 top-b,synth_cells,11025
 top-b,timed_endpoints,17931
-top-b,wire_length_um,260253
+top-b,wire_length_um,257699
 top1000-a,bench_latency_cycles,50
 top1000-a,bench_latency_spread_cycles,0
 top1000-a,bench_mheaders_per_s,750
 top1000-a,bench_steady_end_ns,42821.5
 top1000-a,bench_steady_start_ns,34821.5
-top1000-a,cell_area_um2,2536.96
+top1000-a,cell_area_um2,2569.16
 top1000-a,core_area_um2,72600.2
 top1000-a,die_area_um2,72600.2
 top1000-a,excepted_endpoints,340
 top1000-a,exceptions,5
-top1000-a,hold_slack_ns,0.014465
+top1000-a,hold_slack_ns,0.014595
 top1000-a,max_delays_ns,1
 top1000-a,period_ns,1
-top1000-a,power_mw,374.009
-top1000-a,setup_slack_ns,0.09974
+top1000-a,power_mw,373.761
+top1000-a,setup_slack_ns,0.094056
 top1000-a,synth_cells,11025
 top1000-a,timed_endpoints,17931
-top1000-a,wire_length_um,258895
+top1000-a,wire_length_um,254523
 top1000-b,bench_latency_cycles,50
 top1000-b,bench_latency_spread_cycles,0
 top1000-b,bench_mheaders_per_s,750
 top1000-b,bench_steady_end_ns,42821.5
 top1000-b,bench_steady_start_ns,34821.5
-top1000-b,cell_area_um2,2559.68
+top1000-b,cell_area_um2,2558.02
 top1000-b,core_area_um2,69566.2
 top1000-b,die_area_um2,69566.2
 top1000-b,excepted_endpoints,340
 top1000-b,exceptions,5
-top1000-b,hold_slack_ns,0.014393
+top1000-b,hold_slack_ns,0.016369
 top1000-b,max_delays_ns,1
 top1000-b,period_ns,1
-top1000-b,power_mw,373.923
-top1000-b,setup_slack_ns,0.090047
+top1000-b,power_mw,373.813
+top1000-b,setup_slack_ns,0.056745
 top1000-b,synth_cells,11025
 top1000-b,timed_endpoints,17931
-top1000-b,wire_length_um,260253
+top1000-b,wire_length_um,257699
