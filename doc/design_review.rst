@@ -117,9 +117,11 @@ Findings
        ``hdr_``.
      - ``make check-flat-timing`` and ``make check-flat-timing-1000``, both
        revisions, against both levels' sign-off and 40 ps between the levels'
-       port registers. At both grades they are 36.1 ps apart in A and
-       26.8 ps in B at SS and 22.7 and 26.5 ps at FF (release-02). They were
-       39.6 and 36.7 ps apart at SS in clean-02.
+       port registers. At both grades they are 23.6 ps apart in A and
+       20.7 ps in B at SS and 12.2 and 18.8 ps at FF (release-03), within
+       release 1.2's 28.1 ps. They were 36.1 and 26.8 ps apart at SS in
+       release-02, 29.3 ps in A in release 1.2's first build (recovery-10),
+       and 39.6 and 36.7 ps in clean-02.
    * - R10
      - The top's share was set from the average power density, but 174 mW
        falls on the slices, about 2.1% of drop against a 2.0% share.
@@ -392,19 +394,25 @@ correct, and raised four faults, G1 to G4. The plan was fixed for each.
        hold need follows chain order and gated branches, which move with
        placement. Slice A had +9.4 ps at FF.
      - minor
-     - Rule dropped. Hold repair runs as in release 1.0 in the slice. At the
-       top its margin is raised from 15 to 20 ps, with 10 ps more on the
-       header inputs, because a development sign-off of top A read the header
-       paths into the slices at +9.5 ps at FF against the +12.5 ps kept
-       since release 1.0. Both grades judge hold at FF on the one layout, and
-       hold buffers are counted before and after.
-     - Hold at FF in all eight runs: +10.5 ps in slice-a-14 and
-       slice1000-a-01, +10.0 ps in slice-b-05 and slice1000-b-01, +15.9 ps in
-       top-a-12 and top1000-a-02, and +17.1 ps in top-b-05 and top1000-b-02.
-       From release-01 to release-02 the routed hold buffers fell from 1,821
-       to 1,329 in slice A and from 1,458 to 1,295 in slice B, and rose from
-       1,368 to 2,259 at top A and from 943 to 2,049 at top B with the larger
-       margin (run record grade1000-03).
+     - Rule dropped. In release 1.1 hold repair ran as in release 1.0 in the
+       slice, and at the top its margin was raised from 15 to 20 ps, with
+       10 ps more on the header inputs, because a development sign-off of top
+       A read the header paths into the slices at +9.5 ps at FF against the
+       +12.5 ps kept since release 1.0. Release 1.2 removes the 10 ps and
+       repairs hold last on the routed extraction, to a margin derived from
+       the measured disagreement between the flow and sign-off (15 ps in the
+       slice, 17 ps at the top; specification, section Hold margin). Both
+       grades judge hold at FF on the one layout, and hold buffers are
+       counted by class before and after.
+     - Hold at FF in all eight runs of release-03: +11.6 ps in both slices
+       at both grades, +14.6 ps at top A and +16.4 ps at top B at both
+       grades. ``make hold-agreement`` measures the disagreement that the
+       margins rest on (at most +4.94 ps in the slices and +3.53 ps at the
+       tops in release-03). The routed hold buffers were 1,821, 1,458, 1,368
+       and 943 in release-01 (slice A, slice B, top A, top B), 1,329, 1,295,
+       2,259 and 2,049 in release-02 and 1,060, 1,112, 400 and 477 in
+       release-03, by class in the specification's size table (run records
+       grade1000-03, recovery-01 and release-03).
    * - G4
      - The grade's configurations would measure throughput and power at
        1.111 ns, the design files' period. The bench reports 112.51 M
@@ -426,7 +434,7 @@ correct, and raised four faults, G1 to G4. The plan was fixed for each.
 Status
 ------
 
-All eight sign-off runs of release-02 pass with the release bars, the four
+All eight sign-off runs of release-03 pass with the release bars, the four
 slices and the four tops at both grades. At grade 1000 the top's bench runs
 its pause and rules tests with ``pclk`` at 9.95 ns, since at 10 ns two
 mutants survived there that the same tests catch at grade 900 (see the
@@ -439,11 +447,13 @@ the result registers behind the output clock gate were clocked 34.5 ps after
 the ungated port registers at SS, over the project's 30 ps (clean-02). The
 top's clock tree now gives early groups of port registers a delay buffer of
 their own before the slice trunk is balanced (specification, section Clocks
-and resets), and ``make check-clocks-top`` reads 15.1 ps in A and 17.3 ps in
-B at SS (release-02).
+and resets), and ``make check-clocks-top`` reads 3.6 ps in A and 1.7 ps in B
+at SS (release-03; 15.1 and 17.3 ps in release-02).
 
-Five changes made since the reviews have not had a review of their own: the
+Six changes made since the reviews have not had a review of their own: the
 floorplan as built (key memories side by side in a 119.7 x 79.9 um slice),
 the table write slot, cut from four cycles in eight to one, revision B, the
-closure's changes to the layout flow (C1 to C3), and the top's delay buffers
-for early port register groups.
+closure's changes to the layout flow (C1 to C3), the top's delay buffers for
+early port register groups, and release 1.2's clock and hold recovery (the
+routed clock ECO, the routed repair stage, the derived hold margins and the
+slices' 12 ps clock lead at the top).

@@ -141,7 +141,7 @@ build one revision, A unless ``REV=b`` is given. Nothing built is committed.
      - Its own comparison of both revisions' routed layouts, at both
        levels. It fails on any movement but that of the east pins with the
        edge. Every east pin moved 6.048 um west and no other pin moved
-       (release-02).
+       (release-03).
 
 The timing views are written from the flow's constraints of the routed
 layout, which time the functional mode at 1000 ps, with their
@@ -153,8 +153,8 @@ by 10% at every corner. Every figure that passes through a macro is
 therefore an estimate: the arcs through a macro in every timing view of both
 levels, the sign-off and flat slacks of paths that start or end at a macro,
 and the power and static IR drop, since the macros carry nearly all of the
-power. The worst flat hold at FF is a key memory input in revision B, and a
-scan input of the slice's ingress in A (release-02).
+power. The worst flat hold at FF is a key memory input in both revisions
+(release-03).
 
 Continuous integration writes views of the placed slice, with ideal clocks,
 into a folder of their own (``SLICE_VIEW_STAGE=3_place``). They are never
@@ -179,7 +179,7 @@ grades give different pins at one corner. The project's own constraints are
 unchanged and still take the mean arrival.
 
 The reference pins differ between the SS, FF and TT corners and between the
-revisions. They are the same in both modes and at both grades (release-02).
+revisions. They are the same in both modes and at both grades (release-03).
 Each level's folder therefore holds three sets of files, one for each corner:
 
 ==================================================  ===========  =====
@@ -210,7 +210,7 @@ same mode, corner and grade. ``HANDOFF_SDC_DIR`` points it at another
 hand-off folder. ``HANDOFF_SDC_BREAK=1`` checks a copy of the slice's folder
 in which ``slice_ss.sdc`` loads the installation again, and the check must
 then fail. Both revisions pass, with 656 port delays in every slice file and
-2,064 in every top file (release-02).
+2,064 in every top file (release-03).
 
 Pins
 ----
@@ -250,11 +250,12 @@ Clocks and resets
 8 ps of hold uncertainty at both grades, at SS for setup and at SS and FF for
 hold. ``pclk`` runs at up to 100 MHz and is asynchronous to ``core_clk``. In
 scan shift both clocks run at 10 ns. In revision A, ``core_clk`` reaches the
-top's port registers 385.1 to 400.2 ps after the pin at SS and 228.9 to
-236.5 ps at FF (release-02), and sign-off reads 364 ps of insertion
-(top-a-12). In revision B they are clocked 392.1 to 409.4 ps after the pin at
-SS and 225.5 to 239.0 ps at FF (release-02), and sign-off reads 382 ps
-(top-b-05). Give the pins' neighbours a clock that arrives as late.
+top's port registers 408.8 to 412.4 ps after the pin at SS and 236.4 to
+239.1 ps at FF, a mean of 411.9 and 238.5 ps (release-03,
+``make check-clocks-top`` on sign-off's extraction). In revision B they are
+clocked 405.5 to 407.2 ps after the pin at SS and 234.9 to 241.5 ps at FF, a
+mean of 406.6 and 236.0 ps (release-03). Give the pins' neighbours a clock
+that arrives as late.
 
 ``core_rst_n`` is synchronous and active low. It must be low for at least two
 consecutive cycles, and your reset controller must release it in the same
@@ -336,16 +337,16 @@ slice and 114 mW for the six. At grade 1000 they count 3.333, 2.222 and
 =============================  ===================  ===================
 figure, revision A             grade 900            grade 1000
 =============================  ===================  ===================
-power at TT                    337.3 mW             374.1 mW
+power at TT                    336.9 mW             373.8 mW
 top's grid, VDD and VSS        1.74%, 1.66%         1.93%, 1.84%
-with the slice's own           2.26%, 2.15%         2.50%, 2.38%
-runs                           top-a-12,            top1000-a-02,
-                               slice-a-14           slice1000-a-01
+with the slice's own           2.25%, 2.14%         2.50%, 2.38%
+runs                           top-a-13,            top1000-a-03,
+                               slice-a-15           slice1000-a-02
 =============================  ===================  ===================
 
-In revision B the top's grid drops 1.16% and 0.86% at grade 900 (top-b-05)
-and 1.29% and 0.95% at grade 1000 (top1000-b-02), and the block draws
-337.2 mW and 374.1 mW.
+In revision B the top's grid drops 1.16% and 0.86% at grade 900 (top-b-06)
+and 1.29% and 0.95% at grade 1000 (top1000-b-03), and the block draws
+337.0 mW and 373.8 mW.
 
 Revision B
 ----------
@@ -353,7 +354,7 @@ Revision B
 Both revisions ship, from the same frozen netlist and with the same targets.
 In revision B the slice and the top each give up a strip of 5% of the slice
 width at their east edges, 6.048 um in whole sites. The slice is 113.616 um
-wide at 54.4% utilization (slice-b-05), and the top 138.672 um.
+wide at 52.8% utilization as placed (release-03), and the top 138.672 um.
 West, north and south pins stay exactly where they are in revision A, which is
 why the APB and scan pins lie west of revision B's east edge in both. East
 pins keep their order and their y positions and move west with the edge, so
@@ -363,11 +364,13 @@ pin comparison of B against A must show movement on the east edges only.
 Hand-off status
 ---------------
 
-The views of release 1.1 are handed over from its release build,
-release-02. Its sign-off runs are slice-a-14, slice-b-05, top-a-12 and
-top-b-05 at grade 900 and slice1000-a-01, slice1000-b-01, top1000-a-02 and
-top1000-b-02 at grade 1000, on one layout of each level and revision. The
+The views of release 1.2 are handed over from its release build,
+release-03. Its sign-off runs are slice-a-15, slice-b-06, top-a-13 and
+top-b-06 at grade 900 and slice1000-a-02, slice1000-b-02, top1000-a-03 and
+top1000-b-03 at grade 1000, on one layout of each level and revision. The
 eight runs pass sign-off with the release bars (SIGNOFF PASS). Every project
-check passes in both revisions, the pin comparison among them, and
-``signoff/pending`` is empty (release-02). Figures in these notes come from
-the runs they name.
+check passes in both revisions, the pin comparison and the hand-off
+constraints among them (release-03). ``signoff/pending`` lists two targets of
+the release that stay open, both on the layout flow's agreement with
+sign-off; neither touches a view. Figures in these notes come from the runs
+they name.

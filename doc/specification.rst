@@ -192,10 +192,10 @@ The bound stays at 100 um at grade 1000, where the cycle is 111 ps shorter.
 These two cycles are far from binding, and sign-off at grade 1000 judges them
 by their slack instead of a shorter bound (see Design review, section Speed
 grade 1000). The loop's tightest cycle at grade 1000 is the compare cycle
-S + 3. In slice1000-a-01 its worst path runs from ``u_pu_2.value[7]`` to
-``u_pu_2.status[1]`` with +102.7 ps at SS, and in slice1000-b-01 from
-``u_pu_2.value[1]`` to ``u_pu_2.status[1]`` with +95.5 ps. No path from a
-macro output is among the five worst paths of either run.
+S + 3. In slice1000-a-02 its worst path runs from ``u_pu_2.field_word[6]``
+to ``u_pu_2.status[1]`` with +122.9 ps at SS, and in slice1000-b-02 from
+``u_pu_0.value[0]`` to ``u_pu_0.status[1]`` with +90.3 ps. No path from a macro output is among the
+five worst paths of either run.
 
 Tables, writes and pause
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -261,7 +261,7 @@ COUNT_HI write goes into one holding register that all counters share, and a
 COUNT_LO write loads all 40 bits of its counter in one cycle, so a clear
 written while results are counted never keeps a carry into bit 32. Each
 counter then has one load instead of two, and the top synthesizes to 11,025
-cells (release-02). 53 counters would now come nearest 13,000. The number is
+cells (release-03, as in release-02). 53 counters would now come nearest 13,000. The number is
 kept at 44, because the plan sets it once, after the first synthesis.
 
 APB accesses cross to ``core_clk`` through a four-phase request and
@@ -326,59 +326,102 @@ Register groups with an enable sit behind ``cls_clock_gate`` (26 gates in the
 slice and 64 in the top as synthesized), an ``ICGx1_ASAP7_75t_R`` whose test
 enable is ``scan_en``. A group that holds state under reset has its gate
 opened by the reset as well (enable OR reset), since a synchronous reset
-reaches a register only on a clock edge. The targets for the clock tree are
-30 ps of skew at the registers on port paths and about 250 ps of insertion in
-the slice. At the top a trunk in the east strip feeds the six slice clock pins
-early by the slice's insertion delay, so that port registers of the two levels
-meet within 40 ps. ``pclk`` gets a small tree at the APB logic.
+reaches a register only on a clock edge. The limits for the clock tree are
+30 ps of skew at the registers on port paths in each level and 40 ps between
+the two levels' port registers in flat timing, with about 250 ps of insertion
+in the slice. Release 1.2 aims well inside them, at release 1.0's figures:
+at most 28.1 ps between the levels at SS and FF, top port registers within
+11.1 ps (A) and 13.1 ps (B) at SS, and slice port registers within 14.1 ps
+(A) and 21.1 ps (B). At the top a trunk in the east strip feeds the six slice
+clock pins early by the slice's insertion delay. ``pclk`` gets a small tree
+at the APB logic.
 
-In the slice, the tree builder gives the register tree, and the macros' clock
-pins are hung on its leaves afterwards. Then, in both revisions and ahead of
-timing repair, port registers clocked late move onto early leaves: while the
-latest port register not yet tried is clocked over 20 ps after the earliest,
-at the placement's estimate at SS, it moves onto the leaf of the nearest port
+In the slice, the tree builder gives the register tree with a skew bound of
+30 ps, and the macros' clock pins are hung on its leaves afterwards. A 15 ps
+bound brought the port registers no closer and cost over 300 hold buffers
+(recovery-03, recovery-04). Then, in both revisions and ahead of timing
+repair, port registers clocked late move onto early leaves: while the latest
+port register not yet tried is clocked over 12 ps after the earliest, at the
+placement's estimate at SS, it moves onto the leaf of the nearest port
 register that hangs from the same root of the tree (never onto a clock gate's
 leaf) and is clocked no later than the median. Each move is timed again and
-taken back unless the register gains 2 ps and no other port register loses
-over 1 ps, since a leaf slows with each load. In release-02 revision A moved two and B none, and
-the slices' port registers are clocked from 204.9 to 231.1 ps (A) and from
-200.5 to 221.5 ps (B) at the placement's estimate (closure-01 describes the
-search).
+taken back unless the register gains 2 ps and no other port register ends
+over 1 ps later than it was or than the window's end, whichever is later,
+since a leaf slows with each load (closure-01 describes the search). In
+release 1.2 revision A moved 24 port registers and B 10, which left them
+clocked from 204.9 to 225.1 ps (A) and from 200.5 to 221.5 ps (B) at the
+placement's estimate (release-03); the routed figures follow below.
 
-At the top, the trunk to the slices is built by hand once the register tree
-stands: a root at the clock port, one branch for each half of the column and a
-leaf beside each slice's clock pin, every slice behind the same six buffers.
+At the top, the tree builder's skew bound is 15 ps, which brings the top's
+port registers within about 7 ps (recovery-03). The trunk to the slices is
+built by hand once the register tree stands: a root at the clock port, one
+branch for each half of the column and a leaf beside each slice's clock pin,
+every slice behind the same six buffers.
 
 The tree builder hangs a gated branch one or two buffer levels below its
-gate, so registers behind a gate can be clocked up to about 35 ps after
-ungated registers beside them. In clean-02 this put revision A's top at
-34.5 ps of port register skew at SS, against 30 ps: the 64 ``res_data``
-registers behind the output clock gate were clocked after the ungated
-``core_rst_q``, and no ungated leaf was clocked as late. The next step
-therefore delays early port registers at the top (``flow/top/cts_post.tcl``).
-Two sets are taken, the top's own port registers on ``core_clk`` and its
-registers that meet the slices' pins. In each set, the registers on one clock
-net that are clocked more than 15 ps before the set's latest register are
-grouped by place, within 20 um of one another. Each group gets a delay buffer
-of its own beside it, sized by the number of registers in the group. A buffer
-that clocks one of its registers more than 3 ps after the set's latest is
-swapped for a faster one, and is taken back when the fastest is still too
-slow. Every buffer is timed again after each change. This kept 7 buffers in
-revision A and 3 in B, and 7 and 2 more were taken back as too slow. The top's
-port register skew at SS is 15.1 ps in A and 17.3 ps in B (release-02).
+gate, so registers behind a gate can be clocked after ungated registers
+beside them. The next step therefore delays early port registers at the top
+(``flow/top/cts_post.tcl``). Two sets are taken, the top's own port
+registers on ``core_clk`` and its registers that meet the slices' pins. In
+each set, the registers on one clock net that are clocked more than 10 ps
+before the set's latest register are grouped by place, within 20 um of one
+another. Each group gets a delay buffer of its own beside it, sized by the
+number of registers in the group. A buffer that clocks one of its registers
+more than 3 ps after the set's latest is swapped for a faster one, and is
+taken back when the fastest is still too slow. Every buffer is timed again
+after each change. In release 1.2 this kept none in either revision, and 5
+were taken back as too slow in A (release-03).
 
-Delay buffers ahead of the register tree or of the trunk then bring the
-slices' latest register level with the top's latest port register, at the
-placement's estimates, in steps of about 25 ps. The slice's views carry where
-its port registers are clocked against its latest register. After detailed
-routing, an ECO times the top on its extraction, measures the skew between
-the two levels' port registers as flat timing does, and where it exceeds
-30 ps swaps the register side's delay buffers one at a time to SLVT, which
-moves no wire, until the skew is within 30 ps or stops falling. In revision A
-one buffer went to SLVT, from 32.5 to 28.2 ps on the extraction, and B needed
-no swap at 26.3 ps (release-02). The project's clock check
-(``make check-clocks-top``) holds the top's port registers to 30 ps at SS and
-FF, and flat timing holds the two levels' port registers to 40 ps.
+Delay buffers ahead of the register tree or of the trunk then place the
+slices' port registers against the top's registers that meet them, middle of
+the one window against middle of the other, at the placement's estimates, in
+steps of about 25 ps. The slices' middle is aimed 12 ps ahead of the top's
+(``SLICE_CLOCK_LEAD`` in ``flow/top/config.mk``), because flat timing on
+sign-off's extraction reads the slices' port registers later than the
+router's extraction and the slice's timing view do: on release 1.2's first
+build (recovery-10), which aimed the two middles at each other, the slices'
+port registers came out a mean of 11.3 to 18.2 ps after the top's in A and
+-1.8 to +9.1 ps in B at SS, where the router read 0.3 to 5.1 ps and -4.4 to
++3.9 ps. The disagreement was 12.4 ps in A and 3.3 ps in B on average; the
+lead is the larger, rounded, as the hold margin takes the worst measured
+disagreement (recovery-11 also tried the mean, 8 ps, which left flat hold at
+FF in B at +8.4 ps on a header input). At the slices' clock pins flat timing read
+the top's trunk 4.4 to 8.4 ps later than the router, and on the slice alone
+sign-off read the port registers 3.9 (B) and 5.3 ps (A) later than the
+slice's view gives; why the two revisions' sums differ from what was
+measured (the router's aim compares the middles of the windows, flat timing
+their means) was not found. The last
+buffer is then trimmed to the flavour or size of one footprint or smaller
+that leaves the two middles nearest the aim. The slice's views carry where
+its port registers are clocked against its latest register. In release 1.2
+both revisions took five delay buffers, leaving the slices' middle 11.4 ps
+(A) and 11.7 ps (B) ahead of the top's at the placement's estimate
+(release-03).
+
+After detailed routing, two ECOs time each level on its extraction. At the
+top, the first measures the skew between the two levels' port registers as
+flat timing does, with the slices' side read 12 ps later than the router
+gives it (the lead above), and where it exceeds 20 ps swaps the register
+side's delay buffers one at a time to a faster flavour where the top's
+registers are late, or to a slower one where the slices are late, which
+moves no wire, until the skew is within 20 ps or stops falling. Release
+1.2 read 22.2 ps in A and swapped one register delay buffer to RVT, which
+left 19.9 ps, and read 15.2 ps in B and swapped none (release-03). Then, on
+both levels, the clock buffer that drives the latest
+``core_clk`` port register is swapped to a faster flavour (R, then L, then
+SL), or the one that drives the earliest to a slower one, one swap at a time,
+and a swap is kept only if it narrows the window of the port registers by
+0.5 ps or more on the extraction (``flow/eco_clock.tcl``). The flavours share
+one footprint, so no wire moves. Moving late registers onto other leaves on
+the routed extraction was tried first and dropped: each move slowed the leaf
+that it landed on, and slice B's port registers spread to 68.6 ps
+(recovery-05). In release 1.2 the swaps narrowed slice A's window from 19.3 to
+13.0 ps (two swaps) and slice B's from 19.5 to 11.4 ps (five), top A's
+from 11.6 to 3.6 ps (one swap), and top B's window of 1.7 ps needed none
+(release-03). The
+project's clock checks (``make check-clocks`` and ``make check-clocks-top``)
+hold each level's port registers to 30 ps at SS and FF, and flat timing holds
+the two levels' port registers to 40 ps.
 
 Both resets are synchronous and active low, and no flip-flop has an
 asynchronous reset. ``core_rst_n`` must be low for at least two cycles. The
@@ -417,10 +460,10 @@ mode                   slice                     top
 
 The layout flow times both levels at 1000 ps at SS, so the one layout of each
 level and revision also holds grade 900. Hold does not depend on the period.
-Repair after the clock tree fixes it at both corners, and sign-off judges it
-at FF at both grades. The repair keeps 15 ps of margin in the slice, as in
-release 1.0, and 20 ps at the top, where the header inputs get 10 ps more
-(see Design review, finding G3).
+Repair after the clock tree and on the routed database fixes it at both
+corners, and sign-off judges it at FF at both grades; section Hold margin
+derives the margins. The flow's constraints differ from sign-off's only in
+the period they close at.
 
 Every flip-flop is scanned. The layout flow swaps each flip-flop for its scan
 twin at the floorplan and stitches the chains by location after the first
@@ -519,19 +562,76 @@ slice's timing view, in both modes at SS and FF.
 10 ns, which is the same at both grades. The worst slacks must agree with both levels' sign-off, and
 the two levels' port registers must meet within 40 ps. It passes at both
 grades in both revisions, with these skews between the levels' port registers
-and worst slacks (release-02):
+and worst slacks (release-03):
 
 ========  =====  ==================  ==================  ==========  ========
 revision  grade  skew, SS            skew, FF            setup, SS   hold, FF
 ========  =====  ==================  ==================  ==========  ========
-A         900    36.1 ps             22.7 ps             +213.0 ps   +13.8 ps
-A         1000   36.1 ps             22.7 ps             +102.0 ps   +13.8 ps
-B         900    26.8 ps             26.5 ps             +195.8 ps   +10.0 ps
-B         1000   26.8 ps             26.5 ps             +84.8 ps    +10.0 ps
+A         900    23.6 ps             12.2 ps             +205.1 ps   +11.6 ps
+A         1000   23.6 ps             12.2 ps             +94.1 ps    +11.6 ps
+B         900    20.7 ps             18.8 ps             +176.4 ps   +11.6 ps
+B         1000   20.7 ps             18.8 ps             +65.4 ps    +11.6 ps
 ========  =====  ==================  ==================  ==========  ========
 
-Before the top's port register delays the levels' port registers were 39.6
-and 36.7 ps apart at SS (clean-02).
+Release 1.2 holds the skew between the levels to at most release 1.0's
+28.1 ps at SS and FF. Release 1.1 had 36.1 and 22.7 ps in A and 26.8 and
+26.5 ps in B (release-02), and release 1.2's first build, with the slices
+aimed at the top's registers, 29.3 and 23.1 ps in A (recovery-10). Before the
+top's port register delays the levels' port registers were 39.6 and 36.7 ps
+apart at SS (clean-02).
+
+Hold margin
+-----------
+
+Each level keeps a bar on hold at FF in every sign-off run, since release
+1.0: +9.4 ps in the slice and +12.5 ps at the top. The flow's last timing
+repair runs on the routed database, after the clock ECOs and ahead of the
+fillers, on an extraction with the same rules as the routed report and with
+the level's flow constraints read again on it, so that the port budgets count
+from the routed tree's mean arrival. It pads only the hold ends under the
+margin, at both corners, and keeps the flow's 20 ps of setup margin. Its hold
+margin is the bar plus the worst measured disagreement between the flow's
+routed hold slack of an endpoint and sign-off's slack of the same endpoint at
+FF, rounded up to a whole picosecond:
+
+=====  ========  ===================================  ==========  ===============
+level  bar, FF   flow less sign-off, at most          margin      after the tree
+=====  ========  ===================================  ==========  ===============
+slice  +9.4 ps   +4.94 ps (an SRAM input, slice B)    15 ps       6 ps
+top    +12.5 ps  +4.03 ps (a slice's header pin, A)   17 ps       15 ps
+=====  ========  ===================================  ==========  ===============
+
+The disagreement was measured on recovery-07's layouts over every endpoint
+that the flow reads under 20 ps (recovery-08). At registers and ports the
+flow and sign-off agree within 1.8 ps. On nets that end at a block's pin, an
+SRAM's in the slice or a slice's at the top, the router's extraction gives up
+to a sixth more capacitance than sign-off's, and the flow reads up to 4.9 ps
+more hold there. Margins of 12 and 15 ps, taken from the 2 ps of agreement
+at the worst path of release 1.1 (recovery-01), left slice A and B at
++8.8 ps and top A at +11.5 ps in sign-off (recovery-08). ``make
+hold-agreement`` measures the disagreement again on each build and prints the
+margin that it gives; release 1.2's figures are under Build status.
+
+On release-03 ``make hold-agreement`` reads at most +1.76, +1.81, +1.16
+and +2.38 ps at registers and ports (slice A, slice B, top A, top B) and
++3.83, +4.94 and +3.53 ps at block pins (top B has none under 30 ps), which
+give margins of 14, 15, 17 and 15 ps, within the flow's.
+
+The repair after the clock tree, on the placement's estimate, aims at 6 ps in
+the slice: padding there to the routed margin of that build (12 ps) left
+about 50 buffers a slice more after routing (1,255 against 1,206 in A, 1,305
+against 1,249 in B), since the routed repair brings every end to its margin
+on the extraction either way (recovery-06). At the top it aims at 15 ps. The repair on the global routes mends setup only. Timed on the
+global routes, the top's capture registers were clocked about 18 ps later
+against the slices' pins than on the extraction, and hold repair there added
+over a thousand buffers that the routed top did not need (recovery-01).
+
+Release 1.1 repaired to 15 ps in the slice and 20 ps at the top, with 10 ps
+more on the header inputs in the flow's constraints, after a development
+sign-off of top A read the header paths 4 to 6 ps below the flow's routed
+figure (see Design review, finding G3). Those figures came from a routed
+report that the repair never saw: the last repair ran after the clock tree
+and on the global routes.
 
 Floorplan
 ---------
@@ -589,7 +689,7 @@ The tap check (``make check-taps``) holds every placed and routed level to
 this: every row segment that holds a cell holds a tap, and no cell lies
 farther than 25 um from a tap of its own segment. The slice's narrowest
 segments holding cells are 8.0 um wide, and its farthest cell lies 24.6 um
-from a tap, as in checks-07 (release-02). The check fails when the taps of
+from a tap (24.5 um in release-03). The check fails when the taps of
 one segment are replaced by fillers (``make check-taps-broken``).
 
 The east 14.3 um hold no macro, which leaves room for revision B's strip.
@@ -608,7 +708,7 @@ and channels, the program memory facing bank 2, the free east strip, pin
 sides and layers, the clock pin's position, routing and grid layers, scan
 flip-flops and clock gates, and the distance from each loop macro's read-data
 pin to its farthest register. Every item passes in both revisions
-(release-02). The placement is at 50.1% in A and 52.8% in B, and in B the
+(release-03). The placement is at 50.1% in A and 52.8% in B, and in B the
 farthest loop register lies 88.3 um from the program memory's read data,
 within the 100 um budget. The bound is the same at both grades.
 
@@ -633,7 +733,7 @@ below. APB pins lie on the south edge and scan pins on the north edge, on M5
 and M7, between x 125.0 and 137.7 um, which lies inside revision B's outline.
 Signals route up to M7, which also runs over the slices, and M8 and M9 carry
 power. The tap check passes on the routed top of both revisions, as on the
-slice (release-02).
+slice (release-03).
 
 Revision B
 ~~~~~~~~~~
@@ -642,7 +742,7 @@ Revision B uses the same netlists, constraints and targets. The slice and the
 top each give up a strip of 5% of the slice's width at their east edges,
 rounded up to the 0.432 um pitch of the outline: 6.048 um. The slice becomes
 113.616 x 79.920 um, and its placement rises from 50.1% to 52.8%
-(release-02). The requirements expected about 55%. The macros keep their
+(release-03). The requirements expected about 55%. The macros keep their
 places, which leaves
 8.3 um free of macros at the slice's east edge. The top follows the narrower
 slices and becomes 138.672 x 501.660 um, its strip moving west with them.
@@ -652,7 +752,7 @@ layer, order and y and move with the edge. The top's APB and scan pins take
 their window from A's slice and B's east edge in both revisions. The pin
 comparison (``make check-pins``) reads both revisions' routed DEF files and
 fails on any other difference. It passes at both levels, with every east pin
-moved west by 6.048 um and every other pin in place (release-02). It fails
+moved west by 6.048 um and every other pin in place (release-03). It fails
 when one west pin of the slice's B is moved (``PINS_BREAK=1``).
 
 ``make REV=b`` with the layout targets builds revision B, and ``make signoff``
@@ -699,16 +799,16 @@ analysis gives these drops, VDD first:
 =====  ==============  ==================  ==============  ==================  =======
 level  grade 900, A    run                 grade 900, B    run                 limit
 =====  ==============  ==================  ==============  ==================  =======
-slice  0.51%, 0.48%    slice-a-14          0.51%, 0.48%    slice-b-05          0.75%
-top    1.74%, 1.66%    top-a-12            1.16%, 0.86%    top-b-05            2.25%
-sum    2.26%, 2.15%                        1.67%, 1.34%                        3%
+slice  0.51%, 0.48%    slice-a-15          0.51%, 0.48%    slice-b-06          0.75%
+top    1.74%, 1.66%    top-a-13            1.16%, 0.86%    top-b-06            2.25%
+sum    2.25%, 2.14%                        1.67%, 1.34%                        3%
 =====  ==============  ==================  ==============  ==================  =======
 
 =====  ==============  ==================  ==============  ==================  =======
 level  grade 1000, A   run                 grade 1000, B   run                 limit
 =====  ==============  ==================  ==============  ==================  =======
-slice  0.57%, 0.54%    slice1000-a-01      0.57%, 0.54%    slice1000-b-01      0.75%
-top    1.93%, 1.84%    top1000-a-02        1.29%, 0.95%    top1000-b-02        2.25%
+slice  0.57%, 0.54%    slice1000-a-02      0.57%, 0.54%    slice1000-b-02      0.75%
+top    1.93%, 1.84%    top1000-a-03        1.29%, 0.95%    top1000-b-03        2.25%
 sum    2.50%, 2.38%                        1.85%, 1.49%                        3%
 =====  ==============  ==================  ==============  ==================  =======
 
@@ -753,7 +853,7 @@ unit                           what sets its size
 =============================  ==================================================
 
 The tables below are generated by ``make size-table`` from the placed and
-routed netlists of revision A (release-02). Logic that synthesis names by
+routed netlists of revision A (release-03). Logic that synthesis names by
 number is counted with the unit whose registers or memories its outputs reach,
 so the two hash trees, which have no registers, are counted with the unit that
 registers their index. Logic that reaches several units, or only the ports,
@@ -777,11 +877,11 @@ cut.
 level        requirements           corrected plan       placed, A   placed, B
 ===========  =====================  ===================  ==========  ==========
 slice        22,000                 7,600                7,580       7,574
-top's own    13,000                 13,000               14,221      14,294
-classifier   145,000 and 54 SRAMs   60,000 and 54 SRAMs  59,701      59,738
+top's own    13,000                 13,000               14,218      14,289
+classifier   145,000 and 54 SRAMs   60,000 and 54 SRAMs  59,698      59,733
 ===========  =====================  ===================  ==========  ==========
 
-The placed counts come from the cell check (release-02). The cell check holds
+The placed counts come from the cell check (release-03). The cell check holds
 each placed count within 10% of the corrected plan, and fails when the cells
 of one unit are removed from the slice.
 
@@ -799,9 +899,9 @@ LVT is free to use. SLVT is limited to 35% of the cells and is left to repair
 after placement. Synthesis reads the LVT library first, which gives the
 flip-flops, and allows RVT beside it. In the placed slice most scan
 flip-flops are RVT, so LVT is no longer the flip-flops' threshold voltage as
-first planned. As placed, SLVT takes 1.6% of the slice's cells, 5.4% of the
-top's and 2.5% of the classifier's in revision A, and 2.7%, 6.2% and 3.6% in
-revision B (release-02).
+first planned. As placed, SLVT takes 1.6% of the slice's cells, 5.6% of the
+top's and 2.5% of the classifier's in revision A, and 2.7%, 4.7% and 3.2% in
+revision B (release-03).
 
 Verification
 ------------
@@ -814,7 +914,7 @@ steering block would. The workload runs measure the throughput over whole
 of the release build (unchanged since commit e65827a) gives the figures of
 grade 900. Sign-off's bench check of grade 1000 runs the benches at 1.0 ns,
 the period of that grade's design files, and gives the figures of grade 1000
-(slice1000-a-01 and top1000-a-02, the same in revision B):
+(slice1000-a-02 and top1000-a-03, the same in revision B):
 
 =======  =====  =====================  ===============  ================
 level    grade  throughput (M/s)       latency cycles   latency spread
@@ -908,28 +1008,29 @@ Build status
 
 ``make signoff`` builds both levels of both revisions from a clean checkout,
 signs each layout off at both grades and runs the project's own checks. The
-release build of release 1.1 is release-02. Its sign-off runs give these
+release build of release 1.2 is release-03. Its sign-off runs give these
 figures:
 
 ===============  ==========  ==========  ==========  ==========  ===============
 run              grade       setup, SS   hold, FF    power, TT   verdict
 ===============  ==========  ==========  ==========  ==========  ===============
-slice-a-14       900         +141.7 ps   +10.5 ps    55.93 mW    PASS
-slice-b-05       900         +155.6 ps   +10.0 ps    55.95 mW    PASS
-slice1000-a-01   1000        +92.2 ps    +10.5 ps    62.05 mW    PASS
-slice1000-b-01   1000        +91.2 ps    +10.0 ps    62.07 mW    PASS
-top-a-12         900         +213.0 ps   +15.9 ps    337.3 mW    PASS
-top-b-05         900         +195.8 ps   +17.1 ps    337.2 mW    PASS
-top1000-a-02     1000        +102.0 ps   +15.9 ps    374.1 mW    PASS
-top1000-b-02     1000        +84.8 ps    +17.1 ps    374.1 mW    PASS
+slice-a-15       900         +156.4 ps   +11.6 ps    55.90 mW    PASS
+slice-b-06       900         +133.0 ps   +11.6 ps    55.90 mW    PASS
+slice1000-a-02   1000        +72.5 ps    +11.6 ps    62.01 mW    PASS
+slice1000-b-02   1000        +73.7 ps    +11.6 ps    62.01 mW    PASS
+top-a-13         900         +205.1 ps   +14.6 ps    336.9 mW    PASS
+top-b-06         900         +167.7 ps   +16.4 ps    337.0 mW    PASS
+top1000-a-03     1000        +94.1 ps    +14.6 ps    373.8 mW    PASS
+top1000-b-03     1000        +56.7 ps    +16.4 ps    373.8 mW    PASS
 ===============  ==========  ==========  ==========  ==========  ===============
 
-All eight runs pass sign-off with the release bars (SIGNOFF PASS), as all
-four levels did in release-01 (slice-a-13, slice-b-04, top-a-11 and
-top-b-04). The top's runs at grade 1000 are top1000-a-02 and top1000-b-02,
-with the bench list that section Verification describes; top1000-a-01 and
-top1000-b-01 passed too, with ``pclk`` at 10 ns in those two runs, but two
-mutants survived there. Every project
-check passes in both revisions, and ``signoff/pending`` is empty
-(release-02). Every timing, power and drop figure that passes through a macro
+All eight runs pass sign-off with the release bars (SIGNOFF PASS), as they
+did in release-02 (release 1.1) and all four levels did in release-01
+(release 1.0). Every project check passes in both revisions (release-03).
+``signoff/pending`` lists two targets of release 1.2 that stay open, the
+flow's agreement with sign-off on hold into block pins and on setup at
+output ports (section Hold margin); no sign-off check fails. The routed
+hold agreement that the margins rest on, from ``make hold-agreement`` on
+release-03, is at most +2.38 ps at registers and ports and +4.94 ps at
+block pins. Every timing, power and drop figure that passes through a macro
 rests on its typical-only view and is an estimate.

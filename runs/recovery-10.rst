@@ -16,10 +16,13 @@ step passed``::
     SIGNOFF PASS top1000-a: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS top1000-b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Every sign-off figure equals recovery-09's (setup at SS +156.4, +133.0,
-+210.7 and +201.0 ps at grade 900, hold at FF +11.6, +11.6, +14.5 and
-+14.4 ps, slice A, slice B, top A, top B), and the flow's logs give the same
-routed hold buffers (1,060, 1,112, 869 and 365).
+The four GDS files that the build hands off (``build/LEVEL/REV/final``) are
+byte for byte recovery-09's (``md5sum``: slice A ``7a7f3153``, slice B
+``de3e6d2d``, top A ``6ae954d2``, top B ``de3dc7ec``), and every sign-off
+figure equals recovery-09's (setup at SS +156.4, +133.0, +210.7 and
++201.0 ps at grade 900, hold at FF +11.6, +11.6, +14.5 and +14.4 ps, slice A,
+slice B, top A, top B), with the same routed hold buffers (1,060, 1,112, 869
+and 365).
 
 Every project check passed, but flat timing missed release 1.2's target on
 the skew between the levels' port registers in revision A:

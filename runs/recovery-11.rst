@@ -1,5 +1,5 @@
 recovery-11: the slices clocked ahead of the top's registers by the measured disagreement
-========================================================================================
+=========================================================================================
 
 Development builds of the top, both revisions, on recovery-10's slices (the
 same layouts, copied into a build folder of their own), each followed by
@@ -16,18 +16,18 @@ since flat timing reads the slices' side later than the router does
    tree aims it (``flow/top/eco_skew.tcl``).
 3. Lead 8 ps (the mean of A's 12.4 and B's 3.3 ps), the skew ECO as in 2.
 
-==================================  ==============  ==============  ==============
-figure, A / B                       1: 12 ps        2: 12 ps, ECO   3: 8 ps, ECO
-==================================  ==============  ==============  ==============
-tree's reading after balancing      -11.4 / -11.7   -11.4 / -11.7   -9.0 / -6.2
-skew ECO swaps                      1 / 2 to SLVT   1 / 0 to RVT    0 / 0
-routed hold buffers                 357 / 443       400 / 477       379 / 455
-flat skew between levels, SS        21.4 / 12.6     23.6 / 20.7     20.4 / 23.7
-flat skew between levels, FF        16.0 / 16.8     12.2 / 18.8     14.6 / 19.0
-sign-off setup SS, grade 900        +205.1 / +175.9 +205.1 / +167.7 +148.3 / +197.8
-sign-off hold FF                    +13.5 / +16.4   +14.6 / +16.4   +13.4 / +14.2
-flat hold FF                        +11.6 / +11.6   +11.6 / +11.6   +11.6 / +8.4
-==================================  ==============  ==============  ==============
+==================================  ================  ================  ================
+figure, A / B                       1: 12 ps          2: 12 ps, ECO     3: 8 ps, ECO
+==================================  ================  ================  ================
+tree's reading after balancing      -11.4 / -11.7     -11.4 / -11.7     -9.0 / -6.2
+skew ECO swaps                      1 / 2 to SLVT     1 / 0 to RVT      0 / 0
+routed hold buffers                 357 / 443         400 / 477         379 / 455
+flat skew between levels, SS        21.4 / 12.6       23.6 / 20.7       20.4 / 23.7
+flat skew between levels, FF        16.0 / 16.8       12.2 / 18.8       14.6 / 19.0
+sign-off setup SS, grade 900        +205.1 / +175.9   +205.1 / +167.7   +148.3 / +197.8
+sign-off hold FF                    +13.5 / +16.4     +14.6 / +16.4     +13.4 / +14.2
+flat hold FF                        +11.6 / +11.6     +11.6 / +11.6     +11.6 / +8.4
+==================================  ================  ================  ================
 
 Slack in ps, skew in ps; the tree's reading is the slices' lateness against
 the top's registers at the placement's estimate (negative: ahead).

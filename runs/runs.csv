@@ -75,3 +75,12 @@ recovery-08,"development sign-off of recovery-07's layouts (every level passes, 
 recovery-09,"development build and full sign-off of the release 1.2 flow on 877d6e8 (all eight names pass and are recorded; hold at FF +11.6, +11.6, +14.5 and +14.4 ps)",156.4,,11.6,,0,1436.2,
 recovery-10,"first release build of release 1.2 on 3c1e284 (eight levels pass with the release bars, every project check passes; flat skew between the levels 29.3 ps at SS in A against the 28.1 ps target)",,,,,0,,
 recovery-11,"three development variants of the top with the slices clocked ahead of the top's registers (kept: 12 ps lead read by the skew ECO too; flat skew 23.6 and 20.7 ps at SS, hold buffers 400 and 477)",,,,,,,
+slice-a-15,release sign-off in release-03 at grade 900 (passed),156.4,0.0,11.6,,0,1436.2,51.4
+slice-b-06,release sign-off in release-03 at grade 900 (passed),133.0,0.0,11.6,,0,1427.6,54.0
+slice1000-a-02,release sign-off in release-03 at grade 1000 (passed),72.5,0.0,11.6,,0,1436.2,51.4
+slice1000-b-02,release sign-off in release-03 at grade 1000 (passed),73.7,0.0,11.6,,0,1427.6,54.0
+top-a-13,release sign-off in release-03 at grade 900 (passed),205.1,0.0,14.6,,0,2569.2,82.9
+top-b-06,release sign-off in release-03 at grade 900 (passed),167.7,0.0,16.4,,0,2558.0,82.3
+top1000-a-03,release sign-off in release-03 at grade 1000 (passed),94.1,0.0,14.6,,0,2569.2,82.9
+top1000-b-03,release sign-off in release-03 at grade 1000 (passed),56.7,0.0,16.4,,0,2558.0,82.3
+release-03,"the release build of release 1.2 on dfdfb9e: make signoff --release from an empty folder (eight levels pass, every project check passes at both grades; skew between the levels 23.6 and 20.7 ps at SS)",,,,,0,,

@@ -17,115 +17,147 @@ grades, 900 MHz and 1000 MHz, so that a part can be binned at either.
 
 ## Targets and results
 
-Figures come from the release build of release 1.1, run release-02 (record
-in `runs/release-02.rst`), on commit `cb5674a`: the layouts and project checks
-of one `make signoff SIGNOFF_FLAGS=--release` from an empty build folder, with
-the release sign-off runs slice-a-14, slice-b-05, top-a-12 and top-b-05 at
-grade 900 and slice1000-a-01, slice1000-b-01, top1000-a-02 and top1000-b-02
-at grade 1000. The last two ran on commit `abd3019`, which differs from
-`cb5674a` only in the grade 1000 top's bench list and the documents. Figures that involve the SRAMs rest on their typical-only
-Liberty and are estimates.
+Figures come from the release build of release 1.2, run release-03 (record
+in `runs/release-03.rst`), on commit `dfdfb9e`: the layouts and project checks
+of one `make signoff SIGNOFF_FLAGS=--release` from an empty build folder and
+an empty `HOME`, with the release sign-off runs slice-a-15, slice-b-06,
+top-a-13 and top-b-06 at grade 900 and slice1000-a-02,
+slice1000-b-02, top1000-a-03 and top1000-b-03 at grade 1000. Figures
+that involve the SRAMs rest on their typical-only Liberty and are estimates.
 
 | item | target | revision A | revision B | runs |
 |---|---|---|---|---|
-| core clock, grade 900, SS, 5% OCV, 33 ps | 1111 ps | slice setup +141.7 ps, hold +10.5 ps; top setup +213.0 ps, hold +15.9 ps | slice +155.6 ps, +10.0 ps; top +195.8 ps, +17.1 ps | slice-a-14, slice-b-05, top-a-12, top-b-05 |
-| core clock, grade 1000 | 1000 ps | slice setup +92.2 ps, hold +10.5 ps; top setup +102.0 ps, hold +15.9 ps | slice +91.2 ps, +10.0 ps; top +84.8 ps, +17.1 ps | slice1000-a-01, slice1000-b-01, top1000-a-02, top1000-b-02 |
+| core clock, grade 900, SS, 5% OCV, 33 ps | 1111 ps | slice setup +156.4 ps, hold +11.6 ps; top setup +205.1 ps, hold +14.6 ps | slice +133.0 ps, +11.6 ps; top +167.7 ps, +16.4 ps | the grade 900 runs |
+| core clock, grade 1000 | 1000 ps | slice setup +72.5 ps, hold +11.6 ps; top setup +94.1 ps, hold +14.6 ps | slice +73.7 ps, +11.6 ps; top +56.7 ps, +16.4 ps | the grade 1000 runs |
 | hold at FF, kept since release 1.0 | slice +9.4 ps, top +12.5 ps | as above | as above | all eight |
-| flat timing across the levels, grade 900 | both modes at SS and FF, 40 ps between the levels' port registers | passes, setup +213.0 ps, hold +13.8 ps; 36.1 ps (SS) and 22.7 ps (FF) between the levels | passes, setup +195.8 ps, hold +10.0 ps; 26.8 and 26.5 ps | release-02 |
-| flat timing, grade 1000 | the same at 1000 ps | passes, setup +102.0 ps, hold +13.8 ps; 36.1 and 22.7 ps | passes, setup +84.8 ps, hold +10.0 ps; 26.8 and 26.5 ps | release-02 |
+| flat timing across the levels, grade 900 | both modes at SS and FF, 40 ps between the levels' port registers | passes: setup +205.1 ps, hold +11.6 ps | passes: setup +176.4 ps, hold +11.6 ps | release-03, `make check` |
+| flat timing, grade 1000 | the same at 1000 ps | passes: setup +94.1 ps, hold +11.6 ps | passes: setup +65.4 ps, hold +11.6 ps | release-03, `make check` |
+| skew between the levels' port registers (release 1.2) | at most 28.1 ps at SS and FF | 23.6 ps at SS, 12.2 ps at FF (release 1.1: 36.1 and 22.7 ps) | 20.7 and 18.8 ps (26.8 and 26.5 ps) | release-03, flat timing at both grades |
+| port register skew | 30 ps in a level at SS and FF; release 1.2: top at most 11.1 ps (A) and 13.1 ps (B) at SS, slice at most 14.1 ps (A) and 21.1 ps (B) | slice 13.0 ps (SS) and 13.9 ps (FF); top 3.6 and 2.7 ps | slice 11.5 and 9.5 ps; top 1.7 and 6.6 ps | release-03, `make check-clocks`, `check-clocks-top` |
+| routed hold buffers (release 1.2) | top at most 1,368 (A) and 943 (B), slice at most 1,329 (A) and 1,295 (B) | slice 1,060, top 400 (release 1.1: 1,329 and 2,259) | slice 1,112, top 477 (1,295 and 2,049) | release-03, `make hold-classes`; by class in the specification's size table |
+| flow against sign-off (release 1.2) | worst hold and setup within about 2 ps at each corner | hold at FF: slice +15.1 ps against +11.6 ps (+3.5), top +17.0 against +14.6 ps (+2.4); at SS within 0.5 ps; setup: at SS the flow reads the slice 30.0 ps and the top 4.7 ps harder at grade 900, 0.1 and 4.7 ps at grade 1000 | slice +15.0 against +11.6 ps (+3.4), top +17.1 against +16.4 ps (+0.7); at SS within 0.9 ps; setup 30.3 ps harder in the slice and 3.4 ps kinder at the top at grade 900, 5.4 ps harder and 3.4 ps kinder at grade 1000 | release-03, `make correlation`, `make hold-agreement`; open, see below |
 | throughput | 112.5 M headers/s a slice and 675 M in all at grade 900; 125 M and 750 M at grade 1000 | 112.51 and 675.07; 125.0 and 750.0 | same netlist | bench `workload` in every sign-off run |
 | latency | 48 cycles at the slice, 50 at the top, spread 0, both grades | 48, 50, 0 | same netlist | bench `workload` |
-| cells, slice | about 22,000 estimated; plan corrected to about 7,600 as placed | 6,592 at synthesis, 7,580 placed | 7,574 placed | release-02 |
-| cells, top's own | about 13,000 estimated, kept in the plan | 11,025 at synthesis, 14,221 placed | 14,294 placed | release-02 |
-| cells, design as placed | about 145,000 and 54 SRAMs estimated; plan corrected to about 60,000 and 54 SRAMs | 59,701 and 54 SRAMs | 59,738 and 54 SRAMs | release-02 |
-| outline (goals on die area) | slice at most 9,563.6 um2, top at most 72,600.3 um2, unchanged at grade 1000 | slice 119.664 x 79.920 um (51.6% routed), top 144.720 x 501.660 um | slice 113.616 x 79.920 um (54.4%), top 138.672 x 501.660 um | slice-a-14, slice-b-05 |
+| cells, slice | about 22,000 estimated; plan corrected to about 7,600 as placed | 6,592 at synthesis, 7,580 placed | 7,574 placed | release-03 |
+| cells, top's own | about 13,000 estimated, kept in the plan | 11,025 at synthesis, 14,218 placed | 14,289 placed | release-03 |
+| cells, design as placed | about 145,000 and 54 SRAMs estimated; plan corrected to about 60,000 and 54 SRAMs | 59,698 and 54 SRAMs | 59,733 and 54 SRAMs | release-03 |
+| outline (goals on die area) | slice at most 9,563.6 um2, top at most 72,600.3 um2, unchanged at grade 1000 | slice 119.664 x 79.920 um (50.1% placed), top 144.720 x 501.660 um | slice 113.616 x 79.920 um (52.8%), top 138.672 x 501.660 um | the grade 900 slice runs |
 | static IR drop, grade 900 | slice 0.75%, top 2.25%, 3% in all | slice 0.51% VDD, 0.48% VSS; top 1.74%, 1.66% | slice 0.51%, 0.48%; top 1.16%, 0.86% | the grade 900 runs |
 | static IR drop, grade 1000 | the same | slice 0.57%, 0.54%; top 1.93%, 1.84% (2.50% with the slice) | slice 0.57%, 0.54%; top 1.29%, 0.95% | the grade 1000 runs |
-| power at TT | (none set) | slice 55.93 mW, classifier 337.27 mW; at grade 1000 62.05 mW and 374.14 mW | slice 55.95 mW, classifier 337.22 mW; 62.07 mW and 374.08 mW | the eight sign-off runs |
-| SLVT share | at most 35% of cells | slice 1.6%, top 5.4%, design 2.5% | slice 2.7%, top 6.2%, design 3.6% | release-02 |
-| port register skew | 30 ps in a level, SS and FF | slice 24.7 and 14.4 ps; top 15.1 and 7.6 ps | slice 21.1 and 14.3 ps; top 17.3 and 13.5 ps | release-02 |
-| scan | every flip-flop on a chain, chains shift | 8 slice chains, 52 at the top, all shift | same | release-02 |
-| pins of B against A | west, north, south unchanged, east with the edge | | passes at both levels | release-02 |
-| DRC | no marker | none; windows covered: slice 36 of 96, top 153 of 765 (the two grades' runs drew the same windows) | none; slice 36 of 96, top 143 of 714 | the eight sign-off runs |
-| mutants caught | (sign-off's bar) | slice 96.7% at both grades; top 90.0% at both grades, the same survivors, explained in the specification | same | the eight sign-off runs |
+| power at TT | (none set) | slice 55.90 mW, classifier 336.93 mW; at grade 1000 62.01 mW and 373.76 mW | slice 55.90 mW, classifier 336.98 mW; 62.01 mW and 373.81 mW | the eight sign-off runs |
+| logic and clock power at TT (release 1.2) | before and after | slice logic 3.38 mW and clock 0.75 mW (release 1.1: 3.41 and 0.75 mW); top's own 0.80 mW and 0.71 mW (1.08 and 0.60 mW); grade 1000 in `runs/release-03.rst` | slice 3.37 mW and 0.76 mW; top's own 0.83 mW and 0.74 mW | slice-a, top-a and their grade 1000 runs; release 1.1 from release-03's power runs |
+| SLVT share | at most 35% of cells | slice 1.6%, top 5.6%, design 2.5% | slice 2.7%, top 4.7%, design 3.2% | release-03 |
+| scan | every flip-flop on a chain, chains shift | 8 slice chains, 52 at the top, all shift | same | release-03 |
+| pins of B against A | west, north, south unchanged, east with the edge | | passes at both levels | release-03 |
+| DRC | no marker; release 1.2: at least release 1.0's coverage (slices 64 and 66 of 96, tops 283 and 263 of 765 and 714) | no marker; slice 66 of 96 windows, top 288 of 765 | no marker; slice 66 of 96, top 267 of 714 | the eight sign-off runs and `make drc-draws` (drc-02) |
+| mutants caught | (sign-off's bar) | slice 96.7% (29 of 30, and 20 of 20 control) at both grades; top 90.0% (27 of 30, 18 of 20), the survivors explained in the specification | same | the eight sign-off runs |
 | sign-off | SIGNOFF PASS at every level, A and B, both grades, with the release bars | slice PASS and top PASS at both grades | slice PASS and top PASS at both grades | the eight release runs |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is built from commit `cb5674a`, and its grade 1000 top runs from
-`abd3019`, which changes only the bench list of `designs/top1000.json`. The
-design, constraint, flow and sign-off files of `abd3019` are those of the
-commit that carries this README. The RTL and
-the testbenches are those of release 1.0. Release 1.0 is commit `8f811bd`
-(`runs/release-01.rst`); see Open for what rebuilding it now gives.
+Release 1.2, the hold and clock recovery, is built from commit `dfdfb9e`. Its
+RTL, testbenches, model, limits, outlines, floorplan and grid are those of
+release 1.1; its clock trees, repair settings and the flow's last stages are
+new, and the layouts are built again from them. Release 1.1 is commit
+`cb5674a` (grade 1000 tops from `abd3019`, run release-02), and release 1.0
+is commit `8f811bd` (release-01).
 
 Closed:
 
-- Grade 1000: the same layout of each level and revision is signed off at
-  1000 MHz and at 900 MHz, by `signoff/slice1000.toml` and
-  `signoff/top1000.toml` beside `signoff/slice.toml` and `signoff/top.toml`.
-  The flow targets 1000 ps at SS, so that one layout holds both grades
-  (grade1000-02).
-- Budgets: the slice's east data ports take 602 ps outside the slice at grade
-  1000 (710 ps at grade 900), and `core_rst_n` keeps 710 ps outside at both,
-  leaving 257 ps inside at grade 1000. Its path in the slice is the slice's
-  worst at grade 1000, +92.2 ps in A and +91.2 ps in B (specification,
-  section Timing budgets).
-- Static drop: release 1.0's slice A dropped 0.765% at grade 1000, at a header
-  bank's macro clock buffer 3 um of rail from the nearest M5 strap
-  (grade1000-01). A second set of M5 straps halfway between the first brings
-  the slice to 0.57% at grade 1000 and 0.51% at grade 900 (grade1000-03).
-- Hold at FF is kept at release 1.0's margins or better in every sign-off run.
-  The top's hold repair takes 20 ps of margin, and 10 ps more on the header
-  inputs in the flow's constraints, after sign-off read top A's header paths
-  at +9.5 ps (grade1000-03). Hold buffers, routed: slice 1,329 (A) and 1,295
-  (B), top 2,259 and 2,049, against 1,821, 1,458, 1,368 and 943 in
-  release 1.0.
-- Mutants: with `pclk` at 10 ns, the grade 1000 top runs let two mutants
-  survive that the pause and rules tests catch at grade 900 (top1000-a-01 and
-  top1000-b-01, on `cb5674a`). RTL copies with each mutation fail those tests
-  with `pclk` at 9.95 ns, so the grade's bench list runs them there
-  (`designs/top1000.json`), and top1000-a-02 and top1000-b-02 catch 27 of 30
-  and 18 of 20 mutants, as at grade 900.
-- Hand-off views (`make handoff`, see [doc/integration.rst](doc/integration.rst))
-  now hold the SDC and sign-off report of each grade beside the one set of
-  LEF, Liberty, GDS, netlist and SPEF.
+- Diagnosis (recovery-01): release 1.1's routed hold buffers by class, with
+  the skew or margin behind each class, and the flow's routed worst slacks
+  beside sign-off's. Top B's 2,049 were mostly on the slices' outputs into
+  the merge (1,315) and on scan (576), placed by the repair on the global
+  routes, which timed the merge's registers about 18 ps later than the
+  routed extraction did.
+- Clock between the levels: the top's tree places the slices' port
+  registers against the top's registers that meet them, the slice's tree moves
+  late port registers onto early leaves, and on the routed extraction a
+  clock ECO swaps the flavour of the clock buffers at both ends of each
+  level's port register window (specification, section Clocks and resets).
+  The first release build left A's skew between the levels at 29.3 ps in flat
+  timing (recovery-10): the router reads the slices' clock 12.4 ps (A) and
+  3.3 ps (B) earlier than flat timing on sign-off's extraction, so the top's
+  tree and its skew ECO now aim the slices' port registers 12 ps ahead of
+  the top's (recovery-11). Every skew target of the release is met: see the
+  table.
+- Routed repair: the flow's last timing repair runs on the routed database,
+  with the same extraction rules as the routed report, as a scripted stage
+  (`5_route`, `flow/eco.tcl` and `tools/eco_timing.tcl`). The flow's
+  constraints differ from sign-off's only in the period: the headers' 10 ps
+  is gone. Hold repair on the global routes is off.
+- Hold margin: derived in the specification (section Hold margin) from the
+  measured disagreement between the flow's and sign-off's hold slack of each
+  endpoint: 15 ps in the slice and 17 ps at the top (recovery-08,
+  `make hold-agreement`).
+- Hold buffers, routed: within every target, by class before and after in
+  the specification's size table and in `runs/release-03.rst`.
+- Kept: SIGNOFF PASS for all eight names with the release bars, hold at FF
+  above +9.4 ps in the slices and +12.5 ps at the top, setup at both grades,
+  static drop within the shares, SLVT share, cell counts, scan through all
+  52 chains, four-state, taps, utilization, pins of B against A and the
+  crossings.
+- Power: the logic and clock power of the slice and of the top's own logic
+  at TT, at both grades, before and after, in the table and in
+  `runs/release-03.rst`.
+- Hand-off SDC: `make handoff` writes each grade's mode constraints with the
+  reference pins that sign-off resolved, and `make check-handoff-sdc` reads
+  them in a plain timer (see [doc/integration.rst](doc/integration.rst)).
+- DRC: further draws of the release layouts (drc-02): slices 66 and 66 of
+  96 windows, tops 288 of 765 and 267 of 714, no marker, each at or above
+  release 1.0's coverage.
 
-Open: `signoff/pending` is empty, so no check fails and no item is waived.
+Open (`signoff/pending` lists them; no sign-off check fails):
+
+- Flow against sign-off, hold: at registers and ports the flow's routed hold
+  agrees with sign-off's within 2.4 ps (1.8 ps in the slices), but on nets
+  into a block's pin (an SRAM's in the slice, a slice's at the top) the
+  router's extraction reads up to a sixth more capacitance, and the flow
+  reads up to 4.94 ps more hold than sign-off. The margin covers it. The
+  router's other extraction options (context depth 0 and 1, coupling reach
+  1, its three older engines) did not remove it (recovery-08); no other
+  attempt was made.
+- Flow against sign-off, setup: the router's timer counts an output port's
+  budget from another clock arrival at the reference register than sign-off
+  (176.2 against 200.9 ps in slice A), so the flow reads output paths about
+  25 ps harder than sign-off (30.0 and 30.3 ps in the slices at grade 900,
+  `make correlation` on release-03). The gap is on the safe side; it lies in
+  how the timer applies a reference pin, and the flow's constraints may not
+  differ from sign-off's to hide it. At the tops the flow reads setup 4.7 ps
+  harder (A) and 3.4 ps kinder (B), the latter on the reset input into
+  slice 0, whose flat timing reads +176.4 ps. The setup gap was diagnosed
+  (recovery-08) but not attacked: three attempts to close it were not
+  made.
+
+These weaknesses are known and written down, none of them failing a check:
+
+- Setup at grade 1000 in the slices fell from +92.2 and +91.2 ps to
+  +72.5 ps and +73.7 ps: the reset input's path to `rst_q1` now carries
+  two hold buffers. At top B, with the slices clocked 12 ps earlier, the
+  same reset input into slice 0 is the worst path, and setup fell from
+  +84.8 ps (release 1.1) to +56.7 ps at grade 1000 (+167.7 ps at grade 900).
+- The lead overshoots in B: flat timing puts B's slices' port registers
+  4.8 to 10.9 ps ahead of the top's, since B's measured disagreement was
+  3.3 ps, not 12 (recovery-11). Why the revisions' disagreements differ was
+  not found.
+- Top A's cell area rose from 2,537.0 to 2,569.2 um2 with the lead, though
+  its hold buffers fell from 869 to 400; the cause was not looked into.
+- The tops' figures in `runs/signoff.csv` were recorded on the development
+  build of recovery-11 by the sign-off checks that give them, the slices' by
+  recovery-09's full runs; the release runs judged them again.
+- The mutants check leaves one survivor a slice and five at the top, at
+  both grades; the specification's verification section gives, for each, why
+  no legal input shows it at a port.
+- Every figure through an SRAM rests on its typical-only view.
+- Release 1.0's commit was not built again. Its sign-off lock check fails on
+  it, since the specification's locked files gained the grade 1000 limits
+  after it. Release 1.1's revision A layouts were built again from
+  `5a07149` for release-03's power comparison, and gave release-02's power
+  to the microwatt.
+
 `signoff` is the project's sign-off and a required tool; where it cannot
 serve the design, the item would stay open in `signoff/pending` with a reason
-that starts with 'tool:', and no such row is open. These weaknesses are known
-and written down, none of them failing a check:
-
-- DRC has drawn 153 of top A's 765 windows, 143 of top B's 714 and 36 of
-  each slice's 96, with no marker (release-02). The runs of the two grades
-  drew the same windows of each GDS, so grade 1000 adds none. A further draw of the
-  release layouts (`make drc-draws DRC_SEEDS=2`, release-02) found no marker
-  in the slices and took them to 51 and 54 of 96 windows; its tops' draws
-  were stopped unfinished to free the cores for the top's grade 1000 runs.
-- The skew between the levels' port registers in flat timing is 36.1 ps in
-  revision A at SS, against 40 ps (28.1 ps in release 1.0). Of the top's port
-  register delay groups, 7 were kept in A and 3 in B.
-- The top's hold repair margin rose from 15 to 20 ps, and the flow's
-  constraints give the header inputs 10 ps more than sign-off does. The top's
-  routed hold buffers rose from 1,368 to 2,259 in A, 774 of them on the
-  header bits into the slices, and from 943 to 2,049 in B.
-- Slice A's port register skew is 24.7 ps at SS against 30 ps (14.1 ps in
-  release 1.0), and slice B's hold at FF fell from +11.9 to +10.0 ps, above
-  the +9.4 ps kept since release 1.0.
-- The slices' port register moves (two in A, none in B) and the top's port
-  register delays are timed on the placement's estimate.
-- The tops' figures in `runs/signoff.csv` were recorded by runs that left
-  out coverage, mutants, gate simulation and DRC. The release runs judged
-  those checks.
-- The mutants check leaves one survivor a slice and five at the top, at
-  both grades; the specification's verification section gives, for each, why no
-  legal input shows it at a port.
-- Every figure through an SRAM rests on its typical-only view.
-- Release 1.0's commit was not built again. Its make targets resolve
-  (`make -n signoff`) and its sign-off configurations validate, but its
-  sign-off lock check now fails, since the specification's locked files
-  gained the grade 1000 limits after it.
+that starts with 'tool:', and no such row is open.
 
 To rebuild it, check out the commit into a fresh folder, give it an empty
 build folder (`build/` may be a link to a folder outside the checkout) and run
@@ -135,9 +167,9 @@ build folder (`build/` may be a link to a folder outside the checkout) and run
 It synthesizes both levels, builds both revisions' layouts side by side, signs
 off the slices at both grades one after the other and then the four tops side
 by side, gathers the hand-off views and runs every project check of each
-revision. It took 2 hours 33 minutes on the 15 cores of the build machine, from a fresh
-clone of `cb5674a` with an empty build folder and an empty `HOME`, with the
-release bars (release-02). The release bars are applied with
+revision. It took 1 hour 33 minutes on the 15 cores of the build machine, from a
+fresh clone of `dfdfb9e` with an empty build folder and an empty `HOME`, with
+the release bars (release-03). The release bars are applied with
 `make signoff SIGNOFF_FLAGS=--release` once `runs/signoff.csv` holds the
 build's figures, since a release run cannot record them
 (`SIGNOFF_FLAGS=--record`, in a run of its own).
@@ -157,17 +189,19 @@ The test command, which continuous integration runs (`.ci/run`), is
 It runs sign-off's lock, design, bench, coverage and mutant checks at both
 levels, the lock and the benches at grade 1000's clock, takes the slice through synthesis and placement with the floorplan,
 scan and tap checks, proves the placed slice equal to the RTL, and runs
-sign-off's early constraint checks on both levels at both grades. It took 13 minutes on 8 threads
-on a clean clone of `bc71921` with an empty `HOME` (19 minutes on `cf5dd00`,
-while the release build shared the machine).
+sign-off's early constraint checks on both levels at both grades. It took 9 minutes on 8 threads
+on a clean clone of `dfdfb9e` with an empty `HOME`, while further DRC draws
+ran beside it at a lower priority.
 
 `make drc-draws DRC_SEEDS="2 3"` runs further draws of sign-off's DRC windows
 on all four layouts, and `scripts/drc_windows.py` counts the windows that a
 set of runs covered. `make size-table` writes the size of each unit into the
 specification. `make hold-classes REV=a` counts the routed hold buffers of both
 levels by class, with the skew and hold requirement behind each class, and
-`make correlation` sets the flow's routed worst slacks beside sign-off's. Both
-write into `build/checks/`. Other targets: `make sim` (both benches), `make synth`,
+`make correlation` sets the flow's routed worst slacks beside sign-off's, and
+`make hold-agreement REV=a` the flow's routed hold slack of each endpoint
+beside sign-off's, with the hold margin that it gives. They write into
+`build/checks/`. Other targets: `make sim` (both benches), `make synth`,
 `make route-slice views-slice route-top views-top` with `REV=a` or `REV=b`,
 `make check` (the project's own checks, with flat timing at both grades and
 the hand-off constraints in a plain timer),
