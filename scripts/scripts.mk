@@ -369,36 +369,51 @@ check-handoff-sdc:
 	if [ $$status -eq 0 ]; then echo "Hand-off SDC, revision $(REV): PASS"; \
 	else echo "Hand-off SDC, revision $(REV): FAIL"; fi; exit $$status
 
-# The flow's routed hold slack of each endpoint near the worst against sign-off's, at FF in the functional
-# mode, by kind of endpoint (registers, ports, block pins), and the hold margin that the level's bar and
-# the worst disagreement give (specification, Hold margin)
+# The flow's routed slack of each endpoint near the worst against sign-off's, in the functional mode,
+# by kind of endpoint (registers, ports, block pins): hold at FF, with the hold margin that the level's
+# bar and the worst disagreement give (specification, Hold margin), and setup at SS at grade 900.
+# AGREEMENT_PARASITICS=signoff times the flow's session on sign-off's own extraction of the same layout in
+# place of the flow's, which parts the extractions' share of a disagreement from the timers'.
+AGREEMENT_PARASITICS ?= flow
+agreement_spef = $(if $(filter signoff,$(AGREEMENT_PARASITICS)),$(BUILD)/signoff/$(1)-$(REV)/parasitics/$(2).spef,$(if \
+  $(filter flow,$(AGREEMENT_PARASITICS)),$(BUILD)/$(1)/$(REV)/final/cls_$(1).spef,$(error AGREEMENT_PARASITICS is flow or signoff)))
+agreement_tag = $(if $(filter signoff,$(AGREEMENT_PARASITICS)),-on-signoff-parasitics)
 HOLD_BAR_slice = 9.4
 HOLD_BAR_top = 12.5
-.PHONY: hold-agreement hold-agreement-slice hold-agreement-top
+SETUP_BELOW = 300
+.PHONY: hold-agreement hold-agreement-slice hold-agreement-top setup-agreement setup-agreement-slice setup-agreement-top
 hold-agreement: hold-agreement-slice hold-agreement-top
+setup-agreement: setup-agreement-slice setup-agreement-top
 
-# Usage: $(call hold_agreement,level,fast libraries)
-define hold_agreement
-	$(call require,$(addprefix $(BUILD)/$(1)/$(REV)/final/cls_$(1).,odb spef) \
-	  $(BUILD)/signoff/$(1)-$(REV)/timing/func/FF/sta.tsv $(filter $(BUILD)/%,$(2)))
+# Usage: $(call timing_agreement,level,libraries of the corner,check,path side,sign-off corner,flow limit in ps,options)
+define timing_agreement
+	$(call require,$(BUILD)/$(1)/$(REV)/final/cls_$(1).odb $(call agreement_spef,$(1),$(5)) \
+	  $(BUILD)/signoff/$(1)-$(REV)/timing/func/$(5)/sta.tsv $(filter $(BUILD)/%,$(2)))
 	@mkdir -p $(CHECK_DIR)
-	@CHECK_LIBS="$(2)" CHECK_DB=$(BUILD)/$(1)/$(REV)/final/cls_$(1).odb \
-	  CHECK_SPEF=$(BUILD)/$(1)/$(REV)/final/cls_$(1).spef CHECK_SDC=constraints/$(1)_func.sdc CHECK_SLACK_LIMIT=30 \
-	  CHECK_REPORT=$(CHECK_DIR)/hold-endpoints-$(1)-$(REV).tsv \
-	  $(PNR_EXE) -exit -threads $(CHECK_THREADS) scripts/hold_endpoints.tcl \
-	  > $(CHECK_DIR)/hold-endpoints-$(1)-$(REV).log 2>&1; status=$$?; \
-	  grep -E '^hold endpoints:|Error' $(CHECK_DIR)/hold-endpoints-$(1)-$(REV).log; [ $$status -eq 0 ]
-	@$(PYTHON) scripts/hold_agreement.py --name $(1)-$(REV) --bar $(HOLD_BAR_$(1)) \
-	  --flow $(CHECK_DIR)/hold-endpoints-$(1)-$(REV).tsv --signoff $(BUILD)/signoff/$(1)-$(REV)/timing/func/FF/sta.tsv \
-	  > $(CHECK_DIR)/hold-agreement-$(1)-$(REV).txt; status=$$?; cat $(CHECK_DIR)/hold-agreement-$(1)-$(REV).txt; \
-	  exit $$status
+	@CHECK_LIBS="$(2)" CHECK_DB=$(BUILD)/$(1)/$(REV)/final/cls_$(1).odb CHECK_PATH_DELAY=$(4) \
+	  CHECK_SPEF=$(call agreement_spef,$(1),$(5)) CHECK_SDC=constraints/$(1)_func.sdc CHECK_SLACK_LIMIT=$(6) \
+	  CHECK_REPORT=$(CHECK_DIR)/$(3)-endpoints-$(1)-$(REV)$(agreement_tag).tsv \
+	  $(PNR_EXE) -exit -threads $(CHECK_THREADS) scripts/timing_endpoints.tcl \
+	  > $(CHECK_DIR)/$(3)-endpoints-$(1)-$(REV)$(agreement_tag).log 2>&1; status=$$?; \
+	  grep -E '^(min|max) endpoints:|Error' $(CHECK_DIR)/$(3)-endpoints-$(1)-$(REV)$(agreement_tag).log; [ $$status -eq 0 ]
+	@$(PYTHON) scripts/timing_agreement.py --name $(1)-$(REV) --check $(3) $(7) \
+	  --flow $(CHECK_DIR)/$(3)-endpoints-$(1)-$(REV)$(agreement_tag).tsv \
+	  --signoff $(BUILD)/signoff/$(1)-$(REV)/timing/func/$(5)/sta.tsv \
+	  > $(CHECK_DIR)/$(3)-agreement-$(1)-$(REV)$(agreement_tag).txt; status=$$?; \
+	  cat $(CHECK_DIR)/$(3)-agreement-$(1)-$(REV)$(agreement_tag).txt; exit $$status
 endef
 
 hold-agreement-slice:
-	$(call hold_agreement,slice,$(FF_CELL_LIBS) $(MACRO_LIBS))
+	$(call timing_agreement,slice,$(FF_CELL_LIBS) $(MACRO_LIBS),hold,min,FF,30,--bar $(HOLD_BAR_slice))
 
 hold-agreement-top:
-	$(call hold_agreement,top,$(FF_CELL_LIBS) $(MACRO_LIBS) $(SLICE_VIEWS)/cls_slice_ff.lib)
+	$(call timing_agreement,top,$(FF_CELL_LIBS) $(MACRO_LIBS) $(SLICE_VIEWS)/cls_slice_ff.lib,hold,min,FF,30,--bar $(HOLD_BAR_top))
+
+setup-agreement-slice:
+	$(call timing_agreement,slice,$(SS_CELL_LIBS) $(MACRO_LIBS),setup,max,SS,$(SETUP_BELOW),--below $(SETUP_BELOW))
+
+setup-agreement-top:
+	$(call timing_agreement,top,$(SS_CELL_LIBS) $(MACRO_LIBS) $(SLICE_VIEWS)/cls_slice_ss.lib,setup,max,SS,$(SETUP_BELOW),--below $(SETUP_BELOW))
 
 # Cells, flip-flops and area of each unit as placed and routed, for the specification, and the routed
 # hold buffers by class of both revisions against release 1.1's (after make hold-classes REV=a and REV=b)
