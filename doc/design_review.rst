@@ -408,7 +408,10 @@ correct, and raised four faults, G1 to G4. The plan was fixed for each.
        at both grades, +14.6 ps at top A and +16.4 ps at top B at both
        grades. ``make hold-agreement`` measures the disagreement that the
        margins rest on (at most +4.94 ps in the slices and +3.53 ps at the
-       tops in release-03). The routed hold buffers were 1,821, 1,458, 1,368
+       tops in release-03); on sign-off's own parasitics it reads at most
+       +1.05 ps, so the gap is the router's extraction, which the routed
+       repair command can't replace (recovery-12; open in
+       ``signoff/pending``). The routed hold buffers were 1,821, 1,458, 1,368
        and 943 in release-01 (slice A, slice B, top A, top B), 1,329, 1,295,
        2,259 and 2,049 in release-02 and 1,060, 1,112, 400 and 477 in
        release-03, by class in the specification's size table (run records

@@ -617,6 +617,31 @@ and +2.38 ps at registers and ports (slice A, slice B, top A, top B) and
 +3.83, +4.94 and +3.53 ps at block pins (top B has none under 30 ps), which
 give margins of 14, 15, 17 and 15 ps, within the flow's.
 
+Three attempts went after the disagreement itself (recovery-08,
+recovery-12). The router's extraction gives a net a median 12% more
+capacitance than sign-off's (slice A). None of its options or settings
+reproduced sign-off's extraction: the nearest, a context depth of one layer,
+brings the median to 4% but leaves hold up to 3.97 ps apart at block pins.
+On sign-off's own extraction of the same layouts, the flow's timer agrees
+with sign-off within 1.05 ps at every hold endpoint under 30 ps (``make
+hold-agreement AGREEMENT_PARASITICS=signoff``), which would give margins of
+11 ps in the slice and 13 ps at the top. The routed repair, though, is the
+router's own command and extracts with the router's extractor at each
+round. Until the flow has a repair loop of its own on the open extraction,
+the margins stay 15 and 17 ps, and the correlation target stays open in
+``signoff/pending``.
+
+At setup the same extraction gap makes the flow read registers a median 0.7
+to 6.7 ps harder (``make setup-agreement``). The slices' and the tops'
+output ports differ by more, 26 to 54 ps, for another cause: sign-off's timer
+reads the clock at an output delay's reference pin on the data path's own
+side (late at setup, early at hold) with no reconvergence credit, and the
+router's timer on the capture side. The router's reading is the conservative
+one. The row ``correlation-output-reference`` of ``signoff/pending`` holds
+it as a 'tool:' item. The budgets at those ports meet real paths in the
+classifier, which ``make check-flat-timing`` times across the levels
+without reference pins.
+
 The repair after the clock tree, on the placement's estimate, aims at 6 ps in
 the slice: padding there to the routed margin of that build (12 ps) left
 about 50 buffers a slice more after routing (1,255 against 1,206 in A, 1,305
@@ -1027,9 +1052,10 @@ top1000-b-03     1000        +56.7 ps    +16.4 ps    373.8 mW    PASS
 All eight runs pass sign-off with the release bars (SIGNOFF PASS), as they
 did in release-02 (release 1.1) and all four levels did in release-01
 (release 1.0). Every project check passes in both revisions (release-03).
-``signoff/pending`` lists two targets of release 1.2 that stay open, the
-flow's agreement with sign-off on hold into block pins and on setup at
-output ports (section Hold margin); no sign-off check fails. The routed
+``signoff/pending`` lists the correlation target of release 1.2, which stays
+open: the flow's agreement with sign-off on hold and on setup, and, as a
+'tool:' row, the two timers' reading of output ports with a reference pin
+(section Hold margin, recovery-12); no sign-off check fails. The routed
 hold agreement that the margins rest on, from ``make hold-agreement`` on
 release-03, is at most +2.38 ps at registers and ports and +4.94 ps at
 block pins. Every timing, power and drop figure that passes through a macro

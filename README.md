@@ -35,7 +35,7 @@ that involve the SRAMs rest on their typical-only Liberty and are estimates.
 | skew between the levels' port registers (release 1.2) | at most 28.1 ps at SS and FF | 23.6 ps at SS, 12.2 ps at FF (release 1.1: 36.1 and 22.7 ps) | 20.7 and 18.8 ps (26.8 and 26.5 ps) | release-03, flat timing at both grades |
 | port register skew | 30 ps in a level at SS and FF; release 1.2: top at most 11.1 ps (A) and 13.1 ps (B) at SS, slice at most 14.1 ps (A) and 21.1 ps (B) | slice 13.0 ps (SS) and 13.9 ps (FF); top 3.6 and 2.7 ps | slice 11.5 and 9.5 ps; top 1.7 and 6.6 ps | release-03, `make check-clocks`, `check-clocks-top` |
 | routed hold buffers (release 1.2) | top at most 1,368 (A) and 943 (B), slice at most 1,329 (A) and 1,295 (B) | slice 1,060, top 400 (release 1.1: 1,329 and 2,259) | slice 1,112, top 477 (1,295 and 2,049) | release-03, `make hold-classes`; by class in the specification's size table |
-| flow against sign-off (release 1.2) | worst hold and setup within about 2 ps at each corner | hold at FF: slice +15.1 ps against +11.6 ps (+3.5), top +17.0 against +14.6 ps (+2.4); at SS within 0.5 ps; setup: at SS the flow reads the slice 30.0 ps and the top 4.7 ps harder at grade 900, 0.1 and 4.7 ps at grade 1000 | slice +15.0 against +11.6 ps (+3.4), top +17.1 against +16.4 ps (+0.7); at SS within 0.9 ps; setup 30.3 ps harder in the slice and 3.4 ps kinder at the top at grade 900, 5.4 ps harder and 3.4 ps kinder at grade 1000 | release-03, `make correlation`, `make hold-agreement`; open, see below |
+| flow against sign-off (release 1.2) | worst hold and setup within about 2 ps at each corner | hold at FF: slice +15.1 ps against +11.6 ps (+3.5), top +17.0 against +14.6 ps (+2.4); at SS within 0.5 ps; setup: at SS the flow reads the slice 30.0 ps and the top 4.7 ps harder at grade 900, 0.1 and 4.7 ps at grade 1000; on sign-off's own parasitics hold within +1.05 ps (slice) and +0.07 ps (top) by endpoint | slice +15.0 against +11.6 ps (+3.4), top +17.1 against +16.4 ps (+0.7); at SS within 0.9 ps; setup 30.3 ps harder in the slice and 3.4 ps kinder at the top at grade 900, 5.4 ps harder and 3.4 ps kinder at grade 1000; on sign-off's parasitics within +0.95 and +0.09 ps | release-03, `make correlation`, `make hold-agreement`, `make setup-agreement`, recovery-12; open, see below |
 | throughput | 112.5 M headers/s a slice and 675 M in all at grade 900; 125 M and 750 M at grade 1000 | 112.51 and 675.07; 125.0 and 750.0 | same netlist | bench `workload` in every sign-off run |
 | latency | 48 cycles at the slice, 50 at the top, spread 0, both grades | 48, 50, 0 | same netlist | bench `workload` |
 | cells, slice | about 22,000 estimated; plan corrected to about 7,600 as placed | 6,592 at synthesis, 7,580 placed | 7,574 placed | release-03 |
@@ -109,25 +109,37 @@ Closed:
 
 Open (`signoff/pending` lists them; no sign-off check fails):
 
-- Flow against sign-off, hold: at registers and ports the flow's routed hold
-  agrees with sign-off's within 2.4 ps (1.8 ps in the slices), but on nets
-  into a block's pin (an SRAM's in the slice, a slice's at the top) the
-  router's extraction reads up to a sixth more capacitance, and the flow
-  reads up to 4.94 ps more hold than sign-off. The margin covers it. The
-  router's other extraction options (context depth 0 and 1, coupling reach
-  1, its three older engines) did not remove it (recovery-08); no other
-  attempt was made.
-- Flow against sign-off, setup: the router's timer counts an output port's
-  budget from another clock arrival at the reference register than sign-off
-  (176.2 against 200.9 ps in slice A), so the flow reads output paths about
-  25 ps harder than sign-off (30.0 and 30.3 ps in the slices at grade 900,
-  `make correlation` on release-03). The gap is on the safe side; it lies in
-  how the timer applies a reference pin, and the flow's constraints may not
-  differ from sign-off's to hide it. At the tops the flow reads setup 4.7 ps
-  harder (A) and 3.4 ps kinder (B), the latter on the reset input into
-  slice 0, whose flat timing reads +176.4 ps. The setup gap was diagnosed
-  (recovery-08) but not attacked: three attempts to close it were not
-  made.
+- Flow against sign-off, hold: at registers the flow's routed hold agrees
+  with sign-off's within 2.4 ps (1.8 ps in the slices), but at a block's pin
+  (an SRAM's in the slice, a slice's at the top) it reads up to 4.94 ps more
+  hold than sign-off, since the router's extraction gives a net a median 12%
+  more capacitance than sign-off's. The margins (15 and 17 ps) cover it.
+  Three attempts (recovery-08, recovery-12): the router's extraction options
+  on the worst net; its settings over every net, of which the best (context
+  depth 1) leaves hold up to 3.97 ps apart; and the open extractor standing
+  in for the router's, on whose parasitics the flow's timer agrees with
+  sign-off within 1.05 ps at every hold endpoint under 30 ps, which would
+  give margins of 11 and 13 ps. The third meets the target as a probe, but
+  the router's routed repair command extracts with its own extractor at
+  each round, and a repair loop of the flow's own on the open extraction
+  was not built in this release.
+- Flow against sign-off, setup: registers read a median 6.7 and 6.6 ps
+  harder at the tops (0.7 and 1.0 ps in the slices) from the same
+  extraction gap, and within 0.5 ps at the median on the open extractor's
+  parasitics (`make setup-agreement`, recovery-12). At the tops the worst
+  setup is 4.7 ps harder (A) and 3.4 ps kinder (B), the latter on the reset
+  input into slice 0, whose flat timing reads +176.4 ps.
+- Output ports, a 'tool:' row: sign-off's timer reads the clock at an output
+  delay's reference pin on the data path's own side (late at setup, early at
+  hold) with no reconvergence credit, where the router's timer reads the
+  capture side. On sign-off's own parasitics the flow reads the slices'
+  output ports 26 to 27 ps harder and the tops' about 54 ps harder, which
+  makes the slices' worst setup 30.0 and 30.3 ps apart at grade 900. Sign-off's
+  side is the optimistic one; the flow's constraints may differ from
+  sign-off's only in the period, so the flow can't remove it. What stands in:
+  `make setup-agreement` lists output ports apart, the flow's routed report
+  counts from the early side, and `make check-flat-timing` times the paths
+  that meet those budgets across the levels without reference pins.
 
 These weaknesses are known and written down, none of them failing a check:
 
@@ -156,8 +168,11 @@ These weaknesses are known and written down, none of them failing a check:
   to the microwatt.
 
 `signoff` is the project's sign-off and a required tool; where it cannot
-serve the design, the item would stay open in `signoff/pending` with a reason
-that starts with 'tool:', and no such row is open.
+serve the design, the item stays open in `signoff/pending` with a reason that
+starts with 'tool:'. One such row is open, `correlation-output-reference`:
+sign-off's timer reads the clock at an output delay's reference pin on the
+optimistic side (see Release 1.2, Open), and `make setup-agreement`, the
+flow's routed report and `make check-flat-timing` stand in for it.
 
 To rebuild it, check out the commit into a fresh folder, give it an empty
 build folder (`build/` may be a link to a folder outside the checkout) and run
@@ -198,9 +213,12 @@ on all four layouts, and `scripts/drc_windows.py` counts the windows that a
 set of runs covered. `make size-table` writes the size of each unit into the
 specification. `make hold-classes REV=a` counts the routed hold buffers of both
 levels by class, with the skew and hold requirement behind each class, and
-`make correlation` sets the flow's routed worst slacks beside sign-off's, and
+`make correlation` sets the flow's routed worst slacks beside sign-off's,
 `make hold-agreement REV=a` the flow's routed hold slack of each endpoint
-beside sign-off's, with the hold margin that it gives. They write into
+beside sign-off's, with the hold margin that it gives, and `make
+setup-agreement REV=a` the same for setup at SS, with output ports apart;
+with `AGREEMENT_PARASITICS=signoff` the last two time the flow's session on
+sign-off's own extraction of the layout. They write into
 `build/checks/`. Other targets: `make sim` (both benches), `make synth`,
 `make route-slice views-slice route-top views-top` with `REV=a` or `REV=b`,
 `make check` (the project's own checks, with flat timing at both grades and
