@@ -170,3 +170,8 @@ output ports            a difference of the two timers (26 to 54 ps, sign-off on
 
 The flow's routed repair, margins and layouts stay as in release-03. The
 correlation target stays open in ``signoff/pending``.
+
+With the new rows in ``signoff/pending``, ``signoff run signoff/slice.toml
+-D rev=a --release -j 12`` on commit ``d63ed44``, on the same layouts, ended
+``SIGNOFF PASS slice-a: 29 passed`` with setup +156.4 ps and hold +11.6 ps, as
+in release-03.

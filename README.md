@@ -24,6 +24,12 @@ an empty `HOME`, with the release sign-off runs slice-a-15, slice-b-06,
 top-a-13 and top-b-06 at grade 900 and slice1000-a-02,
 slice1000-b-02, top1000-a-03 and top1000-b-03 at grade 1000. Figures
 that involve the SRAMs rest on their typical-only Liberty and are estimates.
+The commits after `dfdfb9e` change no design, constraint or flow file: only
+documents, records, pictures, the project's own agreement checks (`make
+setup-agreement`, which `make signoff` does not run) and `signoff/pending`. The agreement figures of recovery-12 were
+read from the same layouts, and a `--release` sign-off of slice-a on
+`d63ed44`, with the new pending list, passed as in release-03 (setup
++156.4 ps, hold +11.6 ps).
 
 | item | target | revision A | revision B | runs |
 |---|---|---|---|---|
@@ -204,9 +210,8 @@ The test command, which continuous integration runs (`.ci/run`), is
 It runs sign-off's lock, design, bench, coverage and mutant checks at both
 levels, the lock and the benches at grade 1000's clock, takes the slice through synthesis and placement with the floorplan,
 scan and tap checks, proves the placed slice equal to the RTL, and runs
-sign-off's early constraint checks on both levels at both grades. It took 9 minutes on 8 threads
-on a clean clone of `dfdfb9e` with an empty `HOME`, while further DRC draws
-ran beside it at a lower priority.
+sign-off's early constraint checks on both levels at both grades. It took 8 minutes on 8 threads
+on a clean clone of `d63ed44` with an empty `HOME`.
 
 `make drc-draws DRC_SEEDS="2 3"` runs further draws of sign-off's DRC windows
 on all four layouts, and `scripts/drc_windows.py` counts the windows that a
