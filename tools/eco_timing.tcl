@@ -27,10 +27,17 @@ proc eco_report {label} {
 }
 eco_report before
 set buffers [llength [get_cells -quiet hold*]]
+# With ECO_OPEN_HOLD_MARGIN, hold is repaired on the open extractor's parasitics instead (eco_open_hold.tcl)
+set open_hold [expr {[info exists ::env(ECO_OPEN_HOLD_MARGIN)] && $::env(ECO_OPEN_HOLD_MARGIN) ne ""}]
 repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
   -extract_args $extract_args \
   -hold_args [list -hold_beyond 0 -hold_missed_only] \
-  -route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
+  -route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1] \
+  {*}[expr {$open_hold ? "-skip_hold" : ""}]
 eco_extract {*}$extract_args
 eco_report after
 puts "ECO: hold buffers [llength [get_cells -quiet hold*]], $buffers before"
+if {$open_hold} {
+  source [file join [file dirname [info script]] eco_open_hold.tcl]
+  puts "ECO: hold buffers [llength [get_cells -quiet hold*]] after the open extraction's repair"
+}
