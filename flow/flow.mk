@@ -28,7 +28,15 @@ flow_make = $(if $(PNR_EXE),,$(error PNR_EXE is not set))$(MAKE) --no-print-dire
   OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1 \
   PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS_$(1))' PRE_FILLCELL_TCL=$(CURDIR)/flow/eco.tcl \
   ECO_REPAIR_TCL=$(abspath $(PNR_ECO_TCL)) REVISION=$(2) \
+  OPEN_EXTRACT_EXE=$(OPEN_EXTRACT_EXE) OPEN_EXTRACT_TCL=$(CURDIR)/flow/open_extract.tcl \
+  ECO_OPEN_HOLD_MARGIN='$(ECO_OPEN_HOLD_MARGIN_$(1))' \
   $(FLOW_VARS_$(1)_$(2))
+
+# Routed hold repair on the open extractor's parasitics, a trial that is off unless a margin is given
+# (ECO_OPEN_HOLD_MARGIN_slice, ECO_OPEN_HOLD_MARGIN_top, in ps; recovery-13)
+OPEN_EXTRACT_EXE ?= $(shell command -v openroad)
+ECO_OPEN_HOLD_MARGIN_slice ?=
+ECO_OPEN_HOLD_MARGIN_top ?=
 
 # Run one stage: level, revision, stage, previous stage, hooks, flow steps
 define flow_stage
@@ -120,7 +128,7 @@ define flow_finish
 $(call flow_stage,$(1),$(2),4_cts,3_place,$(3) flow/cts_repair.tcl flow/scan_stitch.tcl flow/common.tcl,do-4_1_cts do-4_cts)
 $(call flow_stage,$(1),$(2),5_1_grt,4_cts,flow/grt_repair.tcl,do-5_1_grt)
 $(call flow_stage,$(1),$(2),5_2_route,5_1_grt,$(FLOW_ROUTE_HOOKS_$(1)_$(2)),do-5_2_route)
-$(call flow_stage,$(1),$(2),5_route,5_2_route,flow/eco.tcl $(PNR_ECO_TCL) $(FLOW_ECO_$(1)_$(2)),\
+$(call flow_stage,$(1),$(2),5_route,5_2_route,flow/eco.tcl flow/open_extract.tcl $(PNR_ECO_TCL) tools/eco_open_hold.tcl $(FLOW_ECO_$(1)_$(2)),\
   do-5_3_fillcell do-5_route do-5_route.sdc)
 $(call flow_stage,$(1),$(2),6_final,5_route,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
