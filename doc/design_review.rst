@@ -411,7 +411,10 @@ correct, and raised four faults, G1 to G4. The plan was fixed for each.
        tops in release-03); on sign-off's own parasitics it reads at most
        +1.05 ps, so the gap is the router's extraction, which the routed
        repair command can't replace (recovery-12; open in
-       ``signoff/pending``). The routed hold buffers were 1,821, 1,458, 1,368
+       ``signoff/pending``). A trial repair loop on the open extraction,
+       off in the release, kept hold at FF at +11.5, +11.2, +13.1 and
+       +12.9 ps with margins of 11 and 13 ps and 1,035, 1,079, 280 and 146
+       routed hold buffers (recovery-13). The routed hold buffers were 1,821, 1,458, 1,368
        and 943 in release-01 (slice A, slice B, top A, top B), 1,329, 1,295,
        2,259 and 2,049 in release-02 and 1,060, 1,112, 400 and 477 in
        release-03, by class in the specification's size table (run records

@@ -627,9 +627,12 @@ with sign-off within 1.05 ps at every hold endpoint under 30 ps (``make
 hold-agreement AGREEMENT_PARASITICS=signoff``), which would give margins of
 11 ps in the slice and 13 ps at the top. The routed repair, though, is the
 router's own command and extracts with the router's extractor at each
-round. Until the flow has a repair loop of its own on the open extraction,
-the margins stay 15 and 17 ps, and the correlation target stays open in
-``signoff/pending``.
+round. The flow has a repair loop of its own for hold on the open
+extraction as a trial, off by default (recovery-13): with margins of 11 and
+13 ps its reading came within 0.4 ps of sign-off's at every level, with 25,
+33, 120 and 331 fewer routed hold buffers than release-03 and every checked
+bar kept. It changes the layouts and is not in release 1.2, whose margins
+stay 15 and 17 ps; the correlation target stays open in ``signoff/pending``.
 
 At setup the same extraction gap makes the flow read registers a median 0.7
 to 6.7 ps harder (``make setup-agreement``). The slices' and the tops'

@@ -85,3 +85,4 @@ top1000-a-03,release sign-off in release-03 at grade 1000 (passed),94.1,0.0,14.6
 top1000-b-03,release sign-off in release-03 at grade 1000 (passed),56.7,0.0,16.4,,0,2558.0,82.3
 release-03,"the release build of release 1.2 on dfdfb9e: make signoff --release from an empty folder (eight levels pass, every project check passes at both grades; skew between the levels 23.6 and 20.7 ps at SS)",,,,,0,,
 recovery-12,"three attempts at the correlation target on release-03's layouts (router's extraction settings over every net, the open extractor standing in: hold within +1.05 ps on its parasitics; output ports with a reference pin read differently by the two timers, a tool: row)",,,,,,,
+recovery-13,"trial of routed hold repair on the open extractor's parasitics, margins 11 and 13 ps, on development layouts (hold at FF +11.5, +11.2, +13.1 and +12.9 ps, the repair's reading within 0.4 ps of sign-off's; hold buffers 1,035, 1,079, 280 and 146; not in the release)",155.4,,11.5,,,1437.2,

@@ -24,9 +24,12 @@ an empty `HOME`, with the release sign-off runs slice-a-15, slice-b-06,
 top-a-13 and top-b-06 at grade 900 and slice1000-a-02,
 slice1000-b-02, top1000-a-03 and top1000-b-03 at grade 1000. Figures
 that involve the SRAMs rest on their typical-only Liberty and are estimates.
-The commits after `dfdfb9e` change no design, constraint or flow file: only
-documents, records, pictures, the project's own agreement checks (`make
-setup-agreement`, which `make signoff` does not run) and `signoff/pending`. The agreement figures of recovery-12 were
+The commits after `dfdfb9e` change no design or constraint file. They add
+the project's own agreement checks (`make setup-agreement`, which `make
+signoff` does not run), documents, records, pictures, `signoff/pending`,
+and the trial of recovery-13 to the flow, which is off unless its margins
+are given: with it off, the routed stage gave slice A's routed database,
+DEF and GDS byte for byte as before. The agreement figures of recovery-12 were
 read from the same layouts, and a `--release` sign-off of slice-a on
 `d63ed44`, with the new pending list, passed as in release-03 (setup
 +156.4 ps, hold +11.6 ps).
@@ -41,7 +44,7 @@ read from the same layouts, and a `--release` sign-off of slice-a on
 | skew between the levels' port registers (release 1.2) | at most 28.1 ps at SS and FF | 23.6 ps at SS, 12.2 ps at FF (release 1.1: 36.1 and 22.7 ps) | 20.7 and 18.8 ps (26.8 and 26.5 ps) | release-03, flat timing at both grades |
 | port register skew | 30 ps in a level at SS and FF; release 1.2: top at most 11.1 ps (A) and 13.1 ps (B) at SS, slice at most 14.1 ps (A) and 21.1 ps (B) | slice 13.0 ps (SS) and 13.9 ps (FF); top 3.6 and 2.7 ps | slice 11.5 and 9.5 ps; top 1.7 and 6.6 ps | release-03, `make check-clocks`, `check-clocks-top` |
 | routed hold buffers (release 1.2) | top at most 1,368 (A) and 943 (B), slice at most 1,329 (A) and 1,295 (B) | slice 1,060, top 400 (release 1.1: 1,329 and 2,259) | slice 1,112, top 477 (1,295 and 2,049) | release-03, `make hold-classes`; by class in the specification's size table |
-| flow against sign-off (release 1.2) | worst hold and setup within about 2 ps at each corner | hold at FF: slice +15.1 ps against +11.6 ps (+3.5), top +17.0 against +14.6 ps (+2.4); at SS within 0.5 ps; setup: at SS the flow reads the slice 30.0 ps and the top 4.7 ps harder at grade 900, 0.1 and 4.7 ps at grade 1000; on sign-off's own parasitics hold within +1.05 ps (slice) and +0.07 ps (top) by endpoint | slice +15.0 against +11.6 ps (+3.4), top +17.1 against +16.4 ps (+0.7); at SS within 0.9 ps; setup 30.3 ps harder in the slice and 3.4 ps kinder at the top at grade 900, 5.4 ps harder and 3.4 ps kinder at grade 1000; on sign-off's parasitics within +0.95 and +0.09 ps | release-03, `make correlation`, `make hold-agreement`, `make setup-agreement`, recovery-12; open, see below |
+| flow against sign-off (release 1.2) | worst hold and setup within about 2 ps at each corner | hold at FF: slice +15.1 ps against +11.6 ps (+3.5), top +17.0 against +14.6 ps (+2.4); at SS within 0.5 ps; setup: at SS the flow reads the slice 30.0 ps and the top 4.7 ps harder at grade 900, 0.1 and 4.7 ps at grade 1000; on sign-off's own parasitics hold within +1.05 ps (slice) and +0.07 ps (top) by endpoint; the trial of recovery-13 (off in the release): its reading within 0.4 ps at FF | slice +15.0 against +11.6 ps (+3.4), top +17.1 against +16.4 ps (+0.7); at SS within 0.9 ps; setup 30.3 ps harder in the slice and 3.4 ps kinder at the top at grade 900, 5.4 ps harder and 3.4 ps kinder at grade 1000; on sign-off's parasitics within +0.95 and +0.09 ps | release-03, `make correlation`, `make hold-agreement`, `make setup-agreement`, recovery-12, recovery-13; open, see below |
 | throughput | 112.5 M headers/s a slice and 675 M in all at grade 900; 125 M and 750 M at grade 1000 | 112.51 and 675.07; 125.0 and 750.0 | same netlist | bench `workload` in every sign-off run |
 | latency | 48 cycles at the slice, 50 at the top, spread 0, both grades | 48, 50, 0 | same netlist | bench `workload` |
 | cells, slice | about 22,000 estimated; plan corrected to about 7,600 as placed | 6,592 at synthesis, 7,580 placed | 7,574 placed | release-03 |
@@ -125,10 +128,16 @@ Open (`signoff/pending` lists them; no sign-off check fails):
   depth 1) leaves hold up to 3.97 ps apart; and the open extractor standing
   in for the router's, on whose parasitics the flow's timer agrees with
   sign-off within 1.05 ps at every hold endpoint under 30 ps, which would
-  give margins of 11 and 13 ps. The third meets the target as a probe, but
-  the router's routed repair command extracts with its own extractor at
-  each round, and a repair loop of the flow's own on the open extraction
-  was not built in this release.
+  give margins of 11 and 13 ps. The router's routed repair command
+  extracts with its own extractor at each round, so the flow now has a
+  repair loop of its own for hold on the open extraction, as a trial that
+  is off by default (`ECO_OPEN_HOLD_MARGIN_slice=11
+  ECO_OPEN_HOLD_MARGIN_top=13`, recovery-13). On development layouts its
+  reading of hold at FF came within 0.4 ps of sign-off's at every level,
+  with 1,035, 1,079, 280 and 146 routed hold buffers, hold at FF +11.5,
+  +11.2, +13.1 and +12.9 ps and every clock target kept (A's skew between
+  the levels 27.8 ps). It changes all four layouts, which then need a
+  release build and new DRC draws, so it is not in release 1.2.
 - Flow against sign-off, setup: registers read a median 6.7 and 6.6 ps
   harder at the tops (0.7 and 1.0 ps in the slices) from the same
   extraction gap, and within 0.5 ps at the median on the open extractor's
