@@ -1,5 +1,7 @@
 # Routed hold repair on the open extractor's parasitics, the router's own commands
 # Sourced by eco_timing.tcl after the router's routed repair, which then mends setup and limits only.
+# The router's extraction read hold up to 4.9 ps kinder than sign-off's, the open extractor's within
+# 1.05 ps (recovery-12), and the router's routed repair command extracts with its own at each round.
 # Each round writes the layout, has the open tools extract it (flow/open_extract.tcl), reads that
 # extraction, pads the hold ends under the margin, and places and routes the new cells with
 # follow_edits; the last extraction is the one that the round's figures come from.

@@ -27,7 +27,8 @@ proc eco_report {label} {
 }
 eco_report before
 set buffers [llength [get_cells -quiet hold*]]
-# With ECO_OPEN_HOLD_MARGIN, hold is repaired on the open extractor's parasitics instead (eco_open_hold.tcl)
+# With ECO_OPEN_HOLD_MARGIN, the level's setting, hold is repaired on the open extractor's parasitics
+# instead (eco_open_hold.tcl); with it empty, the router's repair holds ECO_HOLD_MARGIN on its own
 set open_hold [expr {[info exists ::env(ECO_OPEN_HOLD_MARGIN)] && $::env(ECO_OPEN_HOLD_MARGIN) ne ""}]
 repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
   -extract_args $extract_args \
