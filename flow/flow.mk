@@ -29,14 +29,21 @@ flow_make = $(if $(PNR_EXE),,$(error PNR_EXE is not set))$(MAKE) --no-print-dire
   PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS_$(1))' PRE_FILLCELL_TCL=$(CURDIR)/flow/eco.tcl \
   ECO_REPAIR_TCL=$(abspath $(PNR_ECO_TCL)) REVISION=$(2) \
   OPEN_EXTRACT_EXE=$(OPEN_EXTRACT_EXE) OPEN_EXTRACT_TCL=$(CURDIR)/flow/open_extract.tcl \
-  ECO_OPEN_HOLD_MARGIN='$(ECO_OPEN_HOLD_MARGIN_$(1))' \
   $(FLOW_VARS_$(1)_$(2))
 
-# Routed hold repair on the open extractor's parasitics, a trial that is off unless a margin is given
-# (ECO_OPEN_HOLD_MARGIN_slice, ECO_OPEN_HOLD_MARGIN_top, in ps; recovery-13)
+# The open extractor, which extracts the routed layouts for the routed hold repair, the routed reports
+# and the hand-off parasitics (flow/open_extract.tcl; specification, Hold margin)
 OPEN_EXTRACT_EXE ?= $(shell command -v openroad)
-ECO_OPEN_HOLD_MARGIN_slice ?=
-ECO_OPEN_HOLD_MARGIN_top ?=
+
+# Extract a routed DEF in the open tools: DEF, SPEF, LEFs after the technology's and the cells'
+define open_extract
+	@OPEN_EXTRACT_DEF=$(1) OPEN_EXTRACT_SPEF=$(2) TECH_LEF=$(TECH_LEF) \
+	  SC_LEF="$(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+	  ADDITIONAL_LEFS="$(3)" PLATFORM_DIR=$(FLOW_PLATFORM_DIR) RCX_RULES=$(FLOW_PLATFORM_DIR)/rcx_patterns.rules \
+	  $(OPEN_EXTRACT_EXE) -no_splash -exit -threads $(FLOW_THREADS) flow/open_extract.tcl \
+	  > $(2:.spef=_extract.log) 2>&1 || { tail -n 20 $(2:.spef=_extract.log); exit 1; }
+	@grep '^open extraction:' $(2:.spef=_extract.log)
+endef
 
 # Run one stage: level, revision, stage, previous stage, hooks, flow steps
 define flow_stage
@@ -79,18 +86,21 @@ endef
 FLOW_CHECKS = flow/checks.tcl flow/common.tcl
 
 # Export the routed layout, netlist and timing reports: level, revision, design, extra timing libraries
-# of the slow and the fast corner
+# of the slow and the fast corner, LEFs of the blocks. The parasitics are the open extractor's, which
+# the routed hold repair reads too.
 define flow_routed
 $(BUILD)/$(1)/$(2)/final/$(3).def $(BUILD)/$(1)/$(2)/final/$(3).gds $(BUILD)/$(1)/$(2)/final/$(3).v \
     $(BUILD)/$(1)/$(2)/final/$(3).odb $(BUILD)/$(1)/$(2)/final/$(3).sdc $(BUILD)/$(1)/$(2)/final/$(3).spef &: \
-    $(call flow_results,$(1),$(2))/6_final.gds
+    $(call flow_results,$(1),$(2))/6_final.gds flow/open_extract.tcl
 	@mkdir -p $(BUILD)/$(1)/$(2)/final
-	$$(foreach kind,def v odb sdc spef,cp $(call flow_results,$(1),$(2))/6_final.$$(kind) $(BUILD)/$(1)/$(2)/final/$(3).$$(kind) &&) true
+	$$(foreach kind,def v odb sdc,cp $(call flow_results,$(1),$(2))/6_final.$$(kind) $(BUILD)/$(1)/$(2)/final/$(3).$$(kind) &&) true
+	$$(call open_extract,$(BUILD)/$(1)/$(2)/final/$(3).def,$(BUILD)/$(1)/$(2)/final/$(3).spef,$(6))
 	klayout -zz -rd source=$(call flow_results,$(1),$(2))/6_final.gds -rd target=$(BUILD)/$(1)/$(2)/final/$(3).gds \
 	  -r flow/gds_copy.py
 	cp $(BUILD)/$(1)/flow/reports/asap7/$(1)/$(2)/scan_chains.txt $(BUILD)/$(1)/$(2)/final/scan_chains.txt
 
-$(BUILD)/$(1)/$(2)/final/timing.rpt: $(BUILD)/$(1)/$(2)/final/$(3).odb flow/report_routed.tcl $(wildcard constraints/*.sdc)
+$(BUILD)/$(1)/$(2)/final/timing.rpt: $(BUILD)/$(1)/$(2)/final/$(3).odb $(BUILD)/$(1)/$(2)/final/$(3).spef \
+    flow/report_routed.tcl $(wildcard constraints/*.sdc)
 	$$(call routed_timing,$(1),$$<,$$@,func,slow,$(SS_CELL_LIBS) $(MACRO_LIBS) $(4))
 	$$(call routed_timing,$(1),$$<,$$@,func,fast,$(FF_CELL_LIBS) $(MACRO_LIBS) $(5))
 	$$(call routed_timing,$(1),$$<,$$@,func1000,slow,$(SS_CELL_LIBS) $(MACRO_LIBS) $(4),1000)
@@ -105,7 +115,7 @@ endef
 # the grade for a mode of grade 1000, whose constraints are named after it
 define routed_timing
 	@echo "flow: $(1) routed timing, $(4) mode, $(5) corner"
-	$(call flow_script,flow/report_routed.tcl,$(3).$(4)-$(5).log,REPORT_DB=$(2) \
+	$(call flow_script,flow/report_routed.tcl,$(3).$(4)-$(5).log,REPORT_DB=$(2) REPORT_SPEF=$(2:.odb=.spef) \
 	  REPORT_SDC=constraints/$(1)$(7)_$(4:1000=).sdc REPORT=$(3).$(4)-$(5) REPORT_MODE=$(4) REPORT_CORNER=$(5) \
 	  PLATFORM_DIR=$(FLOW_PLATFORM_DIR) REPORT_LIBS="$(6)")
 endef
@@ -232,7 +242,7 @@ $(call flow_inputs,slice,$(1),$(SLICE_NETLIST),$(SLICE_SDC),$(call slice_outline
 $(call flow_stages,slice,$(1),$(call slice_outline,$(1)) flow/slice/layer_rc.tcl,flow/scan_stitch.tcl)
 $(call flow_finish,slice,$(1),flow/slice/cts_pre.tcl flow/slice/cts_post.tcl flow/slice/port_clocks.tcl)
 $(call flow_placed,slice,$(1),cls_slice)
-$(call flow_routed,slice,$(1),cls_slice)
+$(call flow_routed,slice,$(1),cls_slice,,,$(MACRO_LEFS))
 $(call slice_view_rules,$(1))
 endef
 $(foreach rev,$(REVISIONS),$(eval $(call slice_revision,$(rev))))
@@ -288,7 +298,7 @@ $(call flow_placed,top,$(1),cls_top,$(call slice_views,$(1))/cls_slice_ss.lib)
 
 # Route the top, with the routed slice's GDS merged in six times
 $(call flow_results,top,$(1))/6_final.gds: $(BUILD)/slice/$(1)/final/cls_slice.gds
-$(call flow_routed,top,$(1),cls_top,$(call slice_views,$(1))/cls_slice_ss.lib,$(call slice_views,$(1))/cls_slice_ff.lib)
+$(call flow_routed,top,$(1),cls_top,$(call slice_views,$(1))/cls_slice_ss.lib,$(call slice_views,$(1))/cls_slice_ff.lib,$(call slice_views,$(1))/cls_slice.lef)
 
 # Write the bump map, the sources of sign-off's drop analysis, from the routed top's M9 straps
 signoff/top-$(1).bumps.toml: $(BUILD)/top/$(1)/final/cls_top.def flow/top/bumps.tcl

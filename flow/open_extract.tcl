@@ -1,4 +1,5 @@
-# Extraction of a routed layout in the open tools, for the routed hold repair
+# Extraction of a routed layout in the open tools, for the routed hold repair, the routed reports and the
+# hand-off parasitics
 # The router's extraction gives a net a median 12 % more capacitance than the open extractor that
 # sign-off uses, with the same rules, and none of its settings reproduced it (recovery-12); with the
 # open extractor's parasitics the flow's timer agreed with sign-off within 1.05 ps at every hold

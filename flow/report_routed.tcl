@@ -5,12 +5,9 @@ foreach lib $::env(REPORT_LIBS) {
 }
 read_db $::env(REPORT_DB)
 
-# Extract, then read the constraints with the tree built, so that port budgets count from its mean arrival.
-# The parasitics go through a SPEF file, since timing sees an extraction only once it is read.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(REPORT).spef
-read_spef $::env(REPORT).spef
-file delete $::env(REPORT).spef
+# Read the open extractor's parasitics, which the routed hold repair read too, then the constraints with
+# the tree built, so that port budgets count from its mean arrival
+read_spef $::env(REPORT_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]

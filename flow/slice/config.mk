@@ -49,12 +49,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} $(PNR_CTS_OPTIONS)
 export SETUP_SLACK_MARGIN = 20
 export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
-# Hold margin: the 9.4 ps that the slice keeps at FF in sign-off, and the 4.9 ps by which the flow's
-# routed hold read kinder than sign-off's at worst (on SRAM inputs; registers within 1.8 ps), rounded
-# up (specification, Hold margin; recovery-08). The routed repair holds it on the extraction. The
-# repair after the tree, on the placement's estimate, aims lower, since padding there to the routed
-# margin left paths over it once routed (recovery-04, recovery-06).
+# Hold margin: the 9.4 ps that the slice keeps at FF in sign-off, and the 1.05 ps by which the flow's
+# timer on the open extractor's parasitics read hold kinder than sign-off's at worst, rounded up
+# (specification, Hold margin; recovery-12, recovery-13). The routed hold repair holds it on the open
+# extraction. Without it (ECO_OPEN_HOLD_MARGIN empty) the router's routed repair holds ECO_HOLD_MARGIN on
+# its own extraction, which read up to 4.9 ps kinder (recovery-08). The repair after the tree, on the
+# placement's estimate, aims lower, since padding there to the routed margin left paths over it once
+# routed (recovery-04, recovery-06).
 export HOLD_SLACK_MARGIN = 6
+export ECO_OPEN_HOLD_MARGIN = 11
 export ECO_HOLD_MARGIN = 15
 
 # Routing

@@ -63,11 +63,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} $(PNR_CTS_OPTIONS)
 export SETUP_SLACK_MARGIN = 20
 export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
-# Hold margin: the 12.5 ps that the top keeps at FF in sign-off, and the 4.0 ps by which the flow's
-# routed hold read kinder than sign-off's at worst (on the slices' header pins; elsewhere within
-# 1.8 ps), rounded up (specification, Hold margin; recovery-08). The routed repair holds it; the repair
-# after the tree aims at 15 ps.
+# Hold margin: the 12.5 ps that the top keeps at FF in sign-off, and the 0.09 ps by which the flow's
+# timer on the open extractor's parasitics read hold kinder than sign-off's at worst, rounded up
+# (specification, Hold margin; recovery-12, recovery-13). The routed hold repair holds it on the open
+# extraction. Without it (ECO_OPEN_HOLD_MARGIN empty) the router's routed repair holds ECO_HOLD_MARGIN on
+# its own extraction, which read up to 4.0 ps kinder (recovery-08). The repair after the tree aims at
+# 15 ps.
 export HOLD_SLACK_MARGIN = 15
+export ECO_OPEN_HOLD_MARGIN = 13
 export ECO_HOLD_MARGIN = 17
 
 # Routing and GDS, with the routed slice merged in.
