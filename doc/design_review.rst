@@ -117,11 +117,11 @@ Findings
        ``hdr_``.
      - ``make check-flat-timing`` and ``make check-flat-timing-1000``, both
        revisions, against both levels' sign-off and 40 ps between the levels'
-       port registers. At both grades they are 23.6 ps apart in A and
-       20.7 ps in B at SS and 12.2 and 18.8 ps at FF (release-03), within
+       port registers. At both grades they are 27.8 ps apart in A and
+       23.2 ps in B at SS and 25.8 and 13.2 ps at FF (release-04), within
        release 1.2's 28.1 ps. They were 36.1 and 26.8 ps apart at SS in
        release-02, 29.3 ps in A in release 1.2's first build (recovery-10),
-       and 39.6 and 36.7 ps in clean-02.
+       23.6 and 20.7 ps in release-03, and 39.6 and 36.7 ps in clean-02.
    * - R10
      - The top's share was set from the average power density, but 174 mW
        falls on the slices, about 2.1% of drop against a 2.0% share.
@@ -399,26 +399,25 @@ correct, and raised four faults, G1 to G4. The plan was fixed for each.
        10 ps more on the header inputs, because a development sign-off of top
        A read the header paths into the slices at +9.5 ps at FF against the
        +12.5 ps kept since release 1.0. Release 1.2 removes the 10 ps and
-       repairs hold last on the routed extraction, to a margin derived from
-       the measured disagreement between the flow and sign-off (15 ps in the
-       slice, 17 ps at the top; specification, section Hold margin). Both
-       grades judge hold at FF on the one layout, and hold buffers are
-       counted by class before and after.
-     - Hold at FF in all eight runs of release-03: +11.6 ps in both slices
-       at both grades, +14.6 ps at top A and +16.4 ps at top B at both
-       grades. ``make hold-agreement`` measures the disagreement that the
-       margins rest on (at most +4.94 ps in the slices and +3.53 ps at the
-       tops in release-03); on sign-off's own parasitics it reads at most
-       +1.05 ps, so the gap is the router's extraction, which the routed
-       repair command can't replace (recovery-12; open in
-       ``signoff/pending``). A trial repair loop on the open extraction,
-       off in the release, kept hold at FF at +11.5, +11.2, +13.1 and
-       +12.9 ps with margins of 11 and 13 ps and 1,035, 1,079, 280 and 146
-       routed hold buffers (recovery-13). The routed hold buffers were 1,821, 1,458, 1,368
-       and 943 in release-01 (slice A, slice B, top A, top B), 1,329, 1,295,
-       2,259 and 2,049 in release-02 and 1,060, 1,112, 400 and 477 in
-       release-03, by class in the specification's size table (run records
-       grade1000-03, recovery-01 and release-03).
+       repairs hold last on the routed layout, on the open extractor's
+       parasitics, to a margin derived from the measured disagreement
+       between the flow and sign-off (11 ps in the slice, 13 ps at the top;
+       specification, section Hold margin). Both grades judge hold at FF on
+       the one layout, and hold buffers are counted by class before and
+       after.
+     - Hold at FF in all eight runs of release-04: +11.5 and +11.2 ps in
+       the slices and +13.1 and +12.9 ps at the tops, at both grades.
+       ``make hold-agreement`` measures the disagreement that the margins
+       rest on: at most +1.05 and +0.96 ps in the slices and +0.12 and
+       +0.11 ps at the tops in release-04. The router's own extraction,
+       which release-03 repaired on, read up to +4.94 ps and needed margins
+       of 15 and 17 ps (recovery-08, recovery-12, recovery-13). The routed
+       hold buffers were 1,821, 1,458, 1,368 and 943 in release-01 (slice
+       A, slice B, top A, top B), 1,329, 1,295, 2,259 and 2,049 in
+       release-02, 1,060, 1,112, 400 and 477 in release-03 and 1,035, 1,079,
+       280 and 146 in release-04, by class in the specification's size
+       table (run records grade1000-03, recovery-01, release-03 and
+       release-04).
    * - G4
      - The grade's configurations would measure throughput and power at
        1.111 ns, the design files' period. The bench reports 112.51 M
@@ -440,7 +439,7 @@ correct, and raised four faults, G1 to G4. The plan was fixed for each.
 Status
 ------
 
-All eight sign-off runs of release-03 pass with the release bars, the four
+All eight sign-off runs of release-04 pass with the release bars, the four
 slices and the four tops at both grades. At grade 1000 the top's bench runs
 its pause and rules tests with ``pclk`` at 9.95 ns, since at 10 ns two
 mutants survived there that the same tests catch at grade 900 (see the
@@ -453,8 +452,8 @@ the result registers behind the output clock gate were clocked 34.5 ps after
 the ungated port registers at SS, over the project's 30 ps (clean-02). The
 top's clock tree now gives early groups of port registers a delay buffer of
 their own before the slice trunk is balanced (specification, section Clocks
-and resets), and ``make check-clocks-top`` reads 3.6 ps in A and 1.7 ps in B
-at SS (release-03; 15.1 and 17.3 ps in release-02).
+and resets), and ``make check-clocks-top`` reads 3.5 ps in A and 7.9 ps in B
+at SS (release-04; 15.1 and 17.3 ps in release-02).
 
 Six changes made since the reviews have not had a review of their own: the
 floorplan as built (key memories side by side in a 119.7 x 79.9 um slice),

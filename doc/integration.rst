@@ -100,7 +100,7 @@ build one revision, A unless ``REV=b`` is given. Nothing built is committed.
        step reads the top's abstract.
    * - Liberty at SS, FF and TT
      - ``make views-slice``, ``make views-top``, one corner a session, on the
-       routed layout's extraction and built clock tree
+       router's extraction of the routed layout and its built clock tree
      - The slice's views are checked by flat timing
        (``make check-flat-timing`` and ``make check-flat-timing-1000``,
        ``scripts/flat_timing.tcl``), which times the top with the slices'
@@ -119,10 +119,13 @@ build one revision, A unless ``REV=b`` is given. Nothing built is committed.
        check, and the scan shift through every chain
        (``make check-scan-slice``, ``make check-scan-top``).
    * - SPEF
-     - ``make route-slice``, ``make route-top``, the flow's extraction
+     - ``make route-slice``, ``make route-top``, the open extractor's, with the
+       kit's rules and the platform's via resistances (``flow/open_extract.tcl``),
+       which the routed hold repair and the routed reports read too
      - Read by the clock checks (``make check-clocks``,
-       ``make check-clocks-top``). Sign-off extracts its own at each corner,
-       and flat timing reads those.
+       ``make check-clocks-top``) and by ``make hold-agreement`` and ``make
+       setup-agreement``, which set the flow's timing on it beside sign-off's.
+       Sign-off extracts its own at each corner, and flat timing reads those.
    * - SDC by mode and corner
      - ``constraints/``, written for each corner by ``make handoff``
        (``scripts/handoff_sdc.py``)
@@ -141,7 +144,7 @@ build one revision, A unless ``REV=b`` is given. Nothing built is committed.
      - Its own comparison of both revisions' routed layouts, at both
        levels. It fails on any movement but that of the east pins with the
        edge. Every east pin moved 6.048 um west and no other pin moved
-       (release-03).
+       (release-04).
 
 The timing views are written from the flow's constraints of the routed
 layout, which time the functional mode at 1000 ps, with their
@@ -153,8 +156,8 @@ by 10% at every corner. Every figure that passes through a macro is
 therefore an estimate: the arcs through a macro in every timing view of both
 levels, the sign-off and flat slacks of paths that start or end at a macro,
 and the power and static IR drop, since the macros carry nearly all of the
-power. The worst flat hold at FF is a key memory input in both revisions
-(release-03).
+power. The worst flat hold at FF is the reset input into ``core_rst_q`` in
+revision A and a slice's result into the merge in revision B (release-04).
 
 Continuous integration writes views of the placed slice, with ideal clocks,
 into a folder of their own (``SLICE_VIEW_STAGE=3_place``). They are never
@@ -179,7 +182,7 @@ grades give different pins at one corner. The project's own constraints are
 unchanged and still take the mean arrival.
 
 The reference pins differ between the SS, FF and TT corners and between the
-revisions. They are the same in both modes and at both grades (release-03).
+revisions. They are the same in both modes and at both grades (release-04).
 Each level's folder therefore holds three sets of files, one for each corner:
 
 ==================================================  ===========  =====
@@ -210,7 +213,7 @@ same mode, corner and grade. ``HANDOFF_SDC_DIR`` points it at another
 hand-off folder. ``HANDOFF_SDC_BREAK=1`` checks a copy of the slice's folder
 in which ``slice_ss.sdc`` loads the installation again, and the check must
 then fail. Both revisions pass, with 656 port delays in every slice file and
-2,064 in every top file (release-03).
+2,064 in every top file (release-04).
 
 Pins
 ----
@@ -250,11 +253,11 @@ Clocks and resets
 8 ps of hold uncertainty at both grades, at SS for setup and at SS and FF for
 hold. ``pclk`` runs at up to 100 MHz and is asynchronous to ``core_clk``. In
 scan shift both clocks run at 10 ns. In revision A, ``core_clk`` reaches the
-top's port registers 408.8 to 412.4 ps after the pin at SS and 236.4 to
-239.1 ps at FF, a mean of 411.9 and 238.5 ps (release-03,
+top's port registers 401.8 to 405.4 ps after the pin at SS and 233.2 to
+243.8 ps at FF, a mean of 402.7 and 234.2 ps (release-04,
 ``make check-clocks-top`` on sign-off's extraction). In revision B they are
-clocked 405.5 to 407.2 ps after the pin at SS and 234.9 to 241.5 ps at FF, a
-mean of 406.6 and 236.0 ps (release-03). Give the pins' neighbours a clock
+clocked 396.1 to 404.0 ps after the pin at SS and 222.1 to 224.9 ps at FF, a
+mean of 402.9 and 223.8 ps (release-04). Give the pins' neighbours a clock
 that arrives as late.
 
 ``core_rst_n`` is synchronous and active low. It must be low for at least two
@@ -354,7 +357,7 @@ Revision B
 Both revisions ship, from the same frozen netlist and with the same targets.
 In revision B the slice and the top each give up a strip of 5% of the slice
 width at their east edges, 6.048 um in whole sites. The slice is 113.616 um
-wide at 52.8% utilization as placed (release-03), and the top 138.672 um.
+wide at 52.8% utilization as placed (release-04), and the top 138.672 um.
 West, north and south pins stay exactly where they are in revision A, which is
 why the APB and scan pins lie west of revision B's east edge in both. East
 pins keep their order and their y positions and move west with the edge, so
@@ -365,12 +368,12 @@ Hand-off status
 ---------------
 
 The views of release 1.2 are handed over from its release build,
-release-03. Its sign-off runs are slice-a-15, slice-b-06, top-a-13 and
-top-b-06 at grade 900 and slice1000-a-02, slice1000-b-02, top1000-a-03 and
-top1000-b-03 at grade 1000, on one layout of each level and revision. The
-eight runs pass sign-off with the release bars (SIGNOFF PASS). Every project
-check passes in both revisions, the pin comparison and the hand-off
-constraints among them (release-03). ``signoff/pending`` lists two targets of
-the release that stay open, both on the layout flow's agreement with
-sign-off; neither touches a view. Figures in these notes come from the runs
+release-04 (commit ``28c21cc``). Its sign-off runs are slice-a-16,
+slice-b-07, top-a-14 and top-b-07 at grade 900 and slice1000-a-03,
+slice1000-b-03, top1000-a-04 and top1000-b-04 at grade 1000, on one layout
+of each level and revision. The eight runs pass sign-off with the release
+bars (SIGNOFF PASS). Every project check passes in both revisions, the pin
+comparison and the hand-off constraints among them (release-04).
+``signoff/pending`` lists one 'tool:' row, on how sign-off's timer reads a
+port's reference pin against the layout flow's timer; it touches no view. Figures in these notes come from the runs
 they name.

@@ -369,8 +369,8 @@ another. Each group gets a delay buffer of its own beside it, sized by the
 number of registers in the group. A buffer that clocks one of its registers
 more than 3 ps after the set's latest is swapped for a faster one, and is
 taken back when the fastest is still too slow. Every buffer is timed again
-after each change. In release 1.2 this kept none in either revision, and 5
-were taken back as too slow in A (release-03).
+after each change. In release 1.2 this kept none in either revision, and 10
+(A) and 3 (B) were taken back as too slow (release-04).
 
 Delay buffers ahead of the register tree or of the trunk then place the
 slices' port registers against the top's registers that meet them, middle of
@@ -394,9 +394,10 @@ their means) was not found. The last
 buffer is then trimmed to the flavour or size of one footprint or smaller
 that leaves the two middles nearest the aim. The slice's views carry where
 its port registers are clocked against its latest register. In release 1.2
-both revisions took five delay buffers, leaving the slices' middle 11.4 ps
-(A) and 11.7 ps (B) ahead of the top's at the placement's estimate
-(release-03).
+both revisions took five delay buffers, whose last was trimmed, leaving the
+slices' middle 8.3 ps (A) and 9.0 ps (B) ahead of the top's at the
+placement's estimate (release-04; 11.4 and 11.7 ps on release-03's
+placement of the top).
 
 After detailed routing, two ECOs time each level on its extraction. At the
 top, the first measures the skew between the two levels' port registers as
@@ -405,8 +406,9 @@ gives it (the lead above), and where it exceeds 20 ps swaps the register
 side's delay buffers one at a time to a faster flavour where the top's
 registers are late, or to a slower one where the slices are late, which
 moves no wire, until the skew is within 20 ps or stops falling. Release
-1.2 read 22.2 ps in A and swapped one register delay buffer to RVT, which
-left 19.9 ps, and read 15.2 ps in B and swapped none (release-03). Then, on
+1.2 read 25.6 ps in A and 26.9 ps in B, and swapped one register delay
+buffer to RVT in each, which left 24.8 and 18.3 ps; a second swap in A
+would have left 32.5 ps and was taken back (release-04). Then, on
 both levels, the clock buffer that drives the latest
 ``core_clk`` port register is swapped to a faster flavour (R, then L, then
 SL), or the one that drives the earliest to a slower one, one swap at a time,
@@ -417,8 +419,8 @@ the routed extraction was tried first and dropped: each move slowed the leaf
 that it landed on, and slice B's port registers spread to 68.6 ps
 (recovery-05). In release 1.2 the swaps narrowed slice A's window from 19.3 to
 13.0 ps (two swaps) and slice B's from 19.5 to 11.4 ps (five), top A's
-from 11.6 to 3.6 ps (one swap), and top B's window of 1.7 ps needed none
-(release-03). The
+from 14.1 to 3.5 ps (two) and top B's from 8.6 to 8.0 ps (one)
+(release-04). The
 project's clock checks (``make check-clocks`` and ``make check-clocks-top``)
 hold each level's port registers to 30 ps at SS and FF, and flat timing holds
 the two levels' port registers to 40 ps.
@@ -562,15 +564,15 @@ slice's timing view, in both modes at SS and FF.
 10 ns, which is the same at both grades. The worst slacks must agree with both levels' sign-off, and
 the two levels' port registers must meet within 40 ps. It passes at both
 grades in both revisions, with these skews between the levels' port registers
-and worst slacks (release-03):
+and worst slacks (release-04):
 
 ========  =====  ==================  ==================  ==========  ========
 revision  grade  skew, SS            skew, FF            setup, SS   hold, FF
 ========  =====  ==================  ==================  ==========  ========
-A         900    23.6 ps             12.2 ps             +205.1 ps   +11.6 ps
-A         1000   23.6 ps             12.2 ps             +94.1 ps    +11.6 ps
-B         900    20.7 ps             18.8 ps             +176.4 ps   +11.6 ps
-B         1000   20.7 ps             18.8 ps             +65.4 ps    +11.6 ps
+A         900    27.8 ps             25.8 ps             +180.0 ps   +10.4 ps
+A         1000   27.8 ps             25.8 ps             +69.0 ps    +10.4 ps
+B         900    23.2 ps             13.2 ps             +174.0 ps   +11.1 ps
+B         1000   23.2 ps             13.2 ps             +63.0 ps    +11.1 ps
 ========  =====  ==================  ==================  ==========  ========
 
 Release 1.2 holds the skew between the levels to at most release 1.0's
@@ -584,66 +586,61 @@ Hold margin
 -----------
 
 Each level keeps a bar on hold at FF in every sign-off run, since release
-1.0: +9.4 ps in the slice and +12.5 ps at the top. The flow's last timing
-repair runs on the routed database, after the clock ECOs and ahead of the
-fillers, on an extraction with the same rules as the routed report and with
-the level's flow constraints read again on it, so that the port budgets count
-from the routed tree's mean arrival. It pads only the hold ends under the
-margin, at both corners, and keeps the flow's 20 ps of setup margin. Its hold
-margin is the bar plus the worst measured disagreement between the flow's
-routed hold slack of an endpoint and sign-off's slack of the same endpoint at
-FF, rounded up to a whole picosecond:
+1.0: +9.4 ps in the slice and +12.5 ps at the top. The flow repairs hold last
+on the routed database, after the clock ECOs and ahead of the fillers, on the
+open extractor's parasitics of the layout (``flow/open_extract.tcl``: the
+kit's extraction rules and the platform's via resistances, as sign-off's
+extraction), with the level's flow constraints read again on them, so that
+the port budgets count from the routed tree's mean arrival. The router's
+routed repair runs first and mends setup and limits on its own extraction,
+keeping the flow's 20 ps of setup margin. Then each round writes the layout,
+extracts it in the open tools, pads only the hold ends under the margin at
+both corners, and places and routes the new cells, until no end is under the
+margin. The routed reports and the hand-off SPEF read the same extraction of
+the final layout. The margin is the bar plus the worst measured disagreement
+between the flow's hold slack of an endpoint on that extraction and
+sign-off's slack of the same endpoint at FF, rounded up to a whole
+picosecond:
 
-=====  ========  ===================================  ==========  ===============
-level  bar, FF   flow less sign-off, at most          margin      after the tree
-=====  ========  ===================================  ==========  ===============
-slice  +9.4 ps   +4.94 ps (an SRAM input, slice B)    15 ps       6 ps
-top    +12.5 ps  +4.03 ps (a slice's header pin, A)   17 ps       15 ps
-=====  ========  ===================================  ==========  ===============
+=====  ========  =================================================  ==========  ===============
+level  bar, FF   flow less sign-off, at most                        margin      after the tree
+=====  ========  =================================================  ==========  ===============
+slice  +9.4 ps   +1.05 ps (an SRAM input, slice A)                  11 ps       6 ps
+top    +12.5 ps  +0.12 ps (a register, top A)                       13 ps       15 ps
+=====  ========  =================================================  ==========  ===============
 
-The disagreement was measured on recovery-07's layouts over every endpoint
-that the flow reads under 20 ps (recovery-08). At registers and ports the
-flow and sign-off agree within 1.8 ps. On nets that end at a block's pin, an
-SRAM's in the slice or a slice's at the top, the router's extraction gives up
-to a sixth more capacitance than sign-off's, and the flow reads up to 4.9 ps
-more hold there. Margins of 12 and 15 ps, taken from the 2 ps of agreement
-at the worst path of release 1.1 (recovery-01), left slice A and B at
-+8.8 ps and top A at +11.5 ps in sign-off (recovery-08). ``make
-hold-agreement`` measures the disagreement again on each build and prints the
-margin that it gives; release 1.2's figures are under Build status.
+The disagreement was first measured on release-03's layouts, with the flow's
+timer reading sign-off's own extraction (recovery-12), and again on release
+1.2's layouts, where the flow's extraction is the open extractor's (``make
+hold-agreement``, release-04): at most +1.05 and +0.96 ps in the slices and
++0.12 and +0.11 ps at the tops, over every endpoint under 30 ps, which give
+the flow's margins.
 
-On release-03 ``make hold-agreement`` reads at most +1.76, +1.81, +1.16
-and +2.38 ps at registers and ports (slice A, slice B, top A, top B) and
-+3.83, +4.94 and +3.53 ps at block pins (top B has none under 30 ps), which
-give margins of 14, 15, 17 and 15 ps, within the flow's.
+The router's own extraction could not serve. It gives a net a median 12%
+more capacitance than the open extractor with the same rules, so the flow
+read hold up to 4.94 ps kinder than sign-off on nets into a block's pin,
+and release 1.2's first layouts (release-03) needed margins of 15 and 17 ps.
+None of its options and settings reproduced the open extractor's figures:
+the nearest, a context depth of one layer, brought the median to 4% but left
+hold up to 3.97 ps apart (recovery-08, recovery-12). Its routed repair
+command extracts with it at each round, so the flow's hold repair is a loop
+of its own (recovery-13). With it off (the level's ``ECO_OPEN_HOLD_MARGIN``
+empty) the router's repair holds ``ECO_HOLD_MARGIN``, 15 and 17 ps, on its own
+extraction, as in release-03.
 
-Three attempts went after the disagreement itself (recovery-08,
-recovery-12). The router's extraction gives a net a median 12% more
-capacitance than sign-off's (slice A). None of its options or settings
-reproduced sign-off's extraction: the nearest, a context depth of one layer,
-brings the median to 4% but leaves hold up to 3.97 ps apart at block pins.
-On sign-off's own extraction of the same layouts, the flow's timer agrees
-with sign-off within 1.05 ps at every hold endpoint under 30 ps (``make
-hold-agreement AGREEMENT_PARASITICS=signoff``), which would give margins of
-11 ps in the slice and 13 ps at the top. The routed repair, though, is the
-router's own command and extracts with the router's extractor at each
-round. The flow has a repair loop of its own for hold on the open
-extraction as a trial, off by default (recovery-13): with margins of 11 and
-13 ps its reading came within 0.4 ps of sign-off's at every level, with 25,
-33, 120 and 331 fewer routed hold buffers than release-03 and every checked
-bar kept. It changes the layouts and is not in release 1.2, whose margins
-stay 15 and 17 ps; the correlation target stays open in ``signoff/pending``.
-
-At setup the same extraction gap makes the flow read registers a median 0.7
-to 6.7 ps harder (``make setup-agreement``). The slices' and the tops'
-output ports differ by more, 26 to 54 ps, for another cause: sign-off's timer
+At setup, at the median of registers and block pins, the flow reads 2.1 ps
+harder than sign-off at most, and 0.4 ps kinder at most (``make
+setup-agreement``, release-04). The slices' and the
+tops' output ports differ by 25 to 56 ps, for another cause: sign-off's timer
 reads the clock at an output delay's reference pin on the data path's own
 side (late at setup, early at hold) with no reconvergence credit, and the
 router's timer on the capture side. The router's reading is the conservative
-one. The row ``correlation-output-reference`` of ``signoff/pending`` holds
-it as a 'tool:' item. The budgets at those ports meet real paths in the
-classifier, which ``make check-flat-timing`` times across the levels
-without reference pins.
+one. The two branches of sign-off's port budget helper also pick different
+registers beside the mean as reference, which moves top A's reset input by
+2.9 ps at hold at SS. The row ``correlation-output-reference`` of
+``signoff/pending`` holds both as a 'tool:' item. The budgets at those ports
+meet real paths in the classifier, which ``make check-flat-timing`` times
+across the levels without reference pins.
 
 The repair after the clock tree, on the placement's estimate, aims at 6 ps in
 the slice: padding there to the routed margin of that build (12 ps) left
@@ -881,7 +878,7 @@ unit                           what sets its size
 =============================  ==================================================
 
 The tables below are generated by ``make size-table`` from the placed and
-routed netlists of revision A (release-03). Logic that synthesis names by
+routed netlists of revision A (release-04). Logic that synthesis names by
 number is counted with the unit whose registers or memories its outputs reach,
 so the two hash trees, which have no registers, are counted with the unit that
 registers their index. Logic that reaches several units, or only the ports,
@@ -905,11 +902,11 @@ cut.
 level        requirements           corrected plan       placed, A   placed, B
 ===========  =====================  ===================  ==========  ==========
 slice        22,000                 7,600                7,580       7,574
-top's own    13,000                 13,000               14,218      14,289
-classifier   145,000 and 54 SRAMs   60,000 and 54 SRAMs  59,698      59,733
+top's own    13,000                 13,000               14,232      14,286
+classifier   145,000 and 54 SRAMs   60,000 and 54 SRAMs  59,712      59,730
 ===========  =====================  ===================  ==========  ==========
 
-The placed counts come from the cell check (release-03). The cell check holds
+The placed counts come from the cell check (release-04). The cell check holds
 each placed count within 10% of the corrected plan, and fails when the cells
 of one unit are removed from the slice.
 
@@ -928,8 +925,8 @@ after placement. Synthesis reads the LVT library first, which gives the
 flip-flops, and allows RVT beside it. In the placed slice most scan
 flip-flops are RVT, so LVT is no longer the flip-flops' threshold voltage as
 first planned. As placed, SLVT takes 1.6% of the slice's cells, 5.6% of the
-top's and 2.5% of the classifier's in revision A, and 2.7%, 4.7% and 3.2% in
-revision B (release-03).
+top's and 2.5% of the classifier's in revision A, and 2.7%, 5.9% and 3.5% in
+revision B (release-04).
 
 Verification
 ------------
@@ -1036,30 +1033,29 @@ Build status
 
 ``make signoff`` builds both levels of both revisions from a clean checkout,
 signs each layout off at both grades and runs the project's own checks. The
-release build of release 1.2 is release-03. Its sign-off runs give these
-figures:
+release build of release 1.2 is release-04, on commit ``28c21cc``; release-03
+was its first. Its sign-off runs give these figures:
 
 ===============  ==========  ==========  ==========  ==========  ===============
 run              grade       setup, SS   hold, FF    power, TT   verdict
 ===============  ==========  ==========  ==========  ==========  ===============
-slice-a-15       900         +156.4 ps   +11.6 ps    55.90 mW    PASS
-slice-b-06       900         +133.0 ps   +11.6 ps    55.90 mW    PASS
-slice1000-a-02   1000        +72.5 ps    +11.6 ps    62.01 mW    PASS
-slice1000-b-02   1000        +73.7 ps    +11.6 ps    62.01 mW    PASS
-top-a-13         900         +205.1 ps   +14.6 ps    336.9 mW    PASS
-top-b-06         900         +167.7 ps   +16.4 ps    337.0 mW    PASS
-top1000-a-03     1000        +94.1 ps    +14.6 ps    373.8 mW    PASS
-top1000-b-03     1000        +56.7 ps    +16.4 ps    373.8 mW    PASS
+slice-a-16       900         +155.4 ps   +11.5 ps    55.91 mW    PASS
+slice-b-07       900         +131.5 ps   +11.2 ps    55.91 mW    PASS
+slice1000-a-03   1000        +96.9 ps    +11.5 ps    62.02 mW    PASS
+slice1000-b-03   1000        +90.3 ps    +11.2 ps    62.03 mW    PASS
+top-a-14         900         +180.0 ps   +13.1 ps    336.9 mW    PASS
+top-b-07         900         +174.0 ps   +12.9 ps    337.0 mW    PASS
+top1000-a-04     1000        +69.0 ps    +13.1 ps    373.8 mW    PASS
+top1000-b-04     1000        +63.0 ps    +12.9 ps    373.9 mW    PASS
 ===============  ==========  ==========  ==========  ==========  ===============
 
 All eight runs pass sign-off with the release bars (SIGNOFF PASS), as they
 did in release-02 (release 1.1) and all four levels did in release-01
-(release 1.0). Every project check passes in both revisions (release-03).
-``signoff/pending`` lists the correlation target of release 1.2, which stays
-open: the flow's agreement with sign-off on hold and on setup, and, as a
-'tool:' row, the two timers' reading of output ports with a reference pin
-(section Hold margin, recovery-12); no sign-off check fails. The routed
+(release 1.0). Every project check passes in both revisions (release-04).
+The flow's worst slack agrees with sign-off's within 1.4 ps at every level,
+grade and corner (``make correlation``), but at output ports with a
+reference pin and top A's reset input at SS, which ``signoff/pending`` holds
+as a 'tool:' row (section Hold margin); no sign-off check fails. The routed
 hold agreement that the margins rest on, from ``make hold-agreement`` on
-release-03, is at most +2.38 ps at registers and ports and +4.94 ps at
-block pins. Every timing, power and drop figure that passes through a macro
+release-04, is at most +1.05 ps in the slices and +0.12 ps at the tops. Every timing, power and drop figure that passes through a macro
 rests on its typical-only view and is an estimate.

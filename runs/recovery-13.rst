@@ -97,7 +97,15 @@ agreement on release-03's layouts.
 
 Judgement: repairing hold on the open extraction meets the correlation
 target for hold (within 0.4 ps) and takes out 25, 33, 120 and 331 routed hold
-buffers, with every checked bar kept. It is not in release 1.2: adopting it
-changes all four layouts, which then need a release build and new DRC draws,
-and that did not fit in this session. The flow keeps it as a trial, off by
-default (``ECO_OPEN_HOLD_MARGIN_slice`` and ``ECO_OPEN_HOLD_MARGIN_top``).
+buffers, with every checked bar kept. The flow takes it (commit ``61a9952``):
+the margins move into the levels' configurations (``ECO_OPEN_HOLD_MARGIN``,
+11 and 13 ps), and the routed reports and the hand-off SPEF read the open
+extractor's parasitics of the final layout, so that the flow's figures are
+those the repair saw. A development build of that commit from the floorplan
+gave the four GDS files of this trial byte for byte (``md5sum``: slice A
+``a3c8701f``, slice B ``f50486fb``, top A ``8a0b0130``, top B ``4a816ff0``),
+and ``make correlation`` on it, with this trial's sign-off runs, read the
+flow's worst slack within 1.4 ps of sign-off's at every level and corner,
+but for the output ports and top A's reset input at hold at SS (2.9 ps),
+which the 'tool:' row of ``signoff/pending`` holds. Release 1.2's release
+build is release-04.

@@ -86,3 +86,13 @@ top1000-b-03,release sign-off in release-03 at grade 1000 (passed),56.7,0.0,16.4
 release-03,"the release build of release 1.2 on dfdfb9e: make signoff --release from an empty folder (eight levels pass, every project check passes at both grades; skew between the levels 23.6 and 20.7 ps at SS)",,,,,0,,
 recovery-12,"three attempts at the correlation target on release-03's layouts (router's extraction settings over every net, the open extractor standing in: hold within +1.05 ps on its parasitics; output ports with a reference pin read differently by the two timers, a tool: row)",,,,,,,
 recovery-13,"trial of routed hold repair on the open extractor's parasitics, margins 11 and 13 ps, on development layouts (hold at FF +11.5, +11.2, +13.1 and +12.9 ps, the repair's reading within 0.4 ps of sign-off's; hold buffers 1,035, 1,079, 280 and 146; not in the release)",155.4,,11.5,,,1437.2,
+slice-a-16,release sign-off in release-04 at grade 900 (passed),155.4,0.0,11.5,,0,1437.2,51.4
+slice-b-07,release sign-off in release-04 at grade 900 (passed),131.5,0.0,11.2,,0,1427.7,54.0
+slice1000-a-03,release sign-off in release-04 at grade 1000 (passed),96.9,0.0,11.5,,0,1437.2,51.4
+slice1000-b-03,release sign-off in release-04 at grade 1000 (passed),90.3,0.0,11.2,,0,1427.7,54.0
+top-a-14,release sign-off in release-04 at grade 900 (passed),180.0,0.0,13.1,,0,2486.8,82.8
+top-b-07,release sign-off in release-04 at grade 900 (passed),174.0,0.0,12.9,,0,2528.0,82.3
+top1000-a-04,release sign-off in release-04 at grade 1000 (passed),69.0,0.0,13.1,,0,2486.8,82.8
+top1000-b-04,release sign-off in release-04 at grade 1000 (passed),63.0,0.0,12.9,,0,2528.0,82.3
+release-04,"the release build of release 1.2 on 28c21cc, with hold repaired on the open extraction: make signoff --release from an empty folder (eight levels pass, every project check passes at both grades; routed hold buffers 1,035, 1,079, 280 and 146; flow and sign-off within 1.4 ps but the reference pin rows)",,,,,0,,
+drc-03,"further DRC draws of release-04's layouts (slices 66 and 66 of 96 windows, tops 289 of 765 and 271 of 714, no marker)",,,,,0,,

@@ -17,57 +17,51 @@ grades, 900 MHz and 1000 MHz, so that a part can be binned at either.
 
 ## Targets and results
 
-Figures come from the release build of release 1.2, run release-03 (record
-in `runs/release-03.rst`), on commit `dfdfb9e`: the layouts and project checks
+Figures come from the release build of release 1.2, run release-04 (record
+in `runs/release-04.rst`), on commit `28c21cc`: the layouts and project checks
 of one `make signoff SIGNOFF_FLAGS=--release` from an empty build folder and
-an empty `HOME`, with the release sign-off runs slice-a-15, slice-b-06,
-top-a-13 and top-b-06 at grade 900 and slice1000-a-02,
-slice1000-b-02, top1000-a-03 and top1000-b-03 at grade 1000. Figures
-that involve the SRAMs rest on their typical-only Liberty and are estimates.
-The commits after `dfdfb9e` change no design or constraint file. They add
-the project's own agreement checks (`make setup-agreement`, which `make
-signoff` does not run), documents, records, pictures, `signoff/pending`,
-and the trial of recovery-13 to the flow, which is off unless its margins
-are given: with it off, the routed stage gave slice A's routed database,
-DEF and GDS byte for byte as before. The agreement figures of recovery-12 were
-read from the same layouts, and a `--release` sign-off of slice-a on
-`d63ed44`, with the new pending list, passed as in release-03 (setup
-+156.4 ps, hold +11.6 ps).
+an empty `HOME`, with the release sign-off runs slice-a-16, slice-b-07,
+top-a-14 and top-b-07 at grade 900 and slice1000-a-03, slice1000-b-03,
+top1000-a-04 and top1000-b-04 at grade 1000. Figures that involve the SRAMs
+rest on their typical-only Liberty and are estimates. The commits after
+`28c21cc` change only documents, records, pictures and the size table.
 
 | item | target | revision A | revision B | runs |
 |---|---|---|---|---|
-| core clock, grade 900, SS, 5% OCV, 33 ps | 1111 ps | slice setup +156.4 ps, hold +11.6 ps; top setup +205.1 ps, hold +14.6 ps | slice +133.0 ps, +11.6 ps; top +167.7 ps, +16.4 ps | the grade 900 runs |
-| core clock, grade 1000 | 1000 ps | slice setup +72.5 ps, hold +11.6 ps; top setup +94.1 ps, hold +14.6 ps | slice +73.7 ps, +11.6 ps; top +56.7 ps, +16.4 ps | the grade 1000 runs |
+| core clock, grade 900, SS, 5% OCV, 33 ps | 1111 ps | slice setup +155.4 ps, hold +11.5 ps; top setup +180.0 ps, hold +13.1 ps | slice +131.5 ps, +11.2 ps; top +174.0 ps, +12.9 ps | the grade 900 runs |
+| core clock, grade 1000 | 1000 ps | slice setup +96.9 ps, hold +11.5 ps; top setup +69.0 ps, hold +13.1 ps | slice +90.3 ps, +11.2 ps; top +63.0 ps, +12.9 ps | the grade 1000 runs |
 | hold at FF, kept since release 1.0 | slice +9.4 ps, top +12.5 ps | as above | as above | all eight |
-| flat timing across the levels, grade 900 | both modes at SS and FF, 40 ps between the levels' port registers | passes: setup +205.1 ps, hold +11.6 ps | passes: setup +176.4 ps, hold +11.6 ps | release-03, `make check` |
-| flat timing, grade 1000 | the same at 1000 ps | passes: setup +94.1 ps, hold +11.6 ps | passes: setup +65.4 ps, hold +11.6 ps | release-03, `make check` |
-| skew between the levels' port registers (release 1.2) | at most 28.1 ps at SS and FF | 23.6 ps at SS, 12.2 ps at FF (release 1.1: 36.1 and 22.7 ps) | 20.7 and 18.8 ps (26.8 and 26.5 ps) | release-03, flat timing at both grades |
-| port register skew | 30 ps in a level at SS and FF; release 1.2: top at most 11.1 ps (A) and 13.1 ps (B) at SS, slice at most 14.1 ps (A) and 21.1 ps (B) | slice 13.0 ps (SS) and 13.9 ps (FF); top 3.6 and 2.7 ps | slice 11.5 and 9.5 ps; top 1.7 and 6.6 ps | release-03, `make check-clocks`, `check-clocks-top` |
-| routed hold buffers (release 1.2) | top at most 1,368 (A) and 943 (B), slice at most 1,329 (A) and 1,295 (B) | slice 1,060, top 400 (release 1.1: 1,329 and 2,259) | slice 1,112, top 477 (1,295 and 2,049) | release-03, `make hold-classes`; by class in the specification's size table |
-| flow against sign-off (release 1.2) | worst hold and setup within about 2 ps at each corner | hold at FF: slice +15.1 ps against +11.6 ps (+3.5), top +17.0 against +14.6 ps (+2.4); at SS within 0.5 ps; setup: at SS the flow reads the slice 30.0 ps and the top 4.7 ps harder at grade 900, 0.1 and 4.7 ps at grade 1000; on sign-off's own parasitics hold within +1.05 ps (slice) and +0.07 ps (top) by endpoint; the trial of recovery-13 (off in the release): its reading within 0.4 ps at FF | slice +15.0 against +11.6 ps (+3.4), top +17.1 against +16.4 ps (+0.7); at SS within 0.9 ps; setup 30.3 ps harder in the slice and 3.4 ps kinder at the top at grade 900, 5.4 ps harder and 3.4 ps kinder at grade 1000; on sign-off's parasitics within +0.95 and +0.09 ps | release-03, `make correlation`, `make hold-agreement`, `make setup-agreement`, recovery-12, recovery-13; open, see below |
+| flat timing across the levels, grade 900 | both modes at SS and FF, 40 ps between the levels' port registers | passes: setup +180.0 ps, hold +10.4 ps | passes: setup +174.0 ps, hold +11.1 ps | release-04, `make check` |
+| flat timing, grade 1000 | the same at 1000 ps | passes: setup +69.0 ps, hold +10.4 ps | passes: setup +63.0 ps, hold +11.1 ps | release-04, `make check` |
+| skew between the levels' port registers (release 1.2) | at most 28.1 ps at SS and FF | 27.8 ps at SS, 25.8 ps at FF (release 1.1: 36.1 and 22.7 ps) | 23.2 and 13.2 ps (26.8 and 26.5 ps) | release-04, flat timing at both grades |
+| port register skew | 30 ps in a level at SS and FF; release 1.2: top at most 11.1 ps (A) and 13.1 ps (B) at SS, slice at most 14.1 ps (A) and 21.1 ps (B) | slice 13.1 ps (SS) and 13.9 ps (FF); top 3.5 and 10.6 ps | slice 11.5 and 9.5 ps; top 7.9 and 2.8 ps | release-04, `make check-clocks`, `check-clocks-top` |
+| routed hold buffers (release 1.2) | top at most 1,368 (A) and 943 (B), slice at most 1,329 (A) and 1,295 (B) | slice 1,035, top 280 (release 1.1: 1,329 and 2,259) | slice 1,079, top 146 (1,295 and 2,049) | release-04, `make hold-classes`; by class in the specification's size table |
+| flow against sign-off (release 1.2) | worst hold and setup within about 2 ps at each corner | within 1.4 ps at every grade and corner (hold at FF: slice -0.2 ps, top +0.1 ps), but where the 'tool:' row applies: the slice's setup at grade 900, 25.1 ps harder in the flow on output ports, and the top's hold at SS, 2.9 ps harder on the reset input | within 0.7 ps (hold at FF -0.7 and 0.0 ps), but the slice's setup, 24.5 ps harder at grade 900 and 11.7 ps at grade 1000, on output ports | release-04, `make correlation`, `make hold-agreement`, `make setup-agreement`; see below |
 | throughput | 112.5 M headers/s a slice and 675 M in all at grade 900; 125 M and 750 M at grade 1000 | 112.51 and 675.07; 125.0 and 750.0 | same netlist | bench `workload` in every sign-off run |
 | latency | 48 cycles at the slice, 50 at the top, spread 0, both grades | 48, 50, 0 | same netlist | bench `workload` |
-| cells, slice | about 22,000 estimated; plan corrected to about 7,600 as placed | 6,592 at synthesis, 7,580 placed | 7,574 placed | release-03 |
-| cells, top's own | about 13,000 estimated, kept in the plan | 11,025 at synthesis, 14,218 placed | 14,289 placed | release-03 |
-| cells, design as placed | about 145,000 and 54 SRAMs estimated; plan corrected to about 60,000 and 54 SRAMs | 59,698 and 54 SRAMs | 59,733 and 54 SRAMs | release-03 |
+| cells, slice | about 22,000 estimated; plan corrected to about 7,600 as placed | 6,592 at synthesis, 7,580 placed | 7,574 placed | release-04 |
+| cells, top's own | about 13,000 estimated, kept in the plan | 11,025 at synthesis, 14,232 placed | 14,286 placed | release-04 |
+| cells, design as placed | about 145,000 and 54 SRAMs estimated; plan corrected to about 60,000 and 54 SRAMs | 59,712 and 54 SRAMs | 59,730 and 54 SRAMs | release-04 |
 | outline (goals on die area) | slice at most 9,563.6 um2, top at most 72,600.3 um2, unchanged at grade 1000 | slice 119.664 x 79.920 um (50.1% placed), top 144.720 x 501.660 um | slice 113.616 x 79.920 um (52.8%), top 138.672 x 501.660 um | the grade 900 slice runs |
 | static IR drop, grade 900 | slice 0.75%, top 2.25%, 3% in all | slice 0.51% VDD, 0.48% VSS; top 1.74%, 1.66% | slice 0.51%, 0.48%; top 1.16%, 0.86% | the grade 900 runs |
 | static IR drop, grade 1000 | the same | slice 0.57%, 0.54%; top 1.93%, 1.84% (2.50% with the slice) | slice 0.57%, 0.54%; top 1.29%, 0.95% | the grade 1000 runs |
-| power at TT | (none set) | slice 55.90 mW, classifier 336.93 mW; at grade 1000 62.01 mW and 373.76 mW | slice 55.90 mW, classifier 336.98 mW; 62.01 mW and 373.81 mW | the eight sign-off runs |
-| logic and clock power at TT (release 1.2) | before and after | slice logic 3.38 mW and clock 0.75 mW (release 1.1: 3.41 and 0.75 mW); top's own 0.80 mW and 0.71 mW (1.08 and 0.60 mW); grade 1000 in `runs/release-03.rst` | slice 3.37 mW and 0.76 mW; top's own 0.83 mW and 0.74 mW | slice-a, top-a and their grade 1000 runs; release 1.1 from release-03's power runs |
-| SLVT share | at most 35% of cells | slice 1.6%, top 5.6%, design 2.5% | slice 2.7%, top 4.7%, design 3.2% | release-03 |
-| scan | every flip-flop on a chain, chains shift | 8 slice chains, 52 at the top, all shift | same | release-03 |
-| pins of B against A | west, north, south unchanged, east with the edge | | passes at both levels | release-03 |
-| DRC | no marker; release 1.2: at least release 1.0's coverage (slices 64 and 66 of 96, tops 283 and 263 of 765 and 714) | no marker; slice 66 of 96 windows, top 288 of 765 | no marker; slice 66 of 96, top 267 of 714 | the eight sign-off runs and `make drc-draws` (drc-02) |
+| power at TT | (none set) | slice 55.91 mW, classifier 336.93 mW; at grade 1000 62.02 mW and 373.76 mW | slice 55.91 mW, classifier 337.03 mW; 62.03 mW and 373.87 mW | the eight sign-off runs |
+| logic and clock power at TT (release 1.2) | before and after | slice logic 3.38 mW and clock 0.75 mW (release 1.1: 3.41 and 0.75 mW); top's own 0.86 mW and 0.64 mW (1.08 and 0.60 mW); grade 1000 in `runs/release-04.rst` | slice 3.38 mW and 0.76 mW; top's own 0.79 mW and 0.75 mW | slice-a, top-a and their grade 1000 runs; release 1.1 from release-03's power runs |
+| SLVT share | at most 35% of cells | slice 1.6%, top 5.6%, design 2.5% | slice 2.7%, top 5.9%, design 3.5% | release-04 |
+| scan | every flip-flop on a chain, chains shift | 8 slice chains, 52 at the top, all shift | same | release-04 |
+| pins of B against A | west, north, south unchanged, east with the edge | | passes at both levels | release-04 |
+| DRC | no marker; release 1.2: at least release 1.0's coverage (slices 64 and 66 of 96, tops 283 and 263 of 765 and 714) | no marker; slice 66 of 96 windows, top 289 of 765 | no marker; slice 66 of 96, top 271 of 714 | the eight sign-off runs and `make drc-draws` (drc-03) |
 | mutants caught | (sign-off's bar) | slice 96.7% (29 of 30, and 20 of 20 control) at both grades; top 90.0% (27 of 30, 18 of 20), the survivors explained in the specification | same | the eight sign-off runs |
 | sign-off | SIGNOFF PASS at every level, A and B, both grades, with the release bars | slice PASS and top PASS at both grades | slice PASS and top PASS at both grades | the eight release runs |
 
 ## Release 1.2
 
-Release 1.2, the hold and clock recovery, is built from commit `dfdfb9e`. Its
-RTL, testbenches, model, limits, outlines, floorplan and grid are those of
-release 1.1; its clock trees, repair settings and the flow's last stages are
-new, and the layouts are built again from them. Release 1.1 is commit
+Release 1.2, the hold and clock recovery, is built from commit `28c21cc`
+(release-04). Its RTL, testbenches, model, limits, outlines, floorplan and
+grid are those of release 1.1; its clock trees, repair settings and the
+flow's last stages are new, and the layouts are built again from them. Its
+first release build, release-03 on `dfdfb9e`, repaired hold on the router's
+extraction with margins of 15 and 17 ps. Release 1.1 is commit
 `cb5674a` (grade 1000 tops from `abd3019`, run release-02), and release 1.0
 is commit `8f811bd` (release-01).
 
@@ -89,18 +83,28 @@ Closed:
   3.3 ps (B) earlier than flat timing on sign-off's extraction, so the top's
   tree and its skew ECO now aim the slices' port registers 12 ps ahead of
   the top's (recovery-11). Every skew target of the release is met: see the
-  table.
-- Routed repair: the flow's last timing repair runs on the routed database,
-  with the same extraction rules as the routed report, as a scripted stage
-  (`5_route`, `flow/eco.tcl` and `tools/eco_timing.tcl`). The flow's
-  constraints differ from sign-off's only in the period: the headers' 10 ps
-  is gone. Hold repair on the global routes is off.
+  table (A's skew between the levels, 27.8 ps at SS, is 0.3 ps inside it).
+- Routed repair: the flow's last timing repair runs on the routed database
+  as a scripted stage (`5_route`, `flow/eco.tcl`, `tools/eco_timing.tcl`
+  and `tools/eco_open_hold.tcl`): the router's routed repair mends setup and
+  limits, then hold is repaired round by round on the open extractor's
+  parasitics (`flow/open_extract.tcl`), the same extraction that the routed
+  reports and the hand-off SPEF read. The router's own extraction read hold
+  up to 4.94 ps kinder than sign-off's, and none of its settings mended that
+  (recovery-08, recovery-12, recovery-13). The flow's constraints differ from
+  sign-off's only in the period: the headers' 10 ps is gone. Hold repair on
+  the global routes is off.
 - Hold margin: derived in the specification (section Hold margin) from the
   measured disagreement between the flow's and sign-off's hold slack of each
-  endpoint: 15 ps in the slice and 17 ps at the top (recovery-08,
-  `make hold-agreement`).
-- Hold buffers, routed: within every target, by class before and after in
-  the specification's size table and in `runs/release-03.rst`.
+  endpoint, at most +1.05 ps in the slices and +0.12 ps at the tops: 11 ps
+  in the slice and 13 ps at the top (`make hold-agreement`, recovery-12,
+  release-04).
+- Correlation: the flow's routed worst slack agrees with sign-off's within
+  1.4 ps at every level, revision, grade and corner (`make correlation`,
+  release-04), but where the 'tool:' row below applies.
+- Hold buffers, routed: 1,035, 1,079, 280 and 146, within every target, by
+  class before and after in the specification's size table and in
+  `runs/release-04.rst`.
 - Kept: SIGNOFF PASS for all eight names with the release bars, hold at FF
   above +9.4 ps in the slices and +12.5 ps at the top, setup at both grades,
   static drop within the shares, SLVT share, cell counts, scan through all
@@ -108,70 +112,58 @@ Closed:
   crossings.
 - Power: the logic and clock power of the slice and of the top's own logic
   at TT, at both grades, before and after, in the table and in
-  `runs/release-03.rst`.
+  `runs/release-04.rst`: against release 1.1 the classifier draws 0.34 mW
+  less at grade 900 and 0.38 mW less at grade 1000.
 - Hand-off SDC: `make handoff` writes each grade's mode constraints with the
   reference pins that sign-off resolved, and `make check-handoff-sdc` reads
   them in a plain timer (see [doc/integration.rst](doc/integration.rst)).
-- DRC: further draws of the release layouts (drc-02): slices 66 and 66 of
-  96 windows, tops 288 of 765 and 267 of 714, no marker, each at or above
+- DRC: further draws of the release layouts (drc-03): slices 66 and 66 of
+  96 windows, tops 289 of 765 and 271 of 714, no marker, each at or above
   release 1.0's coverage.
 
-Open (`signoff/pending` lists them; no sign-off check fails):
+Open (`signoff/pending` lists it; no sign-off check fails):
 
-- Flow against sign-off, hold: at registers the flow's routed hold agrees
-  with sign-off's within 2.4 ps (1.8 ps in the slices), but at a block's pin
-  (an SRAM's in the slice, a slice's at the top) it reads up to 4.94 ps more
-  hold than sign-off, since the router's extraction gives a net a median 12%
-  more capacitance than sign-off's. The margins (15 and 17 ps) cover it.
-  Three attempts (recovery-08, recovery-12): the router's extraction options
-  on the worst net; its settings over every net, of which the best (context
-  depth 1) leaves hold up to 3.97 ps apart; and the open extractor standing
-  in for the router's, on whose parasitics the flow's timer agrees with
-  sign-off within 1.05 ps at every hold endpoint under 30 ps, which would
-  give margins of 11 and 13 ps. The router's routed repair command
-  extracts with its own extractor at each round, so the flow now has a
-  repair loop of its own for hold on the open extraction, as a trial that
-  is off by default (`ECO_OPEN_HOLD_MARGIN_slice=11
-  ECO_OPEN_HOLD_MARGIN_top=13`, recovery-13). On development layouts its
-  reading of hold at FF came within 0.4 ps of sign-off's at every level,
-  with 1,035, 1,079, 280 and 146 routed hold buffers, hold at FF +11.5,
-  +11.2, +13.1 and +12.9 ps and every clock target kept (A's skew between
-  the levels 27.8 ps). It changes all four layouts, which then need a
-  release build and new DRC draws, so it is not in release 1.2.
-- Flow against sign-off, setup: registers read a median 6.7 and 6.6 ps
-  harder at the tops (0.7 and 1.0 ps in the slices) from the same
-  extraction gap, and within 0.5 ps at the median on the open extractor's
-  parasitics (`make setup-agreement`, recovery-12). At the tops the worst
-  setup is 4.7 ps harder (A) and 3.4 ps kinder (B), the latter on the reset
-  input into slice 0, whose flat timing reads +176.4 ps.
-- Output ports, a 'tool:' row: sign-off's timer reads the clock at an output
-  delay's reference pin on the data path's own side (late at setup, early at
-  hold) with no reconvergence credit, where the router's timer reads the
-  capture side. On sign-off's own parasitics the flow reads the slices'
-  output ports 26 to 27 ps harder and the tops' about 54 ps harder, which
-  makes the slices' worst setup 30.0 and 30.3 ps apart at grade 900. Sign-off's
-  side is the optimistic one; the flow's constraints may differ from
-  sign-off's only in the period, so the flow can't remove it. What stands in:
-  `make setup-agreement` lists output ports apart, the flow's routed report
-  counts from the early side, and `make check-flat-timing` times the paths
-  that meet those budgets across the levels without reference pins.
+- Reference pins, a 'tool:' row (`correlation-output-reference`): sign-off's
+  timer reads the clock at an output delay's reference pin on the data
+  path's own side (late at setup, early at hold) with no reconvergence
+  credit, where the router's timer reads the capture side. On the same
+  parasitics the flow reads the slices' output ports about 25 ps and the
+  tops' about 55 ps harder at setup, which makes the slices' worst setup
+  25.1 and 24.5 ps apart at grade 900. The two branches of sign-off's port
+  budget helper also pick different reference registers beside the mean,
+  which reads top A's reset input 2.9 ps harder in the flow at hold at SS.
+  Sign-off's side is the optimistic one; the flow's constraints may differ
+  from sign-off's only in the period, so the flow can't remove either. What
+  stands in: `make setup-agreement` lists output ports apart, the flow's
+  routed report counts from the early side, and `make check-flat-timing`
+  times the paths that meet those budgets across the levels without
+  reference pins.
 
 These weaknesses are known and written down, none of them failing a check:
 
-- Setup at grade 1000 in the slices fell from +92.2 and +91.2 ps to
-  +72.5 ps and +73.7 ps: the reset input's path to `rst_q1` now carries
-  two hold buffers. At top B, with the slices clocked 12 ps earlier, the
-  same reset input into slice 0 is the worst path, and setup fell from
-  +84.8 ps (release 1.1) to +56.7 ps at grade 1000 (+167.7 ps at grade 900).
-- The lead overshoots in B: flat timing puts B's slices' port registers
-  4.8 to 10.9 ps ahead of the top's, since B's measured disagreement was
-  3.3 ps, not 12 (recovery-11). Why the revisions' disagreements differ was
-  not found.
-- Top A's cell area rose from 2,537.0 to 2,569.2 um2 with the lead, though
-  its hold buffers fell from 869 to 400; the cause was not looked into.
-- The tops' figures in `runs/signoff.csv` were recorded on the development
-  build of recovery-11 by the sign-off checks that give them, the slices' by
-  recovery-09's full runs; the release runs judged them again.
+- Top A's setup at grade 1000 fell from +94.1 ps (release-03) to +69.0 ps,
+  since the top was placed again on the slices' new views; it is met, and
+  top B's rose from +56.7 to +63.0 ps. The slices' rose from +72.5 and
+  +73.7 ps to +96.9 and +90.3 ps, their reset input no longer carrying
+  hold buffers.
+- A's skew between the levels, 27.8 ps at SS, is 0.3 ps inside its
+  28.1 ps target (23.6 ps in release-03); the slices' port registers lie
+  5.0 to 11.5 ps (A) and 0.2 to 6.6 ps (B) ahead of the top's at SS, from
+  the 12 ps lead of recovery-11, which was not tuned again for the new
+  placement.
+- Flat hold at FF fell from +11.6 ps to +10.4 ps (A, the reset input into
+  `core_rst_q`) and +11.1 ps (B); flat timing has no hold bar of its own,
+  and the tops' sign-off reads +13.1 and +12.9 ps.
+- Top A's own logic power rose by 52 uW against release-03, with 120 fewer
+  hold buffers, and its clock power fell by 77 uW; both came with the new
+  placement, and the cause was not looked into.
+- The slices' Liberty views are still written on the router's extraction,
+  not the open extractor's; flat timing, which reads the slices' routed
+  netlists and sign-off's parasitics instead, agrees with the tops' sign-off
+  on setup at SS to 0.1 ps.
+- The figures in `runs/signoff.csv` were recorded on the development build
+  of `61a9952` by the sign-off checks that give them; the release runs
+  judged them again.
 - The mutants check leaves one survivor a slice and five at the top, at
   both grades; the specification's verification section gives, for each, why
   no legal input shows it at a port.
@@ -180,14 +172,14 @@ These weaknesses are known and written down, none of them failing a check:
   it, since the specification's locked files gained the grade 1000 limits
   after it. Release 1.1's revision A layouts were built again from
   `5a07149` for release-03's power comparison, and gave release-02's power
-  to the microwatt.
+  to the microwatt; release-04's comparison uses those runs.
 
 `signoff` is the project's sign-off and a required tool; where it cannot
 serve the design, the item stays open in `signoff/pending` with a reason that
 starts with 'tool:'. One such row is open, `correlation-output-reference`:
-sign-off's timer reads the clock at an output delay's reference pin on the
-optimistic side (see Release 1.2, Open), and `make setup-agreement`, the
-flow's routed report and `make check-flat-timing` stand in for it.
+sign-off reads the clock at a port's reference pin on the optimistic side
+(see Release 1.2, Open), and `make setup-agreement`, the flow's routed
+report and `make check-flat-timing` stand in for it.
 
 To rebuild it, check out the commit into a fresh folder, give it an empty
 build folder (`build/` may be a link to a folder outside the checkout) and run
@@ -197,9 +189,10 @@ build folder (`build/` may be a link to a folder outside the checkout) and run
 It synthesizes both levels, builds both revisions' layouts side by side, signs
 off the slices at both grades one after the other and then the four tops side
 by side, gathers the hand-off views and runs every project check of each
-revision. It took 1 hour 33 minutes on the 15 cores of the build machine, from a
-fresh clone of `dfdfb9e` with an empty build folder and an empty `HOME`, with
-the release bars (release-03). The release bars are applied with
+revision. It took 1 hour 23 minutes on the 15 cores of the build machine, from a
+fresh clone of `28c21cc` with an empty build folder and an empty `HOME`, with
+the release bars (release-04), while further DRC draws ran beside it at a
+lower priority. The release bars are applied with
 `make signoff SIGNOFF_FLAGS=--release` once `runs/signoff.csv` holds the
 build's figures, since a release run cannot record them
 (`SIGNOFF_FLAGS=--record`, in a run of its own).
@@ -219,8 +212,8 @@ The test command, which continuous integration runs (`.ci/run`), is
 It runs sign-off's lock, design, bench, coverage and mutant checks at both
 levels, the lock and the benches at grade 1000's clock, takes the slice through synthesis and placement with the floorplan,
 scan and tap checks, proves the placed slice equal to the RTL, and runs
-sign-off's early constraint checks on both levels at both grades. It took 8 minutes on 8 threads
-on a clean clone of `d63ed44` with an empty `HOME`.
+sign-off's early constraint checks on both levels at both grades. It took 9 minutes on 8 threads
+on a clean clone of `8d8aadf` with an empty `HOME`.
 
 `make drc-draws DRC_SEEDS="2 3"` runs further draws of sign-off's DRC windows
 on all four layouts, and `scripts/drc_windows.py` counts the windows that a
