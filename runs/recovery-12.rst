@@ -65,7 +65,12 @@ coupling reach 3          1.116            1.070 / 1.178          15.9
 coupling reach 20         1.123            1.077 / 1.185          16.0
 no coupling threshold     1.123            1.077 / 1.185          16.0
 resistance from the LEF   1.123            1.077 / 1.185          16.0
+older engine versions     1.072            1.041 / 1.111          15.7
 ========================  ===============  =====================  ==================
+
+The older engine versions are the router's three earlier extraction
+commits, each of which gave the same figures; its fourth named version gave
+the flow's.
 
 The extraction rules hold, for each layer, tables over each lower layer and
 under each upper one, taken against the nearest conductor found below and
