@@ -170,11 +170,14 @@ Findings
      - A slice write at 0x800 or above while ``ctl_pause`` falls had no
        defined outcome, and could leave a half-written key mask.
      - moderate
-     - Performed when ``sts_paused`` is high as ``cfg_valid`` rises and the
-       pause holds until ``cfg_ready``, not when ``sts_paused`` is low
-       throughout, and free otherwise.
+     - Performed when ``sts_paused`` is high as ``cfg_valid`` rises and
+       ``ctl_pause`` is high from two cycles before that until ``cfg_ready``,
+       not when ``sts_paused`` is low throughout, and free otherwise.
      - Slice ``pause`` (writes while running, before the drain, while
-       paused, at random pauses and with the pause toggled).
+       paused, at random pauses and with the pause toggled). The bench
+       raises such a write only 8 or more cycles after ``ctl_pause`` last
+       changed, so a write raised one or two cycles after a low
+       ``ctl_pause`` is not simulated.
    * - I6
      - A header both paused and short had no status.
      - minor

@@ -251,7 +251,9 @@ Clocks and resets
 ``core_clk`` runs at 900 MHz (1111 ps) in a part of grade 900 and at 1000 MHz
 (1000 ps) in a part of grade 1000. The block is timed with 33 ps of setup and
 8 ps of hold uncertainty at both grades, at SS for setup and at SS and FF for
-hold. ``pclk`` runs at up to 100 MHz and is asynchronous to ``core_clk``. In
+hold. ``pclk`` runs at up to 100 MHz and is asynchronous to ``core_clk``; it may
+stop between accesses and may start after ``core_clk``, and the APB side is
+reset with ``apb_presetn`` once ``pclk`` runs. In
 scan shift both clocks run at 10 ns. In revision A, ``core_clk`` reaches the
 top's port registers 401.8 to 405.4 ps after the pin at SS and 233.2 to
 243.8 ps at FF, a mean of 402.7 and 234.2 ps (release-04,
@@ -287,7 +289,7 @@ west pins, with the 64-bit result on ``res_data`` in the same cycle. The
 latency is the same for every header, PAUSED and SHORT headers included, so
 the steering block can rely on it. ``res_data`` is unspecified while
 ``res_valid`` is low. At most one result leaves in a cycle, and none in the
-two cycles of every eight in which TIME mod 8 is 6 or 7. A result is
+two cycles of every eight in which TIME mod 8 is 7 or 0. A result is
 classified when its status is 0 to 3. A header's result is lost if
 ``core_rst_n`` is low in any cycle from c0 to c0 + 48.
 
@@ -314,8 +316,9 @@ while the slice is paused. Use this sequence:
 #. Clear bit n of CTRL.
 
 Headers that start while the slice is paused return PAUSED at the usual
-latency. A CFG_CMD to slice address 0x800 or above while STATUS bit n is low
-ends with PSLVERR and sends nothing.
+latency. A CFG_CMD to slice address 0x800 or above ends with PSLVERR and
+sends nothing when STATUS bit n is 0 in the core cycle in which the access is
+performed.
 
 Read a counter low word first. The read of COUNT_LO k copies bits 39:32 into
 a snapshot that the next COUNT_HI read returns.
@@ -329,8 +332,10 @@ reset ends with PSLVERR or OKAY, and any effect it had came before the reset.
 Power and IR drop
 -----------------
 
-The top is fed through its M9 mesh (pitch 21.6 um), at bumps no more than
-45 um apart on each rail. The classifier's static IR drop is limited to 3%
+The top's grid has M7 straps at a pitch of 10.8 um over the whole outline,
+with a second set over the slices halfway between them, and an M8 and M9 mesh
+at a pitch of 5.4 um (1.6 um straps at 1.0 um spacing). The top is fed through
+its M9 mesh, at bumps no more than 45 um apart on each rail. The classifier's static IR drop is limited to 3%
 per rail in all. The slice takes 0.75% of that and the top's grid 2.25%,
 because the two levels' drops add. At grade 900 the macros count 3 mW for
 each 256x64, 2 mW for each 128x64 and 1 mW for each 64x28, which is 19 mW a

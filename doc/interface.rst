@@ -45,7 +45,7 @@ Result word
 bits      field         value
 ========  ============  ===================================================
 63:61     status        see the table below
-60:58     slice         ``slice_id`` of the slice that classified the header
+60:58     slice         ``slice_id`` of the slice that took the header
 57:54     count         instructions executed, 0 to 8
 53        way           1 for a hit in way 1, else 0
 52:40     rule          rule ID
@@ -61,7 +61,7 @@ cycle c0 + 1. At the top this is c0, the top's cycle number of the first beat
 status  name       meaning                                               rule           action
 ======  =========  ====================================================  =============  =============
 0       HIT        a rule matched and its program accepted               entry's        entry's
-1       MISS       no rule matched and the miss default's program        miss          miss
+1       MISS       no rule matched and the miss default's program        miss           miss
                    accepted                                              default's      default's
 2       REJECT     the program ended with reject                         selected       reject action
                                                                          entry's
@@ -91,14 +91,14 @@ with key bit 255 first, no reflection and no final XOR::
         h = (h << 1) & 0x3F
         if feedback: h = h xor P
 
-=============================================================  ======  ======
-masked key (hexadecimal)                                       way 0   way 1
-=============================================================  ======  ======
-1                                                              3       47
-8 followed by 63 zero digits                                   24      28
-all ones                                                       17      40
-0123456789abcdeffedcba98765432100f1e2d3c4b5a69788796a5b4c3d2e1f0   58      9
-=============================================================  ======  ======
+================================================================  ======  ======
+masked key (hexadecimal)                                          way 0   way 1
+================================================================  ======  ======
+1                                                                 3       47
+8 followed by 63 zero digits                                      24      28
+all ones                                                          17      40
+0123456789abcdeffedcba98765432100f1e2d3c4b5a69788796a5b4c3d2e1f0  58      9
+================================================================  ======  ======
 
 Each way holds 64 rules. Rule i of way w has a key, kept in rows 4i to 4i+3 of
 the way's key memory (row 4i+r holds key bits 64r+63 to 64r), and a 28-bit
@@ -214,7 +214,8 @@ address        target          data
 Writes to other addresses are acknowledged and have no effect. Key and entry
 writes are accepted at any time. A write to address 0x800 or above takes
 effect when ``sts_paused`` is high in the cycle ``cfg_valid`` rises and you
-keep ``ctl_pause`` high until ``cfg_ready`` rises. It has no effect when
+keep ``ctl_pause`` high from two cycles before that cycle until ``cfg_ready``
+rises. It has no effect when
 ``sts_paused`` is low from the rise of ``cfg_valid`` to the rise of
 ``cfg_ready``. In any other case it may or may not take effect.
 
@@ -341,13 +342,15 @@ offset         name          type   content
 Register fields outside those listed read 0 and ignore writes.
 ``apb_prdata`` is unspecified in a write access. A write to
 DROPS or FRAMING n clears it, whatever the data. DROPS and FRAMING n count up
-and wrap at 2^32.
+and wrap at 2^32. STATUS bit n is ``sts_paused`` of slice n one core cycle
+late. A beat dropped in cycle c (``sts_error`` in c + 3) is counted in
+FRAMING n from cycle c + 5.
 
 A write to CFG_CMD sends ``{CFG_DATA_HI, CFG_DATA_LO}`` to the named slice's
 configuration port at the given address, and the access ends once the slice
 has performed the write. It ends with PSLVERR, and nothing is sent, when the
-slice number is 6 or 7, or when address bit 11 is set and the slice's
-``sts_paused`` is low.
+slice number is 6 or 7, or when address bit 11 is set and STATUS bit n is 0
+in the core cycle in which the access is performed.
 
 A read of COUNT_LO k returns bits 31:0 and copies bits 39:32 into a snapshot.
 A read of any COUNT_HI returns the snapshot, so you read a 40-bit counter low
@@ -362,8 +365,10 @@ An access to an offset not in the table, to a counter k ≥ ``NUM_COUNTERS``, a
 write to an RO register or a read of a WO register ends with PSLVERR and has
 no effect.
 
-Accesses are performed in the core domain. A read returns the value that the
-register holds in the core cycle in which it is performed. An access ends
+Accesses are performed in the core domain. An access is performed in one core
+cycle after its setup phase and before ``apb_pready`` rises. A CTRL write
+drives ``ctl_pause`` from the next core cycle. A read returns the value that
+the register holds in the core cycle in which it is performed. An access ends
 (``apb_pready`` high) at least 4 and at most 16 ``pclk`` cycles after its
 setup phase while the core domain is out of reset. A CFG_CMD access also waits
 for the slice's handshake and ends within 16 ``pclk`` cycles plus 64 core
@@ -420,7 +425,9 @@ While the core domain stays in reset, an access ends with PSLVERR within 12
 An access whose setup phase is in the first ``pclk`` cycle after the core
 domain left reset is served normally.
 
-``pclk`` runs at up to 100 MHz. An access that ends early because the core
+``pclk`` runs at up to 100 MHz. ``pclk`` may stop between accesses and may
+start after ``core_clk``; the APB side is reset with ``apb_presetn`` once
+``pclk`` runs. An access that ends early because the core
 domain is in reset may still be answered by the core domain up to four core
 cycles after its request falls, when that reset has just ended. Since
 ``apb_pready`` is registered, the slave raises the next request two ``pclk``

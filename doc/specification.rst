@@ -802,9 +802,10 @@ every M4 shape of the grid is 24 nm tall. The wide rule's 0.096 um tall M4
 shape breaks the M4 width rule wherever the memory's own pin is not around it,
 as at the top (closure-01).
 
-The top adds M7 straps (pitch 10.8 um) over the whole outline, which drop onto
-the slices' M6 pins, and an M8 and M9 mesh (pitch 21.6 um) with its supply
-pins on M9. The flow gives M8 and M9 the extraction rules' resistance, because the
+The top adds M7 straps, which drop onto the slices' M6 pins: one set at a
+pitch of 10.8 um over the whole outline, and a second set over the slices
+halfway between them. Above them it adds an M8 and M9 mesh at a pitch of
+5.4 um (1.6 um straps at 1.0 um spacing), with its supply pins on M9. The flow gives M8 and M9 the extraction rules' resistance, because the
 platform gives them none and the grid analysis stops without it. The flow
 checks the grid's connectivity after it is built (check-grid-open in
 checks-01 shows it failing without the macro grid).
