@@ -96,3 +96,4 @@ top1000-a-04,release sign-off in release-04 at grade 1000 (passed),69.0,0.0,13.1
 top1000-b-04,release sign-off in release-04 at grade 1000 (passed),63.0,0.0,12.9,,0,2528.0,82.3
 release-04,"the release build of release 1.2 on 28c21cc, with hold repaired on the open extraction: make signoff --release from an empty folder (eight levels pass, every project check passes at both grades; routed hold buffers 1,035, 1,079, 280 and 146; flow and sign-off within 1.4 ps but the reference pin rows)",,,,,0,,
 drc-03,"further DRC draws of release-04's layouts (slices 66 and 66 of 96 windows, tops 289 of 765 and 271 of 714, no marker)",,,,,0,,
+rebuild-01,"the development build of a992c52 from an empty folder: make signoff, every step passed; GDS byte for byte release-04's, eight SIGNOFF PASS with release-04's figures; the 'tool:' row tried again on sign-off 1.6d and unchanged",,,,,0,,

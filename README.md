@@ -24,7 +24,11 @@ an empty `HOME`, with the release sign-off runs slice-a-16, slice-b-07,
 top-a-14 and top-b-07 at grade 900 and slice1000-a-03, slice1000-b-03,
 top1000-a-04 and top1000-b-04 at grade 1000. Figures that involve the SRAMs
 rest on their typical-only Liberty and are estimates. The commits after
-`28c21cc` change only documents, records, pictures and the size table.
+`28c21cc` change only documents, records, pictures and the size table; on
+commit `a992c52` a build from an empty folder (rebuild-01, record in
+`runs/rebuild-01.rst`) gave the same four GDS files byte for byte, SIGNOFF
+PASS for all eight names with the same figures, and every project check
+passing.
 
 | item | target | revision A | revision B | runs |
 |---|---|---|---|---|
@@ -137,7 +141,8 @@ Open (`signoff/pending` lists it; no sign-off check fails):
   stands in: `make setup-agreement` lists output ports apart, the flow's
   routed report counts from the early side, and `make check-flat-timing`
   times the paths that meet those budgets across the levels without
-  reference pins.
+  reference pins. Tried again on sign-off 1.6d's reports of rebuild-01: both
+  cases read as before.
 
 These weaknesses are known and written down, none of them failing a check:
 
@@ -192,7 +197,8 @@ by side, gathers the hand-off views and runs every project check of each
 revision. It took 1 hour 23 minutes on the 15 cores of the build machine, from a
 fresh clone of `28c21cc` with an empty build folder and an empty `HOME`, with
 the release bars (release-04), while further DRC draws ran beside it at a
-lower priority. The release bars are applied with
+lower priority; on a later build machine, with the development bars, it took
+2 hours 26 minutes from an empty build folder on `a992c52` (rebuild-01). The release bars are applied with
 `make signoff SIGNOFF_FLAGS=--release` once `runs/signoff.csv` holds the
 build's figures, since a release run cannot record them
 (`SIGNOFF_FLAGS=--record`, in a run of its own).
