@@ -218,8 +218,8 @@ The test command, which continuous integration runs (`.ci/run`), is
 It runs sign-off's lock, design, bench, coverage and mutant checks at both
 levels, the lock and the benches at grade 1000's clock, takes the slice through synthesis and placement with the floorplan,
 scan and tap checks, proves the placed slice equal to the RTL, and runs
-sign-off's early constraint checks on both levels at both grades. It took 6 minutes on 8 threads
-on a clean clone of `e8fece6` with an empty `HOME`.
+sign-off's early constraint checks on both levels at both grades. It took 10 minutes on 8 threads
+on a clean clone of `113597b` with an empty `HOME`.
 
 `make drc-draws DRC_SEEDS="2 3"` runs further draws of sign-off's DRC windows
 on all four layouts, and `scripts/drc_windows.py` counts the windows that a
